@@ -1,0 +1,85 @@
+Goldeye-FGP integration notes
+=============================
+
+Goldeye-FGP is one hardened block of the decoder SoC with a single supply (VDD, VSS), a 1.0 GHz core
+clock and a 500 MHz control clock derived inside it. These notes state what the SoC must provide
+around it. The port behaviour is defined in the interface specification.
+
+Clocks
+------
+
+``clk_core`` enters on the south edge near the middle of the block. It must be free of gating
+outside the block, because the control clock is derived from it inside.
+
+``ctrl_clk_en`` sets the phase of the control clock. The SoC clock controller drives it from a flop
+on ``clk_core`` so that it is high during exactly one core cycle before each control clock edge,
+every second cycle. Its budget is 0.40 ns from the core clock edge at the block's pin, and it
+reaches the clock gate without a boundary register. The AXI4-Lite master of the SoC must run on a
+500 MHz clock of the same phase (its edges at the core edges that follow a high ``ctrl_clk_en``),
+with 1.0 ns of the 2 ns period for its own logic on each side.
+
+The decoder clock (800 MHz) never enters the block. Watermarks cross from and to it as gray codes.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ctrl_n`` may be asserted and released independently, at any time, and are
+synchronized inside. Both must be asserted together at power-on, because only then are the
+outgoing watermarks cleared. A core reset alone aborts the frames in flight, reports them in the
+ABORTED register and by ``irq``, and leaves every slot free. Software must then commit and queue
+the frames it still wants. A control reset alone leaves the core domain running.
+
+Watermarks
+----------
+
+Each core provides a free-running 16-bit gray count of its finished luma rows on
+``wm_core_gray``, changing by at most one count per decoder clock cycle, never reset while the
+unit runs. Each bit must come from a flop on the decoder clock, with no logic between flop and pin,
+and the bus skew at the block's pins must be below one core period (1.0 ns). The block returns
+``wm_up_gray`` under the same rules. A count of ``wm_up_gray`` for core ``k`` promises that those
+rows have left ``up_``. The write path behind ``up_`` must make an upscaled row visible to the cores
+before ``wm_up_gray`` counts it, either by ordering or by delaying the watermark by the write path's
+depth.
+
+Deblocked stripe-boundary rows that loop restoration also reads upscaled are not sent to this
+block. The cores upscale those few rows themselves.
+
+Software sets each frame's ``wm_base`` to the core's watermark at the frame's start, and
+``wm_base`` plus the frame height must not pass the watermark of the core's next frame. At most
+eight frames can be in flight. With four cores decoding and a queue of frames waiting for
+display, software must release slots promptly, since a ninth frame has no slot.
+
+Streams
+-------
+
+The frame-buffer agents on the west edge feed CDEF and final rows and take upscaled rows. For the
+full rate of four samples a cycle the final-row producer must interleave the four bands' rows beat
+by beat (rows ``r``, ``r + 32``, ``r + 64``, ``r + 96`` in turn). Sent band by band, final rows are
+served at one sample a cycle.
+
+Grained rows leave the east edge band-interleaved. The display pipe must therefore write them to
+a buffer by tag and read them in raster order. With a band-interleaved producer, four bands (128
+luma rows) are in flight at once, so a buffer of two such groups, 256 luma rows with their chroma,
+lets the display read one group while the next is written.
+
+Power
+-----
+
+The block is fed on M9. The SoC's bumps are assumed at a pitch of 50 um for each rail, each with a
+16 um pad on the M9 straps. The static IR drop limit of 3% is shared between the levels: 2.5% for
+the top level, from the bumps to the slices' M6 supply pins, and 0.5% inside each slice. The SRAM
+power figures used for the drop are 6 mW for each 256x128 macro and 3.5 mW for the 256x64 macro at
+1 GHz, added to the SRAM model's own power.
+
+What the SoC must provide
+-------------------------
+
+- ``clk_core`` at 1.0 GHz and ``ctrl_clk_en`` as described above.
+- An AXI4-Lite master on the control clock, 16-bit address, 32-bit data.
+- Watermarks from flops on the decoder clock, with bus skew under 1.0 ns at the pins.
+- A write path behind ``up_`` that keeps ``wm_up_gray`` behind the visible rows.
+- Display buffering of 256 luma rows with chroma for band-interleaved grained rows.
+- Parameter sets for at most eight frames in flight, and their release by software.
+- The Gaussian table of the AV1 specification, loaded through the Gaussian window before
+  ``CTRL.gauss_ready`` is set.
+- Bumps on M9 as assumed above.

@@ -1,0 +1,575 @@
+Goldeye-FGP interface specification
+===================================
+
+Goldeye-FGP upscales CDEF-filtered rows horizontally and adds film grain to display rows of
+10-bit 4:2:0 frames, bit-exact to the AV1 Bitstream and Decoding Process Specification (Upscaling
+process and Film grain synthesis process). Rows arrive and leave on 128-bit valid/ready streams,
+software programs it over AXI4-Lite, and gray-coded watermarks from the four reconstruction cores
+release its rows. This document defines what is seen at the ports of ``goldeye_fgp`` and of its
+hardened slice ``fgp_slice``.
+
+Clocks and resets
+-----------------
+
+All logic runs on ``clk_core`` (1.0 GHz). The register block runs on ``clk_ctrl``, which is
+``clk_core`` through a clock gate whose enable is the pin ``ctrl_clk_en``. The SoC drives
+``ctrl_clk_en`` high in the core cycle before each control clock edge, so the control clock is a
+0.5 ns pulse every 2 ns and its edges coincide with every second core edge. The pin drives the
+gate enable directly and has no reset, because a boundary register would move each control edge
+by one core cycle. In scan shift the gate is held open by ``scan_en``.
+
+Paths between the two clocks are synchronous and timed at one core period. A control-domain
+signal is acted on in the core domain only at the first core edge after the control edge that
+launched it (the control phase, a flop of ``ctrl_clk_en``). Signals from the core domain into the
+control domain are levels or toggles that stay stable for at least two core cycles.
+
+``rst_core_n`` and ``rst_ctrl_n`` are active low and asynchronous at the pins. Each is
+synchronized to its own clock through two stages, so assertion and release both take effect two
+edges of that clock after the pin changes. Registers use synchronous reset. In scan mode the
+synchronized resets are held inactive.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - state
+     - ``rst_core_n`` asserted
+     - ``rst_ctrl_n`` asserted
+   * - ``cdef_ready``, ``fin_ready``, ``up_valid``, ``fg_valid``
+     - low from the cycle the reset reaches the logic behind them
+     - unchanged, streams keep running
+   * - frames in flight, slots, display queue, slices
+     - cleared; every slot becomes free and must be committed again
+     - unchanged; the core domain finishes the committed frames
+   * - AXI4-Lite
+     - keeps working; parameter and Gaussian window accesses and slot commands return SLVERR
+     - every ``axil_*ready`` and ``axil_*valid`` output and ``irq`` low; registers return to
+       their reset values, except ``CTRL.gauss_ready``, which clears only while both resets are
+       asserted so that template generation keeps going
+   * - ABORTED register, IRQ bit 0
+     - ABORTED takes the committed slots of the moment the reset was seen; IRQ_STATUS bit 0 sets
+     - cleared
+   * - ``wm_up_gray`` and the upscaled row counts
+     - held; they never jump
+     - held
+   * - parameter and Gaussian SRAM contents
+     - kept
+     - kept
+
+``wm_up_gray`` and its counts are cleared only while both resets are asserted (for example at
+power-on), because a core reset alone must never make the outgoing watermark jump.
+
+Each reset pin must be held low for at least four control cycles (eight core cycles), so that
+the control domain sees a core reset. No port accepts a transfer while the logic behind it is in
+reset. The first cycle after a reset
+ends is an ordinary cycle, and a transfer offered then is taken by the usual rules.
+
+Modes
+-----
+
+``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in scan shift. Scan chains run from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 3 belong to the top level, and chain
+``4 + 8k + j`` is chain ``j`` of slice ``k``.
+
+Ports of goldeye_fgp
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 52
+
+   * - port
+     - dir
+     - clock
+     - use
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     - in
+     - async
+     - core and control resets, active low
+   * - ``ctrl_clk_en``
+     - in
+     - core
+     - control clock gate enable
+   * - ``cdef_valid``, ``cdef_ready``, ``cdef_data[127:0]``, ``cdef_user[17:0]``, ``cdef_last``
+     - in
+     - core
+     - CDEF rows in (``cdef_ready`` out)
+   * - ``fin_valid``, ``fin_ready``, ``fin_data[127:0]``, ``fin_user[15:0]``, ``fin_last``
+     - in
+     - core
+     - final rows in (``fin_ready`` out)
+   * - ``up_valid``, ``up_ready``, ``up_data[127:0]``, ``up_user[17:0]``, ``up_last``
+     - out
+     - core
+     - upscaled rows out (``up_ready`` in)
+   * - ``fg_valid``, ``fg_ready``, ``fg_data[127:0]``, ``fg_user[15:0]``, ``fg_last``
+     - out
+     - core
+     - grained rows out (``fg_ready`` in)
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     - both
+     - control
+     - AXI4-Lite slave, 16-bit address, 32-bit data, ``wstrb``; no ``prot`` signals
+   * - ``irq``
+     - out
+     - control
+     - interrupt, active high, level
+   * - ``wm_core_gray[63:0]``
+     - in
+     - async
+     - watermark of core ``k`` in bits ``16k+15:16k``, gray code
+   * - ``wm_up_gray[63:0]``
+     - out
+     - async
+     - upscaled watermark of core ``k`` in bits ``16k+15:16k``, gray code, from flops
+   * - ``scan_en``, ``scan_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - both
+     - shift
+     - scan
+
+Every port except ``ctrl_clk_en``, the resets and the watermarks is registered at the boundary.
+Input streams enter a registered skid buffer, so ``cdef_ready`` and ``fin_ready`` come from flops.
+
+Row streams
+-----------
+
+A beat carries eight samples in 16-bit containers. Sample ``i`` of the beat is in
+``data[16i+9:16i]``, sample 0 first in stream order, and bits ``16i+15:16i+10`` are zero. ``last``
+marks the last beat of a row. Containers of a last beat beyond the end of the row are zero and
+carry no sample. Every beat of a row carries the same tag.
+
+.. list-table:: Tags
+   :header-rows: 1
+
+   * - field
+     - ``cdef_user``, ``up_user``
+     - ``fin_user``, ``fg_user``
+   * - frame slot
+     - bits 2:0
+     - bits 2:0
+   * - row (in its plane)
+     - bits 15:3
+     - bits 15:3 (luma row)
+   * - plane (0 Y, 1 Cb, 2 Cr)
+     - bits 17:16
+     -
+
+Plane code 3 and the upper container bits carry no meaning. They are ignored on input and zero on
+output.
+
+Row lengths follow from the frame's parameter set. ``W`` is FrameWidth, ``U`` is UpscaledWidth and
+``H`` is FrameHeight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - samples
+   * - CDEF luma row
+     - ``8 * ceil(W / 8)`` (MiCols x 4, the decoded width that the Upscaling process clamps to)
+   * - CDEF chroma row
+     - ``4 * ceil(W / 8)``
+   * - upscaled luma row
+     - ``U``
+   * - upscaled chroma row
+     - ``(U + 1) >> 1``
+   * - final row, even luma row number
+     - ``U + 2 * ceil(U / 2)``: groups Y(2k), Y(2k+1), Cb(k), Cr(k); with odd ``U`` the last group
+       is Y(U-1), Cb, Cr
+   * - final row, odd luma row number
+     - ``U`` luma samples
+   * - grained row
+     - as its final row
+
+There are ``H`` luma rows and ``(H + 1) >> 1`` chroma rows in each chroma plane. The step and the
+initial subpixel position of the upscaler come from the parameter set's FrameWidth and
+UpscaledWidth, never from the row length. Chroma follows the two luma samples that its scaling
+index averages, so a final row is self-contained.
+
+Order and distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+CDEF rows are planar. CDEF luma row ``r`` is upscaled by slice ``r & 3`` and chroma row ``c`` by
+slice ``c & 3``. The rows bound for one slice must arrive whole (their beats not interleaved with
+another row of that slice), within one plane of one frame in increasing row order, and every such
+row of a core's frame before any row of that core's next frame. Beats of rows bound for different
+slices may interleave beat by beat.
+
+Final luma row ``r`` and its chroma are grained by slice ``(r >> 5) & 3``, so each slice owns every
+fourth 32-row band. The rows bound for one slice must arrive whole, in increasing row order within
+a frame, and frame by frame in display queue order. Rows bound for different slices may interleave
+beat by beat, so one slice can start frame N+1 while another still works on frame N. A producer that interleaves the four bands beat by beat is served at the full
+rate of four samples a cycle. A producer that sends whole bands in turn is served at one slice's
+rate, one sample a cycle. Frame N+1 may follow frame N directly.
+
+Each slice keeps its rows in the order they came, and the outputs merge the four slices' beats
+round robin, whole rows not being kept together. Upscaled and grained beats therefore leave
+interleaved by slice, each beat with its tag, and the rows of one slice in order. Grained rows of
+a frame leave band-interleaved, and the integration notes give the buffering the display pipe
+needs.
+
+Watermarks
+----------
+
+A watermark is a free-running 16-bit count of a core's luma rows finished, sent in gray code and
+never reset while the unit runs. Each input bit pair is synchronized in two stages and converted to
+binary. A count N means that luma rows below N and chroma rows below N/2 are final.
+
+Each parameter set names its core and that core's count at the frame's start (``wm_base``). For a
+row of slot ``S`` the unit computes ``D = (watermark - wm_base) mod 65536`` and takes the row's first
+beat only when ``S`` is committed and D covers the row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - released when
+   * - CDEF luma row ``r``
+     - ``D > r``
+   * - CDEF chroma row ``c``
+     - ``D > 2c + 1``
+   * - final row ``r``, even
+     - ``D > r + 1`` (it also carries chroma row ``r/2``)
+   * - final row ``r``, odd
+     - ``D > r``
+
+Once ``D >= H`` (read as an unsigned 16-bit difference below 32,768) a sticky bit marks the slot
+decoded, and from then on its rows are released without comparing. The unit checks every committed
+slot at least once every 8 cycles, so a frame shown long after its decode never sees the count
+wrap. A beat of a slot that is not committed, or whose row is not released, waits, and holds the
+stream behind it.
+
+``wm_up_gray`` of core ``k`` counts luma rows N such that every luma row below N and every chroma
+row below N/2 of that core's current frame has left ``up_``. For each slice and plane the unit keeps
+the next row that has not left, and the target is the frame's ``wm_base`` plus the smallest of
+these, chroma rows counted as 2c, and at most H. The output register steps by one count a core
+cycle toward the target and never backwards, so exactly one bit of the gray code changes in a
+cycle in which it changes. A core's next frame counts only after its current frame is complete. A
+slice with no rows in a frame counts as finished with it.
+
+Registers
+---------
+
+Addresses are byte addresses. Every register is 32 bits and must be accessed as a whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 62
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x46475031
+   * - 0x0004
+     - CTRL
+     - RW
+     - bit 0 ``gauss_ready``: the Gaussian table is loaded. Template generation waits for it.
+   * - 0x0008
+     - STATUS
+     - RO
+     - bit 0 core domain in reset; bits 7:4 display queue occupancy (0 to 8); bits 10:8 slot at
+       the head of the display queue (0 when it is empty)
+   * - 0x000C
+     - IRQ_STATUS
+     - RW1C
+     - bit 0 a core reset aborted frames; bit 1 a slot became upscaled; bit 2 a slot became
+       displayed; bit 3 a slot command was refused
+   * - 0x0010
+     - IRQ_ENABLE
+     - RW
+     - enables for the IRQ_STATUS bits; ``irq`` is high while any enabled status bit is set
+   * - 0x0014
+     - SLOT_COMMIT
+     - WO
+     - bits 2:0 slot to commit
+   * - 0x0018
+     - SLOT_RELEASE
+     - WO
+     - bits 2:0 slot to release
+   * - 0x001C
+     - DISP_PUSH
+     - WO
+     - bits 2:0 slot appended to the display queue
+   * - 0x0020
+     - SLOT_STATE
+     - RO
+     - bits 7:0 committed, 15:8 decoded, 23:16 upscaled, 31:24 displayed (bit ``s`` for slot ``s``)
+   * - 0x0028
+     - ABORTED
+     - RO
+     - bits 7:0 slots that were committed when the last core reset began
+   * - 0x0030 + 4k
+     - WM_CORE[k]
+     - RO
+     - bits 15:0 synchronized watermark of core ``k``, binary
+   * - 0x0040 + 4k
+     - WM_UP[k]
+     - RO
+     - bits 15:0 upscaled watermark count of core ``k``, binary
+   * - 0x1000 to 0x17FF
+     - parameter window
+     - RW
+     - slot ``s`` byte ``b`` at 0x1000 + 256s + b
+   * - 0x2000 to 0x2FFF
+     - Gaussian window
+     - RW
+     - entry ``e`` at 0x2000 + 2e, a 16-bit container with the value in bits 11:0
+
+Reserved bits read as zero. ``wstrb`` is honoured on CTRL, IRQ_STATUS and IRQ_ENABLE. A command
+register acts on any write with ``wstrb[0]`` set, and a write without it is answered OKAY and does
+nothing. Command registers read as zero, and writes to read-only registers are answered OKAY and
+ignored. Window writes need ``wstrb`` of 4'hF, and any other strobe gets SLVERR and writes nothing.
+Unmapped and misaligned addresses (bits 1:0 not zero) return SLVERR with read data zero. A refused
+slot command is answered OKAY and reported by IRQ_STATUS bit 3.
+
+The parameter SRAM holds 64-bit words, so a window write with address bit 2 clear is held in the
+block, and a write with bit 2 set writes the word with the held half as its low half. The Gaussian
+SRAM holds 128-bit words of eight entries, so writes to offsets 0x0, 0x4 and 0x8 of a word are
+held, and a write to offset 0xC writes the whole word. Reads return the addressed 32 bits. Bits
+15:12 of a Gaussian entry are stored and read back but not used.
+
+A write response is given only after the core domain has completed the write, for commands
+including the commit's computation. AXI write address and data are taken in the same cycle once
+both are valid. The block serves one write and one read at a time, and when both are pending it
+serves the read first.
+
+Slot life
+---------
+
+A slot holds the parameter set of one frame in flight. Software writes the set through the
+parameter window, commits the slot, and appends it to the display queue when the frame is to be
+shown. Commit reads the frame size and watermark fields, computes stepX and initialSubpelX for
+luma and chroma exactly as the Upscaling process does (chroma from ``Round2(W, 1)`` and
+``Round2(U, 1)``), marks the slot committed and clears its decoded, upscaled and displayed bits.
+Rows of the slot are then accepted as their watermarks allow.
+
+The template generator takes the head of the display queue, builds the frame's grain templates and
+scaling slopes, and the broadcast unit loads them into each slice as soon as that slice has finished
+its last band of the frame before. A frame's upscaled bit sets when its last upscaled row has left,
+and its displayed bit when every slice has finished its bands.
+
+Software releases a slot when it no longer needs it, normally once the upscaled bit (if the frame
+uses super-resolution) and the displayed bit are set. The unit never releases a slot itself. A
+frame that is never upscaled, or is shown more than once (pushed again before release), is
+released by software when it chooses.
+
+.. list-table:: Slot commands
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - command
+     - refused (IRQ bit 3, nothing changes) when
+     - otherwise
+   * - commit ``s``
+     - ``s`` is committed
+     - as above
+   * - release ``s``
+     - ``s`` is not committed, or ``s`` is in the display queue
+     - ``s`` becomes free; its status bits clear
+   * - display push ``s``
+     - ``s`` is not committed, or the queue holds 8 entries
+     - ``s`` is appended
+
+Changing a committed slot's parameter set has no effect on the frame size and watermark fields
+taken at commit, and an undefined effect on grain parameters not yet read by the generator.
+
+Parameter set
+~~~~~~~~~~~~~
+
+A slot is 256 bytes, 32 little-endian 64-bit words. Fields hold the values of the AV1 Film grain
+params semantics for BitDepth 10, 4:2:0, ``mono_chrome`` 0 and matrix coefficients other than
+identity. Unlisted bytes are reserved and must be written as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - offset
+     - size
+     - field
+   * - 0x00
+     - 16
+     - FrameWidth, luma width before upscaling (equal to UpscaledWidth when not upscaled)
+   * - 0x02
+     - 16
+     - UpscaledWidth, luma width after upscaling and the width of film grain
+   * - 0x04
+     - 16
+     - FrameHeight
+   * - 0x08
+     - 8
+     - flags: bit 0 ``apply_grain``, bit 1 ``use_superres``, bit 2 ``overlap_flag``, bit 3
+       ``clip_to_restricted_range``, bit 4 ``chroma_scaling_from_luma``
+   * - 0x09
+     - 8
+     - bits 1:0 core whose watermark releases the frame
+   * - 0x0A
+     - 16
+     - ``wm_base``, that core's watermark at the frame's start
+   * - 0x0C
+     - 16
+     - ``grain_seed``
+   * - 0x0E
+     - 8
+     - bits 1:0 ``grain_scaling_minus_8``, 3:2 ``ar_coeff_lag``, 5:4 ``ar_coeff_shift_minus_6``,
+       7:6 ``grain_scale_shift``
+   * - 0x10, 0x11, 0x12
+     - 8 each
+     - ``num_y_points``, ``num_cb_points``, ``num_cr_points``
+   * - 0x13, 0x14, 0x15, 0x16
+     - 8 each
+     - ``cb_mult``, ``cb_luma_mult``, ``cr_mult``, ``cr_luma_mult``
+   * - 0x18, 0x1A
+     - 16 each
+     - ``cb_offset``, ``cr_offset`` (9 bits used)
+   * - 0x20, 0x30
+     - 14 x 8
+     - ``point_y_value``, ``point_y_scaling``
+   * - 0x40, 0x50
+     - 10 x 8
+     - ``point_cb_value``, ``point_cb_scaling``
+   * - 0x60, 0x70
+     - 10 x 8
+     - ``point_cr_value``, ``point_cr_scaling``
+   * - 0x80
+     - 24 x 8
+     - ``ar_coeffs_y_plus_128``
+   * - 0xA0, 0xC0
+     - 25 x 8 each
+     - ``ar_coeffs_cb_plus_128``, ``ar_coeffs_cr_plus_128``
+
+Point values of a plane must increase, as bitstream conformance requires. With ``apply_grain`` 0
+the frame's final rows leave unchanged. CDEF rows are sent for frames that use
+super-resolution (denominators 9 to 16). For a frame without it, FrameWidth equals UpscaledWidth,
+commit computes a stepX of 16384, and a CDEF row sent for it leaves ``up_`` unchanged, since the
+Upscaling process returns its input when ``use_superres`` is 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - AXI window access and the template generator on the parameter or Gaussian SRAM in one cycle
+     - the AXI access takes the cycle; the generator's read is refused and retried the next cycle
+   * - AXI read and write pending together
+     - the read is served first
+   * - slot command and a slot at work
+     - commit of a committed slot and release of a queued slot are refused (table above); release
+       of a slot whose rows are still in flight is allowed and their output is undefined
+   * - template load and a slice at work
+     - a slice is loaded only after it has finished every row of its bands of the frame before,
+       so no load overlaps grain work; a slice never waits for another slice's load
+   * - generation of frame N+2 and the slices' copies of N+1
+     - generation of N+2 starts only after all four slices have loaded N+1
+   * - watermark release and the row of a slot not committed
+     - the row waits, and the stream behind it waits
+   * - two rows ready for the same output in one cycle
+     - round robin over the slices
+   * - core reset and a pending AXI window access or command
+     - completed with SLVERR, unless the core domain completed it in the control cycle in which
+       the reset was seen, which gets OKAY (ABORTED then lists every slot whose commit got OKAY);
+       a window read caught by the reset returns SLVERR with data zero or OKAY with the right data
+   * - control reset and a command still running in the core domain
+     - the next command is issued only after it completes
+
+Slice interface
+---------------
+
+``fgp_slice`` runs on ``clk_core`` with the top's synchronized core reset ``rst_n``.
+``slice_id[1:0]`` gives its position. Every slice port is registered inside the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - use
+   * - ``sr_in_valid``, ``sr_in_ready``, ``sr_in_head``, ``sr_in_last``, ``sr_in_data[31:0]``
+     - in
+     - CDEF row transfers
+   * - ``sr_out_valid``, ``sr_out_ready``, ``sr_out_head``, ``sr_out_last``, ``sr_out_data[31:0]``
+     - out
+     - upscaled row transfers
+   * - ``fg_in_valid``, ``fg_in_ready``, ``fg_in_head``, ``fg_in_last``, ``fg_in_data[31:0]``
+     - in
+     - final row transfers
+   * - ``fg_out_valid``, ``fg_out_ready``, ``fg_out_head``, ``fg_out_last``, ``fg_out_data[31:0]``
+     - out
+     - grained row transfers
+   * - ``bc_req``
+     - out
+     - the slice holds no frame and asks for a load
+   * - ``bc_valid``, ``bc_sel[1:0]``, ``bc_addr[8:0]``, ``bc_data[127:0]``, ``bc_last``
+     - in
+     - load transfers
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - both
+     - scan
+
+A stream transfer is either a header (``head`` 1) or ``LANES`` samples (``LANES`` is 1, sample in
+``data[9:0]``, upper bits zero). ``last`` marks the final sample transfer of a row.
+
+.. list-table:: Headers
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stream
+     - header transfers before the row's samples
+   * - ``sr_in``
+     - H0 = tag (``cdef_user`` in bits 17:0); H1 = stepX in bits 28:14 and initialSubpelX in bits
+       13:0; H2 = output width in bits 25:13 and input length in bits 12:0
+   * - ``sr_out``
+     - H0 = tag, then output width samples
+   * - ``fg_in``
+     - H0 = tag (``fin_user`` in bits 15:0), then the final row's samples in stream order
+   * - ``fg_out``
+     - H0 = tag, then the grained samples in the same order
+
+With ``fg_out_ready`` high, each grained sample leaves ``fg_out`` the same number of cycles after it
+was taken on ``fg_in``, at most 14.
+
+``bc_req`` is high from reset, and again after the slice has sent the last sample of its last row
+of the loaded frame. The slice's bands are ``slice_id``, ``slice_id + 4`` and so on below
+``ceil(H / 32)``, and its last row is the last row of its last band that lies below H. A slice with
+no band in the frame raises ``bc_req`` right after the load. ``bc_req`` falls in the cycle after
+``bc_last`` reaches the slice's port register. A load is 827 transfers, one a cycle, without
+backpressure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bc_sel``
+     - words
+     - contents
+   * - 0
+     - 0 to 11
+     - film grain parameters of the frame, ``slice_params_t`` of ``fgp_pkg``, word ``k`` carrying
+       bits ``128k+127:128k`` (the first field of the structure is the most significant)
+   * - 1
+     - 0 to 510
+     - luma template, row ``y`` word ``k`` at ``7y + k``
+   * - 2
+     - 0 to 151
+     - Cb template, row ``y`` word ``k`` at ``4y + k``
+   * - 3
+     - 0 to 151
+     - Cr template, same layout
+
+A template word holds twelve 10-bit two's complement samples, sample ``i`` in bits ``10i+9:10i`` for
+column ``12k + i``. Columns beyond the template width (82 for luma, 44 for chroma) are zero. Each
+scaling slope is the ``delta`` of the Scaling lookup initialization process for the segment between
+points ``i`` and ``i + 1``, as a 25-bit two's complement number, and unused entries are zero. Final
+rows are accepted only while a frame is loaded.

@@ -1,0 +1,511 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+import film_grain
+import ports
+import superres
+from gaussian import GAUSSIAN_TABLE, SplitMix64
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+NUM_CORES = 4
+CORE_FIRST_BASE = (5, 21, 37, 53)
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as out:
+        for value in values:
+            assert 0 <= value < (1 << (4 * digits)), path
+            out.write(f"{value:0{digits}x}\n")
+
+
+# stimulus
+
+class Stimulus:
+    def __init__(self, seed):
+        self.rng = SplitMix64(seed)
+
+    def below(self, bound):
+        return self.rng.below(bound)
+
+    def between(self, low, high):
+        return low + self.rng.below(high - low + 1)
+
+    def chance(self, percent):
+        return self.rng.below(100) < percent
+
+    def points(self, count):
+        values = sorted(self.between(0, 255) for _ in range(count))
+        while len(set(values)) < count:
+            values = sorted(set(values) | {self.between(0, 255)})
+        return values[:count]
+
+    def samples(self, rows, width):
+        slope = self.between(-6, 6)
+        offset = self.between(100, 900)
+        plane = []
+        for y in range(rows):
+            row = []
+            for x in range(width):
+                if self.chance(3):
+                    value = 1023 if self.chance(50) else 0
+                else:
+                    value = offset + slope * x + 3 * y + self.between(-90, 90)
+                row.append(superres.clip3(0, 1023, value))
+            plane.append(row)
+        return plane
+
+
+def grain_params(stimulus, **settings):
+    params = film_grain.GrainParams()
+    params.grain_seed = stimulus.below(1 << 16)
+    params.num_y_points = stimulus.between(2, 14)
+    params.num_cb_points = stimulus.between(1, 10)
+    params.num_cr_points = stimulus.between(1, 10)
+    params.grain_scaling_minus_8 = stimulus.between(0, 3)
+    params.ar_coeff_lag = stimulus.between(0, 3)
+    params.ar_coeff_shift_minus_6 = stimulus.between(0, 3)
+    params.grain_scale_shift = stimulus.between(0, 3)
+    params.cb_mult = stimulus.below(256)
+    params.cb_luma_mult = stimulus.below(256)
+    params.cb_offset = stimulus.below(512)
+    params.cr_mult = stimulus.below(256)
+    params.cr_luma_mult = stimulus.below(256)
+    params.cr_offset = stimulus.below(512)
+    params.overlap_flag = stimulus.below(2)
+    params.clip_to_restricted_range = stimulus.below(2)
+    for name, value in settings.items():
+        assert hasattr(params, name), name
+        setattr(params, name, value)
+
+    if params.chroma_scaling_from_luma or params.num_y_points == 0:
+        params.num_cb_points = 0
+        params.num_cr_points = 0
+    for plane, count in (("y", params.num_y_points), ("cb", params.num_cb_points), ("cr", params.num_cr_points)):
+        size = 14 if plane == "y" else 10
+        values = getattr(params, "point_%s_value" % plane)
+        if "point_%s_value" % plane not in settings:
+            values[:] = stimulus.points(count) + [0] * (size - count)
+        scalings = getattr(params, "point_%s_scaling" % plane)
+        if "point_%s_scaling" % plane not in settings:
+            scalings[:] = [stimulus.below(256) for _ in range(count)] + [0] * (size - count)
+    if params.num_cb_points == 0:
+        params.cb_mult, params.cb_luma_mult, params.cb_offset = 0, 0, 0
+    if params.num_cr_points == 0:
+        params.cr_mult, params.cr_luma_mult, params.cr_offset = 0, 0, 0
+
+    # moderate AR taps keep the templates grain-like
+    positions = 2 * params.ar_coeff_lag * (params.ar_coeff_lag + 1)
+    for name, count in (("ar_coeffs_y_plus_128", positions), ("ar_coeffs_cb_plus_128", positions + 1),
+                        ("ar_coeffs_cr_plus_128", positions + 1)):
+        if name in settings:
+            continue
+        coeffs = getattr(params, name)
+        for i in range(len(coeffs)):
+            coeffs[i] = 128 + stimulus.between(-40, 40) if i < count else 0
+    params.check()
+    return params
+
+
+def make_frame(stimulus, slot, core, upscaled_width, height, denominator, grain):
+    frame_width = superres.downscaled_width(upscaled_width, denominator)
+    use_superres = 1 if denominator > superres.SUPERRES_NUM else 0
+    assert upscaled_width > frame_width or not use_superres
+    frame = ports.Frame(slot=slot, core=core, wm_base=0, frame_width=frame_width,
+                        upscaled_width=upscaled_width, height=height, grain=grain,
+                        use_superres=use_superres)
+    chroma_rows = frame.chroma_height()
+    frame.cdef = [stimulus.samples(height, superres.cdef_row_length(frame_width, 0)),
+                  stimulus.samples(chroma_rows, superres.cdef_row_length(frame_width, 1)),
+                  stimulus.samples(chroma_rows, superres.cdef_row_length(frame_width, 1))]
+    chroma_width = (upscaled_width + 1) >> 1
+    frame.final = [stimulus.samples(height, upscaled_width),
+                   stimulus.samples(chroma_rows, chroma_width),
+                   stimulus.samples(chroma_rows, chroma_width)]
+    return frame
+
+
+def reads_past_frame_width(frame, plane):
+    downscaled, _ = superres.plane_widths(frame.frame_width, frame.upscaled_width, plane)
+    step_x, subpel_x = superres.plane_step_and_subpel(frame.frame_width, frame.upscaled_width, plane)
+    max_x = superres.cdef_row_length(frame.frame_width, plane) - 1
+    out_width = superres.upscaled_row_length(frame.upscaled_width, plane)
+    for x in range(out_width):
+        for sample_x, weight in superres.filter_taps(x, step_x, subpel_x, max_x):
+            if sample_x >= downscaled and weight != 0:
+                return True
+    return False
+
+
+# expected results
+
+class FrameResults:
+    def __init__(self, frame):
+        self.frame = frame
+        self.grains = film_grain.generate_grain(frame.grain, GAUSSIAN_TABLE)
+        self.grained = film_grain.film_grain(frame.grain, GAUSSIAN_TABLE, frame.final,
+                                             frame.upscaled_width, frame.height, self.grains)
+        self.upscaled = {}
+        for plane in range(3):
+            for row in range(frame.plane_rows(plane)):
+                self.upscaled[(plane, row)] = ports.upscaled_row(frame, plane, row)
+
+
+def cdef_rows(frame):
+    rows = []
+    for c in range(frame.chroma_height()):
+        for row in (2 * c, 2 * c + 1):
+            if row < frame.height:
+                rows.append((frame, 0, row))
+        rows.append((frame, 1, c))
+        rows.append((frame, 2, c))
+    return rows
+
+
+def cdef_row_beats(frame, plane, row):
+    return ports.row_beats(frame.cdef[plane][row], ports.cdef_user(plane, row, frame.slot))
+
+
+def final_row_beats(frame, planes, row):
+    samples = ports.final_row(planes, row, frame.upscaled_width)
+    return ports.row_beats(samples, ports.fin_user(row, frame.slot))
+
+
+def round_robin(lanes):
+    order = []
+    positions = [0] * len(lanes)
+    while any(positions[i] < len(lanes[i]) for i in range(len(lanes))):
+        for i, lane in enumerate(lanes):
+            if positions[i] < len(lane):
+                order.append(lane[positions[i]])
+                positions[i] += 1
+    return order
+
+
+def cdef_stream(frames, mode):
+    if mode == "serial":
+        return [beat for frame in frames for row in cdef_rows(frame) for beat in cdef_row_beats(*row)]
+    if mode == "rows":
+        # frames of different cores interleaved row by row
+        queues = {}
+        for frame in frames:
+            queues.setdefault(frame.core, []).extend(cdef_rows(frame))
+        rows = round_robin(list(queues.values()))
+        return [beat for row in rows for beat in cdef_row_beats(*row)]
+    assert mode == "beats"
+    beats = []
+    for frame in frames:
+        lanes = [[] for _ in range(ports.NUM_SLICES)]
+        for _, plane, row in cdef_rows(frame):
+            lanes[ports.cdef_slice(plane, row)].extend(cdef_row_beats(frame, plane, row))
+        beats.extend(round_robin(lanes))
+    return beats
+
+
+def fin_stream(frames, mode):
+    if mode == "serial":
+        return [beat for frame in frames for row in range(frame.height)
+                for beat in final_row_beats(frame, frame.final, row)]
+    assert mode == "beats"
+    # one lane a slice, frame N+1 directly behind frame N in each lane
+    lanes = [[] for _ in range(ports.NUM_SLICES)]
+    for frame in frames:
+        for row in range(frame.height):
+            lanes[ports.final_slice(row)].extend(final_row_beats(frame, frame.final, row))
+    return round_robin(lanes)
+
+
+def beat_word(beat):
+    last, user, data = beat
+    return (last << 146) | (user << 128) | data
+
+
+# top cases
+
+def assign_watermarks(frames):
+    bases = {}
+    for frame in frames:
+        frame.wm_base = bases.get(frame.core, CORE_FIRST_BASE[frame.core])
+        bases[frame.core] = (frame.wm_base + frame.height) & 0xFFFF
+    initial = [0] * NUM_CORES
+    release = [0] * NUM_CORES
+    for core in range(NUM_CORES):
+        mine = [f for f in frames if f.core == core]
+        if mine:
+            initial[core] = mine[0].wm_base
+            release[core] = bases[core]
+            for frame in mine:
+                distance = ports.watermark_distance(release[core], frame.wm_base)
+                assert ports.slot_decoded(distance, frame.height)
+    return initial, release
+
+
+def write_top_case(name, frames, display, cdef_mode, fin_mode, out_dir):
+    assert len({f.slot for f in frames}) == len(frames)
+    initial, release = assign_watermarks(frames)
+    results = {f.slot: FrameResults(f) for f in frames}
+
+    writes = ports.gaussian_writes(GAUSSIAN_TABLE)
+    writes.append((ports.REG_CTRL, 1))
+    for frame in frames:
+        writes.extend(ports.parameter_writes(frame))
+    for frame in frames:
+        writes.append((ports.REG_SLOT_COMMIT, frame.slot))
+    for slot in display:
+        writes.append((ports.REG_DISP_PUSH, slot))
+
+    cdef = cdef_stream(frames, cdef_mode)
+    shown = [next(f for f in frames if f.slot == slot) for slot in display]
+    fin = fin_stream(shown, fin_mode)
+
+    up_rows = []
+    fg_rows = []
+    for frame in frames:
+        result = results[frame.slot]
+        for (plane, row), samples in result.upscaled.items():
+            up_rows.append((ports.cdef_user(plane, row, frame.slot), samples))
+        for row in range(frame.height):
+            fg_rows.append((ports.fin_user(row, frame.slot),
+                            ports.final_row(result.grained, row, frame.upscaled_width)))
+    up_exp = [b for user, samples in sorted(up_rows) for b in ports.row_beats(samples, user)]
+    fg_exp = [b for user, samples in sorted(fg_rows) for b in ports.row_beats(samples, user)]
+
+    final_up = [release[core] for core in range(NUM_CORES)]
+    meta = [len(writes), len(cdef), len(fin), len(up_exp), len(fg_exp), len(frames)]
+    meta += release + initial + final_up
+
+    case_dir = out_dir / name
+    case_dir.mkdir(parents=True, exist_ok=True)
+    write_hex(case_dir / "meta.hex", meta, 8)
+    write_hex(case_dir / "axil.hex", [(a << 32) | d for a, d in writes], 12)
+    write_hex(case_dir / "cdef.hex", [beat_word(b) for b in cdef], 37)
+    write_hex(case_dir / "fin.hex", [beat_word(b) for b in fin], 37)
+    write_hex(case_dir / "up_exp.hex", [beat_word(b) for b in up_exp], 37)
+    write_hex(case_dir / "fg_exp.hex", [beat_word(b) for b in fg_exp], 37)
+    return meta
+
+
+# slice cases
+
+def write_slice_case(name, slice_id, loaded, sr_frames, out_dir):
+    bc = []
+    fg_in = []
+    fg_out = []
+    for frame in loaded:
+        result = FrameResults(frame)
+        bc.extend(ports.broadcast_transfers(frame, result.grains))
+        for band in ports.slice_bands(slice_id, frame.height):
+            for row in range(32 * band, min(32 * band + 32, frame.height)):
+                user = ports.fin_user(row, frame.slot)
+                fg_in.extend(ports.slice_transfers([user], ports.final_row(frame.final, row, frame.upscaled_width)))
+                fg_out.extend(ports.slice_transfers([user], ports.final_row(result.grained, row, frame.upscaled_width)))
+
+    sr_in = []
+    sr_out = []
+    queues = {}
+    for frame in sr_frames:
+        queues.setdefault(frame.core, []).extend(
+            r for r in cdef_rows(frame) if ports.cdef_slice(r[1], r[2]) == slice_id)
+    for frame, plane, row in round_robin(list(queues.values())):
+        sr_in.extend(ports.slice_transfers(ports.sr_headers(frame, plane, row), frame.cdef[plane][row]))
+        sr_out.extend(ports.slice_transfers([ports.cdef_user(plane, row, frame.slot)],
+                                            ports.upscaled_row(frame, plane, row)))
+
+    meta = [len(bc), len(sr_in), len(fg_in), len(sr_out), len(fg_out), slice_id, len(loaded)]
+    case_dir = out_dir / name
+    case_dir.mkdir(parents=True, exist_ok=True)
+    write_hex(case_dir / "meta.hex", meta, 8)
+    write_hex(case_dir / "bc.hex", [(l << 139) | (s << 137) | (a << 128) | d for l, s, a, d in bc], 35)
+    for file_name, transfers in (("sr_in.hex", sr_in), ("fg_in.hex", fg_in),
+                                 ("sr_out_exp.hex", sr_out), ("fg_out_exp.hex", fg_out)):
+        write_hex(case_dir / file_name, [(h << 33) | (l << 32) | d for h, l, d in transfers], 9)
+    return meta
+
+
+def border_seed(stimulus, settings):
+    # find a seed whose luma white noise has +512 in rows 0-2, which the
+    # lag-3 filter reads and no slice does. A generator that keeps 10 bits
+    # there reads -512 and must then give other grain in the read area.
+    wrapped = [-2048 if v >= 2046 else v for v in GAUSSIAN_TABLE]
+    while True:
+        grain = grain_params(stimulus, **settings)
+        rng = film_grain.RandomNumber(grain.grain_seed)
+        noise = film_grain.white_noise(rng, GAUSSIAN_TABLE, True, film_grain.LUMA_GRAIN_W, 3, 2)
+        if not any(v == 512 for row in noise for v in row):
+            continue
+        exact = film_grain.generate_grain(grain, GAUSSIAN_TABLE)[0]
+        damaged = film_grain.generate_grain(grain, wrapped)[0]
+        if any(exact[y][9:73] != damaged[y][9:73] for y in range(9, 73)):
+            return grain
+
+
+def extreme_coefficients(grain):
+    grain.ar_coeffs_y_plus_128[0] = 0
+    grain.ar_coeffs_y_plus_128[1] = 255
+    grain.ar_coeffs_cb_plus_128[0] = 255
+    grain.ar_coeffs_cr_plus_128[0] = 0
+    return grain
+
+
+def top_cases():
+    cases = {}
+
+    def case(function):
+        cases[function.__name__] = function
+        return function
+
+    @case
+    def grain_lag3_overlap(stimulus):
+        grain = extreme_coefficients(grain_params(stimulus, ar_coeff_lag=3, overlap_flag=1,
+                                                  clip_to_restricted_range=0, cb_mult=0, cr_mult=255,
+                                                  cb_offset=511, cr_offset=0))
+        frame = make_frame(stimulus, 0, 0, 101, 70, 9, grain)
+        assert frame.frame_width % 8 and reads_past_frame_width(frame, 0)
+        return [frame], [0], "serial", "serial"
+
+    @case
+    def grain_lag0_clip(stimulus):
+        grain = grain_params(stimulus, ar_coeff_lag=0, overlap_flag=0, clip_to_restricted_range=1,
+                             num_y_points=14, num_cb_points=10, num_cr_points=10)
+        frame = make_frame(stimulus, 3, 1, 96, 136, 16, grain)
+        return [frame], [3], "serial", "serial"
+
+    @case
+    def csfl_odd(stimulus):
+        grain = grain_params(stimulus, ar_coeff_lag=1, overlap_flag=1, clip_to_restricted_range=1,
+                             chroma_scaling_from_luma=1)
+        frame = make_frame(stimulus, 5, 2, 77, 45, 13, grain)
+        assert frame.frame_width % 8 and reads_past_frame_width(frame, 0)
+        return [frame], [5], "serial", "serial"
+
+    @case
+    def points_zero(stimulus):
+        luma_off = grain_params(stimulus, ar_coeff_lag=2, num_y_points=0, chroma_scaling_from_luma=1,
+                                clip_to_restricted_range=1, overlap_flag=1)
+        chroma_off = grain_params(stimulus, ar_coeff_lag=2, num_cb_points=0, num_cr_points=0,
+                                  clip_to_restricted_range=1)
+        grain_off = grain_params(stimulus, apply_grain=0, clip_to_restricted_range=1)
+        first = make_frame(stimulus, 1, 0, 90, 40, 11, luma_off)
+        second = make_frame(stimulus, 2, 1, 72, 40, 14, chroma_off)
+        third = make_frame(stimulus, 4, 2, 64, 40, 10, grain_off)
+        assert first.frame_width % 8 and reads_past_frame_width(first, 0)
+        assert second.frame_width % 8 and reads_past_frame_width(second, 0)
+        return [first, second, third], [2, 4, 1], "serial", "serial"
+
+    @case
+    def two_cores_rows(stimulus):
+        first = make_frame(stimulus, 6, 0, 112, 96, 10, grain_params(stimulus, overlap_flag=1))
+        second = make_frame(stimulus, 7, 1, 100, 64, 15, grain_params(stimulus, overlap_flag=0))
+        return [first, second], [6, 7], "rows", "serial"
+
+    @case
+    def back_to_back(stimulus):
+        first = make_frame(stimulus, 0, 2, 64, 136, 12, grain_params(stimulus, overlap_flag=1))
+        second = make_frame(stimulus, 1, 3, 66, 96, 14, grain_params(stimulus, overlap_flag=1))
+        assert second.frame_width % 8 and reads_past_frame_width(second, 0)
+        return [first, second], [0, 1], "serial", "beats"
+
+    @case
+    def grain_border(stimulus):
+        grain = border_seed(stimulus, dict(ar_coeff_lag=3, grain_scale_shift=0, overlap_flag=1,
+                                       num_y_points=6))
+        frame = make_frame(stimulus, 2, 3, 80, 40, 16, grain)
+        return [frame], [2], "serial", "serial"
+
+    @case
+    def eight_slots(stimulus):
+        frames = []
+        for slot in range(8):
+            grain = grain_params(stimulus)
+            denominator = 9 + slot
+            width = stimulus.between(48, 64)
+            height = stimulus.between(40, 48)
+            frames.append(make_frame(stimulus, slot, slot % 4, width, height, min(denominator, 16), grain))
+        return frames, [1, 0, 3, 2, 6, 4, 7, 5], "serial", "serial"
+
+    @case
+    def no_superres(stimulus):
+        frame = make_frame(stimulus, 4, 1, 70, 40, 8, grain_params(stimulus, overlap_flag=1))
+        return [frame], [4], "serial", "serial"
+
+    @case
+    def workload(stimulus):
+        grain = grain_params(stimulus, ar_coeff_lag=3, overlap_flag=1, clip_to_restricted_range=0,
+                             num_y_points=10, num_cb_points=8, num_cr_points=8)
+        frame = make_frame(stimulus, 0, 0, 512, 128, 16, grain)
+        return [frame], [0], "beats", "beats"
+
+    return cases
+
+
+def slice_cases():
+    cases = {}
+
+    def case(function):
+        cases[function.__name__] = function
+        return function
+
+    @case
+    def slice_overlap(stimulus):
+        grain = grain_params(stimulus, ar_coeff_lag=3, overlap_flag=1)
+        loaded = make_frame(stimulus, 0, 0, 101, 70, 9, grain)
+        other = make_frame(stimulus, 1, 1, 77, 24, 13, grain_params(stimulus))
+        return 1, [loaded], [loaded, other]
+
+    @case
+    def slice_last_band(stimulus):
+        grain = grain_params(stimulus, ar_coeff_lag=2, overlap_flag=1, chroma_scaling_from_luma=1,
+                             clip_to_restricted_range=1)
+        loaded = make_frame(stimulus, 2, 2, 77, 77, 11, grain)
+        return 2, [loaded], [loaded]
+
+    @case
+    def slice_two_frames(stimulus):
+        first = make_frame(stimulus, 3, 0, 70, 40, 15,
+                           grain_params(stimulus, ar_coeff_lag=0, overlap_flag=0, clip_to_restricted_range=1))
+        second = make_frame(stimulus, 4, 1, 96, 48, 16,
+                            grain_params(stimulus, ar_coeff_lag=1, overlap_flag=1, clip_to_restricted_range=0))
+        return 0, [first, second], [first, second]
+
+    @case
+    def slice_no_chroma(stimulus):
+        grain = grain_params(stimulus, overlap_flag=1, num_cb_points=0, num_cr_points=0,
+                             grain_scaling_minus_8=3)
+        loaded = make_frame(stimulus, 5, 3, 40, 136, 12, grain)
+        return 3, [loaded], [loaded]
+
+    return cases
+
+
+def case_seed(name):
+    seed = 0
+    for character in name:
+        seed = (seed * 131 + ord(character)) & 0xFFFFFFFF
+    return seed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test vectors of tests/cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    args = parser.parse_args()
+
+    tops = top_cases()
+    slices = slice_cases()
+    names = args.names or list(tops) + list(slices)
+    for name in names:
+        stimulus = Stimulus(case_seed(name))
+        if name in tops:
+            frames, display, cdef_mode, fin_mode = tops[name](stimulus)
+            meta = write_top_case(name, frames, display, cdef_mode, fin_mode, args.out)
+        elif name in slices:
+            slice_id, loaded, sr_frames = slices[name](stimulus)
+            meta = write_slice_case(name, slice_id, loaded, sr_frames, args.out)
+        else:
+            sys.exit("unknown case %s" % name)
+        print(name, " ".join(str(v) for v in meta[:7]))
+
+
+if __name__ == "__main__":
+    main()
