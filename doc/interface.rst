@@ -216,7 +216,7 @@ Watermarks
 ----------
 
 A watermark is a free-running 16-bit count of a core's luma rows finished, sent in gray code and
-never reset while the unit runs. Each input bit pair is synchronized in two stages and converted to
+never reset while the unit runs. Each input bit is synchronized in two stages, and the result is converted to
 binary. A count N means that luma rows below N and chroma rows below N/2 are final.
 
 Each parameter set names its core and that core's count at the frame's start (``wm_base``). For a
@@ -446,7 +446,8 @@ identity. Unlisted bytes are reserved and must be written as zero.
      - 25 x 8 each
      - ``ar_coeffs_cb_plus_128``, ``ar_coeffs_cr_plus_128``
 
-Point values of a plane must increase, as bitstream conformance requires. With ``apply_grain`` 0
+FrameWidth, UpscaledWidth and FrameHeight must lie between 16 and 8191, since the unit keeps
+13 bits of each. Point values of a plane must increase, as bitstream conformance requires. With ``apply_grain`` 0
 the frame's final rows leave unchanged. CDEF rows are sent for frames that use
 super-resolution (denominators 9 to 16). For a frame without it, FrameWidth equals UpscaledWidth,
 commit computes a stepX of 16384, and a CDEF row sent for it leaves ``up_`` unchanged, since the

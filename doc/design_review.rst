@@ -1,0 +1,203 @@
+Goldeye-FGP design review record
+================================
+
+The plan was reviewed once before design work, against the requirements, by reviewers who had no
+part in it. R1 to R13 are faults of high or medium severity, each shown with a concrete case, and
+N1 to N8 are smaller points for the specification. The design specification carries every fix.
+
+Top testbench runs are named as ``+test=NAME +case=NAME[,NAME]``, and a run named without a case
+works with any top case. Model tests are the functions of ``tests/test_model.py``. A check marked
+planned has not been written or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With rows of four bands in flight, each slice has upscaled two luma rows after about 23,000
+       cycles, and a per-core counter reads 8 while only rows 0 and 1 are complete. A chroma row
+       also completes two luma rows at once, a two-bit gray step that the 800 MHz synchronizer can
+       capture as 3.
+     - high
+     - Per core and slice, track the next unfinished row. The watermark is the base plus the
+       smallest, and the output register steps one count a cycle.
+     - The bench checks in all runs that ``wm_up_gray`` does not count ahead of the rows that have
+       left ``up_`` and changes one bit at a time. Interleaved traffic in ``+test=workload``,
+       ``+test=paced +case=workload`` and ``+test=cases +case=two_cores_rows,eight_slots``.
+   * - R2
+     - At 4,320 rows (135 bands) slice 3 finishes its last band while slices 0 to 2 still work.
+       A producer sends it frame N+1, whose broadcast waited for all four slices, so its two-beat
+       FIFO fills, the shared stream blocks and no slice finishes.
+     - high
+     - Each slice loads the next frame as soon as it has finished its last band. Generation of
+       N+2 waits for all four loads.
+     - ``+test=cases +case=back_to_back,two_cores_rows,grain_lag3_overlap`` (next frame directly
+       behind, 136 rows with a partial last band group, 64 and 70 rows). Slice case
+       ``slice_two_frames`` in the slice testbench, planned.
+   * - R3
+     - Output watermark registers on the core reset jump from gray(40,100) to gray(0), ten bits at
+       once, and (0 - base) mod 2^16 then covers all rows, so each frame looks upscaled. Without
+       a reset they are unknown after power-on.
+     - high
+     - Clear them only while both resets are asserted. A core reset alone aborts the frames in
+       flight and reports them in ABORTED and by ``irq``.
+     - ``+test=core_reset`` checks that ``wm_up_gray`` holds through the reset and changes one bit
+       at a time after it. The four-state reset simulation, planned.
+   * - R4
+     - UpscaledWidth 7680 at denominator 9 gives FrameWidth 6827 and maxX 6831. Luma outputs 7677
+       and 7678 read column 6827 with weights -1 and 2, and chroma 3836 to 3839 read 3414 and 3415,
+       so a row clamped at FrameWidth is wrong there. Denominators 11, 13 and 14 fail alike.
+     - high
+     - CDEF rows carry (MiCols x 4) >> subX samples. stepX and initialSubpelX come from the
+       parameter set.
+     - Model tests ``test_right_edge_reads_past_frame_width`` (6827 to 7680) and
+       ``test_step_x_for_every_denominator``. The cases of
+       ``+test=cases +case=grain_lag3_overlap,csfl_odd,points_zero`` read past FrameWidth at
+       denominators 9, 13, 11 and 14 on narrow frames. No bench case is 7680 wide.
+   * - R5
+     - A 30 um keep-out in a 50 um band leaves 20 um, about 870 usable horizontal tracks after
+       rails and straps, for 732 bus wires and the slice pin escapes. M7 runs north-south and
+       cannot detour over the slices. The clock entry at the middle also fell under the keep-out.
+     - high
+     - Band of 70 um with 40 um free beside the keep-out wherever it goes. Clock entry clear of
+       the keep-out.
+     - Global-route overflow map of the first top placement with the keep-out at its final place,
+       planned.
+   * - R6
+     - Cores 0 and 1 decode frames at denominators 16 and 9 at once, and both send CDEF rows to
+       slice 0, whose only per-frame path was the display-order broadcast.
+     - medium
+     - ``fgp_dist`` sends header transfers with each CDEF row carrying the slot's
+       super-resolution fields.
+     - ``+test=cases +case=two_cores_rows`` (denominators 10 and 15 interleaved row by row). Slice
+       case ``slice_overlap`` (two denominators on ``sr_in``), planned.
+   * - R7
+     - In 4:2:0 the chroma blend is one sample, Round2(old x 23 + g x 22, 5). With old 100 and g
+       -100 it gives 3, and the two-sample 27/17 blend gives 31.
+     - medium
+     - Blend weights per plane.
+     - Model test ``test_chroma_and_luma_blend``. ``+test=cases +case=grain_lag3_overlap``
+       (overlap on, chroma block and stripe edges). Slice case ``slice_overlap``, planned.
+   * - R8
+     - The SoC raises ``ctrl_clk_en`` in cycle k for a control edge at 1 ns. A boundary register
+       moves the edge to 2 ns and leaves the AXI budgets no time, while STA, reading the SDC's
+       phase, still shows slack. The core reset would also stop the control clock.
+     - medium
+     - The pin drives the gate enable directly, with no register and no reset, and the phase
+       convention is stated.
+     - The bench drives ``ctrl_clk_en`` as the SoC does and fails if a register port output changes
+       at a core edge that is not a control edge, in all runs. ``+test=axi``. Generated clock with
+       edges 1, 2 and 5 in the functional SDC, timed by sign-off.
+   * - R9
+     - (5,618 + 2,600) / 15,192 = 54.1% at synthesis, but scan, tree, repair and about 2,700 SRAM
+       hold buffers add 20 to 40% by routing, giving 58 to 61%.
+     - medium
+     - Judge utilization on the routed slice at 54% within 2 points, and size the core from the
+       synthesized area x 1.3 (about 80 x 208 um).
+     - The utilization check script on the final routed slice, planned.
+   * - R10
+     - Scaled from measured drops, the top over the slices reads 1.7 to 2.0% against a 2% share,
+       while a slice fed at its M6 pins needs about 0.2% of its 1%.
+     - medium
+     - Split 2.5% top and 0.5% slice, with the SRAM power figures added to the model's power.
+     - ``signoff`` ir at both levels with the bump model of the integration notes, planned.
+   * - R11
+     - A view written with ``set_driving_cell`` reads each arc about 25 ps late. A band packer fed
+       by a slice port register then shows about 23 ps more hold slack at the top than flat, so a
+       path that fails flat by 13 ps passes.
+     - medium
+     - Views from the routed slice, one corner a session, without a driving cell. Flat skew is
+       measured and trimmed after the top tree, and the slice keeps 5 ps of hold margin.
+     - The flat timing script at both corners, planned.
+   * - R12
+     - Chroma row c was released at count c + 1 but needs luma rows up to 2c + 1. A frame shown
+       more than about 15 of its core's frames later sees (wm - base) mod 2^16 wrap below its rows
+       and blocks.
+     - medium
+     - Release rules per stream, and a sticky decoded bit per slot.
+     - ``+test=edge`` (count raised one row at a time, CDEF rows in decode order) and ``+test=late``
+       (count wrapped past the frame before its final rows), both with the bench's check that no
+       row leaves before its release. Model test ``test_watermark_gate``.
+   * - R13
+     - A core releases 64 rows at a time (one superblock row, two 32-row bands), so routing CDEF
+       rows by band kept at most two slices busy (2 Gsamples/s) and rows finished far out of order.
+     - medium
+     - CDEF rows routed by row & 3.
+     - ``+test=paced +case=workload`` fails below 3,800 samples/us with release in 64-row steps
+       (``FIGURE upscale_paced_msps``). ``+test=workload`` prints ``FIGURE upscale_msps``.
+   * - N1
+     - A ready that is high while the logic behind it is in reset takes a transfer that is lost.
+     - low
+     - ``*_ready`` and ``*_valid`` are low from the cycle the reset reaches the logic behind them.
+     - ``+test=core_reset`` checks the stream readys and valids low through a core reset and offers
+       beats in the first cycle after it. ``+test=ctrl_reset`` checks the AXI readys, valids and
+       ``irq`` low through a control reset, with a read and a write in the first control cycle
+       after it.
+   * - N2
+     - An AXI window access during a core reset meets parameter and Gaussian logic that is in
+       reset and cannot complete it.
+     - low
+     - Window accesses and commands during a core reset return SLVERR.
+     - ``+test=core_reset`` (parameter and Gaussian window reads and a Gaussian write, a command).
+   * - N3
+     - A control-domain pulse lasts 2 ns and is seen by two core edges, so a command acts twice.
+     - low
+     - Core-domain consumers act only at the edge where the control phase is high.
+     - ``+test=axi`` (eight pushes fill the display queue to eight, a ninth is refused).
+   * - N4
+     - At width 101 the last group of an even final row holds luma sample 100 alone, and the chroma
+       scaling index needs lumaNextX clamped to 100.
+     - low
+     - Last group Y, Cb, Cr, and lumaNextX clamps.
+     - Model test ``test_final_row_layout``. ``+test=cases +case=grain_lag3_overlap,csfl_odd``
+       (widths 101 and 77).
+   * - N5
+     - A frame of 96 rows or fewer has no band for slice 3 (70 rows give bands 0 to 2), and a slice
+       that waits for its last row does not report the frame as finished.
+     - low
+     - Such a slice counts as finished and asks for the next load at once.
+     - ``+test=cases +case=grain_lag3_overlap,eight_slots`` (70 rows, and 40 to 48 rows).
+   * - N6
+     - A frame that is never upscaled, or is pushed for display twice, has no event at which the
+       unit could free its slot.
+     - low
+     - Software releases such slots. The interface specification states the rules.
+     - ``+test=axi`` (eight pushes of one slot, a ninth refused, release of a queued slot refused),
+       and the release at the end of each case.
+   * - N7
+     - A grain path over 14 cycles, port registers included, breaks the display pipe's line
+       budget, and the count depends on the slice port width.
+     - low
+     - Budget of 13 of 14 cycles stage by stage, slice ports ``LANES`` samples wide.
+     - Slice testbench assertion of the latency on every sample, and the grain latency script,
+       both planned.
+   * - N8
+     - The 73 x 7 luma words do not fit one 256-word SRAM, the control clock needs a generated
+       clock that STA reads correctly, and shift paths through the clock gates need hold repair.
+     - low
+     - Luma template addressed linearly, 511 words in two SRAMs. ``clk_ctrl`` is generated with
+       edges 1, 2 and 5. The flow's SDC leaves ``scan_en`` free for hold repair.
+     - Model test ``test_template_words`` and the grain cases of ``+test=cases``. Scan shift
+       simulation through every chain, planned.
+
+Not adopted
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - point
+     - reason
+   * - upscaling the deblocked stripe-boundary rows that loop restoration reads
+     - outside the requirements. The cores upscale those rows, as the integration notes state.
+   * - nine frames in flight on four cores
+     - the requirements fix eight parameter slots. The integration notes state the limit.
+   * - raising the cell ceilings above twice the estimate
+     - they stay at twice the estimate, and the README reports the count against the 20,000 and
+       18,000 estimates.
