@@ -539,8 +539,11 @@ A stream transfer is either a header (``head`` 1) or ``LANES`` samples (``LANES`
    * - ``fg_out``
      - H0 = tag, then the grained samples in the same order
 
-With ``fg_out_ready`` high, each grained sample leaves ``fg_out`` the same number of cycles after it
-was taken on ``fg_in``, at most 14.
+With ``fg_out_ready`` high, each grained sample leaves ``fg_out`` exactly 13 cycles after it was
+taken on ``fg_in`` (the limit is 14). Under backpressure the whole grain path stalls together.
+``fg_in_ready`` drops for one cycle after each header while the slice checks the row's grain
+position, and for about 12 cycles before the first row of a frame. A row that is not the next row
+of the slice's bands is accepted, at the cost of restarting the grain fetch.
 
 ``bc_req`` is high from reset, and again after the slice has sent the last sample of its last row
 of the loaded frame. The slice's bands are ``slice_id``, ``slice_id + 4`` and so on below
