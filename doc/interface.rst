@@ -573,7 +573,9 @@ backpressure:
      - Cr template, same layout
 
 A template word holds twelve 10-bit two's complement samples, sample ``i`` in bits ``10i+9:10i`` for
-column ``12k + i``. Columns beyond the template width (82 for luma, 44 for chroma) are zero. Each
+column ``12k + i``. Columns beyond the template width (82 for luma, 44 for chroma) are zero. Template rows 0 to 2
+and the three outer columns on each side hold unfiltered noise, which can reach +512 and is then
+stored as 0x200. Slices never read those samples. Each
 scaling slope is the ``delta`` of the Scaling lookup initialization process for the segment between
 points ``i`` and ``i + 1``, as a 25-bit two's complement number, and unused entries are zero. Final
 rows are accepted only while a frame is loaded.
