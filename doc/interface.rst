@@ -202,7 +202,10 @@ slices may interleave beat by beat.
 Final luma row ``r`` and its chroma are grained by slice ``(r >> 5) & 3``, so each slice owns every
 fourth 32-row band. The rows bound for one slice must arrive whole, in increasing row order within
 a frame, and frame by frame in display queue order. Rows bound for different slices may interleave
-beat by beat, so one slice can start frame N+1 while another still works on frame N. A producer that interleaves the four bands beat by beat is served at the full
+beat by beat, so one slice can start frame N+1 while another still works on frame N. A row of
+frame N+2 may be offered only after every beat of frame N has been taken. The templates of N+2 are
+built only after every slice has loaded N+1, so a row of N+2 offered earlier would block the rows of
+N behind it, and the stream would deadlock. A producer that interleaves the four bands beat by beat is served at the full
 rate of four samples a cycle. A producer that sends whole bands in turn is served at one slice's
 rate, one sample a cycle. Frame N+1 may follow frame N directly.
 
@@ -471,7 +474,8 @@ Where requests meet
        of a slot whose rows are still in flight is allowed and their output is undefined
    * - template load and a slice at work
      - a slice is loaded only after it has finished every row of its bands of the frame before,
-       so no load overlaps grain work; a slice never waits for another slice's load
+       so no load overlaps grain work; every slice that asks when a load starts takes the same
+       pass of the bus, and a slice that asks later waits at most one load (827 cycles)
    * - generation of frame N+2 and the slices' copies of N+1
      - generation of N+2 starts only after all four slices have loaded N+1
    * - watermark release and the row of a slot not committed

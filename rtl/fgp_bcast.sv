@@ -34,11 +34,10 @@ module fgp_bcast
 
   logic [3:0]       eligible;
   logic             load_start;
-  logic [1:0]       load_slice;
   logic             read_last;
-  logic [1:0]       read_slice;
+  logic [3:0]       read_mask;
   logic             pipe_valid;
-  logic [1:0]       pipe_slice;
+  logic [3:0]       pipe_mask;
   logic [1:0]       pipe_sel;
   logic [8:0]       pipe_addr;
   logic             pipe_last;
@@ -57,14 +56,8 @@ module fgp_bcast
   assign eligible = request_q & seen_low & ~has_set & {4{set_valid}};
   assign load_start = (!mst_rd_en || read_last) && eligible != 4'd0;
 
-  always_comb begin
-    load_slice = 2'd0;
-    for (int k = 3; k >= 0; k--) begin
-      if (eligible[k]) begin
-        load_slice = 2'(k);
-      end
-    end
-  end
+  // every slice that asks when a load starts takes the same pass of the bus; a slice that asks
+  // later waits for the next pass, at most one load
 
   // slice state
   always_ff @(posedge clk_core) begin
@@ -74,19 +67,19 @@ module fgp_bcast
       has_set <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (load_start && load_slice == 2'(k)) begin
+        if (load_start && eligible[k]) begin
           seen_low[k] <= 1'b0;
         end else if (!request_q[k]) begin
           seen_low[k] <= 1'b1;
         end
-        if (mst_rd_en && read_last && read_slice == 2'(k)) begin
+        if (mst_rd_en && read_last && read_mask[k]) begin
           holding[k] <= 1'b1;
         end else if (finished[k]) begin
           holding[k] <= 1'b0;
         end
         if (!set_valid) begin
           has_set[k] <= 1'b0;
-        end else if (mst_rd_en && read_last && read_slice == 2'(k)) begin
+        end else if (mst_rd_en && read_last && read_mask[k]) begin
           has_set[k] <= 1'b1;
         end
       end
@@ -95,7 +88,7 @@ module fgp_bcast
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
-      if (load_start && load_slice == 2'(k)) begin
+      if (load_start && eligible[k]) begin
         held_slot[k] <= set_slot;
       end
     end
@@ -161,7 +154,7 @@ module fgp_bcast
     if (load_start) begin
       mst_rd_sel <= BC_PARAMS;
       mst_rd_addr <= 9'd0;
-      read_slice <= load_slice;
+      read_mask <= eligible;
     end else if (mst_rd_en) begin
       if (mst_rd_sel == BC_PARAMS && mst_rd_addr == 9'(SLICE_PARAM_WORDS - 1)) begin
         mst_rd_sel <= BC_LUMA;
@@ -189,7 +182,7 @@ module fgp_bcast
 
   always_ff @(posedge clk_core) begin
     if (mst_rd_en) begin
-      pipe_slice <= read_slice;
+      pipe_mask <= read_mask;
       pipe_sel <= mst_rd_sel;
       pipe_addr <= mst_rd_addr;
       pipe_last <= read_last;
@@ -202,7 +195,7 @@ module fgp_bcast
       bc_valid <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        bc_valid[k] <= pipe_valid && pipe_slice == 2'(k);
+        bc_valid[k] <= pipe_valid && pipe_mask[k];
       end
     end
   end

@@ -1,0 +1,1700 @@
+`timescale 1ns/1ps
+
+module goldeye_fgp_tb;
+
+  import fgp_pkg::*;
+
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_WRITES = 8192;
+  localparam int MAX_ROWS = 16384;
+  localparam int MAX_LINES = 8192;
+  localparam int AXI_LIMIT = 4000;
+  localparam int QUIET_LIMIT = 60000;
+  localparam int TEMPLATE_CYCLES = 44000;
+  localparam int GOAL_MSPS = 3800;
+  localparam int RELEASE_STEP = 64;
+  localparam int EDGE_STEPS = 10;
+  localparam real DECODER_PERIOD = 1.25;
+
+  // stream and table numbers
+  localparam int CDEF = 0;
+  localparam int FIN = 1;
+  localparam int UP = 2;
+  localparam int FG = 3;
+
+  // AXI responses as the bench reports them
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int LOST = -1;
+
+  // watermark release modes
+  localparam int RELEASED = 0;
+  localparam int PACED = 1;
+  localparam int EDGE = 2;
+  localparam int LATE = 3;
+
+  // reset variants
+  localparam int CORE_RESET = 1;
+  localparam int CTRL_RESET = 2;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  logic clk_core = 1'b0;
+  logic ctrl_clk_en = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ctrl_n = 1'b0;
+  int unsigned cycle = 0;
+
+  // row streams
+  logic cdef_valid = 1'b0;
+  wire cdef_ready;
+  logic [127:0] cdef_data = '0;
+  logic [17:0] cdef_user = '0;
+  logic cdef_last = 1'b0;
+  logic fin_valid = 1'b0;
+  wire fin_ready;
+  logic [127:0] fin_data = '0;
+  logic [15:0] fin_user = '0;
+  logic fin_last = 1'b0;
+  wire up_valid;
+  logic up_ready = 1'b0;
+  wire [127:0] up_data;
+  wire [17:0] up_user;
+  wire up_last;
+  wire fg_valid;
+  logic fg_ready = 1'b0;
+  wire [127:0] fg_data;
+  wire [15:0] fg_user;
+  wire fg_last;
+
+  // register port
+  logic axil_awvalid = 1'b0;
+  wire axil_awready;
+  logic [15:0] axil_awaddr = '0;
+  logic axil_wvalid = 1'b0;
+  wire axil_wready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  wire axil_bvalid;
+  logic axil_bready = 1'b0;
+  wire [1:0] axil_bresp;
+  logic axil_arvalid = 1'b0;
+  wire axil_arready;
+  logic [15:0] axil_araddr = '0;
+  wire axil_rvalid;
+  logic axil_rready = 1'b0;
+  wire [31:0] axil_rdata;
+  wire [1:0] axil_rresp;
+  wire irq;
+
+  // watermarks and scan
+  logic [63:0] wm_core_gray = '0;
+  wire [63:0] wm_up_gray;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  goldeye_fgp dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .rst_ctrl_n   (rst_ctrl_n),
+    .ctrl_clk_en  (ctrl_clk_en),
+    .cdef_valid   (cdef_valid),
+    .cdef_ready   (cdef_ready),
+    .cdef_data    (cdef_data),
+    .cdef_user    (cdef_user),
+    .cdef_last    (cdef_last),
+    .fin_valid    (fin_valid),
+    .fin_ready    (fin_ready),
+    .fin_data     (fin_data),
+    .fin_user     (fin_user),
+    .fin_last     (fin_last),
+    .up_valid     (up_valid),
+    .up_ready     (up_ready),
+    .up_data      (up_data),
+    .up_user      (up_user),
+    .up_last      (up_last),
+    .fg_valid     (fg_valid),
+    .fg_ready     (fg_ready),
+    .fg_data      (fg_data),
+    .fg_user      (fg_user),
+    .fg_last      (fg_last),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_araddr  (axil_araddr),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .irq          (irq),
+    .wm_core_gray (wm_core_gray),
+    .wm_up_gray   (wm_up_gray),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run options
+  string test_name = "";
+  string case_list = "";
+  string case_name = "";
+  int wm_mode = RELEASED;
+  int stall_percent = 0;
+  int gap_percent = 0;
+  bit serial_final = 1'b0;
+  bit sorted_cdef = 1'b0;
+  bit check_paced_rate = 1'b0;
+  bit print_figures = 1'b0;
+  bit check_irq_bits = 1'b1;
+  int reset_kind = 0;
+  bit [31:0] random_state = 32'h1234_5678;
+
+  // verdict
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // case files
+  logic [31:0] meta [0:31];
+  logic [48:0] axil_mem [0:MAX_WRITES-1];
+  logic [147:0] cdef_mem [0:MAX_BEATS-1];
+  logic [147:0] fin_mem [0:MAX_BEATS-1];
+  logic [147:0] up_mem [0:MAX_BEATS-1];
+  logic [147:0] fg_mem [0:MAX_BEATS-1];
+  int beat_count [4];
+  int write_count = 0;
+
+  // rows of the four tables; beat_order lists each row's beats together
+  int beat_order [4][MAX_BEATS];
+  int row_count [4];
+  int row_first [4][MAX_ROWS];
+  int row_beats [4][MAX_ROWS];
+  int row_tag [4][MAX_ROWS];
+  int row_slot [4][MAX_ROWS];
+  int row_plane [4][MAX_ROWS];
+  int row_line [4][MAX_ROWS];
+  int row_need [4][MAX_ROWS];
+  int row_slice [4][MAX_ROWS];
+  int row_samples [4][MAX_ROWS];
+
+  // frames by slot, as the case's parameter sets and commits give them
+  logic [7:0] shadow [8][256];
+  bit slot_used [8];
+  bit slot_has_cdef [8];
+  bit slot_has_fin [8];
+  int slot_frame_width [8];
+  int slot_width [8];
+  int slot_height [8];
+  int slot_core [8];
+  int slot_base [8];
+  int decode_order [$];
+  int core_start [4];
+  int core_final [4];
+  bit core_used [4];
+  bit [7:0] case_slots = '0;
+
+  // producers: lane 4*stream+slice holds row numbers in sending order
+  int lane_rows [8][$];
+  int lane_beat [8];
+  int next_lane [2];
+  bit stream_go [2];
+  bit stream_valid [2];
+  bit stream_fire [2];
+  int stream_lane [2];
+  int stream_index [2];
+  int last_input_cycle = 0;
+  int shown_index [8];
+  int shown_beats_left [8];
+  int shown_done = 0;
+  int shown_count = 0;
+
+  // scoreboard
+  int expect_up [int][$];
+  int expect_fg [int][$];
+  int row_progress [4][MAX_ROWS];
+  int received [4];
+  int frame_first [4][8];
+  int band_first [4];
+  int band_last [4];
+  int frame_last [4][8];
+  bit line_done [8][3][MAX_LINES];
+  int next_line [8][3];
+
+  // watermarks
+  int wm_current [4];
+  int wm_target [4];
+  int allowed [4];
+  int wm_count [4];
+  logic [15:0] wm_seen [4];
+  bit wm_fresh = 1'b0;
+  bit wm_hold = 1'b1;
+
+  // monitors
+  bit monitor_on = 1'b0;
+  bit case_busy = 1'b0;
+  int last_progress = 0;
+  int deadline = 0;
+  logic [38:0] axi_seen = '0;
+  bit axi_seen_valid = 1'b0;
+  logic [146:0] up_held = '0;
+  logic [146:0] fg_held = '0;
+  bit up_waiting = 1'b0;
+  bit fg_waiting = 1'b0;
+  int core_quiet_from = -1;
+  int core_quiet_to = -1;
+  int core_span_from = -1;
+  int core_span_to = -1;
+  logic [63:0] wm_steady = '0;
+  int ctrl_quiet_from = -1;
+  int ctrl_quiet_to = -1;
+  bit ctrl_reset_seen = 1'b0;
+
+  // clock, control clock enable and cycle count
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever begin
+      #(period_ns * 0.5);
+      cycle = cycle + 1;
+      clk_core = 1'b1;
+      #(period_ns * 0.25);
+      ctrl_clk_en = cycle[0];
+      #(period_ns * 0.25);
+      clk_core = 1'b0;
+    end
+  end
+
+  // decoder clock: each core's row count moves one step a decoder cycle toward its target
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      wm_current[k] = 0;
+      wm_target[k] = 0;
+    end
+    #0.37;
+    forever begin
+      #(DECODER_PERIOD);
+      for (int k = 0; k < 4; k++) begin
+        if (wm_current[k] < wm_target[k]) wm_current[k] = wm_current[k] + 1;
+        wm_core_gray[16*k +: 16] = to_gray(wm_current[k][15:0]);
+      end
+    end
+  end
+
+  // helpers
+
+  function automatic logic [15:0] to_gray(input logic [15:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [15:0] from_gray(input logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 25) $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
+    if (errors == 25) $display("further failures are counted only");
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fatal(input string message);
+    fail(message);
+    finish_run();
+  endfunction
+
+  function automatic string plane_name(input int plane);
+    return plane == 0 ? "Y" : plane == 1 ? "Cb" : "Cr";
+  endfunction
+
+  function automatic string row_label(input int table_id, input int row);
+    if (table_id == CDEF || table_id == UP)
+      return $sformatf("slot %0d %s row %0d", row_slot[table_id][row], plane_name(row_plane[table_id][row]), row_line[table_id][row]);
+    return $sformatf("slot %0d final row %0d", row_slot[table_id][row], row_line[table_id][row]);
+  endfunction
+
+  function automatic logic [147:0] beat_of(input int table_id, input int index);
+    case (table_id)
+      CDEF: return cdef_mem[index];
+      FIN: return fin_mem[index];
+      UP: return up_mem[index];
+      default: return fg_mem[index];
+    endcase
+  endfunction
+
+  function automatic int tag_of(input int table_id, input logic [147:0] beat);
+    if (table_id == CDEF || table_id == UP) return int'(beat[145:128]);
+    return int'(beat[143:128]);
+  endfunction
+
+  function automatic int high_water(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  // timing points: drive 0.2 of a period after an edge, sample 0.1 before the next
+
+  task automatic core_drive();
+    @(posedge clk_core);
+    #(period_ns * 0.2);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+    #(period_ns * 0.6);
+  endtask
+
+  task automatic ctrl_drive();
+    do @(posedge clk_core); while (cycle[0]);
+    #(period_ns * 0.2);
+  endtask
+
+  task automatic ctrl_sample();
+    do @(posedge clk_core); while (!cycle[0]);
+    #(period_ns * 0.9);
+  endtask
+
+  // case files
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 32; i++) meta[i] = 32'hDEAD_BEEF;
+    $readmemh({folder, "meta.hex"}, meta);
+    if (meta[0] == 32'hDEAD_BEEF || meta[17] == 32'hDEAD_BEEF) fatal($sformatf("%smeta.hex is missing or short", folder));
+    write_count = int'(meta[0]);
+    beat_count[CDEF] = int'(meta[1]);
+    beat_count[FIN] = int'(meta[2]);
+    beat_count[UP] = int'(meta[3]);
+    beat_count[FG] = int'(meta[4]);
+    if (write_count < 1 || write_count > MAX_WRITES - 1) fatal($sformatf("case %s has %0d AXI writes", name, write_count));
+    for (int t = 0; t < 4; t++)
+      if (beat_count[t] < 0 || beat_count[t] > MAX_BEATS - 1) fatal($sformatf("case %s is too large for the bench", name));
+    axil_mem[write_count - 1] = '1;
+    axil_mem[write_count] = '1;
+    $readmemh({folder, "axil.hex"}, axil_mem);
+    if (axil_mem[write_count - 1][48] || !axil_mem[write_count][48]) fatal($sformatf("%saxil.hex does not hold %0d writes", folder, write_count));
+    read_beats(CDEF, {folder, "cdef.hex"});
+    read_beats(FIN, {folder, "fin.hex"});
+    read_beats(UP, {folder, "up_exp.hex"});
+    read_beats(FG, {folder, "fg_exp.hex"});
+  endtask
+
+  task automatic read_beats(input int table_id, input string file);
+    int count;
+    count = beat_count[table_id];
+    if (count == 0) return;
+    case (table_id)
+      CDEF: begin
+        cdef_mem[count - 1] = '1;
+        cdef_mem[count] = '1;
+        $readmemh(file, cdef_mem);
+        if (cdef_mem[count - 1][147] || !cdef_mem[count][147]) fatal($sformatf("%s does not hold %0d beats", file, count));
+      end
+      FIN: begin
+        fin_mem[count - 1] = '1;
+        fin_mem[count] = '1;
+        $readmemh(file, fin_mem);
+        if (fin_mem[count - 1][147] || !fin_mem[count][147]) fatal($sformatf("%s does not hold %0d beats", file, count));
+      end
+      UP: begin
+        up_mem[count - 1] = '1;
+        up_mem[count] = '1;
+        $readmemh(file, up_mem);
+        if (up_mem[count - 1][147] || !up_mem[count][147]) fatal($sformatf("%s does not hold %0d beats", file, count));
+      end
+      default: begin
+        fg_mem[count - 1] = '1;
+        fg_mem[count] = '1;
+        $readmemh(file, fg_mem);
+        if (fg_mem[count - 1][147] || !fg_mem[count][147]) fatal($sformatf("%s does not hold %0d beats", file, count));
+      end
+    endcase
+  endtask
+
+  // parameter sets and commits from the write list
+
+  function automatic int shadow_u16(input int slot, input int offset);
+    return int'({shadow[slot][offset + 1], shadow[slot][offset]});
+  endfunction
+
+  function automatic void read_writes();
+    logic [15:0] address;
+    logic [31:0] data;
+    int slot;
+    case_slots = '0;
+    for (int s = 0; s < 8; s++) begin
+      slot_used[s] = 1'b0;
+      slot_has_cdef[s] = 1'b0;
+      slot_has_fin[s] = 1'b0;
+      for (int b = 0; b < 256; b++) shadow[s][b] = 8'h00;
+    end
+    for (int i = 0; i < write_count; i++) begin
+      address = axil_mem[i][47:32];
+      data = axil_mem[i][31:0];
+      if (address >= PARAM_WINDOW && address < PARAM_WINDOW + 16'h0800) begin
+        slot = int'(address[10:8]);
+        for (int b = 0; b < 4; b++) shadow[slot][int'(address[7:0]) + b] = data[8*b +: 8];
+      end
+      if (address == REG_SLOT_COMMIT) begin
+        slot = int'(data[2:0]);
+        if (slot_used[slot]) fatal($sformatf("case %s commits slot %0d twice", case_name, slot));
+        slot_used[slot] = 1'b1;
+        case_slots[slot] = 1'b1;
+        slot_frame_width[slot] = shadow_u16(slot, PS_FRAME_WIDTH);
+        slot_width[slot] = shadow_u16(slot, PS_UPSCALED_WIDTH);
+        slot_height[slot] = shadow_u16(slot, PS_FRAME_HEIGHT);
+        slot_core[slot] = int'(shadow[slot][PS_WM_CORE][1:0]);
+        slot_base[slot] = shadow_u16(slot, PS_WM_BASE);
+        if (slot_height[slot] < 1 || slot_height[slot] > MAX_LINES) fatal($sformatf("slot %0d height %0d", slot, slot_height[slot]));
+      end
+    end
+  endfunction
+
+  // rows of one table, with routing and release counts; a row is every beat of one tag
+
+  function automatic logic [147:0] row_beat(input int table_id, input int row, input int index);
+    return beat_of(table_id, beat_order[table_id][row_first[table_id][row] + index]);
+  endfunction
+
+  function automatic void build_rows(input int table_id);
+    int row_of_tag [int];
+    int filled [$];
+    logic [147:0] beat;
+    int count;
+    int tag;
+    int row;
+    int slot;
+    int line;
+    int plane;
+    int width;
+    count = 0;
+    for (int i = 0; i < beat_count[table_id]; i++) begin
+      tag = tag_of(table_id, beat_of(table_id, i));
+      if (!row_of_tag.exists(tag)) begin
+        if (count == MAX_ROWS) fatal("too many rows for the bench");
+        row_of_tag[tag] = count;
+        row_tag[table_id][count] = tag;
+        row_beats[table_id][count] = 0;
+        count++;
+      end
+      row_beats[table_id][row_of_tag[tag]]++;
+    end
+    for (int r = 0; r < count; r++) begin
+      row_first[table_id][r] = r == 0 ? 0 : row_first[table_id][r - 1] + row_beats[table_id][r - 1];
+      filled.push_back(0);
+    end
+    for (int i = 0; i < beat_count[table_id]; i++) begin
+      row = row_of_tag[tag_of(table_id, beat_of(table_id, i))];
+      beat_order[table_id][row_first[table_id][row] + filled[row]] = i;
+      filled[row]++;
+    end
+    for (int r = 0; r < count; r++)
+      for (int b = 0; b < row_beats[table_id][r]; b++)
+        if (row_beat(table_id, r, b)[146] != (b == row_beats[table_id][r] - 1))
+          fatal($sformatf("case %s: table %0d, tag %h: last is not on the final beat of the row", case_name, table_id, row_tag[table_id][r]));
+    row_count[table_id] = count;
+    for (int r = 0; r < count; r++) begin
+      tag = row_tag[table_id][r];
+      slot = tag & 7;
+      line = (tag >> 3) & 16'h1FFF;
+      plane = (table_id == CDEF || table_id == UP) ? (tag >> 16) & 3 : 0;
+      if (!slot_used[slot]) fatal($sformatf("case %s: a row of table %0d names slot %0d, which is never committed", case_name, table_id, slot));
+      width = slot_width[slot];
+      row_slot[table_id][r] = slot;
+      row_line[table_id][r] = line;
+      row_plane[table_id][r] = plane;
+      if (table_id == CDEF || table_id == UP) begin
+        row_slice[table_id][r] = line & 3;
+        row_need[table_id][r] = plane == 0 ? line : 2 * line + 1;
+        if (table_id == CDEF) row_samples[table_id][r] = plane == 0 ? 8 * ((slot_frame_width[slot] + 7) / 8) : 4 * ((slot_frame_width[slot] + 7) / 8);
+        else row_samples[table_id][r] = plane == 0 ? width : (width + 1) / 2;
+        if (plane == 3 || line >= (plane == 0 ? slot_height[slot] : (slot_height[slot] + 1) / 2))
+          fatal($sformatf("case %s: %s is outside the frame", case_name, row_label(table_id, r)));
+        if (table_id == CDEF) slot_has_cdef[slot] = 1'b1;
+      end else begin
+        row_slice[table_id][r] = (line >> 5) & 3;
+        row_need[table_id][r] = line[0] ? line : line + 1;
+        row_samples[table_id][r] = line[0] ? width : width + 2 * ((width + 1) / 2);
+        if (line >= slot_height[slot]) fatal($sformatf("case %s: %s is outside the frame", case_name, row_label(table_id, r)));
+        if (table_id == FIN) slot_has_fin[slot] = 1'b1;
+      end
+      if (row_beats[table_id][r] != (row_samples[table_id][r] + 7) / 8)
+        fatal($sformatf("case %s: %s has %0d beats, its length %0d needs %0d", case_name, row_label(table_id, r),
+                        row_beats[table_id][r], row_samples[table_id][r], (row_samples[table_id][r] + 7) / 8));
+    end
+  endfunction
+
+  // frames in decode order and the watermark span of each core
+
+  function automatic void plan_frames();
+    bit listed [8];
+    int slot;
+    int core;
+    decode_order.delete();
+    for (int s = 0; s < 8; s++) listed[s] = 1'b0;
+    for (int r = 0; r < row_count[CDEF]; r++) begin
+      slot = row_slot[CDEF][r];
+      if (!listed[slot]) begin
+        listed[slot] = 1'b1;
+        decode_order.push_back(slot);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      core_used[k] = 1'b0;
+      core_start[k] = 0;
+      core_final[k] = 0;
+    end
+    foreach (decode_order[i]) begin
+      slot = decode_order[i];
+      core = slot_core[slot];
+      if (!core_used[core]) begin
+        core_used[core] = 1'b1;
+        core_start[core] = slot_base[slot];
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (slot_used[s] && !listed[s] && !core_used[slot_core[s]]) begin
+        core_used[slot_core[s]] = 1'b1;
+        core_start[slot_core[s]] = slot_base[s];
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (slot_used[s]) begin
+        core = slot_core[s];
+        slot_base[s] = core_start[core] + ((slot_base[s] - core_start[core]) & 16'hFFFF);
+        core_final[core] = high_water(core_final[core], slot_base[s] + slot_height[s]);
+      end
+    end
+  endfunction
+
+  // scoreboard
+
+  function automatic void arm_scoreboard();
+    expect_up.delete();
+    expect_fg.delete();
+    for (int t = UP; t <= FG; t++) begin
+      received[t] = 0;
+      for (int s = 0; s < 8; s++) begin
+        frame_first[t][s] = -1;
+        frame_last[t][s] = -1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        band_first[k] = -1;
+        band_last[k] = -1;
+      end
+      for (int r = 0; r < row_count[t]; r++) begin
+        row_progress[t][r] = 0;
+        if (t == UP) expect_up[row_tag[t][r]].push_back(r);
+        else expect_fg[row_tag[t][r]].push_back(r);
+      end
+    end
+  endfunction
+
+  function automatic void clear_progress();
+    for (int s = 0; s < 8; s++)
+      for (int p = 0; p < 3; p++) begin
+        next_line[s][p] = 0;
+        for (int n = 0; n < MAX_LINES; n++) line_done[s][p][n] = 1'b0;
+      end
+    for (int k = 0; k < 4; k++) allowed[k] = 0;
+    for (int k = 0; k < 4; k++) refresh_allowed(k);
+  endfunction
+
+  function automatic int frame_prefix(input int slot);
+    int prefix;
+    prefix = next_line[slot][0];
+    if (2 * next_line[slot][1] < prefix) prefix = 2 * next_line[slot][1];
+    if (2 * next_line[slot][2] < prefix) prefix = 2 * next_line[slot][2];
+    return prefix > slot_height[slot] ? slot_height[slot] : prefix;
+  endfunction
+
+  function automatic void refresh_allowed(input int core);
+    int value;
+    int slot;
+    int prefix;
+    value = core_used[core] ? core_start[core] : 0;
+    foreach (decode_order[i]) begin
+      slot = decode_order[i];
+      if (slot_core[slot] == core) begin
+        prefix = frame_prefix(slot);
+        value = slot_base[slot] + prefix;
+        if (prefix < slot_height[slot]) break;
+      end
+    end
+    allowed[core] = high_water(allowed[core], value);
+  endfunction
+
+  function automatic void finish_line(input int row);
+    int slot;
+    int plane;
+    int lines;
+    slot = row_slot[UP][row];
+    plane = row_plane[UP][row];
+    lines = plane == 0 ? slot_height[slot] : (slot_height[slot] + 1) / 2;
+    line_done[slot][plane][row_line[UP][row]] = 1'b1;
+    while (next_line[slot][plane] < lines && line_done[slot][plane][next_line[slot][plane]]) next_line[slot][plane]++;
+    refresh_allowed(slot_core[slot]);
+  endfunction
+
+  function automatic int expected_row(input int table_id, input int tag);
+    if (table_id == UP) return expect_up.exists(tag) && expect_up[tag].size() != 0 ? expect_up[tag][0] : -1;
+    return expect_fg.exists(tag) && expect_fg[tag].size() != 0 ? expect_fg[tag][0] : -1;
+  endfunction
+
+  function automatic void score(input int table_id, input logic [146:0] got);
+    logic [147:0] expected;
+    int tag;
+    int row;
+    int slot;
+    int depth;
+    string name;
+    name = table_id == UP ? "up_ " : "fg_ ";
+    tag = tag_of(table_id, {1'b0, got});
+    received[table_id]++;
+    last_progress = cycle;
+    row = expected_row(table_id, tag);
+    if (row < 0) begin
+      fail($sformatf("%s beat with tag %h is not expected (no row of that tag is outstanding)", name, tag));
+      return;
+    end
+    slot = row_slot[table_id][row];
+    if (frame_first[table_id][slot] < 0) frame_first[table_id][slot] = cycle;
+    frame_last[table_id][slot] = cycle;
+    if (table_id == FG) begin
+      if (band_first[row_slice[FG][row]] < 0) band_first[row_slice[FG][row]] = cycle;
+      band_last[row_slice[FG][row]] = cycle;
+    end
+    if (row_progress[table_id][row] == 0) begin
+      // a row is released when D covers it, or once D reaches the frame height (the decoded bit)
+      depth = wm_current[slot_core[slot]] - slot_base[slot];
+      if (depth <= row_need[table_id][row] && depth < slot_height[slot])
+        fail($sformatf("%s%s left before the watermark released it (row count %0d, needs more than %0d)",
+                       name, row_label(table_id, row), depth, row_need[table_id][row]));
+    end
+    expected = row_beat(table_id, row, row_progress[table_id][row]);
+    if (expected[146:0] != got) begin
+      for (int i = 0; i < 8; i++) begin
+        if (expected[16*i +: 16] != got[16*i +: 16]) begin
+          fail($sformatf("%s%s beat %0d: sample %0d is %0d, the model gives %0d (data %h, expected %h)", name, row_label(table_id, row),
+                         row_progress[table_id][row], 8 * row_progress[table_id][row] + i, got[16*i +: 16], expected[16*i +: 16],
+                         got[127:0], expected[127:0]));
+          break;
+        end
+      end
+      if (expected[146] != got[146])
+        fail($sformatf("%s%s beat %0d: last is %0d, expected %0d", name, row_label(table_id, row), row_progress[table_id][row], got[146], expected[146]));
+    end
+    row_progress[table_id][row]++;
+    if (row_progress[table_id][row] == row_beats[table_id][row]) begin
+      if (table_id == UP) begin
+        void'(expect_up[tag].pop_front());
+        finish_line(row);
+      end else begin
+        void'(expect_fg[tag].pop_front());
+      end
+    end
+  endfunction
+
+  // producers
+
+  function automatic void plan_streams();
+    int lane;
+    int order [$];
+    int key;
+    for (int l = 0; l < 8; l++) begin
+      lane_rows[l].delete();
+      lane_beat[l] = 0;
+    end
+    for (int st = CDEF; st <= FIN; st++) begin
+      next_lane[st] = 0;
+      stream_valid[st] = 1'b0;
+      stream_fire[st] = 1'b0;
+      order.delete();
+      for (int r = 0; r < row_count[st]; r++) order.push_back(r);
+      // decode order: rows sorted by the count that releases them, planes in turn
+      if (st == CDEF && sorted_cdef) begin
+        for (int i = 1; i < order.size(); i++) begin
+          key = order[i];
+          for (int j = i - 1; j >= 0; j--) begin
+            if (4 * row_need[st][order[j]] + row_plane[st][order[j]] <= 4 * row_need[st][key] + row_plane[st][key]) break;
+            order[j + 1] = order[j];
+            order[j] = key;
+          end
+        end
+      end
+      foreach (order[i]) begin
+        lane = 4 * st + ((st == FIN && serial_final) ? 0 : row_slice[st][order[i]]);
+        lane_rows[lane].push_back(order[i]);
+      end
+    end
+    plan_shown();
+  endfunction
+
+  // display order of the frames on the final-row stream, by first appearance
+  function automatic void plan_shown();
+    int count;
+    count = 0;
+    for (int s = 0; s < 8; s++) begin
+      shown_index[s] = -1;
+      shown_beats_left[s] = 0;
+    end
+    for (int r = 0; r < row_count[FIN]; r++) begin
+      if (shown_index[row_slot[FIN][r]] < 0) begin
+        shown_index[row_slot[FIN][r]] = count;
+        count++;
+      end
+      shown_beats_left[shown_index[row_slot[FIN][r]]] += row_beats[FIN][r];
+    end
+    shown_count = count;
+    shown_done = 0;
+  endfunction
+
+  // a slice may start frame N+1 while another works on frame N, but frame N+2 waits until frame N is in,
+  // because its templates are generated only after every slice has loaded N+1
+  function automatic bit row_may_start(input int st, input int row);
+    return st == CDEF || shown_index[row_slot[st][row]] < shown_done + 2;
+  endfunction
+
+  function automatic bit stream_empty(input int st);
+    for (int l = 4 * st; l < 4 * st + 4; l++) if (lane_rows[l].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_stream(input int st);
+    int lane;
+    logic [147:0] beat;
+    if (stream_fire[st]) begin
+      stream_fire[st] = 1'b0;
+      stream_valid[st] = 1'b0;
+      lane = stream_lane[st];
+      if (st == FIN) begin
+        shown_beats_left[shown_index[row_slot[FIN][lane_rows[lane][0]]]]--;
+        while (shown_done < shown_count && shown_beats_left[shown_done] == 0) shown_done++;
+      end
+      lane_beat[lane]++;
+      if (lane_beat[lane] == row_beats[st][lane_rows[lane][0]]) begin
+        void'(lane_rows[lane].pop_front());
+        lane_beat[lane] = 0;
+      end
+    end
+    if (!stream_valid[st] && stream_go[st] && !(gap_percent != 0 && chance(gap_percent))) begin
+      for (int i = 0; i < 4; i++) begin
+        lane = 4 * st + (next_lane[st] + i) % 4;
+        if (lane_rows[lane].size() != 0 && (lane_beat[lane] != 0 || row_may_start(st, lane_rows[lane][0]))) begin
+          stream_lane[st] = lane;
+          stream_index[st] = beat_order[st][row_first[st][lane_rows[lane][0]] + lane_beat[lane]];
+          stream_valid[st] = 1'b1;
+          next_lane[st] = (lane + 1) % 4;
+          break;
+        end
+      end
+    end
+    beat = stream_valid[st] ? beat_of(st, stream_index[st]) : '0;
+    if (st == CDEF) begin
+      cdef_valid = stream_valid[st];
+      cdef_last = beat[146];
+      cdef_user = beat[145:128];
+      cdef_data = beat[127:0];
+    end else begin
+      fin_valid = stream_valid[st];
+      fin_last = beat[146];
+      fin_user = beat[143:128];
+      fin_data = beat[127:0];
+    end
+  endfunction
+
+  // paced release: a core's next 64 rows are released once a row that needs them has been taken
+  function automatic void head_taken(input int st, input int row);
+    int slot;
+    int core;
+    if (wm_mode != PACED) return;
+    slot = row_slot[st][row];
+    core = slot_core[slot];
+    while (wm_target[core] - slot_base[slot] <= row_need[st][row] && wm_target[core] - slot_base[slot] < slot_height[slot] &&
+           wm_target[core] < core_final[core]) begin
+      wm_target[core] = wm_target[core] + RELEASE_STEP;
+      if (wm_target[core] > core_final[core]) wm_target[core] = core_final[core];
+    end
+  endfunction
+
+  // cycle work
+
+  always @(posedge clk_core) begin
+    #(period_ns * 0.2);
+    drive_stream(CDEF);
+    drive_stream(FIN);
+    up_ready = stall_percent == 0 || cycle % 512 < 128 || !chance(stall_percent);
+    fg_ready = stall_percent == 0 || cycle % 512 < 128 || !chance(stall_percent);
+    #(period_ns * 0.7);
+    sample_ports();
+  end
+
+  function automatic void sample_ports();
+    int lane;
+    logic [38:0] axi_now;
+    stream_fire[CDEF] = stream_valid[CDEF] && cdef_valid && cdef_ready;
+    stream_fire[FIN] = stream_valid[FIN] && fin_valid && fin_ready;
+    for (int st = CDEF; st <= FIN; st++) begin
+      if (stream_fire[st]) begin
+        lane = stream_lane[st];
+        last_progress = cycle;
+        last_input_cycle = cycle;
+        if (lane_beat[lane] == 0) head_taken(st, lane_rows[lane][0]);
+      end
+    end
+    if (!monitor_on) return;
+
+    // output beats and their hold while not taken
+    if (up_valid && up_ready) score(UP, {up_last, up_user, up_data});
+    if (fg_valid && fg_ready) score(FG, {fg_last, 2'b00, fg_user, fg_data});
+    if (!(int'(cycle) >= core_span_from && int'(cycle) <= core_span_to)) begin
+      if (up_waiting && (!up_valid || up_held != {up_last, up_user, up_data}))
+        fail("up_ dropped or changed a beat that was not taken");
+      if (fg_waiting && (!fg_valid || fg_held != {fg_last, 2'b00, fg_user, fg_data}))
+        fail("fg_ dropped or changed a beat that was not taken");
+    end
+    up_waiting = up_valid && !up_ready;
+    fg_waiting = fg_valid && !fg_ready;
+    up_held = {up_last, up_user, up_data};
+    fg_held = {fg_last, 2'b00, fg_user, fg_data};
+
+    check_watermarks();
+
+    // register port outputs leave control-clock flops, so no core edge between control edges moves them
+    axi_now = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rdata, axil_rresp, irq};
+    if (axi_seen_valid && cycle[0] && axi_now != axi_seen)
+      fail($sformatf("register port outputs changed at core edge %0d, which is not a control clock edge", cycle));
+    axi_seen = axi_now;
+    axi_seen_valid = 1'b1;
+    if (axil_awready != axil_wready) fail("awready and wready differ; AW and W must be taken together");
+
+    // reset windows
+    if (int'(cycle) >= core_quiet_from && int'(cycle) <= core_quiet_to) begin
+      if (cdef_ready || fin_ready || up_valid || fg_valid)
+        fail($sformatf("core reset: cdef_ready %0d fin_ready %0d up_valid %0d fg_valid %0d, all must be low",
+                       cdef_ready, fin_ready, up_valid, fg_valid));
+      if (int'(cycle) == core_quiet_from) wm_steady = wm_up_gray;
+      else if (wm_up_gray != wm_steady) fail($sformatf("core reset alone moved wm_up_gray from %h to %h", wm_steady, wm_up_gray));
+    end
+    if (int'(cycle) >= ctrl_quiet_from && int'(cycle) <= ctrl_quiet_to) begin
+      if (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid || irq)
+        fail("control reset: AXI ready and valid outputs and irq must be low");
+    end
+
+    if (wm_mode == PACED && case_busy && int'(cycle) - last_input_cycle > 256) begin
+      for (int k = 0; k < 4; k++) begin
+        if (wm_target[k] < core_final[k]) begin
+          wm_target[k] = wm_target[k] + RELEASE_STEP;
+          if (wm_target[k] > core_final[k]) wm_target[k] = core_final[k];
+        end
+      end
+      last_input_cycle = cycle;
+    end
+
+    if (case_busy && int'(cycle) - last_progress > QUIET_LIMIT)
+      fatal($sformatf("no transfer on any port for %0d cycles (up_ %0d of %0d beats, fg_ %0d of %0d)", QUIET_LIMIT,
+                      received[UP], beat_count[UP], received[FG], beat_count[FG]));
+    if (deadline > 0 && int'(cycle) > deadline) fatal($sformatf("watchdog: test %s did not finish by cycle %0d", test_name, deadline));
+  endfunction
+
+  // upscaled watermarks: one count a cycle, forward only, never past the rows that have left up_
+
+  function automatic void check_watermarks();
+    logic [15:0] gray;
+    logic [15:0] value;
+    int step;
+    if (wm_hold) return;
+    for (int k = 0; k < 4; k++) begin
+      gray = wm_up_gray[16*k +: 16];
+      value = from_gray(gray);
+      if (wm_fresh) begin
+        if (value != 16'd0) fail($sformatf("wm_up_gray of core %0d is %0d after both resets, expected 0", k, value));
+        wm_count[k] = 0;
+      end else begin
+        step = int'(value - wm_seen[k]);
+        if ($countones(gray ^ to_gray(wm_seen[k])) > 1)
+          fail($sformatf("wm_up_gray of core %0d changed %0d bits in one cycle (%h to %h)", k, $countones(gray ^ to_gray(wm_seen[k])), to_gray(wm_seen[k]), gray));
+        else if (step > 1)
+          fail($sformatf("wm_up_gray of core %0d went from %0d to %0d; it may only step forward by one", k, wm_seen[k], value));
+        wm_count[k] = wm_count[k] + (step > 32767 ? step - 65536 : step);
+        if (wm_count[k] > allowed[k])
+          fail($sformatf("wm_up_gray of core %0d counts %0d, ahead of the rows that have left up_ (%0d)", k, wm_count[k], allowed[k]));
+      end
+      wm_seen[k] = value;
+    end
+    wm_fresh = 1'b0;
+  endfunction
+
+  // register port: one engine for writes and one for reads, so that both channels can be busy together
+
+  logic [15:0] write_address = '0;
+  logic [31:0] write_value = '0;
+  logic [3:0] write_strobe = '0;
+  int write_asked = 0;
+  int write_served = 0;
+  int write_response = 0;
+  logic [15:0] read_address = '0;
+  logic [31:0] read_data = '0;
+  int read_asked = 0;
+  int read_served = 0;
+  int read_response = 0;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (write_asked != write_served);
+      ctrl_drive();
+      axil_awaddr = write_address;
+      axil_wdata = write_value;
+      axil_wstrb = write_strobe;
+      axil_awvalid = 1'b1;
+      axil_wvalid = 1'b1;
+      axil_bready = 1'b1;
+      write_response = LOST;
+      waited = 0;
+      do begin
+        ctrl_sample();
+        waited++;
+        if (waited > AXI_LIMIT) fatal($sformatf("write to %h was not taken within %0d control cycles", write_address, AXI_LIMIT));
+      end while (!axil_awready && !ctrl_reset_seen);
+      if (!ctrl_reset_seen) begin
+        last_progress = cycle;
+        ctrl_drive();
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        waited = 0;
+        do begin
+          ctrl_sample();
+          waited++;
+          if (waited > AXI_LIMIT) fatal($sformatf("write to %h got no response within %0d control cycles", write_address, AXI_LIMIT));
+        end while (!axil_bvalid && !ctrl_reset_seen);
+        if (!ctrl_reset_seen) write_response = int'(axil_bresp);
+        last_progress = cycle;
+      end
+      if (ctrl_reset_seen) begin
+        ctrl_drive();
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_bready = 1'b0;
+      end
+      write_served = write_asked;
+    end
+  end
+
+  initial begin
+    int waited;
+    forever begin
+      wait (read_asked != read_served);
+      ctrl_drive();
+      axil_araddr = read_address;
+      axil_arvalid = 1'b1;
+      axil_rready = 1'b1;
+      read_response = LOST;
+      read_data = '0;
+      waited = 0;
+      do begin
+        ctrl_sample();
+        waited++;
+        if (waited > AXI_LIMIT) fatal($sformatf("read of %h was not taken within %0d control cycles", read_address, AXI_LIMIT));
+      end while (!axil_arready && !ctrl_reset_seen);
+      if (!ctrl_reset_seen) begin
+        last_progress = cycle;
+        ctrl_drive();
+        axil_arvalid = 1'b0;
+        waited = 0;
+        do begin
+          ctrl_sample();
+          waited++;
+          if (waited > AXI_LIMIT) fatal($sformatf("read of %h got no data within %0d control cycles", read_address, AXI_LIMIT));
+        end while (!axil_rvalid && !ctrl_reset_seen);
+        if (!ctrl_reset_seen) begin
+          read_data = axil_rdata;
+          read_response = int'(axil_rresp);
+        end
+        last_progress = cycle;
+      end
+      if (ctrl_reset_seen) begin
+        ctrl_drive();
+        axil_arvalid = 1'b0;
+        axil_rready = 1'b0;
+      end
+      read_served = read_asked;
+    end
+  end
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output int response);
+    write_address = address;
+    write_value = data;
+    write_strobe = strobe;
+    write_asked++;
+    wait (write_served == write_asked);
+    response = write_response;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output int response);
+    read_address = address;
+    read_asked++;
+    wait (read_served == read_asked);
+    data = read_data;
+    response = read_response;
+  endtask
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, input int expected, input string what);
+    int response;
+    axi_write(address, data, strobe, response);
+    if (response != expected) fail($sformatf("%s: write of %h to %h answered %0d, expected %0d", what, data, address, response, expected));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask, input int expected_response, input string what);
+    logic [31:0] data;
+    int response;
+    axi_read(address, data, response);
+    if (response != expected_response) fail($sformatf("%s: read of %h answered %0d, expected %0d", what, address, response, expected_response));
+    else if ((data & mask) != (expected & mask)) fail($sformatf("%s: read of %h gave %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  task automatic read_value(input logic [15:0] address, output logic [31:0] data);
+    int response;
+    axi_read(address, data, response);
+    if (response != OKAY) fail($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  // poll a register until the masked value matches
+  task automatic read_until(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask, input int tries, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < tries; i++) begin
+      read_value(address, data);
+      if ((data & mask) == (expected & mask)) return;
+    end
+    fail($sformatf("%s: %h still reads %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  // register scripts: W writes, R reads, P polls until the value matches, I checks irq
+
+  byte step_kind [$];
+  logic [15:0] step_address [$];
+  logic [31:0] step_data [$];
+  logic [31:0] step_mask [$];
+  logic [3:0] step_strobe [$];
+  int step_response [$];
+  string step_what [$];
+
+  function automatic void step(input byte kind, input logic [15:0] address, input logic [31:0] data, input logic [31:0] mask,
+                               input logic [3:0] strobe, input int response, input string what);
+    step_kind.push_back(kind);
+    step_address.push_back(address);
+    step_data.push_back(data);
+    step_mask.push_back(mask);
+    step_strobe.push_back(strobe);
+    step_response.push_back(response);
+    step_what.push_back(what);
+  endfunction
+
+  function automatic void write_step(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, input int response, input string what);
+    step("W", address, data, 32'h0, strobe, response, what);
+  endfunction
+
+  function automatic void read_step(input logic [15:0] address, input logic [31:0] data, input logic [31:0] mask, input int response, input string what);
+    step("R", address, data, mask, 4'h0, response, what);
+  endfunction
+
+  function automatic void poll_step(input logic [15:0] address, input logic [31:0] data, input logic [31:0] mask, input string what);
+    step("P", address, data, mask, 4'h0, OKAY, what);
+  endfunction
+
+  function automatic void irq_step(input bit level, input string what);
+    step("I", 16'h0, {31'h0, level}, 32'h1, 4'h0, OKAY, what);
+  endfunction
+
+  task automatic run_steps();
+    while (step_kind.size() != 0) begin
+      case (step_kind[0])
+        "W": write_expect(step_address[0], step_data[0], step_strobe[0], step_response[0], step_what[0]);
+        "R": read_expect(step_address[0], step_data[0], step_mask[0], step_response[0], step_what[0]);
+        "P": read_until(step_address[0], step_data[0], step_mask[0], 40, step_what[0]);
+        default: begin
+          // irq is a control-clock flop behind the status registers, so it is judged two control cycles later
+          ctrl_drive();
+          ctrl_drive();
+          if (irq != step_data[0][0]) fail($sformatf("%s: irq is %0d", step_what[0], irq));
+        end
+      endcase
+      void'(step_kind.pop_front());
+      void'(step_address.pop_front());
+      void'(step_data.pop_front());
+      void'(step_mask.pop_front());
+      void'(step_strobe.pop_front());
+      void'(step_response.pop_front());
+      void'(step_what.pop_front());
+    end
+  endtask
+
+  // case phases
+
+  task automatic reset_both();
+    monitor_on = 1'b0;
+    case_busy = 1'b0;
+    wm_hold = 1'b1;
+    core_drive();
+    #(period_ns * 0.4);
+    rst_core_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    stream_go[CDEF] = 1'b0;
+    stream_go[FIN] = 1'b0;
+    stream_valid[CDEF] = 1'b0;
+    stream_valid[FIN] = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      wm_current[k] = core_start[k];
+      wm_target[k] = core_start[k];
+    end
+    core_cycles(16);
+    rst_ctrl_n = 1'b1;
+    rst_core_n = 1'b1;
+    core_cycles(8);
+    up_waiting = 1'b0;
+    fg_waiting = 1'b0;
+    axi_seen_valid = 1'b0;
+    wm_fresh = 1'b1;
+    wm_hold = 1'b0;
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic prepare_case(input string name);
+    case_name = name;
+    load_case(name);
+    read_writes();
+    for (int t = 0; t < 4; t++) build_rows(t);
+    for (int r = 0; r < row_count[UP]; r++)
+      if (!slot_has_cdef[row_slot[UP][r]]) fatal($sformatf("case %s expects up_ rows of slot %0d, which has no CDEF rows", name, row_slot[UP][r]));
+    plan_frames();
+    for (int k = 0; k < 4; k++) begin
+      if (meta[10 + k] != (core_used[k] ? core_start[k] & 16'hFFFF : 0) || meta[6 + k] != (core_used[k] ? core_final[k] & 16'hFFFF : 0))
+        fatal($sformatf("case %s: core %0d spans %0d to %0d by its parameter sets, but meta.hex gives %0d to %0d", name, k,
+                        core_start[k], core_final[k], meta[10 + k], meta[6 + k]));
+    end
+    arm_scoreboard();
+    clear_progress();
+    $display("case %s: %0d writes, %0d CDEF beats, %0d final beats, %0d up_ and %0d fg_ beats expected",
+             name, write_count, beat_count[CDEF], beat_count[FIN], beat_count[UP], beat_count[FG]);
+    deadline = int'(cycle) + 100000 + 24 * write_count + 12 * (beat_count[CDEF] + beat_count[FIN] + beat_count[UP] + beat_count[FG]);
+    for (int k = 0; k < 4; k++) deadline += core_final[k] - core_start[k];
+    if (wm_mode == LATE) deadline += 120000;
+    if (wm_mode == EDGE) deadline += 2 * TEMPLATE_CYCLES;
+    if (reset_kind != 0) deadline += deadline - int'(cycle);
+  endtask
+
+  task automatic replay_writes(input bit again);
+    logic [15:0] address;
+    logic [31:0] data;
+    bit gaussian;
+    for (int i = 0; i < write_count; i++) begin
+      address = axil_mem[i][47:32];
+      data = axil_mem[i][31:0];
+      gaussian = address >= GAUSS_WINDOW && address < GAUSS_WINDOW + 16'h1000;
+      // the Gaussian SRAM keeps its contents through a core reset, so a replay leaves it alone
+      if (!(again && gaussian)) write_expect(address, data, 4'hF, OKAY, again ? "replay after core reset" : "case write");
+    end
+  endtask
+
+  task automatic start_streams();
+    plan_streams();
+    case_busy = 1'b1;
+    last_progress = cycle;
+    last_input_cycle = cycle;
+    for (int k = 0; k < 4; k++) begin
+      if (wm_mode == RELEASED || wm_mode == LATE) wm_target[k] = core_final[k];
+      else if (wm_mode == PACED) wm_target[k] = core_start[k] + RELEASE_STEP < core_final[k] ? core_start[k] + RELEASE_STEP : core_final[k];
+    end
+    stream_go[CDEF] = 1'b1;
+    stream_go[FIN] = wm_mode != LATE;
+  endtask
+
+  task automatic wait_outputs();
+    while (received[UP] < beat_count[UP] || received[FG] < beat_count[FG]) core_cycles(1);
+    case_busy = 1'b0;
+    core_cycles(64);
+    if (!stream_empty(CDEF) || !stream_empty(FIN)) fail("all expected outputs arrived before every input beat was taken");
+  endtask
+
+  task automatic finish_case();
+    int waited;
+    bit [7:0] upscaled;
+    bit [7:0] displayed;
+
+    // upscaled watermarks settle on the end of each core's last frame
+    waited = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (!core_used[k]) continue;
+      while (wm_count[k] != allowed[k] && waited < allowed[k] - wm_count[k] + 500) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (wm_count[k] != allowed[k]) fail($sformatf("wm_up_gray of core %0d stopped at %0d; its finished rows give %0d", k, wm_count[k], allowed[k]));
+    end
+
+    // slot states and interrupts, then every slot released
+    upscaled = '0;
+    displayed = '0;
+    for (int s = 0; s < 8; s++) begin
+      upscaled[s] = slot_has_cdef[s];
+      displayed[s] = slot_has_fin[s];
+    end
+    poll_step(REG_SLOT_STATE, {displayed, upscaled, 8'h00, case_slots}, {displayed, upscaled, 8'h00, 8'hFF}, "slot states after the case");
+    read_step(REG_STATUS, 32'h0, 32'h0000_00F1, OKAY, "status after the case");
+    if (check_irq_bits) begin
+      read_step(REG_IRQ_STATUS, {28'h0, 1'b0, |displayed, |upscaled, 1'b0}, 32'hF, OKAY, "interrupt status after the case");
+      if (|displayed || |upscaled) irq_step(1'b1, "irq with enabled status bits set");
+    end
+    write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+    irq_step(1'b0, "irq after every status bit was cleared");
+    for (int s = 0; s < 8; s++) if (case_slots[s]) write_step(REG_SLOT_RELEASE, s, 4'hF, OKAY, "release");
+    read_step(REG_SLOT_STATE, 32'h0, 32'hFF, OKAY, "slot states after release");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "command errors after release");
+    run_steps();
+  endtask
+
+  function automatic int frame_rate(input int table_id);
+    int best;
+    int samples;
+    int most;
+    real window;
+    best = -1;
+    most = 0;
+    for (int s = 0; s < 8; s++) begin
+      samples = 0;
+      for (int r = 0; r < row_count[table_id]; r++) if (row_slot[table_id][r] == s) samples += row_samples[table_id][r];
+      if (samples > most && frame_first[table_id][s] >= 0) begin
+        most = samples;
+        best = s;
+      end
+    end
+    if (best < 0) return 0;
+    window = real'(frame_last[table_id][best] - frame_first[table_id][best] + 1) * period_ns;
+    return int'($floor(real'(most) * 1000.0 / window));
+  endfunction
+
+  task automatic run_case(input string name);
+    prepare_case(name);
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, reset_kind == CORE_RESET ? 32'h1 : 32'hF, 4'hF, OKAY, "interrupt enable");
+    replay_writes(1'b0);
+    start_streams();
+    if (wm_mode == EDGE) release_by_edges();
+    if (wm_mode == LATE) show_late();
+    if (reset_kind == CORE_RESET) core_reset_alone();
+    if (reset_kind == CTRL_RESET) ctrl_reset_alone();
+    wait_outputs();
+    finish_case();
+  endtask
+
+  // chroma release edge: the row count climbs one step at a time with a long dwell at each
+  task automatic release_by_edges();
+    int dwell;
+    int widest;
+    widest = 0;
+    for (int s = 0; s < 8; s++) if (slot_used[s]) widest = high_water(widest, slot_width[s]);
+    dwell = 2 * widest + 300;
+    core_cycles(TEMPLATE_CYCLES);
+    for (int count = 1; count <= EDGE_STEPS; count++) begin
+      for (int k = 0; k < 4; k++) if (core_used[k] && core_start[k] + count <= core_final[k]) wm_target[k] = core_start[k] + count;
+      last_progress = cycle;
+      core_cycles(dwell);
+    end
+    for (int k = 0; k < 4; k++) wm_target[k] = core_final[k];
+  endtask
+
+  // late-shown frame: after decode the count runs on until (count - wm_base) mod 2^16 is 1, then final rows start
+  task automatic show_late();
+    int goal [4];
+    bit moving;
+    while (received[UP] < beat_count[UP]) core_cycles(1);
+    for (int k = 0; k < 4; k++) goal[k] = wm_target[k];
+    for (int s = 0; s < 8; s++)
+      if (slot_has_fin[s] && goal[slot_core[s]] == core_final[slot_core[s]]) goal[slot_core[s]] = slot_base[s] + 65537;
+    for (int k = 0; k < 4; k++) wm_target[k] = high_water(goal[k], wm_target[k]);
+    do begin
+      core_cycles(256);
+      last_progress = cycle;
+      moving = 1'b0;
+      for (int k = 0; k < 4; k++) if (wm_current[k] != wm_target[k]) moving = 1'b1;
+    end while (moving);
+    $display("row counts wrapped past the late frames at cycle %0d", cycle);
+    stream_go[FIN] = 1'b1;
+  endtask
+
+  // resets alone in mid-traffic
+
+  task automatic wait_mid_traffic();
+    while (!(received[FG] >= beat_count[FG] / 3 && (beat_count[FG] != 0 || received[UP] >= beat_count[UP] / 2))) core_cycles(1);
+  endtask
+
+  task automatic core_reset_alone();
+    logic [31:0] data;
+    int response;
+    int fall;
+    int slot;
+
+    // while upscaled rows still leave, so that the watermark counts are moving
+    if (beat_count[UP] != 0) while (received[UP] < beat_count[UP] / 2) core_cycles(1);
+    else wait_mid_traffic();
+    $display("core reset at cycle %0d with %0d up_ and %0d fg_ beats out", cycle, received[UP], received[FG]);
+
+    // asserted between edges, with the producers still offering beats
+    fall = cycle;
+    rst_core_n = 1'b0;
+    core_quiet_from = fall + 4;
+    core_quiet_to = 32'h7FFF_FFFF;
+    core_span_from = fall + 1;
+    core_span_to = 32'h7FFF_FFFF;
+    core_cycles(5);
+    plan_streams();
+    arm_scoreboard();
+
+    // the register port keeps working and the SRAM windows refuse
+    poll_step(REG_STATUS, 32'h1, 32'h1, "status during core reset");
+    read_step(REG_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "identity during core reset");
+    read_step(PARAM_WINDOW, 32'h0, 32'hFFFF_FFFF, SLVERR, "parameter window during core reset");
+    read_step(GAUSS_WINDOW + 16'h0010, 32'h0, 32'hFFFF_FFFF, SLVERR, "Gaussian window during core reset");
+    write_step(GAUSS_WINDOW + 16'h000C, 32'h0, 4'hF, SLVERR, "Gaussian window during core reset");
+    write_step(REG_DISP_PUSH, 32'h0, 4'hF, SLVERR, "command during core reset");
+    read_step(REG_ABORTED, {24'h0, case_slots}, 32'hFF, OKAY, "aborted slots");
+    read_step(REG_IRQ_STATUS, 32'h1, 32'h1, OKAY, "interrupt status during core reset");
+    irq_step(1'b1, "irq after a core reset aborted frames");
+    run_steps();
+    core_cycles(40);
+
+    // released between edges; the producers and a register read meet the first cycle after it
+    rst_core_n = 1'b1;
+    core_quiet_to = cycle + 2;
+    core_span_to = cycle + 3;
+    slot = 0;
+    while (!case_slots[slot]) slot++;
+    axi_read(PARAM_WINDOW + 16'(256 * slot + 4), data, response);
+    if (!((response == SLVERR && data == 32'h0) || (response == OKAY && data == {shadow[slot][7], shadow[slot][6], shadow[slot][5], shadow[slot][4]})))
+      fail($sformatf("parameter window read just after core reset answered %0d with %h", response, data));
+    poll_step(REG_STATUS, 32'h0, 32'h1, "status after core reset");
+    read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slot states after core reset");
+    write_step(REG_IRQ_STATUS, 32'h1, 4'hF, OKAY, "clear the abort interrupt");
+    irq_step(1'b0, "irq after the abort bit was cleared");
+    write_step(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    run_steps();
+
+    // software commits the frames again and the producers resend them
+    replay_writes(1'b1);
+    last_progress = cycle;
+    case_busy = 1'b1;
+  endtask
+
+  task automatic ctrl_reset_alone();
+    logic [31:0] data;
+    int response;
+    int fall;
+    int first_edge;
+    int rise_edge;
+    wait_mid_traffic();
+    $display("control reset at cycle %0d with %0d up_ and %0d fg_ beats out", cycle, received[UP], received[FG]);
+
+    // a read is in flight when the reset arrives
+    fork
+      axi_read(REG_SLOT_STATE, data, response);
+      begin
+        ctrl_drive();
+        core_cycles(0);
+        fall = cycle;
+        rst_ctrl_n = 1'b0;
+        ctrl_reset_seen = 1'b1;
+        first_edge = fall[0] ? fall + 1 : fall + 2;
+        ctrl_quiet_from = first_edge + 6;
+        ctrl_quiet_to = 32'h7FFF_FFFF;
+      end
+    join
+    core_cycles(40);
+    ctrl_reset_seen = 1'b0;
+    rst_ctrl_n = 1'b1;
+    rise_edge = cycle[0] ? cycle + 1 : cycle + 2;
+    ctrl_quiet_to = rise_edge + 3;
+
+    // a read and a write meet the first control cycle after the release
+    fork
+      read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "identity after control reset");
+      write_expect(REG_IRQ_ENABLE, 32'h6, 4'hF, OKAY, "interrupt enable after control reset");
+    join
+    read_step(REG_CTRL, 32'h1, 32'h1, OKAY, "gauss_ready survives a control reset");
+    read_step(REG_IRQ_ENABLE, 32'h6, 32'hF, OKAY, "interrupt enable read back");
+    read_step(REG_ABORTED, 32'h0, 32'hFF, OKAY, "ABORTED after control reset");
+    read_step(REG_SLOT_STATE, {24'h0, case_slots}, 32'hFF, OKAY, "committed slots survive a control reset");
+    run_steps();
+
+    // the core finishes the committed frames without help; events before the reset are not in IRQ_STATUS
+    check_irq_bits = 1'b0;
+  endtask
+
+  // register map, handshakes and commands, ahead of the case itself
+
+  task automatic register_checks(input string name);
+    int slot;
+    int spare;
+    prepare_case(name);
+    for (int k = 0; k < 4; k++) begin
+      core_start[k] = 16'h1234 + 16'h1111 * k;
+      core_final[k] = core_start[k];
+    end
+    reset_both();
+
+    // identity, reset values and unmapped space
+    read_step(REG_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "identity");
+    read_step(REG_CTRL, 32'h0, 32'h1, OKAY, "CTRL after reset");
+    read_step(REG_STATUS, 32'h0, 32'h0000_00F1, OKAY, "status after reset");
+    read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slot states after reset");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'hF, OKAY, "interrupt status after reset");
+    read_step(REG_IRQ_ENABLE, 32'h0, 32'hF, OKAY, "interrupt enable after reset");
+    irq_step(1'b0, "irq after reset");
+    read_step(16'h0050, 32'h0, 32'hFFFF_FFFF, SLVERR, "unmapped read");
+    read_step(16'h3000, 32'h0, 32'hFFFF_FFFF, SLVERR, "unmapped read");
+    read_step(REG_ID + 16'h1, 32'h0, 32'hFFFF_FFFF, SLVERR, "misaligned read");
+    read_step(PARAM_WINDOW + 16'h2, 32'h0, 32'hFFFF_FFFF, SLVERR, "misaligned window read");
+    write_step(16'h0060, 32'h0, 4'hF, SLVERR, "unmapped write");
+    write_step(16'h0800, 32'h0, 4'hF, SLVERR, "unmapped write");
+    write_step(REG_IRQ_ENABLE + 16'h3, 32'hF, 4'hF, SLVERR, "misaligned write");
+    read_step(REG_IRQ_ENABLE, 32'h0, 32'hF, OKAY, "a misaligned write changes nothing");
+    write_step(REG_ID, 32'h0, 4'hF, OKAY, "write to a read-only register");
+    read_step(REG_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "identity after a write to it");
+    read_step(REG_SLOT_COMMIT, 32'h0, 32'hFFFF_FFFF, OKAY, "command registers read as zero");
+    read_step(REG_DISP_PUSH, 32'h0, 32'hFFFF_FFFF, OKAY, "command registers read as zero");
+
+    // byte strobes on the plain registers
+    write_step(REG_CTRL, 32'h1, 4'h0, OKAY, "CTRL without strobes");
+    read_step(REG_CTRL, 32'h0, 32'h1, OKAY, "CTRL ignores a write without strobes");
+    write_step(REG_IRQ_ENABLE, 32'hF, 4'h1, OKAY, "interrupt enable");
+    read_step(REG_IRQ_ENABLE, 32'hF, 32'hF, OKAY, "interrupt enable read back");
+    write_step(REG_IRQ_ENABLE, 32'h0, 4'hE, OKAY, "interrupt enable upper strobes");
+    read_step(REG_IRQ_ENABLE, 32'hF, 32'hF, OKAY, "interrupt enable keeps byte 0");
+    run_steps();
+
+    // AW waits for W
+    ctrl_drive();
+    axil_awaddr = REG_IRQ_ENABLE;
+    axil_awvalid = 1'b1;
+    axil_bready = 1'b1;
+    repeat (6) begin
+      ctrl_sample();
+      if (axil_awready) fail("awready rose before wvalid");
+    end
+    ctrl_drive();
+    axil_wdata = 32'h9;
+    axil_wstrb = 4'hF;
+    axil_wvalid = 1'b1;
+    do ctrl_sample(); while (!axil_awready);
+    ctrl_drive();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    do ctrl_sample(); while (!axil_bvalid);
+    if (axil_bresp != 2'b00) fail("write after a late W was not OKAY");
+    ctrl_drive();
+    axil_bready = 1'b0;
+
+    // a read and a write pending together: the read is served first and sees the old value
+    fork
+      read_expect(REG_IRQ_ENABLE, 32'h9, 32'hF, OKAY, "read pending together with a write");
+      write_expect(REG_IRQ_ENABLE, 32'h8, 4'hF, OKAY, "write pending together with a read");
+    join
+    read_step(REG_IRQ_ENABLE, 32'h8, 32'hF, OKAY, "interrupt enable after the pair");
+
+    // parameter window: low half held, high half writes the word
+    write_step(PARAM_WINDOW + 16'h0728, 32'hA5A5_0F0F, 4'hF, OKAY, "parameter low half");
+    write_step(PARAM_WINDOW + 16'h072C, 32'h1234_5678, 4'hF, OKAY, "parameter high half");
+    read_step(PARAM_WINDOW + 16'h0728, 32'hA5A5_0F0F, 32'hFFFF_FFFF, OKAY, "parameter low half read back");
+    read_step(PARAM_WINDOW + 16'h072C, 32'h1234_5678, 32'hFFFF_FFFF, OKAY, "parameter high half read back");
+    write_step(PARAM_WINDOW + 16'h0728, 32'hFFFF_FFFF, 4'h3, SLVERR, "parameter write without every strobe");
+    write_step(PARAM_WINDOW + 16'h072C, 32'hFFFF_FFFF, 4'h7, SLVERR, "parameter write without every strobe");
+    read_step(PARAM_WINDOW + 16'h0728, 32'hA5A5_0F0F, 32'hFFFF_FFFF, OKAY, "parameter word kept after a refused write");
+    read_step(PARAM_WINDOW + 16'h072C, 32'h1234_5678, 32'hFFFF_FFFF, OKAY, "parameter word kept after a refused write");
+
+    // Gaussian window: three words held, the fourth writes all 128 bits
+    write_step(GAUSS_WINDOW + 16'h0FF0, 32'h0801_07FF, 4'hF, OKAY, "Gaussian word 0");
+    write_step(GAUSS_WINDOW + 16'h0FF4, 32'h0123_0F00, 4'hF, OKAY, "Gaussian word 1");
+    write_step(GAUSS_WINDOW + 16'h0FF8, 32'h0456_0789, 4'hF, OKAY, "Gaussian word 2");
+    write_step(GAUSS_WINDOW + 16'h0FFC, 32'h0ABC_0DEF, 4'hF, OKAY, "Gaussian word 3");
+    read_step(GAUSS_WINDOW + 16'h0FF0, 32'h0801_07FF, 32'hFFFF_FFFF, OKAY, "Gaussian word 0 read back");
+    read_step(GAUSS_WINDOW + 16'h0FF4, 32'h0123_0F00, 32'hFFFF_FFFF, OKAY, "Gaussian word 1 read back");
+    read_step(GAUSS_WINDOW + 16'h0FF8, 32'h0456_0789, 32'hFFFF_FFFF, OKAY, "Gaussian word 2 read back");
+    read_step(GAUSS_WINDOW + 16'h0FFC, 32'h0ABC_0DEF, 32'hFFFF_FFFF, OKAY, "Gaussian word 3 read back");
+    write_step(GAUSS_WINDOW + 16'h0FFC, 32'h0, 4'hE, SLVERR, "Gaussian write without every strobe");
+    read_step(GAUSS_WINDOW + 16'h0FFC, 32'h0ABC_0DEF, 32'hFFFF_FFFF, OKAY, "Gaussian word kept after a refused write");
+
+    // watermark registers
+    for (int k = 0; k < 4; k++) begin
+      read_step(REG_WM_CORE0 + 16'(4 * k), core_start[k], 32'hFFFF, OKAY, $sformatf("WM_CORE of core %0d", k));
+      read_step(REG_WM_UP0 + 16'(4 * k), 32'h0, 32'hFFFF, OKAY, $sformatf("WM_UP of core %0d", k));
+    end
+    run_steps();
+
+    // commands: a first commit, then every error case
+    slot = decode_order.size() != 0 ? decode_order[0] : 0;
+    spare = (slot + 1) % 8;
+    while (case_slots[spare]) spare = (spare + 1) % 8;
+    for (int i = 0; i < write_count; i++)
+      if (axil_mem[i][47:32] >= PARAM_WINDOW + 16'(256 * slot) && axil_mem[i][47:32] < PARAM_WINDOW + 16'(256 * slot + 256))
+        write_step(axil_mem[i][47:32], axil_mem[i][31:0], 4'hF, OKAY, "parameter set");
+    write_step(REG_SLOT_COMMIT, slot, 4'hE, OKAY, "commit without strobe 0");
+    read_step(REG_SLOT_STATE, 32'h0, 32'hFF, OKAY, "a command without strobe 0 does nothing");
+    write_step(REG_SLOT_COMMIT, slot, 4'hF, OKAY, "commit");
+    read_step(REG_SLOT_STATE, 32'h1 << slot, 32'hFF, OKAY, "slot state after commit");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "no command error after a good commit");
+    write_step(REG_SLOT_COMMIT, slot, 4'hF, OKAY, "second commit of a slot");
+    poll_step(REG_IRQ_STATUS, 32'h8, 32'h8, "command error after a second commit");
+    irq_step(1'b1, "irq with the command error enabled");
+    write_step(REG_IRQ_STATUS, 32'h8, 4'hF, OKAY, "clear command error");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "command error cleared");
+    irq_step(1'b0, "irq after the command error was cleared");
+    write_step(REG_SLOT_RELEASE, spare, 4'hF, OKAY, "release of a free slot");
+    poll_step(REG_IRQ_STATUS, 32'h8, 32'h8, "command error after releasing a free slot");
+    write_step(REG_IRQ_STATUS, 32'h8, 4'hF, OKAY, "clear command error");
+    write_step(REG_DISP_PUSH, spare, 4'hF, OKAY, "push of a free slot");
+    poll_step(REG_IRQ_STATUS, 32'h8, 32'h8, "command error after pushing a free slot");
+    write_step(REG_IRQ_STATUS, 32'h8, 4'hF, OKAY, "clear command error");
+
+    // the display queue fills to eight while the Gaussian table is not ready
+    for (int i = 0; i < 8; i++) write_step(REG_DISP_PUSH, slot, 4'hF, OKAY, "push");
+    write_step(REG_DISP_PUSH, slot, 4'hE, OKAY, "push without strobe 0");
+    read_step(REG_STATUS, {21'h0, 3'(slot), 4'd8, 4'h0}, 32'h0000_07F1, OKAY, "full display queue");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "eight pushes are no error");
+    write_step(REG_DISP_PUSH, slot, 4'hF, OKAY, "ninth push");
+    poll_step(REG_IRQ_STATUS, 32'h8, 32'h8, "command error after a ninth push");
+    write_step(REG_IRQ_STATUS, 32'h8, 4'hF, OKAY, "clear command error");
+    write_step(REG_SLOT_RELEASE, slot, 4'hF, OKAY, "release of a queued slot");
+    poll_step(REG_IRQ_STATUS, 32'h8, 32'h8, "command error after releasing a queued slot");
+    read_step(REG_SLOT_STATE, 32'h1 << slot, 32'hFF, OKAY, "a refused release keeps the slot");
+    write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+    write_step(REG_IRQ_ENABLE, 32'h1, 4'hF, OKAY, "interrupt enable");
+    run_steps();
+
+    // a core reset empties the queue and frees the slot
+    core_drive();
+    rst_core_n = 1'b0;
+    core_cycles(30);
+    read_step(REG_ABORTED, 32'h1 << slot, 32'hFF, OKAY, "aborted slots");
+    read_step(REG_IRQ_STATUS, 32'h1, 32'hF, OKAY, "abort interrupt");
+    irq_step(1'b1, "irq after a core reset aborted a frame");
+    run_steps();
+    rst_core_n = 1'b1;
+    poll_step(REG_STATUS, 32'h0, 32'h1, "status after core reset");
+    read_step(REG_STATUS, 32'h0, 32'h0000_00F1, OKAY, "display queue empty after core reset");
+    read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slots free after core reset");
+    write_step(REG_IRQ_STATUS, 32'h1, 4'hF, OKAY, "clear abort");
+    irq_step(1'b0, "irq after the abort bit was cleared");
+    run_steps();
+  endtask
+
+  // test selection
+
+  initial begin
+    string names [$];
+    int start;
+    int seed;
+    for (int t = 0; t < 4; t++) begin
+      row_count[t] = 0;
+      beat_count[t] = 0;
+      received[t] = 0;
+    end
+    for (int st = 0; st < 2; st++) begin
+      stream_go[st] = 1'b0;
+      stream_valid[st] = 1'b0;
+      stream_fire[st] = 1'b0;
+      next_lane[st] = 0;
+      stream_lane[st] = 0;
+      stream_index[st] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      core_start[k] = 0;
+      core_final[k] = 0;
+      core_used[k] = 1'b0;
+      allowed[k] = 0;
+      wm_count[k] = 0;
+      wm_seen[k] = '0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("case=%s", case_list)) case_list = test_name == "workload" ? "workload" : "";
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
+    start = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list[i] == ",") begin
+        if (i > start) names.push_back(case_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
+
+    case (test_name)
+      "workload": print_figures = 1'b1;
+      "paced": begin
+        wm_mode = PACED;
+        check_paced_rate = 1'b1;
+      end
+      "cases": ;
+      "serial": serial_final = 1'b1;
+      "stalls": begin
+        stall_percent = 30;
+        gap_percent = 15;
+      end
+      "edge": begin
+        wm_mode = EDGE;
+        sorted_cdef = 1'b1;
+      end
+      "late": wm_mode = LATE;
+      "core_reset": reset_kind = CORE_RESET;
+      "ctrl_reset": reset_kind = CTRL_RESET;
+      "axi": ;
+      default: fatal($sformatf("unknown test '%s'", test_name));
+    endcase
+    @(posedge clk_core);
+
+    if (test_name == "axi") register_checks(names[0]);
+    foreach (names[i]) run_case(names[i]);
+
+    if (print_figures) begin
+      for (int k = 0; k < 4; k++) $display("slice %0d sent grained beats from cycle %0d to %0d", k, band_first[k], band_last[k]);
+      $display("FIGURE grain_msps %0d", frame_rate(FG));
+      $display("FIGURE upscale_msps %0d", frame_rate(UP));
+    end
+    if (check_paced_rate) begin
+      $display("FIGURE upscale_paced_msps %0d", frame_rate(UP));
+      if (frame_rate(UP) < GOAL_MSPS)
+        fail($sformatf("upscaling with release paced in 64-row steps ran at %0d samples/us, below %0d", frame_rate(UP), GOAL_MSPS));
+    end
+    finish_run();
+  end
+
+endmodule
