@@ -1,0 +1,315 @@
+module fgp_merge_wm (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             wm_rst_n,
+
+  input  logic             row_done,
+  input  logic [17:0]      row_user,
+
+  input  logic [7:0][1:0]  slot_wm_core,
+  input  logic [7:0][15:0] slot_wm_base,
+  input  logic [7:0][12:0] slot_frame_height,
+
+  output logic [3:0][15:0] wm_up_bin,
+  output logic [7:0]       slot_upscaled_set
+);
+
+  localparam logic [13:0] FINISHED = 14'h3FFF;
+
+  logic                   event_valid;
+  logic [17:0]            event_user;
+
+  logic                   update_valid;
+  logic [1:0]             update_core;
+  logic [2:0]             update_slot;
+  logic [1:0]             update_plane;
+  logic [1:0]             update_slice;
+  logic [11:0]            update_next;
+
+  logic [3:0]             cur_valid;
+  logic [3:0][2:0]        cur_slot;
+  logic [3:0][1:0]        cur_epoch;
+  logic [3:0]             advance_request;
+
+  // per core and slice: the frame the slice works on and, per plane, its next unfinished row / 4
+  logic [3:0][3:0]        slice_valid;
+  logic [3:0][3:0][2:0]   slice_slot;
+  logic [3:0][3:0][2:0]   plane_valid;
+  logic [3:0][3:0][2:0][11:0] slice_next;
+  logic [3:0][3:0][2:0]   next_write;
+
+  logic [3:0][3:0]        ahead;
+  logic [3:0][2:0]        ahead_slot;
+  logic [7:0]             upscaled_set;
+
+  logic [1:0]             scan_core;
+  logic [3:0]             scan_item;
+  logic [1:0]             scan_slice;
+  logic [1:0]             scan_plane;
+  logic [13:0]            scan_row;
+  logic [14:0]            scan_value;
+
+  logic                   sum_first;
+  logic                   sum_last;
+  logic [1:0]             sum_core;
+  logic [1:0]             sum_epoch;
+  logic [14:0]            sum_value;
+  logic [14:0]            running_min;
+  logic [14:0]            lowest;
+  logic [1:0]             lowest_epoch;
+  logic [12:0]            lookup_height;
+  logic [15:0]            lookup_base;
+
+  logic                   clip_valid;
+  logic [1:0]             clip_core;
+  logic [1:0]             clip_epoch;
+  logic [14:0]            clip_min;
+  logic                   clip_complete;
+
+  logic                   result_valid;
+  logic [1:0]             result_core;
+  logic [1:0]             result_epoch;
+  logic                   result_complete;
+  logic [15:0]            result_target;
+
+  logic                   apply_valid;
+  logic [1:0]             apply_core;
+  logic [1:0]             apply_epoch;
+  logic                   apply_complete;
+  logic                   apply_forward;
+  logic [15:0]            apply_target;
+  logic [15:0]            advance;
+
+  logic [3:0][15:0]       target;
+  logic [3:0]             step;
+
+  // rows leaving up_, then their core and slot fields
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      update_valid <= 1'b0;
+    end else begin
+      event_valid <= row_done;
+      update_valid <= event_valid && event_user[17:16] != 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_user <= row_user;
+    update_core <= slot_wm_core[event_user[2:0]];
+    update_slot <= event_user[2:0];
+    update_plane <= event_user[17:16];
+    update_slice <= event_user[4:3];
+    update_next <= {1'b0, event_user[15:5]} + 12'd1;
+  end
+
+  // next-row values are written only by their own row reports
+  always_comb begin
+    for (int core = 0; core < 4; core++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int plane = 0; plane < 3; plane++) begin
+          next_write[core][slice][plane] = update_valid && update_core == 2'(core)
+                                           && update_slice == 2'(slice) && update_plane == 2'(plane);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int core = 0; core < 4; core++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int plane = 0; plane < 3; plane++) begin
+          if (next_write[core][slice][plane]) begin
+            slice_next[core][slice][plane] <= update_next;
+          end
+        end
+      end
+    end
+  end
+
+  // a slice that reports a later frame of the same core has finished the current one
+  always_comb begin
+    for (int core = 0; core < 4; core++) begin
+      ahead_slot[core] = cur_slot[core];
+      for (int slice = 0; slice < 4; slice++) begin
+        ahead[core][slice] = slice_valid[core][slice] && slice_slot[core][slice] != cur_slot[core];
+      end
+      for (int slice = 3; slice >= 0; slice--) begin
+        if (ahead[core][slice]) begin
+          ahead_slot[core] = slice_slot[core][slice];
+        end
+      end
+    end
+  end
+
+  // tracking state, reset with the core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= '0;
+      cur_epoch <= '0;
+      advance_request <= '0;
+      slice_valid <= '0;
+      upscaled_set <= '0;
+    end else begin
+      upscaled_set <= '0;
+
+      if (apply_valid && apply_complete && cur_valid[apply_core] && apply_epoch == cur_epoch[apply_core]) begin
+        advance_request[apply_core] <= 1'b1;
+      end
+
+      // a row report wins the cycle and the frame change waits, which only delays the count
+      for (int core = 0; core < 4; core++) begin
+        if (update_valid && update_core == 2'(core)) begin
+          if (!cur_valid[core]) begin
+            cur_valid[core] <= 1'b1;
+            cur_slot[core] <= update_slot;
+            cur_epoch[core] <= cur_epoch[core] + 2'd1;
+            for (int slice = 0; slice < 4; slice++) begin
+              slice_valid[core][slice] <= update_slice == 2'(slice);
+            end
+          end else begin
+            slice_valid[core][update_slice] <= 1'b1;
+          end
+          slice_slot[core][update_slice] <= update_slot;
+          for (int plane = 0; plane < 3; plane++) begin
+            if (update_plane == 2'(plane)) begin
+              plane_valid[core][update_slice][plane] <= 1'b1;
+            end else if (!cur_valid[core] || !slice_valid[core][update_slice]
+                         || slice_slot[core][update_slice] != update_slot) begin
+              plane_valid[core][update_slice][plane] <= 1'b0;
+            end
+          end
+        end else if (advance_request[core]) begin
+          advance_request[core] <= 1'b0;
+          upscaled_set[cur_slot[core]] <= 1'b1;
+          cur_valid[core] <= |ahead[core];
+          cur_slot[core] <= ahead_slot[core];
+          cur_epoch[core] <= cur_epoch[core] + 2'd1;
+          for (int slice = 0; slice < 4; slice++) begin
+            if (!ahead[core][slice]) begin
+              slice_valid[core][slice] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign slot_upscaled_set = upscaled_set;
+
+  // scan of the twelve next-row values of one core at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_core <= 2'd0;
+      scan_item <= 4'd0;
+    end else if (scan_item == 4'd11) begin
+      scan_core <= scan_core + 2'd1;
+      scan_item <= 4'd0;
+    end else begin
+      scan_item <= scan_item + 4'd1;
+    end
+  end
+
+  assign scan_slice = scan_item[1:0];
+  assign scan_plane = scan_item[3:2];
+
+  // a slice not started counts its first row, a slice gone ahead counts as finished
+  always_comb begin
+    scan_row = {slice_next[scan_core][scan_slice][scan_plane], scan_slice};
+    if (!slice_valid[scan_core][scan_slice]) begin
+      scan_row = {12'd0, scan_slice};
+    end else if (slice_slot[scan_core][scan_slice] != cur_slot[scan_core]) begin
+      scan_row = FINISHED;
+    end else if (!plane_valid[scan_core][scan_slice][scan_plane]) begin
+      scan_row = {12'd0, scan_slice};
+    end
+    scan_value = (scan_plane == 2'd0) ? {1'b0, scan_row} : {scan_row, 1'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    sum_first <= scan_item == 4'd0;
+    sum_core <= scan_core;
+    sum_epoch <= cur_epoch[scan_core];
+    sum_value <= scan_value;
+  end
+
+  // min over slices and planes (chroma counted as 2c), clipped to the frame height
+  assign running_min = (sum_first || sum_value < lowest) ? sum_value : lowest;
+
+  always_ff @(posedge clk) begin
+    lowest <= running_min;
+    if (sum_first) begin
+      lowest_epoch <= sum_epoch;
+    end
+    lookup_height <= slot_frame_height[cur_slot[sum_core]];
+    lookup_base <= slot_wm_base[cur_slot[sum_core]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clip_valid <= 1'b0;
+      result_valid <= 1'b0;
+      apply_valid <= 1'b0;
+      sum_last <= 1'b0;
+    end else begin
+      sum_last <= scan_item == 4'd11;
+      clip_valid <= sum_last;
+      result_valid <= clip_valid;
+      apply_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clip_core <= sum_core;
+    clip_epoch <= lowest_epoch;
+    clip_min <= running_min;
+
+    result_core <= clip_core;
+    result_epoch <= clip_epoch;
+    result_complete <= clip_complete;
+    result_target <= lookup_base + {3'd0, clip_complete ? lookup_height : clip_min[12:0]};
+
+    apply_core <= result_core;
+    apply_epoch <= result_epoch;
+    apply_complete <= result_complete;
+    apply_forward <= advance != 16'd0 && !advance[15];
+    apply_target <= result_target;
+  end
+
+  assign clip_complete = clip_min >= {2'd0, lookup_height};
+
+  // a target is taken only ahead of the previous one, so the count never turns back
+  assign advance = result_target - target[result_core];
+
+  always_ff @(posedge clk) begin
+    for (int core = 0; core < 4; core++) begin
+      if (!rst_n) begin
+        target[core] <= wm_up_bin[core];
+      end else if (apply_valid && apply_forward && apply_core == 2'(core)
+                   && cur_valid[core] && apply_epoch == cur_epoch[core]) begin
+        target[core] <= apply_target;
+      end
+    end
+  end
+
+  // the outgoing count steps by one toward the target, so one gray bit changes at a time;
+  // it is cleared only while both resets are asserted
+  always_comb begin
+    for (int core = 0; core < 4; core++) begin
+      step[core] = wm_up_bin[core] != target[core];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wm_rst_n) begin
+      wm_up_bin <= '0;
+    end else begin
+      for (int core = 0; core < 4; core++) begin
+        if (step[core]) begin
+          wm_up_bin[core] <= wm_up_bin[core] + 16'd1;
+        end
+      end
+    end
+  end
+
+endmodule
