@@ -159,16 +159,36 @@ module fgp_grain_apply
     end
   end
 
+  // plane's points, chosen a stage ahead of the segment select to keep the plane mux off its path
+  logic [13:0][7:0] s3_point_value;
+  logic [3:0]       s3_point_count;
+
+  always_comb begin
+    s3_point_value = params.y_value;
+    s3_point_count = params.num_y_points;
+    if (s3_set == SET_CB) begin
+      s3_point_value = {32'b0, params.cb_value};
+      s3_point_count = params.num_cb_points;
+    end else if (s3_set == SET_CR) begin
+      s3_point_value = {32'b0, params.cr_value};
+      s3_point_count = params.num_cr_points;
+    end
+  end
+
   // stage 4, scaling index
   logic        s4_valid;
   logic        s4_head;
   logic        s4_last;
   logic        s4_chroma;
   logic        s4_pass;
-  logic [1:0]  s4_set;
   logic [9:0]  s4_sample;
   logic [9:0]  s4_grain;
   logic [9:0]  s4_index;
+  logic [13:0][7:0] s4_point_value;
+  logic [3:0]  s4_point_count;
+  logic        s4_set_y;
+  logic        s4_set_cb;
+  logic        s4_set_cr;
   logic [9:0]  merged;
   logic [14:0] combined_shifted;
 
@@ -197,7 +217,11 @@ module fgp_grain_apply
       s4_last <= s3_last;
       s4_chroma <= s3_chroma;
       s4_pass <= s3_pass;
-      s4_set <= s3_set;
+      s4_set_y <= s3_set == SET_Y;
+      s4_set_cb <= s3_set == SET_CB;
+      s4_set_cr <= s3_set == SET_CR;
+      s4_point_value <= s3_point_value;
+      s4_point_count <= s3_point_count;
       s4_sample <= s3_sample;
       s4_grain <= s3_grain;
       if (s3_combine) begin
@@ -217,21 +241,11 @@ module fgp_grain_apply
   logic             set_cb;
   logic             set_cr;
 
-  assign set_y = s4_set == SET_Y;
-  assign set_cb = s4_set == SET_CB;
-  assign set_cr = s4_set == SET_CR;
-
-  always_comb begin
-    point_value = params.y_value;
-    point_count = params.num_y_points;
-    if (set_cb) begin
-      point_value = {32'b0, params.cb_value};
-      point_count = params.num_cb_points;
-    end else if (set_cr) begin
-      point_value = {32'b0, params.cr_value};
-      point_count = params.num_cr_points;
-    end
-  end
+  assign set_y = s4_set_y;
+  assign set_cb = s4_set_cb;
+  assign set_cr = s4_set_cr;
+  assign point_value = s4_point_value;
+  assign point_count = s4_point_count;
 
   logic [13:0][7:0]  y_scaling;
   logic [9:0][7:0]   cb_scaling;

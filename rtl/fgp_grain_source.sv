@@ -27,6 +27,7 @@ module fgp_grain_source (
   logic [8:0]            next_addr;
   logic [2:0]            words_left;
   logic [3:0]            pos;
+  logic                  at_last;
   logic                  head_valid;
   logic                  tail_valid;
   logic [11:0][9:0]      head_word;
@@ -35,12 +36,12 @@ module fgp_grain_source (
   logic [1:0]            held;
   logic                  landing;
 
-  assign pop = issue & (pos == 4'd11);
+  assign pop = issue & at_last;
   assign held = {1'b0, head_valid} + {1'b0, tail_valid} + {1'b0, landing};
   assign want = active & (words_left != 3'd0) & (held < 2'd2);
   assign want_addr = next_addr;
 
-  assign ready = head_valid & ((pos != 4'd11) | tail_valid);
+  assign ready = head_valid & (!at_last | tail_valid);
 
   // request and window state
   always_ff @(posedge clk) begin
@@ -75,12 +76,14 @@ module fgp_grain_source (
     if (load) begin
       next_addr <= load_addr;
       pos <= load_pos;
+      at_last <= load_pos == 4'd11;
     end else begin
       if (grant) begin
         next_addr <= next_addr + 9'd1;
       end
       if (issue) begin
         pos <= pop ? 4'd1 : pos + 4'd2;
+        at_last <= !pop && pos == 4'd9;
       end
     end
   end
