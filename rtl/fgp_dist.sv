@@ -171,7 +171,7 @@ module fgp_dist (
     .bus_payload    (fin_bus_payload)
   );
 
-  // final row length: w on odd rows, w + 2*ceil(w/2) on even rows; only its low bits matter
+  // only the low bits of the final row length matter (w on odd rows, w + 2*ceil(w/2) on even rows)
   always_ff @(posedge clk) begin
     fin_width <= slot_upscaled_width[fin_gate_user[2:0]][2:0];
   end

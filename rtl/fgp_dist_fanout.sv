@@ -21,7 +21,7 @@ module fgp_dist_fanout #(
 
   logic [3:0] release_entry;
 
-  // lanes under the slices, all written from the router's register
+  // lanes under the slices, written straight from the gate
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
     fgp_dist_lane #(
       .HEADER_WORDS (HEADER_WORDS)

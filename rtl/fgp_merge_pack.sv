@@ -45,7 +45,7 @@ module fgp_merge_pack #(
   assign sample_in = accept & ~in_head;
   assign complete = sample_in & (in_last | (position == 3'd7));
 
-  // two beat buffers in turn; containers past the count are left stale and zeroed at the port
+  // two beat buffers in turn, whose containers past the count stay stale until the port zeroes them
   always_ff @(posedge clk) begin
     for (int select = 0; select < 2; select++) begin
       for (int sample = 0; sample < 8; sample++) begin

@@ -58,7 +58,7 @@ module fgp_merge_stream #(
     );
   end
 
-  // one bus along the band; the slots keep at most one slice driving it
+  // one bus along the band, driven by one slice a cycle at most
   always_comb begin
     bus_beat = '0;
     for (int slice = 0; slice < 4; slice++) begin
@@ -117,19 +117,24 @@ module fgp_merge_stream #(
     end
   end
 
-  // output port register with a skid, so the port's ready only steers flops
-  fgp_dist_skid #(
-    .WIDTH (80 + USER_W + 1)
-  ) u_port (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (pick_valid),
-    .in_ready  (pick_ready),
-    .in_data   ({pick_beat[BEAT_W-1], pick_beat[80 +: USER_W], pick_samples}),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  ({out_last, out_user, out_samples})
-  );
+  // port register with the landing registers as its skid, so that the port's ready only steers flops
+  assign pick_ready = ~out_valid | out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (pick_ready) begin
+      out_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_ready) begin
+      out_last <= pick_beat[BEAT_W-1];
+      out_user <= pick_beat[80 +: USER_W];
+      out_samples <= pick_samples;
+    end
+  end
 
   always_comb begin
     for (int sample = 0; sample < 8; sample++) begin

@@ -31,7 +31,7 @@ module fgp_merge_wm (
   logic [3:0][1:0]        cur_epoch;
   logic [3:0]             advance_request;
 
-  // per core and slice: the frame the slice works on and, per plane, its next unfinished row / 4
+  // per core and slice, the frame the slice works on and its next unfinished row / 4 in each plane
   logic [3:0][3:0]        slice_valid;
   logic [3:0][3:0][2:0]   slice_slot;
   logic [3:0][3:0][2:0]   plane_valid;
@@ -292,11 +292,11 @@ module fgp_merge_wm (
     end
   end
 
-  // the outgoing count steps by one toward the target, so one gray bit changes at a time;
-  // it is cleared only while both resets are asserted
+  // the outgoing count steps by one toward the target so that one gray bit changes at a time,
+  // holds through a core reset and is cleared only while both resets are asserted
   always_comb begin
     for (int core = 0; core < 4; core++) begin
-      step[core] = wm_up_bin[core] != target[core];
+      step[core] = rst_n && wm_up_bin[core] != target[core];
     end
   end
 

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 designs=("$@")
 [ ${#designs[@]} -eq 0 ] && designs=(goldeye_fgp fgp_slice)
