@@ -224,7 +224,8 @@ binary. A count N means that luma rows below N and chroma rows below N/2 are fin
 
 Each parameter set names its core and that core's count at the frame's start (``wm_base``). For a
 row of slot ``S`` the unit computes ``D = (watermark - wm_base) mod 65536`` and takes the row's first
-beat only when ``S`` is committed and D covers the row:
+beat only when ``S`` is committed and D covers the row. D is read as an unsigned 16-bit number, and
+a D of 32,768 or more means that the core has not reached the frame's start, so no row is released:
 
 .. list-table::
    :header-rows: 1

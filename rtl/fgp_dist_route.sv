@@ -93,7 +93,8 @@ module fgp_dist_route #(
     end
   endgenerate
 
-  // watermark gate, refreshed every cycle while a head beat waits
+  // watermark gate, refreshed every cycle while a head beat waits; a distance in the upper half
+  // means the core has not reached the frame's base yet, so nothing opens
   always_ff @(posedge clk) begin
     seen_count <= wm_core_bin[slot_wm_core[gate_slot]];
     seen_base <= slot_wm_base[gate_slot];
@@ -104,7 +105,7 @@ module fgp_dist_route #(
   assign distance = seen_count - seen_base;
 
   always_ff @(posedge clk) begin
-    open <= seen_committed & (seen_decoded | (distance > threshold));
+    open <= seen_committed & (seen_decoded | (!distance[15] & (distance > threshold)));
   end
 
   // open and the header are valid from the third cycle of a beat at the gate
