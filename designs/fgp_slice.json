@@ -46,7 +46,9 @@
       "+case=slice_overlap +stall=30 +seed=1",
       "+case=slice_two_frames +stall=40 +seed=2",
       "+case=slice_last_band +reset",
-      "+case=slice_no_chroma +reset +stall=20 +seed=3"
+      "+case=slice_no_chroma +reset +stall=20 +seed=3",
+      "+case=slice_sweep",
+      "+case=slice_sweep +stall=30 +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,6 +69,7 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=cases +case=eight_slots",
       "+test=workload +case=workload",
       "+test=paced +case=workload",
       "+test=cases +case=back_to_back",
@@ -79,8 +80,7 @@
       "+test=late +case=grain_lag3_overlap",
       "+test=core_reset +case=back_to_back",
       "+test=ctrl_reset +case=two_cores_rows",
-      "+test=axi +case=grain_border",
-      "+test=cases +case=eight_slots,no_superres,points_zero"
+      "+test=axi +case=grain_border"
     ]
   },
   "spec": "doc/interface.rst",

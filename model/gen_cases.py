@@ -12,6 +12,11 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NUM_CORES = 4
 CORE_FIRST_BASE = (5, 21, 37, 53)
 
+# every point of every plane, for frames whose samples sweep all segments. Cb then indexes its
+# own samples, since cb_mult 192, cb_luma_mult 128 and cb_offset 256 leave a sample unchanged.
+FULL_POINTS = dict(num_y_points=14, num_cb_points=10, num_cr_points=10, cb_mult=192, cb_luma_mult=128,
+                   cb_offset=256)
+
 
 def write_hex(path, values, digits):
     with open(path, "w") as out:
@@ -35,6 +40,13 @@ class Stimulus:
     def chance(self, percent):
         return self.rng.below(100) < percent
 
+    def spread_points(self, count):
+        # evenly spaced with a little jitter, so that every segment is wide
+        first = self.between(0, 15)
+        last = self.between(240, 255)
+        return [first + (last - first) * i // (count - 1) + (self.between(-3, 3) if 0 < i < count - 1 else 0)
+                for i in range(count)]
+
     def points(self, count):
         values = sorted(self.between(0, 255) for _ in range(count))
         while len(set(values)) < count:
@@ -52,6 +64,19 @@ class Stimulus:
                     value = 1023 if self.chance(50) else 0
                 else:
                     value = offset + slope * x + 3 * y + self.between(-90, 90)
+                row.append(superres.clip3(0, 1023, value))
+            plane.append(row)
+        return plane
+
+    def ramps(self, rows, width):
+        # each row sweeps the whole sample range once, starting at a random column
+        plane = []
+        for _ in range(rows):
+            start = self.below(width)
+            row = []
+            for x in range(width):
+                position = (x + start) % width
+                value = 1023 * position // (width - 1) + self.between(-6, 6)
                 row.append(superres.clip3(0, 1023, value))
             plane.append(row)
         return plane
@@ -108,7 +133,15 @@ def grain_params(stimulus, **settings):
     return params
 
 
-def make_frame(stimulus, slot, core, upscaled_width, height, denominator, grain):
+def full_point_params(stimulus, **settings):
+    params = grain_params(stimulus, **FULL_POINTS, **settings)
+    for plane, count in (("y", 14), ("cb", 10), ("cr", 10)):
+        getattr(params, "point_%s_value" % plane)[:count] = stimulus.spread_points(count)
+    params.check()
+    return params
+
+
+def make_frame(stimulus, slot, core, upscaled_width, height, denominator, grain, sweep=False):
     frame_width = superres.downscaled_width(upscaled_width, denominator)
     use_superres = 1 if denominator > superres.SUPERRES_NUM else 0
     assert upscaled_width > frame_width or not use_superres
@@ -120,9 +153,9 @@ def make_frame(stimulus, slot, core, upscaled_width, height, denominator, grain)
                   stimulus.samples(chroma_rows, superres.cdef_row_length(frame_width, 1)),
                   stimulus.samples(chroma_rows, superres.cdef_row_length(frame_width, 1))]
     chroma_width = (upscaled_width + 1) >> 1
-    frame.final = [stimulus.samples(height, upscaled_width),
-                   stimulus.samples(chroma_rows, chroma_width),
-                   stimulus.samples(chroma_rows, chroma_width)]
+    final = stimulus.ramps if sweep else stimulus.samples
+    frame.final = [final(height, upscaled_width), final(chroma_rows, chroma_width),
+                   final(chroma_rows, chroma_width)]
     return frame
 
 
@@ -138,16 +171,39 @@ def reads_past_frame_width(frame, plane):
     return False
 
 
+# block offsets of the stripes, as the Film grain synthesis process draws them
+
+def offsets_at_limits(grain_seed, width, height):
+    # every stripe holds blocks at the smallest and the largest offset in both directions
+    for stripe in range((height + 31) // 32):
+        offsets = film_grain.stripe_offsets(grain_seed, stripe, width)
+        for axis in (0, 1):
+            if not {0, 15} <= {offset[axis] for offset in offsets}:
+                return False
+    return True
+
+
+def offsets_complete(grain_seed, width, stripes):
+    # each horizontal offset occurs at a block that has a right-hand neighbour, both in the
+    # given stripes and in the stripes above them
+    current = set()
+    above = set()
+    for stripe in stripes:
+        current |= {x for x, _ in film_grain.stripe_offsets(grain_seed, stripe, width)[:-1]}
+        above |= {x for x, _ in film_grain.stripe_offsets(grain_seed, stripe - 1, width)[:-1]}
+    return len(current) == 16 and len(above) == 16
+
+
 # expected results
 
 class FrameResults:
-    def __init__(self, frame):
+    def __init__(self, frame, upscale=True):
         self.frame = frame
         self.grains = film_grain.generate_grain(frame.grain, GAUSSIAN_TABLE)
         self.grained = film_grain.film_grain(frame.grain, GAUSSIAN_TABLE, frame.final,
                                              frame.upscaled_width, frame.height, self.grains)
         self.upscaled = {}
-        for plane in range(3):
+        for plane in range(3 if upscale else 0):
             for row in range(frame.plane_rows(plane)):
                 self.upscaled[(plane, row)] = ports.upscaled_row(frame, plane, row)
 
@@ -265,7 +321,7 @@ def write_top_case(name, frames, display, cdef_mode, fin_mode, out_dir):
         result = results[frame.slot]
         for (plane, row), samples in result.upscaled.items():
             up_rows.append((ports.cdef_user(plane, row, frame.slot), samples))
-        for row in range(frame.height):
+        for row in range(frame.height if frame in shown else 0):
             fg_rows.append((ports.fin_user(row, frame.slot),
                             ports.final_row(result.grained, row, frame.upscaled_width)))
     up_exp = [b for user, samples in sorted(up_rows) for b in ports.row_beats(samples, user)]
@@ -288,18 +344,24 @@ def write_top_case(name, frames, display, cdef_mode, fin_mode, out_dir):
 
 # slice cases
 
-def write_slice_case(name, slice_id, loaded, sr_frames, out_dir):
+def band_rows(slice_id, frame):
+    return [row for band in ports.slice_bands(slice_id, frame.height)
+            for row in range(32 * band, min(32 * band + 32, frame.height))]
+
+
+def write_slice_case(name, out_dir, slice_id, loaded, sr_frames, chosen_rows=None):
     bc = []
     fg_in = []
     fg_out = []
     for frame in loaded:
-        result = FrameResults(frame)
+        result = FrameResults(frame, upscale=False)
         bc.extend(ports.broadcast_transfers(frame, result.grains))
-        for band in ports.slice_bands(slice_id, frame.height):
-            for row in range(32 * band, min(32 * band + 32, frame.height)):
-                user = ports.fin_user(row, frame.slot)
-                fg_in.extend(ports.slice_transfers([user], ports.final_row(frame.final, row, frame.upscaled_width)))
-                fg_out.extend(ports.slice_transfers([user], ports.final_row(result.grained, row, frame.upscaled_width)))
+        rows = chosen_rows(frame) if chosen_rows else band_rows(slice_id, frame)
+        assert rows == sorted(set(rows)) and rows[-1] == band_rows(slice_id, frame)[-1]
+        for row in rows:
+            user = ports.fin_user(row, frame.slot)
+            fg_in.extend(ports.slice_transfers([user], ports.final_row(frame.final, row, frame.upscaled_width)))
+            fg_out.extend(ports.slice_transfers([user], ports.final_row(result.grained, row, frame.upscaled_width)))
 
     sr_in = []
     sr_out = []
@@ -366,42 +428,32 @@ def top_cases():
 
     @case
     def grain_lag0_clip(stimulus):
-        grain = grain_params(stimulus, ar_coeff_lag=0, overlap_flag=0, clip_to_restricted_range=1,
-                             num_y_points=14, num_cb_points=10, num_cr_points=10)
-        frame = make_frame(stimulus, 3, 1, 96, 136, 16, grain)
+        grain = full_point_params(stimulus, ar_coeff_lag=0, overlap_flag=0, clip_to_restricted_range=1,
+                                  grain_scale_shift=0, grain_scaling_minus_8=0)
+        frame = make_frame(stimulus, 3, 1, 97, 136, 16, grain, sweep=True)
         return [frame], [3], "serial", "serial"
 
     @case
     def csfl_odd(stimulus):
+        # the shown frame follows a frame of the same core that is upscaled but never shown
+        hidden = make_frame(stimulus, 6, 2, 40, 24, 10, grain_params(stimulus))
         grain = grain_params(stimulus, ar_coeff_lag=1, overlap_flag=1, clip_to_restricted_range=1,
                              chroma_scaling_from_luma=1)
         frame = make_frame(stimulus, 5, 2, 77, 45, 13, grain)
         assert frame.frame_width % 8 and reads_past_frame_width(frame, 0)
-        return [frame], [5], "serial", "serial"
-
-    @case
-    def points_zero(stimulus):
-        luma_off = grain_params(stimulus, ar_coeff_lag=2, num_y_points=0, chroma_scaling_from_luma=1,
-                                clip_to_restricted_range=1, overlap_flag=1)
-        chroma_off = grain_params(stimulus, ar_coeff_lag=2, num_cb_points=0, num_cr_points=0,
-                                  clip_to_restricted_range=1)
-        grain_off = grain_params(stimulus, apply_grain=0, clip_to_restricted_range=1)
-        first = make_frame(stimulus, 1, 0, 90, 40, 11, luma_off)
-        second = make_frame(stimulus, 2, 1, 72, 40, 14, chroma_off)
-        third = make_frame(stimulus, 4, 2, 64, 40, 10, grain_off)
-        assert first.frame_width % 8 and reads_past_frame_width(first, 0)
-        assert second.frame_width % 8 and reads_past_frame_width(second, 0)
-        return [first, second, third], [2, 4, 1], "serial", "serial"
+        return [hidden, frame], [5], "serial", "serial"
 
     @case
     def two_cores_rows(stimulus):
-        first = make_frame(stimulus, 6, 0, 112, 96, 10, grain_params(stimulus, overlap_flag=1))
+        first = make_frame(stimulus, 6, 0, 112, 96, 10, full_point_params(stimulus, overlap_flag=1),
+                           sweep=True)
         second = make_frame(stimulus, 7, 1, 100, 64, 15, grain_params(stimulus, overlap_flag=0))
         return [first, second], [6, 7], "rows", "serial"
 
     @case
     def back_to_back(stimulus):
-        first = make_frame(stimulus, 0, 2, 64, 136, 12, grain_params(stimulus, overlap_flag=1))
+        first = make_frame(stimulus, 0, 2, 64, 136, 12, full_point_params(stimulus, overlap_flag=1),
+                           sweep=True)
         second = make_frame(stimulus, 1, 3, 66, 96, 14, grain_params(stimulus, overlap_flag=1))
         assert second.frame_width % 8 and reads_past_frame_width(second, 0)
         return [first, second], [0, 1], "serial", "beats"
@@ -415,25 +467,39 @@ def top_cases():
 
     @case
     def eight_slots(stimulus):
+        # slot s on core s mod 4. Slot 1 has no luma points and scales chroma from luma, slot 2
+        # has no chroma points, slot 4 has no super-resolution, and slots 3, 6 and 7 have
+        # apply_grain 0, which also keeps the run short.
+        special = {
+            1: (90, 40, 11, dict(ar_coeff_lag=2, num_y_points=0, chroma_scaling_from_luma=1,
+                                 clip_to_restricted_range=1, overlap_flag=1)),
+            2: (72, 40, 14, dict(ar_coeff_lag=2, num_cb_points=0, num_cr_points=0, clip_to_restricted_range=1)),
+            3: (64, 40, 10, dict(apply_grain=0, clip_to_restricted_range=1)),
+            4: (70, 40, 8, dict(overlap_flag=1)),
+        }
+        random_denominators = {0: 9, 5: 12, 6: 15, 7: 16}
+        grain_off = (6, 7)
         frames = []
         for slot in range(8):
-            grain = grain_params(stimulus)
-            denominator = 9 + slot
-            width = stimulus.between(48, 64)
-            height = stimulus.between(40, 48)
-            frames.append(make_frame(stimulus, slot, slot % 4, width, height, min(denominator, 16), grain))
+            if slot in special:
+                width, height, denominator, settings = special[slot]
+            else:
+                width = stimulus.between(48, 64)
+                height = stimulus.between(40, 48)
+                denominator = random_denominators[slot]
+                settings = dict(apply_grain=0) if slot in grain_off else {}
+            frames.append(make_frame(stimulus, slot, slot % 4, width, height, denominator,
+                                     grain_params(stimulus, **settings)))
+        for slot in (1, 2):
+            assert frames[slot].frame_width % 8 and reads_past_frame_width(frames[slot], 0)
         return frames, [1, 0, 3, 2, 6, 4, 7, 5], "serial", "serial"
 
     @case
-    def no_superres(stimulus):
-        frame = make_frame(stimulus, 4, 1, 70, 40, 8, grain_params(stimulus, overlap_flag=1))
-        return [frame], [4], "serial", "serial"
-
-    @case
     def workload(stimulus):
-        grain = grain_params(stimulus, ar_coeff_lag=3, overlap_flag=1, clip_to_restricted_range=0,
-                             num_y_points=10, num_cb_points=8, num_cr_points=8)
-        frame = make_frame(stimulus, 0, 0, 512, 128, 16, grain)
+        grain = full_point_params(stimulus, ar_coeff_lag=3, overlap_flag=1, clip_to_restricted_range=0)
+        while not offsets_at_limits(grain.grain_seed, 512, 128):
+            grain.grain_seed = stimulus.below(1 << 16)
+        frame = make_frame(stimulus, 0, 0, 512, 128, 16, grain, sweep=True)
         return [frame], [0], "beats", "beats"
 
     return cases
@@ -475,6 +541,21 @@ def slice_cases():
         loaded = make_frame(stimulus, 5, 3, 40, 136, 12, grain)
         return 3, [loaded], [loaded]
 
+    @case
+    def slice_sweep(stimulus):
+        # rows 0 and 1 of each band, which blend with the stripe above, then the last row
+        grain = full_point_params(stimulus, overlap_flag=1, grain_scale_shift=0, grain_scaling_minus_8=0)
+        slice_id, width, height = 2, 200, 1024
+        bands = ports.slice_bands(slice_id, height)
+        while not offsets_complete(grain.grain_seed, width, bands):
+            grain.grain_seed = stimulus.below(1 << 16)
+        loaded = make_frame(stimulus, 6, 1, width, height, 16, grain, sweep=True)
+
+        def rows(frame):
+            return [32 * band + i for band in bands for i in (0, 1)] + band_rows(slice_id, frame)[-1:]
+
+        return slice_id, [loaded], [], rows
+
     return cases
 
 
@@ -500,8 +581,7 @@ def main():
             frames, display, cdef_mode, fin_mode = tops[name](stimulus)
             meta = write_top_case(name, frames, display, cdef_mode, fin_mode, args.out)
         elif name in slices:
-            slice_id, loaded, sr_frames = slices[name](stimulus)
-            meta = write_slice_case(name, slice_id, loaded, sr_frames, args.out)
+            meta = write_slice_case(name, args.out, *slices[name](stimulus))
         else:
             sys.exit("unknown case %s" % name)
         print(name, " ".join(str(v) for v in meta[:7]))

@@ -131,6 +131,15 @@ module fgp_slice_tb;
   int latency = -1;
   int clean_samples = 0;
 
+  // admission of the rows that follow each other in the slice's bands
+  int previous_row = -1;
+  int previous_slot = -1;
+  int head_cycle = -1;
+  bit prompt_row = 1'b0;
+  bit first_sample = 1'b0;
+  int last_sample_cycle = -1;
+  int prompt_rows = 0;
+
   // output hold and reset window
   logic [33:0] sr_held = '0;
   logic [33:0] fg_held = '0;
@@ -357,6 +366,7 @@ module fgp_slice_tb;
         rows_taken++;
         if (load_rows_left > 0) load_rows_left--;
       end
+      check_admission();
     end
 
     // bc_req falls the cycle after bc_last reaches the port register, and a slice with rows keeps it low until they are in
@@ -415,6 +425,33 @@ module fgp_slice_tb;
     if (int'(cycle) > deadline) fatal($sformatf("watchdog: case %s did not finish by cycle %0d", case_name, deadline));
   endfunction
 
+  // with fg_in_valid and fg_out_ready held high, a row that follows the previous row in the slice's
+  // bands has its first sample taken one idle cycle after its header, and the rest back to back
+  function automatic void check_admission();
+    int row;
+    int slot;
+    int expected;
+    if (fg_in_head) begin
+      row = int'(fg_in_data[15:3]);
+      slot = int'(fg_in_data[2:0]);
+      expected = previous_row % 32 == 31 ? previous_row + 97 : previous_row + 1;
+      prompt_row = gap_percent == 0 && stall_percent == 0 && slot == previous_slot && previous_row >= 0 && row == expected;
+      if (prompt_row) prompt_rows++;
+      previous_row = row;
+      previous_slot = slot;
+      head_cycle = cycle;
+      first_sample = 1'b1;
+    end else begin
+      if (prompt_row && first_sample && int'(cycle) != head_cycle + 2)
+        fail($sformatf("row %0d follows the row before it in the bands, but its first sample was taken %0d cycles after its header, not 2",
+                       previous_row, int'(cycle) - head_cycle));
+      else if (prompt_row && !first_sample && int'(cycle) != last_sample_cycle + 1)
+        fail($sformatf("row %0d: fg_in_ready dropped for %0d cycles within the row", previous_row, int'(cycle) - last_sample_cycle - 1));
+      first_sample = 1'b0;
+      last_sample_cycle = cycle;
+    end
+  endfunction
+
   // every sample takes the same number of cycles, at most 14, whenever fg_out_ready stayed high
   function automatic void check_latency(input int cycles, input bit clean);
     if (clean) begin
@@ -448,6 +485,9 @@ module fgp_slice_tb;
     load_rows_left = 0;
     rows_taken = 0;
     taken_cycle.delete();
+    previous_row = -1;
+    previous_slot = -1;
+    prompt_row = 1'b0;
     sr_waiting = 1'b0;
     fg_waiting = 1'b0;
   endtask
@@ -506,7 +546,8 @@ module fgp_slice_tb;
     if (load_done != loads) fail($sformatf("only %0d of %0d loads were asked for", load_done, loads));
     if (!bc_req) fail("bc_req is low after the slice finished its last band");
     if (count[FG_OUT] != 0 && latency < 0) fail("no sample gave a grain latency with fg_out_ready high");
-    $display("sr_out %0d and fg_out %0d transfers checked, grain latency %0d cycles over %0d samples", received[0], received[1], latency, clean_samples);
+    $display("sr_out %0d and fg_out %0d transfers checked, grain latency %0d cycles over %0d samples, %0d rows admitted in band order",
+             received[0], received[1], latency, clean_samples, prompt_rows);
     finish_run();
   end
 

@@ -14,6 +14,8 @@ module goldeye_fgp_tb;
   localparam int GOAL_MSPS = 3800;
   localparam int RELEASE_STEP = 64;
   localparam int EDGE_STEPS = 10;
+  localparam int SETTLE_LIMIT = 400;
+  localparam int RESET_DELAY = 1500;
   localparam real DECODER_PERIOD = 1.25;
 
   // stream and table numbers
@@ -214,6 +216,7 @@ module goldeye_fgp_tb;
   int stream_lane [2];
   int stream_index [2];
   int last_input_cycle = 0;
+  int writes_done = 0;
   int shown_index [8];
   int shown_beats_left [8];
   int shown_done = 0;
@@ -743,23 +746,33 @@ module goldeye_fgp_tb;
       stream_fire[st] = 1'b0;
       order.delete();
       for (int r = 0; r < row_count[st]; r++) order.push_back(r);
-      // decode order: rows sorted by the count that releases them, planes in turn
+      // decode order: rows sorted by the count that releases them, planes in turn, and sent whole one
+      // after the other, so that a row waiting at the gate holds back no row released before it
       if (st == CDEF && sorted_cdef) begin
         for (int i = 1; i < order.size(); i++) begin
           key = order[i];
           for (int j = i - 1; j >= 0; j--) begin
-            if (4 * row_need[st][order[j]] + row_plane[st][order[j]] <= 4 * row_need[st][key] + row_plane[st][key]) break;
+            if (release_key(order[j]) <= release_key(key)) break;
             order[j + 1] = order[j];
             order[j] = key;
           end
         end
       end
       foreach (order[i]) begin
-        lane = 4 * st + ((st == FIN && serial_final) ? 0 : row_slice[st][order[i]]);
+        lane = 4 * st + ((st == FIN && serial_final) || (st == CDEF && sorted_cdef) ? 0 : row_slice[st][order[i]]);
         lane_rows[lane].push_back(order[i]);
       end
     end
     plan_shown();
+  endfunction
+
+  // watermark count that first releases a CDEF row (the decoded bit releases the last ones), planes in turn
+  function automatic int release_key(input int row);
+    int slot;
+    int count;
+    slot = row_slot[CDEF][row];
+    count = row_need[CDEF][row] < slot_height[slot] ? row_need[CDEF][row] + 1 : slot_height[slot];
+    return 4 * (slot_base[slot] + count) + row_plane[CDEF][row];
   endfunction
 
   // display order of the frames on the final-row stream, by first appearance
@@ -849,14 +862,24 @@ module goldeye_fgp_tb;
     end
   endfunction
 
+  // random stalls, and once every 512 cycles a stop of 64 cycles that backs up every slice
+  function automatic bit output_ready(input int phase);
+    int position;
+    if (stall_percent == 0) return 1'b1;
+    position = (int'(cycle) + phase) % 512;
+    if (position < 128) return 1'b1;
+    if (position >= 384 && position < 448) return 1'b0;
+    return !chance(stall_percent);
+  endfunction
+
   // cycle work
 
   always @(posedge clk_core) begin
     #(period_ns * 0.2);
     drive_stream(CDEF);
     drive_stream(FIN);
-    up_ready = stall_percent == 0 || cycle % 512 < 128 || !chance(stall_percent);
-    fg_ready = stall_percent == 0 || cycle % 512 < 128 || !chance(stall_percent);
+    up_ready = output_ready(0);
+    fg_ready = output_ready(256);
     #(period_ns * 0.7);
     sample_ports();
   end
@@ -1309,9 +1332,8 @@ module goldeye_fgp_tb;
     prepare_case(name);
     reset_both();
     write_expect(REG_IRQ_ENABLE, reset_kind == CORE_RESET ? 32'h1 : 32'hF, 4'hF, OKAY, "interrupt enable");
-    $display("DBG writes start %0d", cycle);
     replay_writes(1'b0);
-    $display("DBG writes end %0d", cycle);
+    writes_done = cycle;
     start_streams();
     if (wm_mode == EDGE) release_by_edges();
     if (wm_mode == LATE) show_late();
@@ -1321,20 +1343,77 @@ module goldeye_fgp_tb;
     finish_case();
   endtask
 
-  // chroma release edge: the row count climbs one step at a time with a long dwell at each
+  // chroma release edge: frame by frame in each core's decode order, the row count climbs one step
+  // at a time with a long dwell at each, after which wm_up_gray must show every row that has left
   task automatic release_by_edges();
     int dwell;
     int widest;
+    int start;
+    int found;
+    int frame [4];
+    bit any;
+    bit shown;
+    bit drained;
     widest = 0;
     for (int s = 0; s < 8; s++) if (slot_used[s]) widest = high_water(widest, slot_width[s]);
     dwell = 2 * widest + 300;
-    core_cycles(TEMPLATE_CYCLES);
-    for (int count = 1; count <= EDGE_STEPS; count++) begin
-      for (int k = 0; k < 4; k++) if (core_used[k] && core_start[k] + count <= core_final[k]) wm_target[k] = core_start[k] + count;
-      last_progress = cycle;
-      core_cycles(dwell);
+    start = cycle;
+    for (int index = 0; index < 8; index++) begin
+      any = 1'b0;
+      shown = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        frame[k] = -1;
+        found = 0;
+        foreach (decode_order[i]) begin
+          if (slot_core[decode_order[i]] == k) begin
+            if (found == index) frame[k] = decode_order[i];
+            found++;
+          end
+        end
+        if (frame[k] >= 0) begin
+          any = 1'b1;
+          if (slot_has_fin[frame[k]]) shown = 1'b1;
+        end
+      end
+      if (!any) break;
+
+      // a shown frame's final rows meet their release edges only once its templates are loaded
+      if (shown) while (int'(cycle) < start + TEMPLATE_CYCLES) core_cycles(1);
+      for (int count = 1; count <= EDGE_STEPS; count++) begin
+        for (int k = 0; k < 4; k++)
+          if (frame[k] >= 0 && count <= slot_height[frame[k]]) wm_target[k] = slot_base[frame[k]] + count;
+        last_progress = cycle;
+        core_cycles(dwell);
+        watermarks_settled($sformatf("row count %0d of frame %0d of each core", count, index + 1));
+      end
+
+      // the rest of these frames, until their last upscaled row has left
+      for (int k = 0; k < 4; k++) if (frame[k] >= 0) wm_target[k] = slot_base[frame[k]] + slot_height[frame[k]];
+      do begin
+        core_cycles(1);
+        drained = 1'b1;
+        for (int k = 0; k < 4; k++)
+          if (frame[k] >= 0 && slot_has_cdef[frame[k]] && allowed[k] < slot_base[frame[k]] + slot_height[frame[k]]) drained = 1'b0;
+      end while (!drained);
+      watermarks_settled($sformatf("the end of frame %0d of each core", index + 1));
     end
     for (int k = 0; k < 4; k++) wm_target[k] = core_final[k];
+  endtask
+
+  // with no row in flight, each core's wm_up_gray count settles on the rows that have left up_
+  task automatic watermarks_settled(input string when);
+    int waited;
+    bit settled;
+    waited = 0;
+    do begin
+      settled = 1'b1;
+      for (int k = 0; k < 4; k++) if (core_used[k] && wm_count[k] != allowed[k]) settled = 1'b0;
+      if (!settled) core_cycles(1);
+      waited++;
+    end while (!settled && waited < SETTLE_LIMIT);
+    for (int k = 0; k < 4; k++)
+      if (core_used[k] && wm_count[k] != allowed[k])
+        fail($sformatf("at %s, wm_up_gray of core %0d stays at %0d while the rows that have left up_ give %0d", when, k, wm_count[k], allowed[k]));
   endtask
 
   // late-shown frame: after decode the count runs on until (count - wm_base) mod 2^16 is 1, then final rows start
@@ -1368,9 +1447,9 @@ module goldeye_fgp_tb;
     int fall;
     int slot;
 
-    // while upscaled rows still leave, so that the watermark counts are moving
-    if (beat_count[UP] != 0) while (received[UP] < beat_count[UP] / 2) core_cycles(1);
-    else wait_mid_traffic();
+    // early in the case, while the templates of the first frame shown are generated and upscaled
+    // rows leave, so that the watermark counts are moving
+    while (int'(cycle) < writes_done + RESET_DELAY || (beat_count[UP] != 0 && received[UP] == 0)) core_cycles(1);
     $display("core reset at cycle %0d with %0d up_ and %0d fg_ beats out", cycle, received[UP], received[FG]);
 
     // asserted between edges, with the producers still offering beats

@@ -311,9 +311,14 @@ def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
 
 
+def vector_cases():
+    # folders with a damage.tcl hold bad inputs of the flow's own checks, not vectors
+    return [d for d in sorted(CASES.iterdir()) if d.is_dir() and not (d / "damage.tcl").exists()]
+
+
 def test_committed_cases():
-    top = [d for d in sorted(CASES.iterdir()) if d.is_dir() and not d.name.startswith("slice_")]
-    slices = [d for d in sorted(CASES.iterdir()) if d.is_dir() and d.name.startswith("slice_")]
+    top = [d for d in vector_cases() if not d.name.startswith("slice_")]
+    slices = [d for d in vector_cases() if d.name.startswith("slice_")]
     assert top and slices
     top_files = (("axil.hex", 12), ("cdef.hex", 37), ("fin.hex", 37), ("up_exp.hex", 37), ("fg_exp.hex", 37))
     for case in top:
@@ -339,7 +344,7 @@ def test_cases_match_generator():
         subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", scratch],
                        check=True, capture_output=True)
         written = sorted(p.name for p in Path(scratch).iterdir())
-        committed = sorted(d.name for d in CASES.iterdir() if d.is_dir())
+        committed = sorted(d.name for d in vector_cases())
         assert written == committed
         for name in written:
             files = sorted(f.name for f in (Path(scratch) / name).iterdir())
