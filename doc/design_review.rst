@@ -28,7 +28,7 @@ planned has not been written or run yet.
        smallest, and the output register steps one count a cycle.
      - The bench checks in all runs that ``wm_up_gray`` does not count ahead of the rows that have
        left ``up_`` and changes one bit at a time. Interleaved traffic in ``+test=workload``,
-       ``+test=paced +case=workload`` and ``+test=cases +case=two_cores_rows,eight_slots``.
+       ``+test=paced +case=workload`` and ``+test=cases +case=two_cores_rows`` and ``+test=cases +case=eight_slots``.
    * - R2
      - At 4,320 rows (135 bands) slice 3 finishes its last band while slices 0 to 2 still work.
        A producer sends it frame N+1, whose broadcast waited for all four slices, so its two-beat
@@ -36,9 +36,8 @@ planned has not been written or run yet.
      - high
      - Each slice loads the next frame as soon as it has finished its last band. Generation of
        N+2 waits for all four loads.
-     - ``+test=cases +case=back_to_back,two_cores_rows,grain_lag3_overlap`` (next frame directly
-       behind, 136 rows with a partial last band group, 64 and 70 rows). Slice case
-       ``slice_two_frames`` in the slice testbench, planned.
+     - ``+test=cases +case=back_to_back`` (next frame directly behind, a partial last band group) and
+       ``+test=cases +case=eight_slots``. Slice case ``slice_two_frames`` in the slice testbench.
    * - R3
      - Output watermark registers on the core reset jump from gray(40,100) to gray(0), ten bits at
        once, and (0 - base) mod 2^16 then covers all rows, so each frame looks upscaled. Without
@@ -47,7 +46,7 @@ planned has not been written or run yet.
      - Clear them only while both resets are asserted. A core reset alone aborts the frames in
        flight and reports them in ABORTED and by ``irq``.
      - ``+test=core_reset`` checks that ``wm_up_gray`` holds through the reset and changes one bit
-       at a time after it. The four-state reset simulation, planned.
+       at a time after it. The four-state reset simulation (``scripts/reset_x.tcl``) on the RTL.
    * - R4
      - UpscaledWidth 7680 at denominator 9 gives FrameWidth 6827 and maxX 6831. Luma outputs 7677
        and 7678 read column 6827 with weights -1 and 2, and chroma 3836 to 3839 read 3414 and 3415,
@@ -57,8 +56,9 @@ planned has not been written or run yet.
        parameter set.
      - Model tests ``test_right_edge_reads_past_frame_width`` (6827 to 7680) and
        ``test_step_x_for_every_denominator``. The cases of
-       ``+test=cases +case=grain_lag3_overlap,csfl_odd,points_zero`` read past FrameWidth at
-       denominators 9, 13, 11 and 14 on narrow frames. No bench case is 7680 wide.
+       ``+test=late +case=grain_lag3_overlap``, ``+test=edge +case=csfl_odd`` and
+       ``+test=cases +case=eight_slots`` read past FrameWidth at denominators 9, 13, 11 and 14 on
+       narrow frames. No bench case is 7680 wide.
    * - R5
      - A 30 um keep-out in a 50 um band leaves 20 um, about 870 usable horizontal tracks after
        rails and straps, for 732 bus wires and the slice pin escapes. M7 runs north-south and
@@ -75,14 +75,15 @@ planned has not been written or run yet.
      - ``fgp_dist`` sends header transfers with each CDEF row carrying the slot's
        super-resolution fields.
      - ``+test=cases +case=two_cores_rows`` (denominators 10 and 15 interleaved row by row). Slice
-       case ``slice_overlap`` (two denominators on ``sr_in``), planned.
+       case ``slice_overlap`` (two denominators on ``sr_in``).
    * - R7
      - In 4:2:0 the chroma blend is one sample, Round2(old x 23 + g x 22, 5). With old 100 and g
        -100 it gives 3, and the two-sample 27/17 blend gives 31.
      - medium
      - Blend weights per plane.
      - Model test ``test_chroma_and_luma_blend``. ``+test=cases +case=grain_lag3_overlap``
-       (overlap on, chroma block and stripe edges). Slice case ``slice_overlap``, planned.
+       (overlap on, chroma block and stripe edges). Slice cases ``slice_overlap`` and
+       ``slice_sweep``.
    * - R8
      - The SoC raises ``ctrl_clk_en`` in cycle k for a control edge at 1 ns. A boundary register
        moves the edge to 2 ns and leaves the AXI budgets no time, while STA, reading the SDC's
@@ -154,14 +155,15 @@ planned has not been written or run yet.
        scaling index needs lumaNextX clamped to 100.
      - low
      - Last group Y, Cb, Cr, and lumaNextX clamps.
-     - Model test ``test_final_row_layout``. ``+test=cases +case=grain_lag3_overlap,csfl_odd``
-       (widths 101 and 77).
+     - Model test ``test_final_row_layout``. ``+test=late +case=grain_lag3_overlap`` and
+       ``+test=edge +case=csfl_odd`` (widths 101 and 77).
    * - N5
      - A frame of 96 rows or fewer has no band for slice 3 (70 rows give bands 0 to 2), and a slice
        that waits for its last row does not report the frame as finished.
      - low
      - Such a slice counts as finished and asks for the next load at once.
-     - ``+test=cases +case=grain_lag3_overlap,eight_slots`` (70 rows, and 40 to 48 rows).
+     - ``+test=late +case=grain_lag3_overlap`` (70 rows) and ``+test=cases +case=eight_slots``
+       (40 to 48 rows).
    * - N6
      - A frame that is never upscaled, or is pushed for display twice, has no event at which the
        unit could free its slot.
@@ -174,8 +176,8 @@ planned has not been written or run yet.
        budget, and the count depends on the slice port width.
      - low
      - Budget of 13 of 14 cycles stage by stage, slice ports ``LANES`` samples wide.
-     - Slice testbench assertion of the latency on every sample, and the grain latency script,
-       both planned.
+     - The slice testbench checks the 13-cycle latency on every sample whose path saw no output
+       stall, in all eight slice runs.
    * - N8
      - The 73 x 7 luma words do not fit one 256-word SRAM, the control clock needs a generated
        clock that STA reads correctly, and shift paths through the clock gates need hold repair.
@@ -183,7 +185,7 @@ planned has not been written or run yet.
      - Luma template addressed linearly, 511 words in two SRAMs. ``clk_ctrl`` is generated with
        edges 1, 2 and 5. The flow's SDC leaves ``scan_en`` free for hold repair.
      - Model test ``test_template_words`` and the grain cases of ``+test=cases``. Scan shift
-       simulation through every chain, planned.
+       simulation through every chain (``scripts/scan_shift.tcl``), run on the placed slice only.
 
 Not adopted
 -----------
