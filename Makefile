@@ -1,0 +1,163 @@
+BUILD := build
+TECH_DIR := $(BUILD)/tech
+SLICE := $(BUILD)/fgp_slice
+TOP := $(BUILD)/goldeye_fgp
+
+export TMPDIR := /tmp
+export TECH_DIR
+
+YOSYS := yosys -m slang
+OPENROAD := openroad -no_init -no_splash -exit
+
+# a stage that fails leaves no checkpoint behind
+.DELETE_ON_ERROR:
+
+rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+.PHONY: all tech synth floorplan place \
+	synth-slice floorplan-slice place-slice abstract-slice \
+	synth-top floorplan-top place-top \
+	early early-slice early-top check-floorplan flow-check clean
+
+all: place
+
+tech: $(TECH_DIR)/asap7.tcl
+synth: synth-slice synth-top
+floorplan: floorplan-slice floorplan-top
+place: place-slice place-top
+
+synth-slice: $(SLICE)/1_scan.odb
+floorplan-slice: $(SLICE)/3_pdn.odb
+place-slice: $(SLICE)/4_placed.odb
+abstract-slice: $(SLICE)/fgp_slice.lef
+
+synth-top: $(TOP)/1_scan.odb
+floorplan-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/4_placed.odb
+
+# technology set-up from the installed kit
+$(TECH_DIR)/asap7.tcl: flow/tech/setup.tcl
+	tclsh flow/tech/setup.tcl $(TECH_DIR)
+
+# slice
+$(SLICE)/synth.v: $(TECH_DIR)/asap7.tcl flow/synth.tcl flow/synth.abc designs/fgp_slice.json $(call rtl_files,fgp_slice)
+	mkdir -p $(SLICE)
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) RTL_FILES="$(call rtl_files,fgp_slice)" $(YOSYS) -c flow/synth.tcl > $(SLICE)/synth.log 2>&1 || (tail -20 $(SLICE)/synth.log; false)
+
+$(SLICE)/1_scan.odb: $(SLICE)/synth.v flow/scan.tcl flow/views.tcl flow/cells.tcl
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/scan.tcl > $(SLICE)/1_scan.log 2>&1 || (tail -20 $(SLICE)/1_scan.log; false)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_scan.odb flow/floorplan_slice.tcl flow/pins_fgp_slice.tcl flow/fgp_slice.cfg flow/goldeye_fgp.cfg
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/floorplan_slice.tcl > $(SLICE)/2_floorplan.log 2>&1 || (tail -20 $(SLICE)/2_floorplan.log; false)
+
+$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb flow/pdn_slice.tcl
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/pdn_slice.tcl > $(SLICE)/3_pdn.log 2>&1 || (tail -20 $(SLICE)/3_pdn.log; false)
+
+$(SLICE)/4_placed.odb: $(SLICE)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/fgp_slice.cfg constraints/fgp_slice.func.sdc
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/place.tcl > $(SLICE)/4_place.log 2>&1 || (tail -20 $(SLICE)/4_place.log; false)
+
+# abstract and timing views of the placed slice for the top, one corner a session
+$(SLICE)/fgp_slice.lef: $(SLICE)/4_placed.odb flow/abstract.tcl constraints/fgp_slice.func.sdc
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=ss $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_ss.log 2>&1 || (tail -20 $(SLICE)/5_abstract_ss.log; false)
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=tt $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_tt.log 2>&1 || (tail -20 $(SLICE)/5_abstract_tt.log; false)
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=ff $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_ff.log 2>&1 || (tail -20 $(SLICE)/5_abstract_ff.log; false)
+
+# top, with the slice as a hardened block
+$(TOP)/synth.v: $(TECH_DIR)/asap7.tcl flow/synth.tcl flow/synth.abc designs/goldeye_fgp.json $(call rtl_files,goldeye_fgp)
+	mkdir -p $(TOP)
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP) RTL_FILES="$(call rtl_files,goldeye_fgp)" $(YOSYS) -c flow/synth.tcl > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; false)
+
+$(TOP)/1_scan.odb: $(TOP)/synth.v $(SLICE)/fgp_slice.lef flow/scan.tcl flow/views.tcl flow/cells.tcl
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/scan.tcl > $(TOP)/1_scan.log 2>&1 || (tail -20 $(TOP)/1_scan.log; false)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_scan.odb flow/floorplan_top.tcl flow/pins_goldeye_fgp.tcl flow/goldeye_fgp.cfg
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/floorplan_top.tcl > $(TOP)/2_floorplan.log 2>&1 || (tail -20 $(TOP)/2_floorplan.log; false)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/pdn_top.tcl > $(TOP)/3_pdn.log 2>&1 || (tail -20 $(TOP)/3_pdn.log; false)
+
+$(TOP)/4_placed.odb: $(TOP)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/goldeye_fgp.cfg constraints/goldeye_fgp.func.sdc
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1 || (tail -20 $(TOP)/4_place.log; false)
+
+# what CI holds the flow to: the slice placed, sign-off's early checks and the floorplan check
+flow-check: early check-floorplan
+
+# sign-off's constraint and tap checks before routing, and the floorplan and scan targets
+early: early-slice early-top
+
+early-slice: $(SLICE)/4_placed.odb
+	signoff run signoff/fgp_slice.toml --early $(SLICE)/4_placed.odb
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/goldeye_fgp.toml --early $(TOP)/synth.v
+
+# the damaged copy must fail, so that a check that cannot judge never passes
+check-floorplan: $(SLICE)/4_placed.odb
+	LEVEL=fgp_slice DATABASE=$(SLICE)/4_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_floorplan.log 2>&1 || (grep -v INFO $(SLICE)/check_floorplan.log; false)
+	grep -E "^(pass|FAIL|info)" $(SLICE)/check_floorplan.log
+	LEVEL=fgp_slice DATABASE=$(SLICE)/4_placed.odb DAMAGE=tests/cases/floorplan_bad/damage.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_floorplan_bad.log 2>&1; \
+	  grep -q "^floorplan check: [1-9]" $(SLICE)/check_floorplan_bad.log || (echo "the damaged floorplan passed"; false)
+	if [ -f $(TOP)/4_placed.odb ]; then \
+	  LEVEL=goldeye_fgp DATABASE=$(TOP)/4_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 || (grep -v INFO $(TOP)/check_floorplan.log; false); \
+	  grep -E "^(pass|FAIL|info)" $(TOP)/check_floorplan.log; fi
+
+# function: the model's self-tests, the benches, and sign-off's function checks at both levels
+SIGNOFF_JOBS ?= 6
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench:
+	tb/run.sh
+
+function: function-slice function-top
+
+function-slice:
+	signoff run signoff/fgp_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_fgp_slice
+
+function-top:
+	signoff run signoff/goldeye_fgp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_goldeye_fgp
+
+# what CI runs on every landing; the two halves share the machine
+ci:
+	$(MAKE) model-test
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function: function
+
+ci-flow: flow-check
+
+# the project's own sign-off scripts; STAGE picks the netlists (final after routing, 4_placed before)
+STAGE ?= final
+
+own-checks: scan-shift reset-x flat-timing
+
+scan-shift: $(TECH_DIR)/asap7.tcl
+	LEVEL=fgp_slice STAGE=$(STAGE) tclsh scripts/scan_shift.tcl
+	LEVEL=goldeye_fgp STAGE=$(STAGE) tclsh scripts/scan_shift.tcl
+	LEVEL=fgp_slice STAGE=$(STAGE) OUT_DIR=$(SLICE)/scan_shift_bad DAMAGE=tests/cases/scan_shift_bad/damage.tcl \
+	  tclsh scripts/scan_shift.tcl > $(SLICE)/scan_shift_bad.log 2>&1; \
+	  grep -q "^scan shift: 1 of 8 chains fail" $(SLICE)/scan_shift_bad.log || (cat $(SLICE)/scan_shift_bad.log; echo "the broken chain passed"; false)
+
+reset-x: $(TECH_DIR)/asap7.tcl $(SLICE)/synth.v $(TOP)/synth.v
+	LEVEL=fgp_slice tclsh scripts/reset_x.tcl
+	LEVEL=fgp_slice SOURCE=netlist tclsh scripts/reset_x.tcl
+	LEVEL=goldeye_fgp tclsh scripts/reset_x.tcl
+	LEVEL=goldeye_fgp SOURCE=netlist tclsh scripts/reset_x.tcl
+	LEVEL=fgp_slice OUT_DIR=$(SLICE)/reset_x_bad DAMAGE=tests/cases/reset_x_bad/damage.tcl \
+	  tclsh scripts/reset_x.tcl > $(SLICE)/reset_x_bad.log 2>&1; \
+	  grep -q "^FAIL .*sr_in_ready is x" $(SLICE)/reset_x_bad.log || (cat $(SLICE)/reset_x_bad.log; echo "the register without reset passed"; false)
+
+flat-timing: $(TECH_DIR)/asap7.tcl
+	for corner in ss ff; do \
+	  LEVEL=goldeye_fgp CORNER=$$corner STAGE=$(if $(filter final,$(STAGE)),routed,placed) sta -no_splash -exit scripts/flat_timing.tcl > $(TOP)/flat_timing_$$corner.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|info|flat timing)" $(TOP)/flat_timing_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	LEVEL=goldeye_fgp CORNER=ss STAGE=$(if $(filter final,$(STAGE)),routed,placed) DAMAGE=tests/cases/flat_timing_bad/damage.tcl \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(TOP)/flat_timing_bad.log 2>&1; \
+	  grep -q "^flat timing: [1-9] of" $(TOP)/flat_timing_bad.log || (tail -5 $(TOP)/flat_timing_bad.log; echo "the skewed slice clock passed"; false)
+
+clean:
+	rm -rf $(TECH_DIR) $(SLICE) $(TOP)

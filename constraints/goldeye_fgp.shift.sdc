@@ -1,0 +1,63 @@
+# times in ps, capacitance in fF
+
+# scan shift clock
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# scan_en holds the control clock gate open, so its output follows the core clock edge for edge
+set control_gate [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" u_clkrst/*] -filter "direction == output"]
+create_generated_clock -name clk_ctrl -source [get_ports clk_core] -combinational $control_gate
+set_clock_uncertainty -setup 30 [get_clocks clk_ctrl]
+set_clock_uncertainty -hold 8 [get_clocks clk_ctrl]
+
+# shift mode: scan enable and scan mode asserted
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set ctrl_edge [at_mean_arrival clk_ctrl]
+
+# core-clock ports, 40% of the shift period outside
+set core_inputs [get_ports {cdef_valid cdef_data* cdef_user* cdef_last fin_valid fin_data* fin_user* fin_last ctrl_clk_en up_ready fg_ready scan_en scan_mode scan_in*}]
+set core_outputs [get_ports {cdef_ready fin_ready up_valid up_data* up_user* up_last fg_valid fg_data* fg_user* fg_last scan_out*}]
+set_input_delay {*}$core_edge -max 4000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 4000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# axi4-lite and interrupt
+set_input_delay {*}$ctrl_edge -max 4000 [get_ports axil_* -filter "direction == input"]
+set_input_delay {*}$ctrl_edge -min 0 [get_ports axil_* -filter "direction == input"]
+set_output_delay {*}$ctrl_edge -max 4000 [get_ports {axil_* irq} -filter "direction == output"]
+set_output_delay {*}$ctrl_edge -min 0 [get_ports {axil_* irq} -filter "direction == output"]
+
+# watermarks come from and go to the decoder clock as gray codes through two-flop synchronizers,
+# and the resets are asynchronous at the pins. Each is bounded to one core period; the zero port
+# delays only give the bound an arrival to count from.
+set async_inputs [get_ports {wm_core_gray* rst_core_n rst_ctrl_n}]
+set_input_delay 0 -clock clk_core $async_inputs
+set_output_delay 0 -clock clk_core [get_ports wm_up_gray*]
+set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_max_delay 1000 -ignore_clock_latency -to [get_ports wm_up_gray*]
+
+# no hold relation exists with an asynchronous source or destination
+set_false_path -hold -from $async_inputs
+set_false_path -hold -to [get_ports wm_up_gray*]

@@ -1,0 +1,78 @@
+source flow/views.tcl
+source flow/cells.tcl
+source flow/stage.tcl
+
+read_db $out_dir/4_placed.odb
+apply_dont_use
+set block [ord::get_db_block]
+
+# parasitics estimate and layers; the tree is estimated on M5, whose 19 ohm/um is well below
+# the platform's 51 ohm/um clock figure
+source $tech(rc)
+set_wire_rc -clock -layer M5
+set layers [dict create {*}$tech(layers,$design)]
+set_routing_layers -signal [dict get $layers signal_min]-[dict get $layers signal_max] \
+  -clock [dict get $layers clock_min]-[dict get $layers clock_max]
+
+# clocks before the tree
+set ::flow_scan_free 1
+read_sdc constraints/$design.func.sdc
+
+# the SRAM clock pins leave their nets for the build, so that the builder puts no SRAM on a
+# macro tree of its own, clocked well ahead of the registers
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin [$pin getNet]
+  $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $tech(clock_root) -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+
+# each SRAM clock pin back on its gate's output, a leaf of the register tree. The wrapper's ICGx1
+# alone gives the pin about 380 ps of slew at the slow corner, so a clock buffer placed on the
+# gate drives the pin.
+set db [ord::get_db]
+foreach {pin net} $sram_clocks {
+  set path [file dirname [[$pin getInst] getName]]
+  set gate [[lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $path/ram_clock_buffer]
+  set leaf [odb::dbNet_create $block $path/ram_clock]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+estimate_parasitics -placement
+
+# port budgets follow the tree
+read_stage_constraints $design
+report_stage cts_built 0
+
+# setup to a margin over the routed result, at the slow corner
+set setup_margin 20
+set_max_fanout $config(max_fanout) [current_design]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# hold at the fast corner with 10 ps to spare, half of it kept inside the slice and half for
+# the difference between this estimate and extraction; the delay cells serve hold alone
+set hold_margin 10
+unset_dont_use [get_lib_cells $tech(hold_cells)]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+apply_dont_use
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_cells $block $tech(slvt_cap_pct)
+report_design_area
+report_stage cts $setup_margin
+
+write_db $out_dir/5_cts.odb

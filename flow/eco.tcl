@@ -1,0 +1,110 @@
+source flow/views.tcl
+source flow/cells.tcl
+source flow/stage.tcl
+
+read_db $out_dir/7_route.odb
+apply_dont_use
+set block [ord::get_db_block]
+
+set layers [dict create {*}$tech(layers,$design)]
+set signal_min [dict get $layers signal_min]
+set signal_max [dict get $layers signal_max]
+set_routing_layers -signal $signal_min-$signal_max \
+  -clock [dict get $layers clock_min]-[dict get $layers clock_max]
+
+# routed timing from the route stage's extraction
+source $tech(rc)
+read_stage_constraints $design
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/7_route.spef
+}
+set setup_margin 0
+report_stage eco_before $setup_margin
+
+# hold keeps 8 ps inside the slice: the 5 ps that the top relies on, and 3 ps for the difference
+# between this extraction and sign-off's
+set hold_margin 8
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  puts "eco: nothing to repair"
+  write_db $out_dir/8_eco.odb
+  exit
+}
+
+# pins and places of every net, to find the nets that the repair touches
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells $tech(hold_cells)]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+apply_dont_use
+repair_timing -setup -setup_margin $setup_margin
+
+# only new and resized cells move; the rest are locked while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# touched nets lose their wires and are routed again
+set after [net_signatures $block]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $out_dir/8_eco_drc.rpt \
+  -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+
+set markers 0
+if {[file exists $out_dir/8_eco_drc.rpt]} {
+  set channel [open $out_dir/8_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "eco: $markers router markers"
+write_db $out_dir/8_eco.odb
+if {$markers} { error "the ECO route left $markers markers" }
+
+# timing of the patched layout by a fresh extraction
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+write_spef $out_dir/8_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/8_eco.spef
+}
+report_stage eco $setup_margin

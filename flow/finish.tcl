@@ -1,0 +1,48 @@
+source flow/views.tcl
+source flow/cells.tcl
+
+read_db $out_dir/8_eco.odb
+apply_dont_use
+set block [ord::get_db_block]
+
+# fill every gap in the rows. Decap cells carry M1 beyond their rails and would meet routed wires,
+# so only the plain fillers go in after routing.
+set fillers [lsearch -all -inline $tech(fill_cells) FILLER*]
+filler_placement $fillers
+global_connect
+
+# final checks: legal placement, every net routed, antennas, a grid that reaches every supply pin
+check_placement -verbose
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "unrouted: [$net getName]"
+    incr open_nets
+  }
+}
+if {$open_nets} { error "$open_nets nets have no wiring" }
+if {[check_antennas -report_file $out_dir/final_antennas.rpt]} { error "antenna violations in the final layout" }
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_cells $block $tech(slvt_cap_pct)
+report_design_area
+
+# hand-off views; the final netlist leaves the fillers out
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells [get_lib_cells FILLER*] $out_dir/final.v
+
+# stream with KLayout from the platform's technology file and library layouts; the SRAM models
+# have no layout and stay empty cells
+set gds_files [lmap flavour {L R SL} {file join $tech(platform) gds asap7sc7p5t_28_${flavour}_220121a.gds}]
+exec klayout -zz -r flow/stream.py -rd design=$design -rd def_file=$out_dir/final.def \
+  -rd out=$out_dir/final.gds -rd tech=$tech(platform)/KLayout/asap7.lyt \
+  -rd lefs=[join [concat [list $tech(tech_lef)] $tech(cell_lefs) $tech(macro_lefs)]] \
+  -rd gds=[join $gds_files] -rd allow_empty=fakeram.* >@ stdout 2>@ stderr
+
+# layout picture
+save_image -width 1200 $out_dir/$design.png

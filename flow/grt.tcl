@@ -1,0 +1,62 @@
+source flow/views.tcl
+source flow/cells.tcl
+source flow/stage.tcl
+
+read_db $out_dir/5_cts.odb
+apply_dont_use
+set block [ord::get_db_block]
+
+# layers; M8 and M9 carry supply only
+source $tech(rc)
+set layers [dict create {*}$tech(layers,$design)]
+set signal_min [dict get $layers signal_min]
+set signal_max [dict get $layers signal_max]
+set_routing_layers -signal $signal_min-$signal_max \
+  -clock [dict get $layers clock_min]-[dict get $layers clock_max]
+set_global_routing_layer_adjustment $signal_min-$signal_max 0.25
+
+# the clock nets are known to the router only through the constraints
+read_stage_constraints $design
+
+# first route; an overflow stops the flow here, with the congestion map beside the failed database
+pin_access
+if {[catch {global_route -congestion_report_file $out_dir/6_grt_congestion.rpt -verbose} message]} {
+  write_db $out_dir/6_grt_failed.odb
+  error "global route overflow: $message"
+}
+
+estimate_parasitics -global_routing
+report_stage grt_routed 0
+
+# repairs against the routed estimate; setup keeps a margin for the detailed route
+set setup_margin 10
+set hold_margin 10
+set_max_fanout $config(max_fanout) [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $tech(hold_cells)]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+apply_dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_cells $block $tech(slvt_cap_pct)
+report_design_area
+report_stage grt $setup_margin
+write_db $out_dir/6_grt.odb
+
+# detailed routing starts only from a route that is near closure
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set setup_floor -25
+if {$setup < $setup_floor || $hold < 0} {
+  error [format "timing at global route (setup %.1f ps, hold %.1f ps) is too far off for detailed routing" $setup $hold]
+}

@@ -1,0 +1,3 @@
+# every slice pin on the south edge, on M5, where the top's band reaches it
+set_io_pin_constraint -region bottom:* -pin_names [get_ports *]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,86 @@
+source flow/views.tcl
+source flow/cells.tcl
+source flow/stitch.tcl
+
+read_db $out_dir/3_pdn.odb
+apply_dont_use
+set block [ord::get_db_block]
+
+# parasitics estimate and layers
+source $tech(rc)
+set layers [dict create {*}$tech(layers,$design)]
+set_routing_layers -signal [dict get $layers signal_min]-[dict get $layers signal_max] \
+  -clock [dict get $layers clock_min]-[dict get $layers clock_max]
+
+# functional constraints with scan_en and scan_mode left free; a name that matches nothing stops the flow
+set ::flow_scan_free 1
+sta::redirect_string_begin
+read_sdc constraints/$design.func.sdc
+set sdc_log [sta::redirect_string_end]
+puts $sdc_log
+if {[regexp {STA-0366|STA-0367|STA-0368|STA-0369|not found} $sdc_log]} {
+  error "constraints/$design.func.sdc names objects that do not exist"
+}
+
+# first placement for the chain order
+global_placement -skip_io -density $config(density)
+stitch_scan_chains $block $config(scan_chains) $tech(buffer) $out_dir/scan_chains.txt
+
+# every endpoint constrained once the chains are in
+sta::redirect_string_begin
+check_setup -verbose
+set setup_log [sta::redirect_string_end]
+puts $setup_log
+if {[regexp {unconstrained|missing set_|no clock|not clocked|unclocked|combinational loop|multiple clocks} $setup_log]} {
+  error "timing set-up is not clean"
+}
+
+# pins from the first placement, then the timing-driven placement
+source flow/pins_$design.tcl
+global_placement -timing_driven -routability_driven -density $config(density)
+write_db $out_dir/4_1_global.odb
+
+# slew, capacitance and fanout repair; the fanout bound splits scan_en and the resets into trees
+set_max_fanout $config(max_fanout) [current_design]
+estimate_parasitics -placement
+repair_design
+
+# setup repair against the placement estimate, SLVT swaps within the cap included
+repair_timing -setup -setup_margin 0
+write_db $out_dir/4_2_repaired.odb
+
+# legal placement, blocks too: inside the core, on the manufacturing grid and clear of each other
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+set grid [[$block getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $blocks {
+    set area [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$area xMax] && [$area xMin] < [$box xMax]
+        && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+write_db $out_dir/4_placed.odb
+write_verilog $out_dir/4_placed.v
+
+# report at the slow corner with derates and uncertainty from the constraints
+estimate_parasitics -placement
+report_cells $block $tech(slvt_cap_pct)
+report_design_area
+report_checks -path_delay max -corner ss -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,35 @@
+# functional constraints on a built tree; port budgets then count from the mean register arrival.
+# scan_en and scan_mode stay free so that shift paths are repaired too. A name that matches
+# nothing stops the stage.
+proc read_stage_constraints {design} {
+  set ::flow_scan_free 1
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  read_sdc constraints/$design.func.sdc
+  set sdc_log [sta::redirect_string_end]
+  puts $sdc_log
+  if {[regexp {STA-0366|STA-0367|STA-0368|STA-0369|not found} $sdc_log]} {
+    error "constraints/$design.func.sdc names objects that do not exist"
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# setup at the slow corner, hold at both, and the stage's setup slack less its margin
+proc report_stage {stage setup_margin} {
+  puts "== $stage"
+  report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    set tns [sta::total_negative_slack_scene_cmd $scene max]
+    puts [format "%s %s: setup wns %.1f ps  tns %.1f ps  hold wns %.1f ps" $stage $corner \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  puts [format "%s: setup slack %.1f ps, less its margin of %.1f ps: %.1f ps" $stage $setup \
+    $setup_margin [expr {$setup - $setup_margin}]]
+  report_clock_skew -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -1,0 +1,116 @@
+# scan chains stitched by cell location: chain j runs from scan_in[j] to scan_out[j] through one
+# vertical strip of the block, up its west half and down its east half, so both ends lie at the south;
+# the list file gives each chain's ports, length and inversions (every SDFH QN inverts)
+proc stitch_scan_chains {block chains buffer list_file} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+
+  # scan flops; a synchronizer's second stage always follows its first
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set names [$inst getName] $inst
+    }
+  }
+  set items {}
+  dict for {name inst} $names {
+    if {[regexp {^(.*)/q(\[[0-9]+\])?\$_DFF_P_$} $name -> path bit]
+        && [dict exists $names "$path/meta$bit\$_DFF_P_"]} continue
+    set members [list $inst]
+    if {[regexp {^(.*)/meta(\[[0-9]+\])?\$_DFF_P_$} $name -> path bit]
+        && [dict exists $names "$path/q$bit\$_DFF_P_"]} {
+      lappend members [dict get $names "$path/q$bit\$_DFF_P_"]
+    }
+    lassign [$inst getLocation] x y
+    lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members]
+  }
+  set total [dict size $names]
+  if {$total < $chains} { error "only $total scan flops for $chains chains" }
+
+  # equal strips by flop count
+  set items [lsort -real -index 0 $items]
+  set strips {}
+  set strip {}
+  set count 0
+  set target [expr {double($total) / $chains}]
+  foreach item $items {
+    lappend strip $item
+    incr count [llength [lindex $item 2]]
+    if {$count >= $target * ([llength $strips] + 1) && [llength $strips] < $chains - 1} {
+      lappend strips $strip
+      set strip {}
+    }
+  }
+  lappend strips $strip
+
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set strip [lindex $strips $chain]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [lsort -real -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+      [lsort -real -decreasing -index 1 [lrange $strip $half end]]]
+    set insts {}
+    foreach item $order {
+      lappend insts {*}[lindex $item 2]
+    }
+
+    # scan_in[j] to the first flop
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL"} { error "no port scan_in\[$chain\]" }
+    set previous [$input getNet]
+    foreach inst $insts {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+    }
+
+    # the last flop drives scan_out[j] through a buffer, in place of the RTL's tie
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} { error "no port scan_out\[$chain\]" }
+    set port_net [$port getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+      }
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "scan_out_buffer_$chain"]
+    [$cell findITerm A] connect $previous
+    [$cell findITerm Y] connect $port_net
+    lassign [[lindex $insts end] getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend lengths [llength $insts]
+  }
+
+  # ties left without a load
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  set channel [open $list_file w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [lindex $lengths $chain]
+    puts $channel "$chain scan_in\[$chain\] scan_out\[$chain\] $length $length"
+  }
+  close $channel
+
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  puts "scan: $chains chains, $total flops, lengths $lengths"
+  if {$longest > 1.1 * $shortest} { error "scan chains differ by more than 10% ($shortest to $longest)" }
+  return $lengths
+}

@@ -1,0 +1,85 @@
+yosys -import
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+source $::env(TECH_DIR)/asap7.tcl
+file mkdir $out_dir
+
+# cell and macro views
+read_liberty -overwrite -setattr liberty_cell -lib {*}$tech(libs,ss) {*}$tech(macro_libs)
+
+# rtl, as the design file lists it
+set files $::env(RTL_FILES)
+set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design]
+
+# the slice is a hardened macro at the top
+if {$design eq "goldeye_fgp"} {
+  lappend slang_args --blackboxed-module fgp_slice
+}
+read_slang {*}$slang_args {*}$files
+setattr -unset init
+hierarchy -check -top $design
+
+# a black box instance keeps no parameters, which the netlist readers after synthesis refuse
+if {$design eq "goldeye_fgp"} {
+  set dump [tee -q -s result.string dump t:fgp_slice]
+  set names {}
+  foreach {match name} [regexp -all -inline -line {^\s*parameter\s+\\(\S+)} $dump] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:fgp_slice
+  }
+}
+
+# generic gates, no adder map
+synth -top $design -noabc
+opt -purge
+
+# register enables become clock gates before the flops are mapped; the scan step
+# moves the gates' SE from the tie to scan_en
+clockgate -pos $tech(clock_gate) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+yosys rename -enumerate -pattern clock_gate_% t:$tech(clock_gate)
+
+# registers keep the names of the signals they hold
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# flops, only those with a scan twin
+set dont_use {}
+foreach pattern $tech(dont_use) {
+  lappend dont_use -dont_use $pattern
+}
+set seq_lib [lsearch -inline -glob $tech(libs,ss) *SEQ_[lindex $tech(vts) 0]_*]
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt
+
+# logic, for delay against the core period
+set constraints $out_dir/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell [lindex $tech(clock_buffers) 0]"
+puts $channel "set_load 4.0"
+close $channel
+set liberty {}
+foreach vt $tech(synth_vts) {
+  foreach lib [lsearch -all -inline -glob $tech(libs,ss) *_${vt}_SS_*] {
+    lappend liberty -liberty $lib
+  }
+}
+setundef -zero
+abc -script [file normalize flow/synth.abc] {*}$liberty {*}$dont_use -constr $constraints -D 1000
+
+# clean-up and ties
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$tech(tie_high) -locell {*}$tech(tie_low)
+insbuf -buf $tech(buffer) A Y
+
+tee -o $out_dir/synth_check.txt check
+set stat_libs {}
+foreach lib [concat $tech(libs,ss) $tech(macro_libs)] {
+  lappend stat_libs -liberty $lib
+}
+tee -o $out_dir/synth_stat.txt stat -top $design {*}$stat_libs
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v

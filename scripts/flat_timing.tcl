@@ -1,0 +1,203 @@
+proc fail {message} {
+  puts "flat timing: $message"
+  exit 1
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# sign-off writes each level's layout netlist and parasitics under its own folder
+proc routed_netlist {level} {
+  return build/signoff/$level/layout/final.v
+}
+
+proc routed_spef {level corner} {
+  foreach name [list [string toupper $corner] [string tolower $corner]] {
+    set path build/signoff/$level/parasitics/$name.spef
+    if {[file readable $path]} { return $path }
+  }
+  return ""
+}
+
+set corner [string tolower [setting CORNER ""]]
+if {$corner ni {ss ff}} {
+  fail "set CORNER to ss or ff; one corner a session"
+}
+set mode [setting MODE func]
+set top [setting LEVEL goldeye_fgp]
+switch -- $top {
+  goldeye_fgp { set blocks {u_slice0 fgp_slice u_slice1 fgp_slice u_slice2 fgp_slice u_slice3 fgp_slice} }
+  fgp_slice { set blocks {} }
+  default { fail "set LEVEL to goldeye_fgp or fgp_slice" }
+}
+set levels [lsort -unique [concat [dict values $blocks] $top]]
+set sdc constraints/$top.$mode.sdc
+if {![file readable $sdc]} { fail "no constraints $sdc" }
+if {![file readable build/tech/asap7.tcl]} { fail "no technology set-up build/tech/asap7.tcl (make tech)" }
+source build/tech/asap7.tcl
+
+# Routed data is sign-off's own. Before it exists, the placed netlists stand in, without
+# parasitics and with ideal clocks, and the result is no sign-off figure.
+set routed 1
+foreach level $levels {
+  if {![file readable [routed_netlist $level]] || [routed_spef $level $corner] eq ""} { set routed 0 }
+}
+set stage [setting STAGE [expr {$routed ? "routed" : "placed"}]]
+set placed_dir [setting PLACED_DIR build]
+set netlists {}
+set spefs {}
+foreach level $levels {
+  switch -- $stage {
+    routed {
+      set netlist [routed_netlist $level]
+      set spef [routed_spef $level $corner]
+      if {![file readable $netlist]} { fail "no routed netlist $netlist (signoff run signoff/$level.toml writes it)" }
+      if {$spef eq ""} { fail "no $corner parasitics of $level under build/signoff/$level/parasitics" }
+      dict set spefs $level $spef
+    }
+    placed {
+      set netlist $placed_dir/$level/4_placed.v
+      if {![file readable $netlist]} { fail "no placed netlist $netlist" }
+    }
+    default {
+      fail "set STAGE to routed or placed"
+    }
+  }
+  lappend netlists $netlist
+}
+
+# The kit's Liberty puts timing groups on output pins (message 1212), which does no harm.
+suppress_msg 1212
+
+# one corner's libraries, then the netlists with the blocks first
+foreach lib [concat $tech(libs,$corner) $tech(macro_libs)] {
+  read_liberty $lib
+}
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+
+# only tap and fill cells, which have no timing, may stay without a model
+sta::redirect_string_begin
+set linked [catch {link_design $top} link_error]
+set link_log [sta::redirect_string_end]
+if {$linked} { fail "the netlists do not link into $top: $link_error" }
+set physical [concat $tech(tap_cell) $tech(fill_cells)]
+foreach {match master} [regexp -all -inline {module (\S+) not found} $link_log] {
+  if {$master ni $physical} {
+    puts -nonewline $link_log
+    fail "no model of $master in the flat netlist"
+  }
+}
+dict for {instance master} $blocks {
+  set cell [get_cells $instance]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne $master} {
+    fail "no instance $instance of $master in $top"
+  }
+}
+
+# parasitics, each block's under its instance
+if {$stage eq "routed"} {
+  dict for {instance master} $blocks {
+    read_spef -path $instance [dict get $spefs $master]
+  }
+  read_spef [dict get $spefs $top]
+  set ::clock_tree_built 1
+}
+
+# the top's constraints of the mode; a name that matches nothing stops the run
+sta::redirect_string_begin
+set sdc_failed [catch {read_sdc $sdc} sdc_error]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$sdc_failed} {
+  fail "$sdc does not apply to the flat netlist: $sdc_error"
+}
+if {[regexp {STA-0366|STA-0367|STA-0368|STA-0369|not found} $sdc_log]} {
+  fail "$sdc names objects that the flat netlist does not hold"
+}
+if {$stage eq "routed"} {
+  set_propagated_clock [all_clocks]
+}
+
+# a test may damage the timing first
+if {[info exists ::env(DAMAGE)]} {
+  source $::env(DAMAGE)
+}
+
+# every net annotated, every endpoint constrained
+if {$stage eq "routed"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts -nonewline $annotation
+  if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    fail "some nets have no parasitics"
+  }
+}
+sta::redirect_string_begin
+check_setup -verbose
+set setup_log [sta::redirect_string_end]
+if {[regexp {unconstrained|no clock|not clocked|unclocked} $setup_log]} {
+  puts -nonewline $setup_log
+  fail "endpoints without constraints in the flat netlist"
+}
+
+# worst paths
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# worst slack against the top's own sign-off figure of the same mode and corner
+set report build/signoff/$top/report.json
+set signoff_text ""
+if {[file readable $report]} {
+  set handle [open $report]
+  set signoff_text [read $handle]
+  close $handle
+}
+if {$stage eq "routed"} {
+  set basis "routed netlists with [dict size $spefs] parasitics files, propagated clocks"
+} else {
+  set basis "placed netlists without parasitics, ideal clocks, no sign-off figure"
+}
+puts "flat timing: $top $mode [string toupper $corner] from [join $netlists { and }], $basis"
+
+# hold is judged only on routed data, because before the tree and hold repair it says nothing
+set failed 0
+set judged 0
+foreach {side word} {max setup min hold} {
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set figure "${word}_slack_${mode}_[string toupper $corner]_ns"
+  if {[regexp "\"$figure\": (-?\[0-9.eE+-\]+)" $signoff_text -> own]} {
+    set compared [format "%.1f ps in the top's own sign-off, flat %+.1f ps" [expr {$own * 1000}] [expr {$slack - $own * 1000}]]
+  } else {
+    set compared "no sign-off figure $figure to compare"
+  }
+  if {$word eq "hold" && $stage ne "routed"} {
+    set verdict info
+    set compared "before hold repair, not judged"
+  } elseif {$slack >= 0} {
+    set verdict pass
+    incr judged
+  } else {
+    incr judged
+    set verdict FAIL
+    incr failed
+  }
+  puts [format "%-5s %-5s worst slack %.1f ps (%s)" $verdict $word $slack $compared]
+}
+if {$failed} {
+  puts "flat timing: $failed of $judged checks fail"
+  exit 1
+}
+if {$stage eq "routed"} {
+  puts "flat timing: pass"
+} else {
+  puts "flat timing: setup met on placed netlists without parasitics, which is no sign-off result"
+}
