@@ -102,6 +102,16 @@ check-floorplan: $(SLICE)/4_placed.odb
 	  LEVEL=goldeye_fgp DATABASE=$(TOP)/4_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 || (grep -v INFO $(TOP)/check_floorplan.log; false); \
 	  grep -E "^(pass|FAIL|info)" $(TOP)/check_floorplan.log; fi
 
+# layout pictures for the run records
+PICTURE_STAGE ?= 4_placed
+lef_files = $(shell grep -o "/[^ }]*\.lef" $(TECH_DIR)/asap7.tcl)
+
+pictures: $(TECH_DIR)/asap7.tcl
+	DESIGN=fgp_slice OUT_DIR=$(SLICE) STAGE=$(PICTURE_STAGE) CORNER=ss $(OPENROAD) flow/def.tcl > $(SLICE)/def.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(SLICE)/$(PICTURE_STAGE).def runs/fgp_slice_$(PICTURE_STAGE).png $(lef_files)
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) STAGE=$(PICTURE_STAGE) CORNER=ss $(OPENROAD) flow/def.tcl > $(TOP)/def.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(TOP)/$(PICTURE_STAGE).def runs/goldeye_fgp_$(PICTURE_STAGE).png $(lef_files) $(SLICE)/fgp_slice.lef
+
 # function: the model's self-tests, the benches, and sign-off's function checks at both levels
 SIGNOFF_JOBS ?= 6
 

@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is one run of the flow or of the benches. Timing is at the SS corner with 5% OCV and the
+specification's uncertainty, on ideal clocks before the clock tree. Overflow is global-route
+overflow and DRC is the detailed router's count; a dash means the run did not reach that stage.
+Commits name the RTL and flow that the run used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 9 9 9 8 7 16
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - place-slice-1
+     - fgp_slice
+     - placement
+     - -162.4
+     - -4,746
+     - -9.8
+     - \-
+     - \-
+     - 3,317 um2 cells, 49% of 83.5 x 218.7 um
+   * - place-slice-2
+     - fgp_slice
+     - placement
+     - +3.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - as place-slice-1, 11 SLVT cells added
+   * - place-slice-3
+     - fgp_slice
+     - placement
+     - +18.2
+     - 0
+     - -9.7
+     - \-
+     - \-
+     - 3,328 um2 cells, 49.3%
+   * - place-top-1
+     - goldeye_fgp
+     - placement
+     - -87.8
+     - -1,432
+     - \-
+     - \-
+     - \-
+     - 8,501 um2 cells
+   * - place-top-2
+     - goldeye_fgp
+     - placement
+     - -1.0
+     - -1.2
+     - -13.0
+     - \-
+     - \-
+     - 8,476 um2 cells, die 478.7 x 297.3 um
+   * - bench-1
+     - goldeye_fgp
+     - bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - grain 3,605 and upscale 3,938 Msps
+   * - bench-2
+     - goldeye_fgp
+     - bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - grain 3,964 and upscale 3,938 Msps
+
+place-slice-1 used the slice RTL of 63271fc, place-slice-2 the same database with setup repair
+added to the placement script, and place-slice-3 the RTL of 8e18ebe and later. place-top-1 ran
+without and place-top-2 with that repair, on the RTL of d1c5cd2. The flow of both final runs is
+that of ffd3dbc, which differs from the scripts that ran only in comments. bench-1 is the
+workload run of cc25ed1 before its broadcast change and bench-2 after it.
+
+The records of the runs that decided something are ``slice_placement.rst``,
+``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are
+``fgp_slice_4_placed.png`` and ``goldeye_fgp_4_placed.png``.
