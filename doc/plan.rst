@@ -42,7 +42,9 @@ the limit. The third in hand over the 8K60 rate covers row and frame boundaries,
 and output stalls, and the sign-off goals hold the workload run to 95% of the peak rate.
 
 ``LANES`` may be 1 or 2. It stays at 1 unless the first synthesis puts a slice far below its
-estimate of 20,000 cells, in which case 2 is tried and the one nearer the estimate is kept.
+estimate of 20,000 cells, in which case 2 is tried and the one nearer the estimate is kept. The
+first synthesis gave 21,431 cells a slice at ``LANES`` = 1, 7% over the estimate, so ``LANES``
+stays at 1, and 2 was not tried.
 
 Full rate needs all four slices busy. CDEF rows are distributed by row (luma row ``r`` and chroma
 row ``c`` to slice ``r & 3`` and ``c & 3``), so the 64 rows that a core releases at a time keep
@@ -672,11 +674,38 @@ The specification's limits stand in ``signoff/fgp_slice.limits.toml`` and
 The cell estimate is 20,000 a slice and 18,000 for the top-level logic, 98,000 in all, and the
 count at the first synthesis is reported against it.
 
+.. list-table:: Cells at the first synthesis and at placement
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - first synthesis
+     - placement (place-slice-3, place-top-2)
+   * - ``fgp_slice``
+     - 20,000
+     - 21,431
+     - 21,485
+   * - ``goldeye_fgp`` own logic
+     - 18,000
+     - 56,295
+     - 55,924
+   * - block
+     - 98,000
+     - 142,019
+     - 141,864
+
+The top's own logic is about three times its estimate. The template generator takes about
+23,000 cells, because the 40,000-cycle budget needs about seven multiplies a cycle, and the merge
+and distribution take 12,500 and 9,900 with their per-slice FIFOs, packers and watermark
+trackers.
+
 The project's scripts measure what the command does not: slice utilization, channel widths,
 the keep-out, pin edges, macro orientation, routing layers, chain count and balance, the SLVT
 share (at most 25% of instances at each level), grain path latency, flat timing across the
 hierarchy, scan shift through every chain, a four-state reset simulation, RC correlation and
-stage margins. None of these has run on a placed or routed database yet.
+stage margins. The floorplan and scan check has run on both placed levels, the scan shift
+simulation on the placed slice, the four-state reset simulation on the RTL of both levels, and
+flat timing only on the placed slice without parasitics.
 
 Stage margins and RC correlation
 --------------------------------
