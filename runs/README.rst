@@ -92,3 +92,30 @@ workload run of cc25ed1 before its broadcast change and bench-2 after it.
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are
 ``fgp_slice_4_placed.png`` and ``goldeye_fgp_4_placed.png``.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - check
+     - input
+     - result
+   * - four-state reset simulation (``scripts/reset_x.tcl``)
+     - RTL of both levels, and the synthesized netlists of ffd3dbc
+     - pass: no control output unknown after reset, then after each reset alone (460 cycles at
+       the top, 296 at the slice)
+   * - floorplan and scan check (``scripts/check_floorplan.tcl``)
+     - place-slice-3 and place-top-2
+     - pass at both levels; the damaged copy fails with two findings
+   * - scan shift simulation (``scripts/scan_shift.tcl``)
+     - placed slice netlist before place-slice-3
+     - pass: 8 chains of 541 and 542 flops; the top has not run
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - placed slice without parasitics
+     - runs, but is not a sign-off figure; no routed data exists yet
+   * - sign-off early checks
+     - place-slice-3 database, top synthesized netlist
+     - SIGNOFF PARTIAL at both levels, the best an early run gives
