@@ -22,14 +22,24 @@ read_sdc constraints/$design.func.sdc
 # macro tree of its own, clocked well ahead of the registers
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] ni $tech(macros)} continue
   set pin [$inst findITerm clk]
   lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
 }
 
+# the top feeds the slices' clock pins itself once the tree is built
+if {$design eq "goldeye_fgp"} {
+  source flow/cts_top.tcl
+  set slice_pins [detach_slice_clocks $block]
+}
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
+if {$design eq "goldeye_fgp"} {
+  set_propagated_clock [all_clocks]
+  feed_control_gate $block
+  build_slice_branch $block $slice_pins $corners
+}
 
 # each SRAM clock pin back on its gate's output, a leaf of the register tree. The wrapper's ICGx1
 # alone gives the pin about 380 ps of slew at the slow corner, so a clock buffer placed on the
@@ -76,3 +86,6 @@ report_design_area
 report_stage cts $setup_margin
 
 write_db $out_dir/5_cts.odb
+if {$design eq "goldeye_fgp"} {
+  report_top_clock $block $corners
+}

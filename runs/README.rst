@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow or of the benches. Timing is at the SS corner with 5% OCV and the
-specification's uncertainty, on ideal clocks before the clock tree. Overflow is global-route
-overflow and DRC is the detailed router's count; a dash means the run did not reach that stage.
+Each row is one run of the flow or of the benches. Setup is at the SS corner and hold at FF, with
+5% OCV and the specification's uncertainty; placement runs use ideal clocks, later stages the
+built tree. Overflow is global-route overflow and DRC is the detailed router's count; a dash
+means the run did not reach that stage.
 Commits name the RTL and flow that the run used.
 
 .. list-table::
@@ -64,6 +65,33 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - 8,476 um2 cells, die 478.7 x 297.3 um
+   * - cts-top-1
+     - goldeye_fgp
+     - clock tree, stopped before repair
+     - -1,442.9
+     - -572,707
+     - -1,841.6
+     - \-
+     - \-
+     - placed slice views as written
+   * - cts-top-2
+     - goldeye_fgp
+     - clock tree
+     - -4.7
+     - -4.7
+     - -315.0
+     - \-
+     - \-
+     - 10,558 um2 cells, 75,652 cells, 67%
+   * - grt-top-1
+     - goldeye_fgp
+     - global route, repairs stopped
+     - -255.0
+     - -120,148
+     - -305.6
+     - 0
+     - \-
+     - as cts-top-2
    * - bench-1
      - goldeye_fgp
      - bench
@@ -87,7 +115,9 @@ place-slice-1 used the slice RTL of 63271fc, place-slice-2 the same database wit
 added to the placement script, and place-slice-3 the RTL of 8e18ebe and later. place-top-1 ran
 without and place-top-2 with that repair, on the RTL of d1c5cd2. The flow of both final runs is
 that of ffd3dbc, which differs from the scripts that ran only in comments. bench-1 is the
-workload run of cc25ed1 before its broadcast change and bench-2 after it.
+workload run of cc25ed1 before its broadcast change and bench-2 after it. The top's clock tree
+and global route runs used the flow of 559f067 with ``flow/cts_top.tcl`` and are recorded in
+``top_backend.rst``.
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are

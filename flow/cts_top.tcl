@@ -1,0 +1,226 @@
+# The slices' clock pins stay off the tree while it is built, so that the builder does not hang
+# them on its macro tree with the clock gates. Each pin is then fed from the net ahead of the root
+# buffer through a buffer of its own in the band, and delay stages at the root hold back the
+# slices or the top's tree until the slices' registers, counted through the clock-tree path of
+# the slice's view, meet the top's.
+
+proc detach_slice_clocks {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fgp_slice"} continue
+    set pin [$inst findITerm clk_core]
+    lappend pins $pin
+    $pin disconnect
+  }
+  return $pins
+}
+
+# mean clock arrival at the slices' registers less that at the top's, in ps, by corner
+proc slice_clock_offset {pins corners} {
+  estimate_parasitics -placement
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+  set offsets {}
+  foreach corner $corners {
+    set times [lmap {pin arrival} $registers {dict get $arrival $corner}]
+    set top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set slices [lmap pin $pins {slice_arrival $pin $corner}]
+    set slice [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]
+    dict set offsets $corner [sta::time_sta_ui [expr {$slice - $top}]]
+  }
+  return $offsets
+}
+
+# the timer keeps no clock arrival on a block's own clock pin, so arrivals are taken at its driver,
+# and a slice adds the clock-tree path of its view
+proc driver_arrival {pin corner} {
+  set driver [lindex [lmap term [[$pin getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise 1] clk_core $corner]
+}
+
+proc slice_arrival {pin corner} {
+  global slice_dir
+  set arrival [driver_arrival $pin $corner]
+  set channel [open $slice_dir/fgp_slice_$corner.lib]
+  set view [read $channel]
+  close $channel
+  if {![regexp {pin\("clk_core"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $view -> latency]} {
+    error "the slice view $slice_dir/fgp_slice_$corner.lib gives no clock-tree path"
+  }
+  return [expr {$arrival + $latency * 1e-12}]
+}
+
+proc add_clock_buffer {block name driver location} {
+  global tech
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech(clock_root)] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc build_slice_branch {block pins corners} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set root [$block findInst clkbuf_0_clk_core]
+  if {$root eq "NULL"} { error "the tree has no root buffer clkbuf_0_clk_core" }
+  set root_net [[$root findITerm A] getNet]
+  set loads [lmap term [$root_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  set root_location [$root getLocation]
+
+  # one buffer under each slice's clock pin, 4 um into the band
+  set branches {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set net [add_clock_buffer $block [[$pin getInst] getName]_clock $root_net [list $x [expr {$y - 4 * $dbu}]]]
+    $pin connect $net
+    lappend branches [$block findInst [[$pin getInst] getName]_clock]
+  }
+
+  # delay stages at the root, ahead of the slices' branches or of the top's tree, whichever is
+  # early. The first stage also takes the long wires to the slices off the root net, so the step
+  # of one more stage is measured from the second.
+  set before [slice_clock_offset $pins $corners]
+  if {[dict get $before ss] < 0} {
+    set delayed [lmap buffer $branches {$buffer findITerm A}]
+    set prefix slice_clock_delay
+  } else {
+    set delayed $loads
+    set prefix clock_delay
+  }
+  set nets [list $root_net]
+  set offsets [list $before]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    lappend nets [add_clock_buffer $block ${prefix}_$stage [lindex $nets end] $root_location]
+    move_loads $delayed [lindex $nets end]
+    lappend offsets [slice_clock_offset $pins $corners]
+  }
+
+  # the count that leaves the worse corner closest to zero
+  set best 0
+  set best_error inf
+  for {set count 1} {$count <= 24} {incr count} {
+    set error 0
+    foreach corner $corners {
+      set first [dict get [lindex $offsets 1] $corner]
+      set step [expr {$first - [dict get [lindex $offsets 2] $corner]}]
+      set error [expr {max($error, abs($first - ($count - 1) * $step))}]
+    }
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  if {$best == 1} {
+    move_loads $delayed [lindex $nets 1]
+    odb::dbInst_destroy [$block findInst ${prefix}_1]
+    odb::dbNet_destroy [lindex $nets 2]
+  }
+  for {set stage 2} {$stage < $best} {incr stage} {
+    lappend nets [add_clock_buffer $block ${prefix}_$stage [lindex $nets end] $root_location]
+    move_loads $delayed [lindex $nets end]
+  }
+  foreach corner $corners {
+    puts [format "slice branch %s: slices' registers %+.1f ps from the top's with no delay stage, %+.1f with one, %+.1f with two" \
+      $corner {*}[lmap offset $offsets {dict get $offset $corner}]]
+  }
+  puts "slice branch: $best delay stages ahead of [expr {$prefix eq "clock_delay" ? "the top's tree" : "the slices"}]"
+}
+
+proc move_loads {terms net} {
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+}
+
+# The builder balances the control clock gate against its own subtree and hangs a chain of some
+# 24 delay buffers in front of it, which puts clk_ctrl about 600 ps behind clk_core. The chain is
+# removed, and since clk_ctrl's registers still sit a gate and a subtree behind the core leaf
+# that feeds the gate, the gate then moves up the core tree a level at a time while that brings
+# them closer to the core registers.
+proc feed_control_gate {block} {
+  set gate [$block findInst u_clkrst/u_ctrl_cg/u_icg]
+  if {$gate eq "NULL"} { error "no control clock gate u_clkrst/u_ctrl_cg/u_icg" }
+  set clock_pin [$gate findITerm CLK]
+  set removed 0
+  while {1} {
+    set net [$clock_pin getNet]
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match *delaybuf_* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} break
+    set buffer [$driver getInst]
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+
+  set offset [control_clock_offset]
+  set start $offset
+  set levels 0
+  while {$levels < 8} {
+    set net [$clock_pin getNet]
+    set driver [clock_driver $net]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
+    $clock_pin disconnect
+    $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    set next [control_clock_offset]
+    if {abs($next) >= abs($offset)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      break
+    }
+    set offset $next
+    incr levels
+  }
+  puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before)" \
+    $removed $levels $offset $start]
+}
+
+proc clock_driver {net} {
+  return [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+}
+
+# mean arrival at clk_ctrl's registers less that at clk_core's, in ps at the slow corner
+proc control_clock_offset {} {
+  estimate_parasitics -placement
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  foreach clock {clk_core clk_ctrl} {
+    set times [lmap {pin arrival} [dict get $all $clock] {dict get $arrival ss}]
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [sta::time_sta_ui [expr {[lindex $means 1] - [lindex $means 0]}]]
+}
+
+# clock arrival at the slices' registers and the SRAMs against the top's registers, midway
+# between early and late as sign-off measures it
+proc report_top_clock {block corners} {
+  global tech
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+  foreach corner $corners {
+    set times [lmap {pin arrival} $registers {dict get $arrival $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock %s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" $corner \
+      [llength $times] [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] \
+      [sta::time_sta_ui [tcl::mathfunc::max {*}$times]] [sta::time_sta_ui $mean]]
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master eq "fgp_slice"} {
+        set arrival [slice_arrival [$inst findITerm clk_core] $corner]
+        set name "[$inst getName] registers"
+      } elseif {$master in $tech(macros)} {
+        set name [$inst getName]/clk
+        set arrival [driver_arrival [$inst findITerm clk] $corner]
+      } else {
+        continue
+      }
+      puts [format "clock %s: %-34s %7.1f ps, %+7.1f ps from the mean" $corner $name \
+        [sta::time_sta_ui $arrival] [sta::time_sta_ui [expr {$arrival - $mean}]]]
+    }
+  }
+}

@@ -1,0 +1,230 @@
+Top clock tree and global route
+===============================
+
+The top was taken from its placement (place-top-2) through the clock tree and global routing,
+with the slice as a block timed by views of the placed slice. Those views describe a slice
+without a clock tree, so every figure at the slice boundary here is an estimate, and the top's
+tree has to be balanced again once the routed slice's views exist.
+
+Slice views
+-----------
+
+The placed slice's views give its clock pin a clock-tree path of 0 to 2,005 ps at SS and a pin
+capacitance of 366 fF, the figures of an unbuffered clock net. In the first tree (cts-top-1)
+the timer put the slice's clock pin 1,729 ps behind its driver, and the stage read -1,442.9 ps
+of setup and -1,841.6 ps of hold before any repair:
+
+::
+
+   101.9  405.4 ^ clkbuf_5_31_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+  1729.2 2134.7 ^ u_slice3/clk_core (fgp_slice)
+   172.3 2306.9 ^ u_slice3/bc_req (fgp_slice)
+
+The later runs read copies of the SS and FF views in which the clock pin has the 18.8 fF of the
+slice's own clock port net after its tree (slice global route database, SS) and a clock-tree path
+of 0. The arcs of these views were written on an ideal clock, so a path of 0 times the slice's
+registers at its pin, as the arcs assume. With 305.6 ps as both the minimum and maximum path in
+the copies, the timer still captured a top-to-slice path at the pin itself, 3.4 ps after its
+buffer, so it cannot be relied on to add a view's clock-tree path.
+The slice's own tree measured 305.6 ps (SS) and 203.8 ps (FF) at its registers on that database,
+which is the balance the routed views will ask for.
+
+Clock tree
+----------
+
+The builder could not be left to balance the top alone. Balancing the clock gates by their
+subtrees, it hung 24 or 25 delay buffers in front of the control clock gate (clk_ctrl about
+600 ps behind clk_core) in every run where it balanced insertion delay, and without that
+balancing (``-no_insertion_delay``) registers behind a gate were clocked about 300 ps after
+free ones (706.2 against 404.6 ps at SS). The flow now keeps the builder's balancing and
+corrects its result in three steps (``flow/cts_top.tcl``):
+
+- The slices' clock pins are taken off the net during the build. Afterwards each pin gets a
+  buffer of its own 4 um into the band, fed from the net ahead of the root buffer, next to the
+  clock entry on the south edge (x 239.4 um, clear of the keep-out at x 309.3 to 349.3 um).
+- The delay chain in front of the control clock gate is removed, and the gate's clock pin is
+  moved up the core tree one level at a time while that brings clk_ctrl's registers closer to
+  clk_core's (one level, +15.4 to -8.1 ps at SS).
+- Delay stages at the root hold back the slices or the top's tree, whichever is early. The count
+  is derived from the step of one stage at both corners, so that the worse corner is left
+  closest to zero.
+
+::
+
+   control clock gate: 24 delay buffers removed ahead of it, 1 levels up, clk_ctrl registers -8.1 ps from clk_core's at ss (+15.4 before)
+   slice branch ss: slices' registers -523.7 ps from the top's with no delay stage, -392.2 with one, -367.8 with two
+   slice branch ff: slices' registers -320.3 ps from the top's with no delay stage, -214.8 with one, -199.6 with two
+   slice branch: 16 delay stages ahead of the slices
+
+The top's own tree is long (a mean of 671.2 ps at SS and 419.2 ps at FF at 11,198 registers),
+because the builder's balancing delays the register tree to the gated branches. The slices'
+registers, taken at their pin, land within 68 ps of the top's mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock sink
+     - SS arrival (ps)
+     - from the mean
+     - FF arrival (ps)
+     - from the mean
+   * - top registers
+     - 614.7 to 720.4
+     - mean 671.2
+     - 370.4 to 471.7
+     - mean 419.2
+   * - ``u_slice0``
+     - 603.3
+     - -67.9
+     - 395.6
+     - -23.6
+   * - ``u_slice1``
+     - 615.5
+     - -55.8
+     - 406.2
+     - -13.0
+   * - ``u_slice2``
+     - 665.0
+     - -6.2
+     - 450.5
+     - +31.3
+   * - ``u_slice3``
+     - 682.5
+     - +11.3
+     - 466.3
+     - +47.1
+   * - ``u_params`` SRAM
+     - 659.7
+     - -11.5
+     - 422.5
+     - +3.3
+   * - ``u_gauss`` SRAM
+     - 606.8
+     - -64.5
+     - 390.0
+     - -29.2
+   * - ``u_tplgen`` SRAMs 0, 2, 3
+     - 571.1 to 617.0
+     - -100.1 to -54.2
+     - 363.2 to 386.7
+     - -56.1 to -32.5
+   * - ``u_tplgen`` SRAM 1
+     - 413.1
+     - -258.2
+     - 259.6
+     - -159.6
+
+The slices spread by 79 ps among themselves at SS, because one shared chain feeds branches of
+different length (slice 3 is farthest from the entry). The stage's skew report (463.6 ps at
+clk_core) pairs a late register with an early clock gate pin. The builder reports 2,011 clock
+buffers, 942 dummy loads and 139 delay buffers, and the slices' branch adds 20 buffers.
+
+After the tree, repair left setup at -4.7 ps (TNS -4.7 ps) at SS and inserted 3,530 hold
+buffers, stopping with hold misses:
+
+::
+
+   [INFO RSZ-0046] Found 9463 endpoints with hold violations.
+       final |       0 |    3530 |            0 |    +1.3% | -311.041 | -45726.035 | u_regs/win_req$_SDFF_PN0_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   cts ss: setup wns -4.7 ps  tns -4.7 ps  hold wns -132.6 ps
+   cts ff: setup wns 249.0 ps  tns 0.0 ps  hold wns -315.0 ps
+
+The worst hold misses (-315.0 ps at FF) are paths from clk_core into clk_ctrl, and their capture
+clock carries the SS delays of the tree up to the control clock gate (clk_core at 50.6 ps, the
+root buffer at 134.2 ps). This is the timer mixing corners on a generated clock in a session
+that holds both, so sign-off, one corner at a time, will not see them, while the flow repairs
+them. Within clk_core the worst hold is -76.2 ps at FF, inside the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS SS (ps)
+     - setup TNS SS (ps)
+     - hold WNS SS (ps)
+     - hold WNS FF (ps)
+     - cells
+   * - place-top-2 (ideal clocks)
+     - -1.0
+     - -1.2
+     - \-
+     - -13.0
+     - 55,924
+   * - cts-top-1, tree built, placed views
+     - -1,442.9
+     - -572,707
+     - -1,624.5
+     - -1,841.6
+     - \-
+   * - cts-top-2, tree built, before repair
+     - -235.0
+     - -23,193
+     - -190.2
+     - -326.5
+     - \-
+   * - cts-top-2, after repair
+     - -4.7
+     - -4.7
+     - -132.6
+     - -315.0
+     - 75,652
+
+Global route
+------------
+
+Global routing of the tree-built top (layers M2 to M7, M8 and M9 left to the supply, the keep-out
+obstructed on M1 to M7, and every layer reduced by 25%) ended without overflow. Its first pass
+did overflow, and the router needed 22 of its 50 extra iterations to clear it. The whole route
+took 13 minutes 27 seconds.
+
+::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1611900        289703           17.97%             0 /  0 /  0
+   M3             1938932        337145           17.39%             0 /  0 /  0
+   M4             1530748        247710           16.18%             0 /  0 /  0
+   M5             1436494        171870           11.96%             0 /  0 /  0
+   M6             1064237        167281           15.72%             0 /  0 /  0
+   M7             1098352         32359            2.95%             0 /  0 /  0
+   Total          8680663       1246068           14.35%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 848976 um
+
+With no overflow left, the router writes no congestion map, so where the first pass overflowed
+(the west column or the band beside the keep-out) is not recorded. The band with the keep-out
+under the third slice is therefore routable at this level with the plan's 70 um band. A run with
+``-congestion_report_iter_step`` would show the first pass's overflow, and the keep-out's final
+place from the power map must be routed again. The picture ``goldeye_fgp_5_cts.png`` shows the
+layout that was routed. The top's cells fill the west column beside its SRAMs and the band from
+the column to the keep-out, and the band east of the keep-out is nearly empty.
+
+On global-route parasitics, timing is far from met, so detailed routing was not started and the
+stage's repairs were stopped:
+
+::
+
+   grt_routed ss: setup wns -255.0 ps  tns -120148.0 ps  hold wns -297.8 ps
+   grt_routed ff: setup wns 47.7 ps  tns 0.0 ps  hold wns -305.6 ps
+
+Two causes stand out in the reports. Long clock nets of the register tree read much slower on
+their global routes than on the tree stage's M5 estimate (``wire9413``, a BUFx16f repeater,
+276.9 ps at SS), so gated and free branches part by about 300 ps again. A watermark output (``wm_up_gray[19]``)
+misses its 1.0 ns bound by 255 ps through a 561.7 ps inverter that drives the route to the north
+edge.
+
+Left open
+---------
+
+- The tree is built on views of a placed slice. Once the routed slice's views exist, it must be
+  built again and the flat skew to the slices measured. Whether those views carry the slice's
+  insertion delay in their arcs must be checked, since the timer ignores a view's clock-tree
+  path.
+- The builder's long register tree (mean 671 ps at SS), and the split between gated and free
+  branches once clock nets are routed. The tree is balanced only on the placement estimate.
+- Hold repair for clk_core to clk_ctrl paths against a capture clock that mixes corners.
+- The stage added 19,728 cells (75,652 in all, 3,530 of them hold buffers), which has not been
+  broken down further.
+- The ``u_tplgen`` SRAM 1 clock is 258 ps ahead of the registers at SS.
+- No detailed route, extraction or sign-off check has run on the top.
