@@ -66,8 +66,10 @@ planned has not been written or run yet.
      - high
      - Band of 70 um with 40 um free beside the keep-out wherever it goes. Clock entry clear of
        the keep-out.
-     - Global-route overflow map of the first top placement with the keep-out at its final place,
-       planned.
+     - Global route of the first top placement with the keep-out under the third slice
+       (grt-top-1): no overflow on any layer after 22 extra iterations, so the router wrote no
+       map, and where its first pass overflowed is not known. The keep-out's final place waits for
+       the power map of a routed top.
    * - R6
      - Cores 0 and 1 decode frames at denominators 16 and 9 at once, and both send CDEF rows to
        slice 0, whose only per-frame path was the display-order broadcast.

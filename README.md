@@ -37,7 +37,11 @@ estimates and not sign-off slack.
 
 ## What is open
 
-- Clock tree, routing, GDS and the full `signoff run` at both levels.
+- Clock tree, routing, GDS and the full `signoff run` at both levels. The slice has its clock
+  tree and a detailed route with two router markers left, in its ECO stage. The top has a clock
+  tree and a global route with no overflow, but misses setup by 255 ps and hold at FF by 306 ps
+  there (grt-top-1), with views of the placed slice standing in for the routed slice's
+  (`runs/top_backend.rst`).
 - The top's own logic is about three times its estimate, mostly the template generator (23,000
   cells), the merge (12,500) and the distribution (9,900). The size check allows 1.5 times the
   planned 36,000 cells without buffers and ties, and the first synthesized netlist sits just
