@@ -3,7 +3,6 @@
 # example a copy of a placed database) by setting SLICE_ROUTE or TOP_ROUTE.
 SLICE_ROUTE ?= $(SLICE)
 TOP_ROUTE ?= $(TOP)
-SIGNOFF_JOBS ?= 8
 
 # the image writer needs no display
 export QT_QPA_PLATFORM := offscreen

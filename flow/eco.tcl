@@ -26,7 +26,20 @@ report_stage eco_before $setup_margin
 set hold_margin 8
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
+
+# nets at the detailed router's last markers
+set marked {}
+set channel [open $out_dir/7_route_drc.rpt]
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  if {[lsearch -exact $marked $name] < 0 && $name ni {VDD VSS}} {
+    lappend marked $name
+  }
+}
+close $channel
+puts "eco: [llength $marked] nets at router markers: $marked"
+
+if {!$repair_timing && ![llength $marked]} {
   puts "eco: nothing to repair"
   write_db $out_dir/8_eco.odb
   exit
@@ -53,42 +66,46 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-unset_dont_use [get_lib_cells $tech(hold_cells)]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-apply_dont_use
-repair_timing -setup -setup_margin $setup_margin
+if {$repair_timing} {
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells $tech(hold_cells)]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  apply_dont_use
+  repair_timing -setup -setup_margin $setup_margin
 
-# only new and resized cells move; the rest are locked while they are legalized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # only new and resized cells move; the rest are locked while they are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# touched nets lose their wires and are routed again
+# touched nets and the nets at markers lose their wires and are routed again
 set after [net_signatures $block]
 set touched 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $marked} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name in the database" }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   incr touched
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $out_dir/8_eco_drc.rpt \
-  -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+if {$repair_timing} {
+  global_route -end_incremental
+}
+detailed_route -output_drc $out_dir/8_eco_drc.rpt -verbose 1
 
 set markers 0
 if {[file exists $out_dir/8_eco_drc.rpt]} {
@@ -97,8 +114,11 @@ if {[file exists $out_dir/8_eco_drc.rpt]} {
   close $channel
 }
 puts "eco: $markers router markers"
+if {$markers} {
+  write_db $out_dir/8_eco_markers.odb
+  error "the ECO route left $markers markers"
+}
 write_db $out_dir/8_eco.odb
-if {$markers} { error "the ECO route left $markers markers" }
 
 # timing of the patched layout by a fresh extraction
 define_process_corner -ext_model_index 0 typical

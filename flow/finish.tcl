@@ -44,5 +44,6 @@ exec klayout -zz -r flow/stream.py -rd design=$design -rd def_file=$out_dir/fina
   -rd lefs=[join [concat [list $tech(tech_lef)] $tech(cell_lefs) $tech(macro_lefs)]] \
   -rd gds=[join $gds_files] -rd allow_empty=fakeram.* >@ stdout 2>@ stderr
 
-# layout picture
-save_image -width 1200 $out_dir/$design.png
+# layout picture, signal routing over the cells, supply hidden
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $out_dir/$design.png

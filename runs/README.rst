@@ -65,6 +65,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - 8,476 um2 cells, die 478.7 x 297.3 um
+   * - route-slice-1
+     - fgp_slice
+     - detailed route, extracted
+     - +27.6
+     - 0
+     - +2.3
+     - 0
+     - 2
+     - 52%; clock tree and global route in ``slice_backend.rst``
    * - cts-top-1
      - goldeye_fgp
      - clock tree, stopped before repair
@@ -117,7 +126,7 @@ without and place-top-2 with that repair, on the RTL of d1c5cd2. The flow of bot
 that of ffd3dbc, which differs from the scripts that ran only in comments. bench-1 is the
 workload run of cc25ed1 before its broadcast change and bench-2 after it. The top's clock tree
 and global route runs used the flow of 559f067 with ``flow/cts_top.tcl`` and are recorded in
-``top_backend.rst``.
+``top_backend.rst``; the slice's back end is recorded in ``slice_backend.rst``.
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are

@@ -1,0 +1,95 @@
+Slice clock tree and routing
+============================
+
+The slice was taken from place-slice-3 through the clock tree, global route and detailed route in
+a copy of its build folder, with the stage scripts ``flow/cts.tcl``, ``flow/grt.tcl``,
+``flow/route.tcl`` and ``flow/eco.tcl``. Setup is read at SS and hold at FF, each stage after its
+own repair, and each stage states the setup margin that its slack is judged with.
+
+The tree was built on M5 wire RC with BUFx12 buffers, the SRAM clock pins taken off the net for
+the build and hung on their gates' outputs after it. Straight after the build the stage read
+-33.7 ps of setup and -71.2 ps of hold, and repair brought both back:
+
+::
+
+   cts_built ss: setup wns -33.7 ps  tns -1347.6 ps  hold wns -71.2 ps
+   cts ss: setup wns 20.6 ps  tns 0.0 ps  hold wns 26.7 ps
+   cts ff: setup wns 324.4 ps  tns 0.0 ps  hold wns 8.3 ps
+   cts: setup slack 20.6 ps, less its margin of 20.0 ps: 0.6 ps
+
+Global route on M2 to M6 needed extra iterations to clear its first overflow and ended with none
+(16.4% of the resources used, M6 at 0.2%). On the routes, setup read -15.5 ps before repair and
++10.8 ps after it, at 52% utilization:
+
+::
+
+   grt_routed ss: setup wns -15.5 ps  tns -23.2 ps  hold wns 19.0 ps
+   grt ss: setup wns 10.8 ps  tns 0.0 ps  hold wns 26.5 ps
+   grt ff: setup wns 313.3 ps  tns 0.0 ps  hold wns 10.0 ps
+   grt: setup slack 10.8 ps, less its margin of 10.0 ps: 0.8 ps
+
+Detailed route converged from 8,382 violations in its first pass to 50 after the fourth and 2
+after the sixth, and then held at 2 to its 64th iteration: both are pin-access markers on SRAM
+read-data nets (``cb_rdata[0]`` and ``luma0_rdata[0]``). On OpenRCX parasitics of that routed
+database, setup is +27.6 ps at SS and hold +2.3 ps at FF:
+
+::
+
+   route: 2 router markers
+   eco_before ss: setup wns 27.6 ps  tns 0.0 ps  hold wns 20.0 ps
+   eco_before ff: setup wns 327.8 ps  tns 0.0 ps  hold wns 2.3 ps
+
+Every stage's slack less its margin (cts 0.6 ps, grt 0.8 ps) lies below the routed, extracted
+slack of 27.6 ps, as the stage margins require. Hold at FF (+2.3 ps) is short of the 5 ps that the
+slice keeps for the top (design review R11).
+
+The ECO stage destroyed and rerouted the two marked nets with their neighbours (148 nets) and
+stopped with the router's own error, the trap that ``signoff help closing`` describes for ECOs on
+routed blocks:
+
+::
+
+   [ERROR DRT-1231] Pin u_io/sr_skid_data\[29\]$_DFF_P_/SE does not have access point
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup SS (ps)
+     - hold FF (ps)
+     - overflow
+     - markers
+     - utilization
+   * - cts-slice-1
+     - clock tree
+     - +20.6
+     - +8.3
+     - \-
+     - \-
+     - 52%
+   * - grt-slice-1
+     - global route
+     - +10.8
+     - +10.0
+     - 0
+     - \-
+     - 52%
+   * - route-slice-1
+     - detailed route, extracted
+     - +27.6
+     - +2.3
+     - 0
+     - 2
+     - 52%
+   * - eco-slice-1
+     - ECO
+     - \-
+     - \-
+     - \-
+     - stopped at DRT-1231
+     - \-
+
+Not done: the ECO's second attempt (destroying the wires of the nets that lost their access
+points too), fill, GDS, the routed slice's views for the top, and the slice's ``signoff run``.
+These runs used the flow of ffd3dbc with the stage scripts as committed next to this record.
