@@ -62,8 +62,10 @@ proc net_signatures {block} {
 }
 set before [net_signatures $block]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
 
 if {$repair_timing} {
@@ -88,20 +90,68 @@ if {$repair_timing} {
     $inst setPlacementStatus PLACED
   }
 }
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
 
 # touched nets and the nets at markers lose their wires and are routed again
 set after [net_signatures $block]
-set touched 0
+set reroute $marked
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $marked} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend reroute $name
+  }
+}
+
+# so do the nets of every cell within a micron of a new or moved one. Their old wires can block
+# the access points that the router needs on untouched pins, and it then stops with DRT-1231.
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set reach [expr {$dbu}]
+set bucket [expr {5 * $dbu}]
+set grid [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend grid [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && ![dict exists $moved $name]} continue
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  set row [expr {[$box yMin] / $bucket}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      if {![dict exists $grid $key]} continue
+      foreach other [dict get $grid $key] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+            || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend reroute [$net getName]
+          }
+        }
+      }
+    }
+  }
+}
+
+set reroute [lsort -unique $reroute]
+foreach name $reroute {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "no net $name in the database" }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr touched
 }
-puts "eco: $touched nets to route again"
+puts "eco: [llength $reroute] nets to route again"
 if {$repair_timing} {
   global_route -end_incremental
 }

@@ -5,12 +5,6 @@ read_db $out_dir/8_eco.odb
 apply_dont_use
 set block [ord::get_db_block]
 
-# fill every gap in the rows. Decap cells carry M1 beyond their rails and would meet routed wires,
-# so only the plain fillers go in after routing.
-set fillers [lsearch -all -inline $tech(fill_cells) FILLER*]
-filler_placement $fillers
-global_connect
-
 # final checks: legal placement, every net routed, antennas, a grid that reaches every supply pin
 check_placement -verbose
 set open_nets 0
@@ -31,10 +25,16 @@ foreach net {VDD VSS} {
 report_cells $block $tech(slvt_cap_pct)
 report_design_area
 
-# hand-off views; the final netlist leaves the fillers out
+# hand-off views; the netlist is written ahead of the fillers, which have no timing view
+write_verilog $out_dir/final.v
+
+# fill every gap in the rows. Decap cells carry M1 beyond their rails and would meet routed wires,
+# so only the plain fillers go in after routing.
+set fillers [lsearch -all -inline $tech(fill_cells) FILLER*]
+filler_placement $fillers
+global_connect
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-write_verilog -remove_cells [get_lib_cells FILLER*] $out_dir/final.v
 
 # stream with KLayout from the platform's technology file and library layouts; the SRAM models
 # have no layout and stay empty cells

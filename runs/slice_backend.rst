@@ -90,6 +90,11 @@ routed blocks:
      - stopped at DRT-1231
      - \-
 
+The finishing stage then filled the routed database (before the ECO, so with the two markers)
+and streamed it to GDS with ``flow/stream.py`` (``fgp_slice_final.png``, filled rows and the four
+SRAMs). The SRAM macros have no layout in the kit and stay black boxes in the GDS.
+
 Not done: the ECO's second attempt (destroying the wires of the nets that lost their access
-points too), fill, GDS, the routed slice's views for the top, and the slice's ``signoff run``.
+points too), the routed slice's views for the top, and a complete ``signoff run`` of the slice,
+which was still running when this record was written.
 These runs used the flow of ffd3dbc with the stage scripts as committed next to this record.
