@@ -94,7 +94,47 @@ The finishing stage then filled the routed database (before the ECO, so with the
 and streamed it to GDS with ``flow/stream.py`` (``fgp_slice_final.png``, filled rows and the four
 SRAMs). The SRAM macros have no layout in the kit and stay black boxes in the GDS.
 
+A whole ``signoff run`` of the slice on this GDS and database (before the ECO) was still running
+at the time of this record, with mutants, goals and the final verdict outstanding. Its items so
+far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - check
+     - result
+     - what it printed
+   * - slack
+     - pass
+     - 33 of 33 items: setup, hold and the other checks in both modes at SS and FF on extracted
+       parasitics (SRAM paths are estimates, their views being typical only)
+   * - lvs, drc, grid, placement, macros, parasitics, corners, clocks, sdc, constrained,
+       exceptions, crossings, equiv, size, design, bench, gatesim, coverage, power
+     - pass
+     -
+   * - ir
+     - pass
+     - 0.12% worst static drop on VDD (limit 0.5%), fed at the 51 M6 pin shapes
+   * - routing
+     - fail
+     - ``rules/Metal_Spacing/M4: 2``, the two router markers at the SRAM read-data pins of
+       ``cb_rdata[0]`` and ``luma0_rdata[0]``
+   * - electrical
+     - fail
+     - ``port_buffers: 6 ports meet logic with no buffer or pad between: fg_in_head,
+       fg_out_ready, rst_n, slice_id[0], slice_id[1] and 1 more``
+   * - structure
+     - fail
+     - ``fg_out_data[31:16]`` constant and ``fg_in_data[31:16]`` unread; the grain lane's headers
+       carry a 16-bit tag, so these need an entry under ``[[allow]]`` with that reason
+   * - rtl
+     - fail
+     - ``4 of 4423 registers' next states differ from the RTL: u_fetch.u_luma_cur.at_last,
+       u_fetch.u_luma_cur.pos[0], u_fetch.u_luma_up.at_last, u_fetch.u_luma_up.pos[0]``, the
+       window-end flop added in 8e18ebe and the position bit it follows; not yet diagnosed
+
 Not done: the ECO's second attempt (destroying the wires of the nets that lost their access
-points too), the routed slice's views for the top, and a complete ``signoff run`` of the slice,
-which was still running when this record was written.
+points too), buffers on the six ports, the ``[[allow]]`` entries, the diagnosis of the ``rtl``
+finding, and the routed slice's views for the top.
 These runs used the flow of ffd3dbc with the stage scripts as committed next to this record.

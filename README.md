@@ -37,8 +37,11 @@ estimates and not sign-off slack.
 
 ## What is open
 
-- Clock tree, routing, GDS and the full `signoff run` at both levels. The slice has its clock
-  tree and a detailed route with two router markers left, in its ECO stage. The top has a clock
+- Clock tree, routing, GDS and the full `signoff run` at both levels. The slice is routed and
+  streamed to GDS with two router markers left; its first whole `signoff run` passes slack in
+  every mode and corner, LVS, DRC and IR drop (0.12%), and fails routing (the two markers),
+  electrical (six unbuffered ports), structure (unused upper bits of the grain lane) and rtl (four
+  registers of the grain window), as `runs/slice_backend.rst` records. The top has a clock
   tree and a global route with no overflow, but misses setup by 255 ps and hold at FF by 306 ps
   there (grt-top-1), with views of the placed slice standing in for the routed slice's
   (`runs/top_backend.rst`).
