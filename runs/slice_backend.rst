@@ -94,9 +94,11 @@ The finishing stage then filled the routed database (before the ECO, so with the
 and streamed it to GDS with ``flow/stream.py`` (``fgp_slice_final.png``, filled rows and the four
 SRAMs). The SRAM macros have no layout in the kit and stay black boxes in the GDS.
 
-A whole ``signoff run`` of the slice on this GDS and database (before the ECO) was still running
-at the time of this record, with mutants, goals and the final verdict outstanding. Its items so
-far:
+A whole ``signoff run`` of the slice on this GDS and database (before the ECO) ended with
+SIGNOFF FAIL in 14.4 minutes. Setup at SS is +27.6 ps in both modes, hold at FF +2.3 ps, clock
+latency 295 ps with 50 ps of skew, power 33.8 mW (25.3 mW of it the SRAMs, an estimate on their
+typical-only models), utilization 52.3%, and mutants 96.7%. ``record`` also failed, because
+``runs/signoff.csv`` has no row yet. Its items:
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +136,11 @@ far:
        u_fetch.u_luma_cur.pos[0], u_fetch.u_luma_up.at_last, u_fetch.u_luma_up.pos[0]``, the
        window-end flop added in 8e18ebe and the position bit it follows; not yet diagnosed
 
-Not done: the ECO's second attempt (destroying the wires of the nets that lost their access
+Both router markers sit where a column's two stacked SRAMs touch: the upper SRAM's
+``rd_out[0]`` pin lies 48 nm above the lower SRAM's edge, so no wire reaches it cleanly. A gap of
+about 1 um between the stacked SRAMs in the slice floorplan should clear them.
+
+Not done: the SRAM gap, the ECO's second attempt (destroying the wires of the nets that lost their access
 points too), buffers on the six ports, the ``[[allow]]`` entries, the diagnosis of the ``rtl``
 finding, and the routed slice's views for the top.
 These runs used the flow of ffd3dbc with the stage scripts as committed next to this record.
