@@ -49,10 +49,10 @@ set_input_delay {*}$ctrl_edge -min 0 [get_ports axil_* -filter "direction == inp
 set_output_delay {*}$ctrl_edge -max 4000 [get_ports {axil_* irq} -filter "direction == output"]
 set_output_delay {*}$ctrl_edge -min 0 [get_ports {axil_* irq} -filter "direction == output"]
 
-# watermarks come from and go to the decoder clock as gray codes through two-flop synchronizers,
-# and the resets are asynchronous at the pins. Each is bounded to one core period; the zero port
-# delays only give the bound an arrival to count from.
-set async_inputs [get_ports {wm_core_gray* rst_core_n rst_ctrl_n}]
+# both watermark counts come from the decoder clock and the upscaled count goes back to it, as gray
+# codes through two-flop synchronizers, and the resets are asynchronous at the pins. Each is bounded
+# to one core period; the zero port delays only give the bound an arrival to count from.
+set async_inputs [get_ports {wm_core_gray* wm_final_gray* rst_core_n rst_ctrl_n}]
 set_input_delay 0 -clock clk_core $async_inputs
 set_output_delay 0 -clock clk_core [get_ports wm_up_gray*]
 set_max_delay 1000 -ignore_clock_latency -from $async_inputs

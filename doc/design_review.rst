@@ -189,6 +189,78 @@ planned has not been written or run yet.
      - Model test ``test_template_words`` and the grain cases of ``+test=cases``. Scan shift
        simulation through every chain (``scripts/scan_shift.tcl``), run on the placed slice only.
 
+Watermark and reset review
+--------------------------
+
+A second review worked concrete cases through the watermark gate and the core reset alone. W1 to
+W6 are its findings. W3 and W6 need no change to the design, and the specification now states the
+rules they rest on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - W1
+     - A frame of height 2,160 is committed 32,000 rows ahead of its core, so D = 33,536. The gate
+       already read that as not started, but the sticky check took (D - H) mod 2^16 = 31,376 as
+       below 2^15, marked the slot decoded, and released every CDEF row before the core had made
+       it.
+     - high
+     - Both sticky checks need D < 32,768 as well as D >= H. The largest lead of 32,767 rows is
+       stated.
+     - Model tests ``test_signed_distance`` and ``test_watermark_gate``. A directed top bench test
+       with a frame committed ahead of its core, planned.
+   * - W2
+     - One count released both streams. Loop restoration finishes a row some rows after CDEF, so
+       with the count at N the final rows below N were offered to grain before they were final.
+     - high
+     - A second input count per core, ``wm_final_gray``, with its own base ``wm_final_base``
+       (parameter byte 0x1C), sticky restored bit and WM_FINAL registers. The CDEF count gates only
+       ``cdef_`` and the final count only ``fin_``.
+     - Model test ``test_two_counts_gate_their_own_streams``. A directed top bench test with the
+       final count behind the CDEF count, planned.
+   * - W3
+     - A producer that sends whole CDEF rows one after another fills the two-beat FIFO of slice
+       ``r & 3`` and holds row ``r + 1`` behind it. At a ratio of 2 the unit then upscales about
+       1.0 Gsamples/s against the 3.0 that 8K60 needs.
+     - medium
+     - No design change. The interface specification requires the CDEF producer to interleave the
+       rows of four slices beat by beat and states the row-serial rate.
+     - ``+test=workload`` and ``+test=paced +case=workload`` with an interleaving producer
+       (``FIGURE upscale_msps``). The row-serial rate is not measured.
+   * - W4
+     - A core reset in the middle of a frame (``wm_base`` 40,000, H 2,160) left that core's
+       upscaled count at 40,100. The frame is never resent, so the count stayed inside it until a
+       row of a later frame left ``up_``, and a core whose next frames are not upscaled never saw
+       the aborted frame end.
+     - medium
+     - A core reset alone sets the target of each core's current frame to its ``wm_base + H``,
+       reached one count a cycle after the reset. The next frame counts from its own base. The
+       trackers still clear only with both resets.
+     - ``+test=core_reset`` checks that ``wm_up_gray`` holds during the reset and changes one bit
+       at a time after it. A directed test of the count after the close, planned.
+   * - W5
+     - A core reset cuts a CDEF row after 3 of its 30 beats. The first leftover beat reaches the
+       gate as the head beat of a free slot and waits, and every row behind it on ``cdef_``
+       blocks, the frames that software commits again included.
+     - high
+     - Slots committed when the reset began are marked aborted (SLOT_STATE2). Every beat of an
+       aborted slot that is not committed is taken and dropped, on both inputs. The bit clears at
+       the slot's next commit, which software issues only after the producers have drained.
+     - A directed top bench test that offers the rest of a cut row after a core reset, planned.
+   * - W6
+     - A final-row producer offers band 3's row 96 while the final count is 40. Its head beat waits
+       at the gate, and released rows of bands 0 to 2 behind it stall until the count reaches 97.
+     - medium
+     - No design change. The gate stays the last check, and the interface specification and the
+       integration notes require agents to offer a row only after its core has completed it.
+     - ``+test=edge`` and ``+test=late`` check that no row leaves before its count releases it.
+
 Not adopted
 -----------
 

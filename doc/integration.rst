@@ -25,17 +25,27 @@ Resets
 
 ``rst_core_n`` and ``rst_ctrl_n`` may be asserted and released independently, at any time, and are
 synchronized inside. Both must be asserted together at power-on, because only then are the
-outgoing watermarks cleared. A core reset alone aborts the frames in flight, reports them in the
-ABORTED register and by ``irq``, and leaves every slot free. Software must then commit and queue
-the frames it still wants. A control reset alone leaves the core domain running.
+outgoing watermarks cleared. A control reset alone leaves the core domain running.
+
+A core reset alone aborts the frames in flight, reports them in the ABORTED register and by
+``irq``, and leaves every slot free. Recovery needs no control reset and goes as follows:
+
+1. The cores drop the aborted frames, and each core's upscaled count steps to the end of the frame
+   it was following.
+2. The producers on ``cdef_`` and ``fin_`` drain or cancel the beats of the aborted slots. The unit
+   takes and discards these beats, so a row cut by the reset does not block the stream.
+3. Once the producers confirm this, software commits and queues the frames it still wants. A new
+   frame of a core gets a ``wm_base`` at or after the end of every aborted frame of that core.
+4. The producers offer the new frames' beats only after the commit's write response.
 
 Watermarks
 ----------
 
-Each core provides a free-running 16-bit gray count of its finished luma rows on
-``wm_core_gray``, changing by at most one count per decoder clock cycle, never reset while the
-unit runs. Each bit must come from a flop on the decoder clock, with no logic between flop and pin,
-and the bus skew at the block's pins must be below one core period (1.0 ns). The block returns
+Each core provides two free-running 16-bit gray counts of its luma rows, ``wm_core_gray`` for rows
+that have passed CDEF and ``wm_final_gray`` for rows that are final after loop restoration. Each
+changes by at most one count per decoder clock cycle and is never reset while the unit runs. Each
+bit must come from a flop on the decoder clock, with no logic between flop and pin, and the skew
+of each bus at the block's pins must be below one core period (1.0 ns). The block returns
 ``wm_up_gray`` under the same rules. A count of ``wm_up_gray`` for core ``k`` promises that those
 rows have left ``up_``. The write path behind ``up_`` must make an upscaled row visible to the cores
 before ``wm_up_gray`` counts it, either by ordering or by delaying the watermark by the write path's
@@ -44,18 +54,26 @@ depth.
 Deblocked stripe-boundary rows that loop restoration also reads upscaled are not sent to this
 block. The cores upscale those few rows themselves.
 
-Software sets each frame's ``wm_base`` to the core's watermark at the frame's start, and
-``wm_base`` plus the frame height must not pass the watermark of the core's next frame. At most
-eight frames can be in flight. With four cores decoding and a queue of frames waiting for
+Software sets each frame's ``wm_base`` and ``wm_final_base`` to the core's two counts at the
+frame's start. ``wm_base`` plus the frame height must not pass the ``wm_base`` of the core's next
+frame, and the same holds for ``wm_final_base``. A frame may be committed at most 32,767 rows ahead
+of its core's counts. At most eight frames can be in flight. With four cores decoding and a queue of frames waiting for
 display, software must release slots promptly, since a ninth frame has no slot.
 
 Streams
 -------
 
-The frame-buffer agents on the west edge feed CDEF and final rows and take upscaled rows. For the
-full rate of four samples a cycle the final-row producer must interleave the four bands' rows beat
-by beat (rows ``r``, ``r + 32``, ``r + 64``, ``r + 96`` in turn). Sent band by band, final rows are
-served at one sample a cycle.
+The frame-buffer agents on the west edge feed CDEF and final rows and take upscaled rows. An agent
+reads and offers a row only after its core has completed it, a CDEF row once the CDEF count covers
+it and a final row once the final count covers it. The unit's watermark gate is only the last
+check, and a head beat that waits there blocks every row behind it on that stream.
+
+For the full rate of four samples a cycle both producers must interleave rows bound for the four
+slices beat by beat. The CDEF producer sends rows ``r`` to ``r + 3`` of a plane in turn, and the
+final-row producer sends rows ``r``, ``r + 32``, ``r + 64`` and ``r + 96`` in turn. Whole rows sent
+one after the other keep one slice busy at a time. CDEF rows are then upscaled at one output sample
+a cycle, about 1.0 Gsamples/s at an upscaling ratio of 2, and final rows are grained at one sample
+a cycle.
 
 Grained rows leave the east edge band-interleaved. The display pipe must therefore write them to
 a buffer by tag and read them in raster order. With a band-interleaved producer, four bands (128
@@ -76,7 +94,10 @@ What the SoC must provide
 
 - ``clk_core`` at 1.0 GHz and ``ctrl_clk_en`` as described above.
 - An AXI4-Lite master on the control clock, 16-bit address, 32-bit data.
-- Watermarks from flops on the decoder clock, with bus skew under 1.0 ns at the pins.
+- Two watermark counts per core from flops on the decoder clock, with bus skew under 1.0 ns at
+  the pins.
+- Producers that interleave rows of four slices beat by beat on both input streams, offer a row
+  only after its core has completed it, and drain the beats of aborted frames after a core reset.
 - A write path behind ``up_`` that keeps ``wm_up_gray`` behind the visible rows.
 - Display buffering of 256 luma rows with chroma for band-interleaved grained rows.
 - Parameter sets for at most eight frames in flight, and their release by software.

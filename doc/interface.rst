@@ -49,15 +49,19 @@ synchronized resets are held inactive.
    * - ABORTED register, IRQ bit 0
      - ABORTED takes the committed slots of the moment the reset was seen; IRQ_STATUS bit 0 sets
      - cleared
+   * - aborted bits (SLOT_STATE2 bits 15:8)
+     - set for every slot committed when the reset began, others kept
+     - unchanged
    * - ``wm_up_gray`` and the upscaled row counts
-     - held; they never jump
-     - held
+     - held while the reset lasts. Afterwards the count of a core whose current frame was aborted
+       steps to that frame's end (see Watermarks).
+     - unchanged
    * - parameter and Gaussian SRAM contents
      - kept
      - kept
 
-``wm_up_gray`` and its counts are cleared only while both resets are asserted (for example at
-power-on), because a core reset alone must never make the outgoing watermark jump.
+``wm_up_gray``, its counts and the aborted bits are cleared only while both resets are asserted
+(for example at power-on), because a core reset alone must never make the outgoing watermark jump.
 
 Each reset pin must be held low for at least four control cycles (eight core cycles), so that
 the control domain sees a core reset. No port accepts a transfer while the logic behind it is in
@@ -121,7 +125,11 @@ Ports of goldeye_fgp
    * - ``wm_core_gray[63:0]``
      - in
      - async
-     - watermark of core ``k`` in bits ``16k+15:16k``, gray code
+     - CDEF count of core ``k`` in bits ``16k+15:16k``, gray code
+   * - ``wm_final_gray[63:0]``
+     - in
+     - async
+     - final count of core ``k`` in bits ``16k+15:16k``, gray code
    * - ``wm_up_gray[63:0]``
      - out
      - async
@@ -199,6 +207,13 @@ another row of that slice), within one plane of one frame in increasing row orde
 row of a core's frame before any row of that core's next frame. Beats of rows bound for different
 slices may interleave beat by beat.
 
+For the full upscaling rate the CDEF producer must interleave, beat by beat, rows bound for four
+different slices (for example luma rows ``r`` to ``r + 3``). Each slice FIFO holds two beats, so a
+producer that sends whole rows one after the other keeps one slice busy at a time. A slice makes
+one output sample a cycle and takes the next input beat only when it needs it, one beat per
+``8 U / W`` cycles. At an upscaling ratio of 2 that is one beat every 16 cycles, and row-serial
+traffic is upscaled at about 1.0 Gsamples/s for the whole unit instead of 4.
+
 Final luma row ``r`` and its chroma are grained by slice ``(r >> 5) & 3``, so each slice owns every
 fourth 32-row band. The rows bound for one slice must arrive whole, in increasing row order within
 a frame, and frame by frame in display queue order. Rows bound for different slices may interleave
@@ -218,42 +233,100 @@ needs.
 Watermarks
 ----------
 
-A watermark is a free-running 16-bit count of a core's luma rows finished, sent in gray code and
-never reset while the unit runs. Each input bit is synchronized in two stages, and the result is converted to
-binary. A count N means that luma rows below N and chroma rows below N/2 are final.
+Each core sends two free-running 16-bit counts of its luma rows in gray code. Neither is reset
+while the unit runs. Each input bit is synchronized in two stages, and the result is converted to
+binary.
 
-Each parameter set names its core and that core's count at the frame's start (``wm_base``). For a
-row of slot ``S`` the unit computes ``D = (watermark - wm_base) mod 65536`` and takes the row's first
-beat only when ``S`` is committed and D covers the row. D is read as an unsigned 16-bit number, and
-a D of 32,768 or more means that the core has not reached the frame's start, so no row is released:
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 40 26
+
+   * - port
+     - count
+     - a count N means that
+     - releases
+   * - ``wm_core_gray``
+     - CDEF count
+     - luma rows below N and chroma rows below N/2 have passed CDEF
+     - CDEF rows (``cdef_``)
+   * - ``wm_final_gray``
+     - final count
+     - luma rows below N and chroma rows below N/2 are final, after loop restoration
+     - final rows (``fin_``)
+
+Each parameter set names its core and that core's two counts at the frame's start, ``wm_base``
+for the CDEF count and ``wm_final_base`` for the final count. For a row of slot ``S`` the unit takes
+the count and base of the row's own stream and computes ``D = (count - base) mod 65536``. D is read
+as a signed 16-bit number. A D of 32,768 or more is negative and means that the core has not yet
+reached the frame's start, so none of the frame's rows is released and neither sticky bit sets. The
+first beat of a row (its head beat) is taken only when ``S`` is committed and the row is released:
 
 .. list-table::
    :header-rows: 1
 
    * - row
-     - released when
+     - count
+     - released when ``D < 32768`` and
    * - CDEF luma row ``r``
+     - CDEF
      - ``D > r``
    * - CDEF chroma row ``c``
+     - CDEF
      - ``D > 2c + 1``
    * - final row ``r``, even
+     - final
      - ``D > r + 1`` (it also carries chroma row ``r/2``)
    * - final row ``r``, odd
+     - final
      - ``D > r``
 
-Once ``D >= H`` (read as an unsigned 16-bit difference below 32,768) a sticky bit marks the slot
-decoded, and from then on its rows are released without comparing. The unit checks every committed
-slot at least once every 8 cycles, so a frame shown long after its decode never sees the count
-wrap. A beat of a slot that is not committed, or whose row is not released, waits, and holds the
-stream behind it.
+Once the CDEF count gives ``D < 32768`` and ``D >= H``, a sticky bit marks the slot decoded. Once the
+final count does the same, a second sticky bit marks it restored. From then on the rows of that
+stream are released without comparing, so a frame shown long after its decode never sees the count
+wrap. The unit checks every committed slot at least once every 8 cycles. A commit clears both bits.
+
+The largest lead is 32,767 rows. When a frame is committed, its ``wm_base`` may be at most 32,767
+counts ahead of the core's CDEF count, and its ``wm_final_base`` at most 32,767 counts ahead of the
+final count. A larger lead reads as a positive D, and the frame looks decoded at once. Likewise a
+count must not have passed its base by 32,768 or more at commit, or the frame reads as not started
+and its rows wait.
+
+The counts only decide when a row may enter. The agents that feed ``cdef_`` and ``fin_`` must read
+and offer a row only after its core has completed it, a CDEF row once the CDEF count covers it and a
+final row once the final count covers it. The gate stays as the final check, and a head beat that
+waits holds the stream behind it, including the rows bound for other slices.
 
 ``wm_up_gray`` of core ``k`` counts luma rows N such that every luma row below N and every chroma
-row below N/2 of that core's current frame has left ``up_``. For each slice and plane the unit keeps
-the next row that has not left, and the target is the frame's ``wm_base`` plus the smallest of
-these, chroma rows counted as 2c, and at most H. The output register steps by one count a core
-cycle toward the target and never backwards, so exactly one bit of the gray code changes in a
-cycle in which it changes. A core's next frame counts only after its current frame is complete. A
-slice with no rows in a frame counts as finished with it.
+row below N/2 of that core's current frame has left ``up_``. A core's current frame begins when one
+of its frames has a row leave ``up_`` while the core has no current frame, and passes to the core's
+next frame when it is complete. For each slice and plane the unit keeps the next row that has not
+left, and the target is the frame's ``wm_base`` plus the smallest of these, chroma rows counted as
+2c, and at most H. The output register steps by one count a core cycle toward the target and never
+backwards, so exactly one bit of the gray code changes in a cycle in which it changes. A core's next
+frame counts only after its current frame is complete. A slice with no rows in a frame counts as
+finished with it.
+
+Core reset and frames in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone aborts every frame in flight. For each core that has a current frame when the
+reset begins, the target becomes that frame's ``wm_base + H``. The count does not move while the
+core domain is in reset, and afterwards it steps to the target one count a cycle, as usual. The
+core's next frame then counts from its own ``wm_base`` once its first row has left ``up_``. The cores
+must discard the aborted frames, and software must give a core's next frame a ``wm_base`` at or
+after the end (``wm_base + H``) of every aborted frame of that core. Recovery needs no control
+reset. A core with no current frame at the reset keeps its count.
+
+The reset also marks every slot that was committed when it began as aborted (SLOT_STATE2 bits
+15:8). A second core reset adds the slots committed at that moment. After the reset, every beat on
+``cdef_`` or ``fin_`` whose tag names a slot that is aborted and not committed is taken and
+discarded, head beat or not, at up to one beat a cycle. The rest of a row cut by the reset therefore
+drains without blocking the stream, and no watermark or slice sees it. A slot's aborted bit clears
+when the slot is committed again, and its beats are then handled as rows of the new frame. Software
+must commit an aborted slot again only after the producers have confirmed that its old beats are
+drained or cancelled, and the producers must offer no beat of the new frame before the commit's
+write response. The ABORTED register differs from these bits: it holds the slots committed when
+the last core reset began and is cleared by a control reset.
 
 Registers
 ---------
@@ -306,6 +379,10 @@ Addresses are byte addresses. Every register is 32 bits and must be accessed as 
      - SLOT_STATE
      - RO
      - bits 7:0 committed, 15:8 decoded, 23:16 upscaled, 31:24 displayed (bit ``s`` for slot ``s``)
+   * - 0x0024
+     - SLOT_STATE2
+     - RO
+     - bits 7:0 restored, 15:8 aborted (beats of the slot are discarded)
    * - 0x0028
      - ABORTED
      - RO
@@ -313,11 +390,15 @@ Addresses are byte addresses. Every register is 32 bits and must be accessed as 
    * - 0x0030 + 4k
      - WM_CORE[k]
      - RO
-     - bits 15:0 synchronized watermark of core ``k``, binary
+     - bits 15:0 synchronized CDEF count of core ``k``, binary
    * - 0x0040 + 4k
      - WM_UP[k]
      - RO
      - bits 15:0 upscaled watermark count of core ``k``, binary
+   * - 0x0050 + 4k
+     - WM_FINAL[k]
+     - RO
+     - bits 15:0 synchronized final count of core ``k``, binary
    * - 0x1000 to 0x17FF
      - parameter window
      - RW
@@ -350,10 +431,10 @@ Slot life
 
 A slot holds the parameter set of one frame in flight. Software writes the set through the
 parameter window, commits the slot, and appends it to the display queue when the frame is to be
-shown. Commit reads the frame size and watermark fields, computes stepX and initialSubpelX for
-luma and chroma exactly as the Upscaling process does (chroma from ``Round2(W, 1)`` and
-``Round2(U, 1)``), marks the slot committed and clears its decoded, upscaled and displayed bits.
-Rows of the slot are then accepted as their watermarks allow.
+shown. Commit reads the frame size and watermark fields (words 0, 1 and 3 of the slot), computes
+stepX and initialSubpelX for luma and chroma exactly as the Upscaling process does (chroma from
+``Round2(W, 1)`` and ``Round2(U, 1)``), marks the slot committed and clears its decoded, restored,
+upscaled, displayed and aborted bits. Rows of the slot are then accepted as their counts allow.
 
 The template generator takes the head of the display queue, builds the frame's grain templates and
 scaling slopes, and the broadcast unit loads them into each slice as soon as that slice has finished
@@ -377,7 +458,7 @@ released by software when it chooses.
      - as above
    * - release ``s``
      - ``s`` is not committed, or ``s`` is in the display queue
-     - ``s`` becomes free; its status bits clear
+     - ``s`` becomes free; its decoded, restored, upscaled and displayed bits clear
    * - display push ``s``
      - ``s`` is not committed, or the queue holds 8 entries
      - ``s`` is appended
@@ -417,7 +498,7 @@ identity. Unlisted bytes are reserved and must be written as zero.
      - bits 1:0 core whose watermark releases the frame
    * - 0x0A
      - 16
-     - ``wm_base``, that core's watermark at the frame's start
+     - ``wm_base``, that core's CDEF count at the frame's start
    * - 0x0C
      - 16
      - ``grain_seed``
@@ -434,6 +515,9 @@ identity. Unlisted bytes are reserved and must be written as zero.
    * - 0x18, 0x1A
      - 16 each
      - ``cb_offset``, ``cr_offset`` (9 bits used)
+   * - 0x1C
+     - 16
+     - ``wm_final_base``, that core's final count at the frame's start
    * - 0x20, 0x30
      - 14 x 8
      - ``point_y_value``, ``point_y_scaling``
@@ -480,7 +564,14 @@ Where requests meet
    * - generation of frame N+2 and the slices' copies of N+1
      - generation of N+2 starts only after all four slices have loaded N+1
    * - watermark release and the row of a slot not committed
-     - the row waits, and the stream behind it waits
+     - the row waits, and the stream behind it waits, unless the slot is aborted (below)
+   * - beat of an aborted slot that is not committed
+     - taken and discarded, head beat or not; the stream behind it moves on
+   * - commit of an aborted slot and beats of that slot
+     - a beat that reaches the gate after the commit has completed belongs to the new frame, so
+       software commits only once the old beats are drained or cancelled
+   * - core reset and a core's upscaled count
+     - the count holds during the reset, then steps to the end of the aborted current frame
    * - two rows ready for the same output in one cycle
      - round robin over the slices
    * - core reset and a pending AXI window access or command

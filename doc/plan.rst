@@ -3,8 +3,9 @@ Goldeye-FGP design specification
 
 Goldeye-FGP is the AV1 post unit of the 8K TV decoder SoC. It upscales CDEF-filtered rows
 horizontally (super-resolution) and adds film grain to display rows, bit-exact for 10-bit 4:2:0.
-It sits behind four frame-parallel reconstruction cores. Their gray-coded row watermarks release
-its rows, and it reports its upscaled row progress back to them in the same form.
+It sits behind four frame-parallel reconstruction cores. Each core sends two gray-coded row
+counts, one for rows past CDEF that releases CDEF rows and one for final rows that releases
+display rows, and the block reports its upscaled row progress back in the same form.
 
 The block is a top level, ``goldeye_fgp``, holding four identical hardened slices, ``fgp_slice``.
 The top builds each display frame's grain templates once and broadcasts them to the slices. Every
@@ -83,7 +84,8 @@ Top level
      - per-slice packers, round-robin merge per output stream, upscaled row tracking and
        watermark counts per core
    * - ``fgp_wmsync``
-     - four 16-bit two-stage gray synchronizers in, four gray output registers
+     - eight 16-bit two-stage gray synchronizers in (the CDEF and final count of each core), four
+       gray output registers
 
 Template generation
 ~~~~~~~~~~~~~~~~~~~
@@ -152,7 +154,13 @@ Distribution and merge
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``fgp_dist`` takes each input beat into a registered skid buffer, holds a row's head beat at the
-watermark gate until its rows are covered, and routes the row to the FIFO of its slice. Each
+watermark gate until its rows are covered, and routes the row to the FIFO of its slice. CDEF rows
+are gated by the core's CDEF count against ``wm_base`` and final rows by its final count against
+``wm_final_base``. Both distances are read as signed 16-bit numbers, so a frame committed ahead of
+its core waits and its sticky decoded and restored bits stay clear. The gate compares in a
+pipeline of three registers (count and base, distance, decision) and holds a head beat for its
+first two cycles at the gate. Beats of a slot cut by a core reset and not yet committed again are
+taken and dropped at the gate, so that the rest of an interrupted row cannot block the stream. Each
 slice FIFO holds two beats and sits in the south band under its slice's pins, where the beat is
 narrowed to one sample a transfer. A CDEF row is preceded by three header transfers that carry its
 tag, stepX, initialSubpelX, the output width and the input length, so that frames with different
@@ -163,7 +171,11 @@ interface specification.
 slices round robin into the ``up_`` and ``fg_`` output registers. For each core and each slice it
 keeps the next upscaled row that has not left, and from these it steps the core's upscaled
 watermark by one count a cycle toward its target. The watermark output registers and the row
-trackers are reset only while both resets are asserted.
+trackers are reset only while both resets are asserted. A core reset alone closes each core's
+current frame instead: in the reset's first cycle the trackers still name that frame's slot, and
+one shared lookup, visiting the cores in turn, sets each such target to the frame's ``wm_base``
+plus its height. The count climbs there one step a cycle after the reset, so the cores see the
+aborted frame end and the next frame counts from its own base.
 
 Slice
 -----
@@ -376,9 +388,9 @@ seen by two core edges, so the core domain acts on a control-domain signal only 
 ``ctrl_phase`` (a core flop of ``ctrl_clk_en``) is high. Signals from the core domain to the
 control domain are levels or toggles.
 
-The decoder clock (800 MHz) never enters the block. The watermarks cross as 16-bit gray codes
-through two-flop synchronizers and leave from gray output registers, and each path is bounded to
-one core period.
+The decoder clock (800 MHz) never enters the block. The two input counts of each core cross as
+16-bit gray codes through two-flop synchronizers, the upscaled count leaves from gray output
+registers, and each path is bounded to one core period.
 
 ``rst_core_n`` and ``rst_ctrl_n`` are synchronized in two stages to their clocks, and the
 synchronized resets are held inactive in scan mode. Registers use synchronous reset, because the
@@ -442,7 +454,7 @@ leaves a flop. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 5 f
      - 0.40 ns
      -
      - south
-   * - ``wm_core_gray``, ``wm_up_gray``
+   * - ``wm_core_gray``, ``wm_final_gray``, ``wm_up_gray``
      - none
      - max delay 1.0 ns
      - max delay 1.0 ns

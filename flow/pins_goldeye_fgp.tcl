@@ -15,6 +15,6 @@ place_pin -pin_name clk_core -layer M5 -location [list $middle 0] -pin_size {0.0
 
 set_io_pin_constraint -region left:* -pin_names [get_ports {cdef_* fin_* up_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports fg_*]
-set_io_pin_constraint -region top:* -pin_names [get_ports {axil_* irq wm_core_gray* wm_up_gray*}]
+set_io_pin_constraint -region top:* -pin_names [get_ports {axil_* irq wm_core_gray* wm_final_gray* wm_up_gray*}]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {rst_core_n rst_ctrl_n ctrl_clk_en scan_*}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded

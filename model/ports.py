@@ -1,4 +1,5 @@
 from dataclasses import dataclass, field
+from typing import Optional
 
 import film_grain
 import superres
@@ -68,8 +69,13 @@ class Frame:
     height: int
     grain: film_grain.GrainParams
     use_superres: int = 1
+    wm_final_base: Optional[int] = None
     cdef: list = field(default_factory=list)
     final: list = field(default_factory=list)
+
+    # generated frames start both counts together unless told otherwise
+    def final_base(self):
+        return self.wm_base if self.wm_final_base is None else self.wm_final_base
 
     def chroma_height(self):
         return (self.height + 1) >> 1
@@ -282,30 +288,47 @@ def slice_bands(slice_id, height):
     return list(range(slice_id, (height + 31) // 32, NUM_SLICES))
 
 
-# watermark gate and decoded bit
+# watermark gates and sticky bits
 
-def watermark_distance(watermark, wm_base):
-    return (watermark - wm_base) & 0xFFFF
+def watermark_distance(count, base):
+    distance = (count - base) & 0xFFFF
+    return distance - 0x10000 if distance & 0x8000 else distance
 
 
-def slot_decoded(distance, height):
-    return ((distance - height) & 0xFFFF) < 0x8000
+def frame_covered(distance, height):
+    return 0 <= distance and distance >= height
+
+
+def slot_decoded(cdef_distance, height):
+    return frame_covered(cdef_distance, height)
+
+
+def slot_restored(final_distance, height):
+    return frame_covered(final_distance, height)
 
 
 def cdef_released(distance, plane, row):
+    if distance < 0:
+        return False
     return distance > row if plane == 0 else distance > 2 * row + 1
 
 
 def final_released(distance, row):
+    if distance < 0:
+        return False
     return distance > row + 1 if row % 2 == 0 else distance > row
 
 
-def head_passes(distance, decoded, stream, plane, row):
-    if decoded:
-        return True
-    if stream == "cdef":
-        return cdef_released(distance, plane, row)
-    return final_released(distance, row)
+def cdef_head_passes(cdef_count, frame, decoded, plane, row):
+    return decoded or cdef_released(watermark_distance(cdef_count, frame.wm_base), plane, row)
+
+
+def final_head_passes(final_count, frame, restored, row):
+    return restored or final_released(watermark_distance(final_count, frame.final_base()), row)
+
+
+def beat_discarded(aborted, committed):
+    return aborted and not committed
 
 
 # parameter set and AXI writes
@@ -342,6 +365,7 @@ def parameter_set_bytes(frame):
     data[0x16] = grain.cr_luma_mult
     put16(0x18, grain.cb_offset)
     put16(0x1A, grain.cr_offset)
+    put16(0x1C, frame.final_base())
     put_array(0x20, grain.point_y_value, 14)
     put_array(0x30, grain.point_y_scaling, 14)
     put_array(0x40, grain.point_cb_value, 10)

@@ -16,15 +16,19 @@ module fgp_dist (
 
   input  logic [7:0]       slot_committed,
   input  logic [7:0]       slot_decoded,
+  input  logic [7:0]       slot_restored,
+  input  logic [7:0]       slot_aborted,
   input  logic [7:0][12:0] slot_frame_width,
   input  logic [7:0][12:0] slot_upscaled_width,
   input  logic [7:0][1:0]  slot_wm_core,
   input  logic [7:0][15:0] slot_wm_base,
+  input  logic [7:0][15:0] slot_wm_final_base,
   input  logic [7:0][14:0] slot_step_luma,
   input  logic [7:0][13:0] slot_subpel_luma,
   input  logic [7:0][14:0] slot_step_chroma,
   input  logic [7:0][13:0] slot_subpel_chroma,
   input  logic [3:0][15:0] wm_core_bin,
+  input  logic [3:0][15:0] wm_final_bin,
 
   output logic [3:0]       sr_in_valid,
   input  logic [3:0]       sr_in_ready,
@@ -76,7 +80,7 @@ module fgp_dist (
   logic [79:0]      fin_bus_payload;
   logic [3:0]       fin_credit_return;
 
-  // cdef rows
+  // cdef rows, released by the cdef count
   fgp_dist_route #(
     .CDEF (1'b1)
   ) u_cdef_route (
@@ -88,10 +92,11 @@ module fgp_dist (
     .in_user        (cdef_user),
     .in_last        (cdef_last),
     .slot_committed (slot_committed),
-    .slot_decoded   (slot_decoded),
+    .slot_covered   (slot_decoded),
+    .slot_aborted   (slot_aborted),
     .slot_wm_core   (slot_wm_core),
-    .slot_wm_base   (slot_wm_base),
-    .wm_core_bin    (wm_core_bin),
+    .slot_base      (slot_wm_base),
+    .wm_count       (wm_core_bin),
     .gate_user      (cdef_gate_user),
     .header_payload (cdef_header_payload),
     .header_tail    (cdef_header_tail),
@@ -143,7 +148,7 @@ module fgp_dist (
     .out_data      (sr_in_data)
   );
 
-  // final rows
+  // final rows, released by the final count
   fgp_dist_route #(
     .CDEF (1'b0)
   ) u_fin_route (
@@ -155,10 +160,11 @@ module fgp_dist (
     .in_user        (fin_user),
     .in_last        (fin_last),
     .slot_committed (slot_committed),
-    .slot_decoded   (slot_decoded),
+    .slot_covered   (slot_restored),
+    .slot_aborted   (slot_aborted),
     .slot_wm_core   (slot_wm_core),
-    .slot_wm_base   (slot_wm_base),
-    .wm_core_bin    (wm_core_bin),
+    .slot_base      (slot_wm_final_base),
+    .wm_count       (wm_final_bin),
     .gate_user      (fin_gate_user),
     .header_payload (fin_header_payload),
     .header_tail    (fin_header_tail),

@@ -12,10 +12,11 @@ module fgp_dist_route #(
   input  logic              in_last,
 
   input  logic [7:0]        slot_committed,
-  input  logic [7:0]        slot_decoded,
+  input  logic [7:0]        slot_covered,
+  input  logic [7:0]        slot_aborted,
   input  logic [7:0][1:0]   slot_wm_core,
-  input  logic [7:0][15:0]  slot_wm_base,
-  input  logic [3:0][15:0]  wm_core_bin,
+  input  logic [7:0][15:0]  slot_base,
+  input  logic [3:0][15:0]  wm_count,
 
   output logic [USER_W-1:0] gate_user,
   input  logic [72:0]       header_payload,
@@ -46,7 +47,7 @@ module fgp_dist_route #(
   logic [15:0]        seen_base;
   logic [15:0]        distance;
   logic               seen_committed;
-  logic               seen_decoded;
+  logic               seen_covered;
   logic               open;
   logic [1:0]         age;
   logic [3:0]         expect_head;
@@ -58,6 +59,8 @@ module fgp_dist_route #(
   logic               credit_ok;
   logic               send_header;
   logic               send_data;
+  logic [7:0]         discard_slot;
+  logic               discard;
 
   // port register, samples only (upper container bits are zero by definition)
   always_comb begin
@@ -93,26 +96,33 @@ module fgp_dist_route #(
     end
   endgenerate
 
-  // watermark gate, refreshed every cycle while a head beat waits; a distance in the upper half
-  // means the core has not reached the frame's base yet, so nothing opens
+  // watermark gate, refreshed every cycle while a head beat waits; a negative distance means the
+  // core has not reached the frame's base yet, so nothing opens
   always_ff @(posedge clk) begin
-    seen_count <= wm_core_bin[slot_wm_core[gate_slot]];
-    seen_base <= slot_wm_base[gate_slot];
+    seen_count <= wm_count[slot_wm_core[gate_slot]];
+    seen_base <= slot_base[gate_slot];
     seen_committed <= slot_committed[gate_slot];
-    seen_decoded <= slot_decoded[gate_slot];
+    seen_covered <= slot_covered[gate_slot];
   end
 
   assign distance = seen_count - seen_base;
 
   always_ff @(posedge clk) begin
-    open <= seen_committed & (seen_decoded | (!distance[15] & (distance > threshold)));
+    open <= seen_committed & (seen_covered | (!distance[15] & (distance > threshold)));
   end
+
+  // leftovers of slots cut by a core reset are taken and dropped, head beat or not
+  always_ff @(posedge clk) begin
+    discard_slot <= slot_aborted & ~slot_committed;
+  end
+
+  assign discard = gate_valid & discard_slot[gate_slot];
 
   // open and the header are valid from the third cycle of a beat at the gate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age <= 2'd0;
-    end else if (!gate_valid || send_data) begin
+    end else if (!gate_valid || send_data || discard) begin
       age <= 2'd0;
     end else if (age != 2'd2) begin
       age <= age + 2'd1;
@@ -145,9 +155,9 @@ module fgp_dist_route #(
 
   // routing against the free fifo entries of each slice
   assign credit_ok = credit[gate_slice] != 2'd0;
-  assign send_header = gate_valid & gate_head & ~header_sent & (age == 2'd2) & open & credit_ok;
-  assign send_data = gate_valid & (~gate_head | header_sent) & credit_ok;
-  assign gate_ready = send_data;
+  assign send_header = gate_valid & ~discard & gate_head & ~header_sent & (age == 2'd2) & open & credit_ok;
+  assign send_data = gate_valid & ~discard & (~gate_head | header_sent) & credit_ok;
+  assign gate_ready = send_data | discard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -80,6 +80,23 @@ module fgp_merge_wm (
   logic [15:0]            apply_target;
   logic [15:0]            advance;
 
+  logic [3:0]             close_wait;
+  logic [3:0][2:0]        close_slot;
+  logic [1:0]             close_core;
+  logic                   pick_valid;
+  logic [1:0]             pick_core;
+  logic [2:0]             pick_slot;
+  logic                   frame_valid;
+  logic [1:0]             frame_core;
+  logic [2:0]             lookup_slot;
+  logic                   end_valid;
+  logic [1:0]             end_core;
+  logic [15:0]            frame_end;
+  logic [15:0]            close_advance;
+  logic                   close_apply;
+  logic [1:0]             close_apply_core;
+  logic [15:0]            close_target;
+
   logic [3:0][15:0]       target;
   logic [3:0]             step;
 
@@ -241,8 +258,8 @@ module fgp_merge_wm (
     if (sum_first) begin
       lowest_epoch <= sum_epoch;
     end
-    lookup_height <= slot_frame_height[cur_slot[sum_core]];
-    lookup_base <= slot_wm_base[cur_slot[sum_core]];
+    lookup_height <= slot_frame_height[lookup_slot];
+    lookup_base <= slot_wm_base[lookup_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -281,11 +298,65 @@ module fgp_merge_wm (
   // a target is taken only ahead of the previous one, so the count never turns back
   assign advance = result_target - target[result_core];
 
+  // a core reset closes each core's current frame: cur_valid and cur_slot still hold in its first
+  // cycle, and the slot table is not reset, so the frame's end is looked up during the reset
   always_ff @(posedge clk) begin
     for (int core = 0; core < 4; core++) begin
-      if (!rst_n) begin
-        target[core] <= wm_up_bin[core];
-      end else if (apply_valid && apply_forward && apply_core == 2'(core)
+      if (!rst_n && cur_valid[core]) begin
+        close_slot[core] <= cur_slot[core];
+      end
+    end
+  end
+
+  // one shared lookup visits the cores in turn, because closes are rare
+  always_ff @(posedge clk) begin
+    if (!wm_rst_n) begin
+      close_wait <= '0;
+      close_core <= 2'd0;
+      pick_valid <= 1'b0;
+      frame_valid <= 1'b0;
+      end_valid <= 1'b0;
+      close_apply <= 1'b0;
+    end else begin
+      close_core <= close_core + 2'd1;
+      for (int core = 0; core < 4; core++) begin
+        if (!rst_n && cur_valid[core]) begin
+          close_wait[core] <= 1'b1;
+        end else if (close_core == 2'(core)) begin
+          close_wait[core] <= 1'b0;
+        end
+      end
+      pick_valid <= close_wait[close_core];
+      frame_valid <= pick_valid;
+      end_valid <= frame_valid;
+      close_apply <= end_valid && close_advance != 16'd0 && !close_advance[15];
+    end
+  end
+
+  // the close borrows the scan's slot lookup. It runs in the first eight cycles of a reset, and
+  // no scan result is applied until a row of a new frame has left, so the two never meet.
+  assign lookup_slot = pick_valid ? pick_slot : cur_slot[sum_core];
+
+  always_ff @(posedge clk) begin
+    pick_core <= close_core;
+    pick_slot <= close_slot[close_core];
+    frame_core <= pick_core;
+    end_core <= frame_core;
+    frame_end <= lookup_base + {3'd0, lookup_height};
+    close_apply_core <= end_core;
+    close_target <= frame_end;
+  end
+
+  assign close_advance = frame_end - target[end_core];
+
+  // targets clear only with both resets, and hold through a core reset alone
+  always_ff @(posedge clk) begin
+    for (int core = 0; core < 4; core++) begin
+      if (!wm_rst_n) begin
+        target[core] <= '0;
+      end else if (close_apply && close_apply_core == 2'(core)) begin
+        target[core] <= close_target;
+      end else if (rst_n && apply_valid && apply_forward && apply_core == 2'(core)
                    && cur_valid[core] && apply_epoch == cur_epoch[core]) begin
         target[core] <= apply_target;
       end

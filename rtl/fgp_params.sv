@@ -27,6 +27,7 @@ module fgp_params
   output logic [63:0]           tg_prm_rdata,
 
   input  logic [3:0][15:0]      wm_core_bin,
+  input  logic [3:0][15:0]      wm_final_bin,
   input  logic [7:0]            slot_upscaled_set,
   input  logic [7:0]            slot_displayed_set,
 
@@ -36,6 +37,8 @@ module fgp_params
 
   output logic [7:0]            slot_committed,
   output logic [7:0]            slot_decoded,
+  output logic [7:0]            slot_restored,
+  output logic [7:0]            slot_aborted,
   output logic [7:0]            slot_upscaled,
   output logic [7:0]            slot_displayed,
   output logic [3:0]            disp_count,
@@ -46,6 +49,7 @@ module fgp_params
   output logic [7:0][12:0]      slot_frame_height,
   output logic [7:0][1:0]       slot_wm_core,
   output logic [7:0][15:0]      slot_wm_base,
+  output logic [7:0][15:0]      slot_wm_final_base,
   output logic [7:0][14:0]      slot_step_luma,
   output logic [7:0][13:0]      slot_subpel_luma,
   output logic [7:0][14:0]      slot_step_chroma,
@@ -57,7 +61,8 @@ module fgp_params
     C_CHECK,
     C_READ0,
     C_READ1,
-    C_READ2,
+    C_READ3,
+    C_READ_DONE,
     C_STEP_START,
     C_STEP_WAIT,
     C_SUB_START,
@@ -76,7 +81,8 @@ module fgp_params
   logic commit_read;
   logic commit_gnt;
   logic read_valid_q;
-  logic read_word_q;
+  logic [1:0] commit_word;
+  logic [1:0] read_word_q;
   logic ram_ce;
   logic ram_we;
   logic [7:0] ram_addr;
@@ -87,6 +93,7 @@ module fgp_params
   logic [12:0] frame_height_q;
   logic [1:0] wm_core_q;
   logic [15:0] wm_base_q;
+  logic [15:0] wm_final_base_q;
 
   logic plane_chroma;
   logic [12:0] plane_down;
@@ -134,16 +141,22 @@ module fgp_params
   logic [15:0] check1_watermark;
   logic [15:0] check1_base;
   logic [12:0] check1_height;
+  logic [15:0] check1_final_watermark;
+  logic [15:0] check1_final_base;
   logic check2_valid;
   logic [2:0] check2_slot;
   logic [15:0] check2_distance;
+  logic [15:0] check2_final_distance;
   logic [12:0] check2_height;
-  logic check2_covered;
+  logic check2_decoded;
+  logic check2_restored;
+  logic [7:0] check2_select;
   logic [7:0] decoded_set;
+  logic [7:0] restored_set;
 
   // parameter SRAM, the window wins the cycle, then the commit, then the template generator
   assign window_access = ctrl_phase & win_req & ~win_gauss & rst_n;
-  assign commit_read = state == C_READ0 || state == C_READ1;
+  assign commit_read = state == C_READ0 || state == C_READ1 || state == C_READ3;
   assign commit_gnt = commit_read & ~window_access;
   assign tg_prm_gnt = tg_prm_req & ~window_access & ~commit_read;
 
@@ -154,7 +167,7 @@ module fgp_params
     if (window_access) begin
       ram_addr = win_addr;
     end else if (commit_read) begin
-      ram_addr = {slot_q, 4'd0, state == C_READ1};
+      ram_addr = {slot_q, 3'd0, commit_word};
     end else begin
       ram_addr = tg_prm_addr;
     end
@@ -232,7 +245,15 @@ module fgp_params
     end
   end
 
-  // command sequence
+  // command sequence, commit reads words 0, 1 and 3 of the slot
+  always_comb begin
+    case (state)
+      C_READ1: commit_word = 2'd1;
+      C_READ3: commit_word = 2'd3;
+      default: commit_word = 2'd0;
+    endcase
+  end
+
   assign up_half = plane_up[12:1];
   assign div_start = state == C_STEP_START || state == C_SUB_START;
   assign subpel_sum = subpel_signed + 14'd128 - half_error_q;
@@ -285,10 +306,15 @@ module fgp_params
         end
         C_READ1: begin
           if (commit_gnt) begin
-            state <= C_READ2;
+            state <= C_READ3;
           end
         end
-        C_READ2: state <= C_STEP_START;
+        C_READ3: begin
+          if (commit_gnt) begin
+            state <= C_READ_DONE;
+          end
+        end
+        C_READ_DONE: state <= C_STEP_START;
         C_STEP_START: state <= C_STEP_WAIT;
         C_STEP_WAIT: begin
           if (div_done) begin
@@ -324,25 +350,28 @@ module fgp_params
   end
 
   always_ff @(posedge clk_core) begin
-    read_word_q <= state == C_READ1;
+    read_word_q <= commit_word;
 
     if (state == C_IDLE && ctrl_phase && cmd_valid) begin
       op_q <= cmd_op;
       slot_q <= cmd_slot;
     end
 
-    if (read_valid_q && !read_word_q) begin
+    if (read_valid_q && read_word_q == 2'd0) begin
       frame_width_q <= ram_rdata[12:0];
       upscaled_width_q <= ram_rdata[28:16];
       frame_height_q <= ram_rdata[44:32];
     end
-    if (read_valid_q && read_word_q) begin
+    if (read_valid_q && read_word_q == 2'd1) begin
       wm_core_q <= ram_rdata[9:8];
       wm_base_q <= ram_rdata[31:16];
     end
+    if (read_valid_q && read_word_q == 2'd3) begin
+      wm_final_base_q <= ram_rdata[47:32];
+    end
 
     case (state)
-      C_READ2: begin
+      C_READ_DONE: begin
         plane_chroma <= 1'b0;
         plane_down <= frame_width_q;
         plane_up <= upscaled_width_q;
@@ -386,7 +415,7 @@ module fgp_params
     endcase
   end
 
-  // slot table, the write enables come from their own flops because each drives 115 bits
+  // slot table, the write enables come from their own flops because each drives 131 bits
   always_ff @(posedge clk_core) begin
     if (state == C_FIN2 && plane_chroma) begin
       load_select <= slot_onehot;
@@ -403,6 +432,7 @@ module fgp_params
         slot_frame_height[slot] <= frame_height_q;
         slot_wm_core[slot] <= wm_core_q;
         slot_wm_base[slot] <= wm_base_q;
+        slot_wm_final_base[slot] <= wm_final_base_q;
         slot_step_luma[slot] <= step_luma_q;
         slot_subpel_luma[slot] <= subpel_luma_q;
         slot_step_chroma[slot] <= step_q;
@@ -418,6 +448,7 @@ module fgp_params
     if (!rst_n) begin
       slot_committed <= '0;
       slot_decoded <= '0;
+      slot_restored <= '0;
       slot_upscaled <= '0;
       slot_displayed <= '0;
     end else begin
@@ -427,8 +458,21 @@ module fgp_params
         slot_committed <= slot_committed & ~slot_onehot;
       end
       slot_decoded <= (slot_decoded | decoded_set) & ~status_clear;
+      slot_restored <= (slot_restored | restored_set) & ~status_clear;
       slot_upscaled <= (slot_upscaled | (slot_upscaled_set & slot_committed)) & ~status_clear;
       slot_displayed <= (slot_displayed | (slot_displayed_set & slot_committed)) & ~status_clear;
+    end
+  end
+
+  // slots cut by a core reset, kept through it; the committed bits still hold their old value in
+  // the first cycle of the reset, so every slot committed when it began is taken
+  always_ff @(posedge clk_core) begin
+    if (!wm_rst_n) begin
+      slot_aborted <= '0;
+    end else if (!rst_n) begin
+      slot_aborted <= slot_aborted | slot_committed;
+    end else if (load_now) begin
+      slot_aborted <= slot_aborted & ~slot_onehot;
     end
   end
 
@@ -467,7 +511,7 @@ module fgp_params
   assign disp_count = queue_count;
   assign disp_head = dq_slot;
 
-  // decoded detection, one slot a cycle through three stages
+  // decoded and restored detection, one slot a cycle through three stages
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       check_slot <= '0;
@@ -485,13 +529,19 @@ module fgp_params
     check1_watermark <= wm_core_bin[slot_wm_core[check_slot]];
     check1_base <= slot_wm_base[check_slot];
     check1_height <= slot_frame_height[check_slot];
+    check1_final_watermark <= wm_final_bin[slot_wm_core[check_slot]];
+    check1_final_base <= slot_wm_final_base[check_slot];
     check2_slot <= check1_slot;
     check2_distance <= check1_watermark - check1_base;
+    check2_final_distance <= check1_final_watermark - check1_final_base;
     check2_height <= check1_height;
   end
 
-  // the distance covers the frame when distance - height, read as 16 bits, is below 2^15
-  assign check2_covered = 16'(check2_distance - {3'd0, check2_height}) < 16'h8000;
-  assign decoded_set = (check2_valid && check2_covered) ? (8'd1 << check2_slot) & slot_committed : 8'd0;
+  // a distance covers the frame when it is not negative and reaches the height
+  assign check2_decoded = !check2_distance[15] && check2_distance[14:0] >= {2'd0, check2_height};
+  assign check2_restored = !check2_final_distance[15] && check2_final_distance[14:0] >= {2'd0, check2_height};
+  assign check2_select = check2_valid ? (8'd1 << check2_slot) & slot_committed : 8'd0;
+  assign decoded_set = check2_decoded ? check2_select : 8'd0;
+  assign restored_set = check2_restored ? check2_select : 8'd0;
 
 endmodule

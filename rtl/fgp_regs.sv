@@ -41,6 +41,8 @@ module fgp_regs
 
   input  logic [7:0]       slot_committed,
   input  logic [7:0]       slot_decoded,
+  input  logic [7:0]       slot_restored,
+  input  logic [7:0]       slot_aborted,
   input  logic [7:0]       slot_upscaled,
   input  logic [7:0]       slot_displayed,
   input  logic [3:0]       disp_count,
@@ -48,6 +50,7 @@ module fgp_regs
   input  logic             cmd_error_toggle,
   output logic             gauss_ready,
   input  logic [3:0][15:0] wm_core_bin,
+  input  logic [3:0][15:0] wm_final_bin,
   input  logic [3:0][15:0] wm_up_bin
 );
 
@@ -183,6 +186,7 @@ module fgp_regs
       REG_IRQ_STATUS[15:2],
       REG_IRQ_ENABLE[15:2],
       REG_SLOT_STATE[15:2],
+      REG_SLOT_STATE2[15:2],
       REG_ABORTED[15:2],
       REG_WM_CORE0[15:2],
       REG_WM_CORE0[15:2] + 14'd1,
@@ -191,7 +195,11 @@ module fgp_regs
       REG_WM_UP0[15:2],
       REG_WM_UP0[15:2] + 14'd1,
       REG_WM_UP0[15:2] + 14'd2,
-      REG_WM_UP0[15:2] + 14'd3: write_is_reg = write_aligned;
+      REG_WM_UP0[15:2] + 14'd3,
+      REG_WM_FINAL0[15:2],
+      REG_WM_FINAL0[15:2] + 14'd1,
+      REG_WM_FINAL0[15:2] + 14'd2,
+      REG_WM_FINAL0[15:2] + 14'd3: write_is_reg = write_aligned;
       default: write_is_reg = 1'b0;
     endcase
 
@@ -221,6 +229,7 @@ module fgp_regs
       REG_SLOT_RELEASE[15:2],
       REG_DISP_PUSH[15:2]: read_value = '0;
       REG_SLOT_STATE[15:2]: read_value = {slot_displayed, slot_upscaled, slot_decoded, slot_committed};
+      REG_SLOT_STATE2[15:2]: read_value = {16'd0, slot_aborted, slot_restored};
       REG_ABORTED[15:2]: read_value = {24'd0, aborted};
       REG_WM_CORE0[15:2]: read_value = {16'd0, wm_core_bin[0]};
       REG_WM_CORE0[15:2] + 14'd1: read_value = {16'd0, wm_core_bin[1]};
@@ -230,6 +239,10 @@ module fgp_regs
       REG_WM_UP0[15:2] + 14'd1: read_value = {16'd0, wm_up_bin[1]};
       REG_WM_UP0[15:2] + 14'd2: read_value = {16'd0, wm_up_bin[2]};
       REG_WM_UP0[15:2] + 14'd3: read_value = {16'd0, wm_up_bin[3]};
+      REG_WM_FINAL0[15:2]: read_value = {16'd0, wm_final_bin[0]};
+      REG_WM_FINAL0[15:2] + 14'd1: read_value = {16'd0, wm_final_bin[1]};
+      REG_WM_FINAL0[15:2] + 14'd2: read_value = {16'd0, wm_final_bin[2]};
+      REG_WM_FINAL0[15:2] + 14'd3: read_value = {16'd0, wm_final_bin[3]};
       default: read_is_reg = 1'b0;
     endcase
 

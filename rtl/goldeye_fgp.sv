@@ -50,6 +50,7 @@ module goldeye_fgp (
   output logic          irq,
 
   input  logic [63:0]   wm_core_gray,
+  input  logic [63:0]   wm_final_gray,
   output logic [63:0]   wm_up_gray,
 
   input  logic          scan_en,
@@ -83,6 +84,8 @@ module goldeye_fgp (
 
   logic [7:0]          slot_committed;
   logic [7:0]          slot_decoded;
+  logic [7:0]          slot_restored;
+  logic [7:0]          slot_aborted;
   logic [7:0]          slot_upscaled;
   logic [7:0]          slot_displayed;
   logic [3:0]          disp_count;
@@ -94,11 +97,13 @@ module goldeye_fgp (
   logic [7:0][12:0]    slot_frame_height;
   logic [7:0][1:0]     slot_wm_core;
   logic [7:0][15:0]    slot_wm_base;
+  logic [7:0][15:0]    slot_wm_final_base;
   logic [7:0][14:0]    slot_step_luma;
   logic [7:0][13:0]    slot_subpel_luma;
   logic [7:0][14:0]    slot_step_chroma;
   logic [7:0][13:0]    slot_subpel_chroma;
   logic [3:0][15:0]    wm_core_bin;
+  logic [3:0][15:0]    wm_final_bin;
   logic [3:0][15:0]    wm_up_bin;
 
   logic                dq_valid;
@@ -201,6 +206,8 @@ module goldeye_fgp (
     .gss_rdata        (gss_rdata),
     .slot_committed   (slot_committed),
     .slot_decoded     (slot_decoded),
+    .slot_restored    (slot_restored),
+    .slot_aborted     (slot_aborted),
     .slot_upscaled    (slot_upscaled),
     .slot_displayed   (slot_displayed),
     .disp_count       (disp_count),
@@ -208,6 +215,7 @@ module goldeye_fgp (
     .cmd_error_toggle (cmd_error_toggle),
     .gauss_ready      (gauss_ready),
     .wm_core_bin      (wm_core_bin),
+    .wm_final_bin     (wm_final_bin),
     .wm_up_bin        (wm_up_bin)
   );
 
@@ -235,6 +243,7 @@ module goldeye_fgp (
     .tg_prm_gnt          (tg_prm_gnt),
     .tg_prm_rdata        (tg_prm_rdata),
     .wm_core_bin         (wm_core_bin),
+    .wm_final_bin        (wm_final_bin),
     .slot_upscaled_set   (slot_upscaled_set),
     .slot_displayed_set  (slot_displayed_set),
     .dq_valid            (dq_valid),
@@ -242,6 +251,8 @@ module goldeye_fgp (
     .dq_pop              (dq_pop),
     .slot_committed      (slot_committed),
     .slot_decoded        (slot_decoded),
+    .slot_restored       (slot_restored),
+    .slot_aborted        (slot_aborted),
     .slot_upscaled       (slot_upscaled),
     .slot_displayed      (slot_displayed),
     .disp_count          (disp_count),
@@ -251,6 +262,7 @@ module goldeye_fgp (
     .slot_frame_height   (slot_frame_height),
     .slot_wm_core        (slot_wm_core),
     .slot_wm_base        (slot_wm_base),
+    .slot_wm_final_base  (slot_wm_final_base),
     .slot_step_luma      (slot_step_luma),
     .slot_subpel_luma    (slot_subpel_luma),
     .slot_step_chroma    (slot_step_chroma),
@@ -339,15 +351,19 @@ module goldeye_fgp (
     .fin_last            (fin_last),
     .slot_committed      (slot_committed),
     .slot_decoded        (slot_decoded),
+    .slot_restored       (slot_restored),
+    .slot_aborted        (slot_aborted),
     .slot_frame_width    (slot_frame_width),
     .slot_upscaled_width (slot_upscaled_width),
     .slot_wm_core        (slot_wm_core),
     .slot_wm_base        (slot_wm_base),
+    .slot_wm_final_base  (slot_wm_final_base),
     .slot_step_luma      (slot_step_luma),
     .slot_subpel_luma    (slot_subpel_luma),
     .slot_step_chroma    (slot_step_chroma),
     .slot_subpel_chroma  (slot_subpel_chroma),
     .wm_core_bin         (wm_core_bin),
+    .wm_final_bin        (wm_final_bin),
     .sr_in_valid         (sr_in_valid),
     .sr_in_ready         (sr_in_ready),
     .sr_in_head          (sr_in_head),
@@ -393,12 +409,14 @@ module goldeye_fgp (
 
   // watermarks
   fgp_wmsync u_wmsync (
-    .clk_core     (clk_core),
-    .wm_rst_n     (wm_rst_n),
-    .wm_core_gray (wm_core_gray),
-    .wm_core_bin  (wm_core_bin),
-    .wm_up_bin    (wm_up_bin),
-    .wm_up_gray   (wm_up_gray)
+    .clk_core      (clk_core),
+    .wm_rst_n      (wm_rst_n),
+    .wm_core_gray  (wm_core_gray),
+    .wm_final_gray (wm_final_gray),
+    .wm_core_bin   (wm_core_bin),
+    .wm_final_bin  (wm_final_bin),
+    .wm_up_bin     (wm_up_bin),
+    .wm_up_gray    (wm_up_gray)
   );
 
   fgp_slice u_slice0 (

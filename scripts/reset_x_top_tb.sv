@@ -32,6 +32,7 @@ module reset_x_top_tb;
   logic [15:0]   axil_araddr = '0;
   logic          axil_rready = 1'b1;
   logic [63:0]   wm_core_gray = '0;
+  logic [63:0]   wm_final_gray = '0;
   logic          scan_en = 1'b0;
   logic          scan_mode = 1'b0;
   logic [35:0]   scan_in = '0;

@@ -270,7 +270,49 @@ def test_watermark_gate():
     assert ports.slot_decoded(70, 70)
     assert not ports.slot_decoded(69, 70)
     assert not ports.slot_decoded(ports.watermark_distance(0x0000, 0x0001), 70)
-    assert ports.head_passes(0, True, "fin", 0, 100)
+
+
+def test_signed_distance():
+    assert ports.watermark_distance(0x0000, 0x0001) == -1
+    assert ports.watermark_distance(0x7FFF, 0x0000) == 32767
+    assert ports.watermark_distance(0x8000, 0x0000) == -32768
+    # the largest lead: a base 32,767 ahead reads as not started, one 32,769 ahead as long done
+    assert ports.watermark_distance(0x1000, 0x1000 + 32767) == -32767
+    assert ports.watermark_distance(0x1000, 0x1000 + 32769) == 32767
+    # an unsigned test of D - H below 2^15 took this negative distance for a finished frame
+    far = ports.watermark_distance(0x8100, 0x0000)
+    assert far < 0 and ((0x8100 - 1080) & 0xFFFF) < 0x8000
+    assert not ports.slot_decoded(far, 1080)
+    assert not ports.slot_restored(far, 1080)
+    assert not ports.cdef_released(far, 0, 0)
+    assert not ports.cdef_released(far, 1, 0)
+    assert not ports.final_released(far, 0)
+    assert not ports.final_released(far, 1)
+    assert ports.slot_restored(32767, 8191)
+
+
+def test_two_counts_gate_their_own_streams():
+    grain = film_grain.GrainParams()
+    frame = ports.Frame(slot=1, core=3, wm_base=0xFFF8, frame_width=64, upscaled_width=64, height=40,
+                        grain=grain, wm_final_base=0x0100)
+    # the cdef count is 12 rows in, the final count 3 rows in
+    cdef_count = 0x0004
+    final_count = 0x0103
+    assert ports.cdef_head_passes(cdef_count, frame, False, 0, 11)
+    assert not ports.cdef_head_passes(cdef_count, frame, False, 0, 12)
+    assert ports.cdef_head_passes(cdef_count, frame, False, 2, 5)
+    assert not ports.cdef_head_passes(cdef_count, frame, False, 2, 6)
+    assert ports.final_head_passes(final_count, frame, False, 1)
+    assert not ports.final_head_passes(final_count, frame, False, 2)
+    assert not ports.final_head_passes(final_count, frame, False, 3)
+    # the final count is read against wm_final_base, so the cdef count would hold every final row
+    assert not ports.final_head_passes(cdef_count, frame, False, 1)
+    assert not ports.final_head_passes(0x00FF, frame, False, 0)
+    assert ports.final_head_passes(0x00FF, frame, True, 39)
+    assert ports.cdef_head_passes(0x0000, frame, True, 1, 19)
+    assert ports.beat_discarded(True, False)
+    assert not ports.beat_discarded(True, True)
+    assert not ports.beat_discarded(False, False)
 
 
 def test_parameter_set_and_axi_writes():
@@ -283,10 +325,14 @@ def test_parameter_set_and_axi_writes():
     assert data[9] == 2 and data[10:12] == bytes([0xCD, 0xAB]) and data[12:14] == bytes([0x34, 0x12])
     assert data[14] == 1 | (3 << 2) | (3 << 4) | (2 << 6)
     assert data[0x18:0x1A] == bytes([0xFF, 0x01])
+    assert data[0x1C:0x1E] == bytes([0xCD, 0xAB])
     writes = ports.parameter_writes(frame)
     assert writes[0] == (0x1300, 0x0065005A)
     assert writes[1] == (0x1304, 0x00000046)
     assert writes[2] == (0x1308, 0xABCD0207)
+    assert writes[7] == (0x131C, 0x0000ABCD)
+    frame.wm_final_base = 0x1234
+    assert ports.parameter_writes(frame)[7] == (0x131C, 0x00001234)
 
     table = [0] * 2048
     table[0], table[1], table[7] = -1, 2047, -2048
