@@ -72,10 +72,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # hold at the fast corner with 10 ps to spare, half of it kept inside the slice and half for
 # the difference between this estimate and extraction; the delay cells serve hold alone
+# A level with a generated clock deep in its tree repairs hold in a session of its own at the
+# fast corner (flow/hold.tcl), because with both corners loaded the timer gives that clock the
+# slow corner's latency up to its gate and shows hold misses that do not exist.
 set hold_margin 10
-unset_dont_use [get_lib_cells $tech(hold_cells)]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
-apply_dont_use
+if {!$config(hold_session)} {
+  unset_dont_use [get_lib_cells $tech(hold_cells)]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+  apply_dont_use
+}
 
 detailed_placement
 check_placement -verbose
@@ -85,7 +90,7 @@ report_cells $block $tech(slvt_cap_pct)
 report_design_area
 report_stage cts $setup_margin
 
-write_db $out_dir/5_cts.odb
+write_db $out_dir/[expr {$config(hold_session) ? "5_1_cts" : "5_cts"}].odb
 if {$design eq "goldeye_fgp"} {
   report_top_clock $block $corners
 }

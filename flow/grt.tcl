@@ -28,9 +28,13 @@ if {[catch {global_route -congestion_report_file $out_dir/6_grt_congestion.rpt -
 estimate_parasitics -global_routing
 report_stage grt_routed 0
 
-# repairs against the routed estimate; setup keeps a margin for the detailed route
+# repairs against the routed estimate; setup keeps a margin for the detailed route. A level whose
+# extracted hold comes out below this estimate can ask for a larger hold margin (HOLD_MARGIN, ps).
 set setup_margin 10
 set hold_margin 10
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
 set_max_fanout $config(max_fanout) [current_design]
 repair_design
 global_route -start_incremental
@@ -39,9 +43,11 @@ global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $tech(hold_cells)]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
-apply_dont_use
+if {!$config(hold_session)} {
+  unset_dont_use [get_lib_cells $tech(hold_cells)]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+  apply_dont_use
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_timing.rpt
@@ -51,12 +57,12 @@ estimate_parasitics -global_routing
 report_cells $block $tech(slvt_cap_pct)
 report_design_area
 report_stage grt $setup_margin
-write_db $out_dir/6_grt.odb
+write_db $out_dir/[expr {$config(hold_session) ? "6_1_grt" : "6_grt"}].odb
 
 # detailed routing starts only from a route that is near closure
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 set setup_floor -25
-if {$setup < $setup_floor || $hold < 0} {
+if {$setup < $setup_floor || (!$config(hold_session) && $hold < 0)} {
   error [format "timing at global route (setup %.1f ps, hold %.1f ps) is too far off for detailed routing" $setup $hold]
 }

@@ -40,6 +40,28 @@ source flow/pins_$design.tcl
 global_placement -timing_driven -routability_driven -density $config(density)
 write_db $out_dir/4_1_global.odb
 
+# a buffer at every port. buffer_ports leaves out clocks, inouts and inputs under case analysis,
+# so any other input whose net still reaches more than a lone buffer gets one by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $tech(buffer)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$port getIoType] eq "OUTPUT"} continue
+  if {[$port getName] in $clock_ports} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  insert_buffer -net [$net getName] -buffer_cell $tech(buffer)
+  incr port_buffers
+}
+puts "place: $port_buffers ports buffered by insert_buffer"
+
 # slew, capacitance and fanout repair; the fanout bound splits scan_en and the resets into trees
 set_max_fanout $config(max_fanout) [current_design]
 estimate_parasitics -placement

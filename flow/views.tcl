@@ -2,7 +2,12 @@ source $::env(TECH_DIR)/asap7.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 source flow/$design.cfg
-set_thread_count 8
+# threads, 8 unless the caller shares the machine more tightly
+set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 
 # physical views
 read_lef $tech(tech_lef)

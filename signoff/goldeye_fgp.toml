@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the clock gates' test enables and the chains are added after synthesis"
+
+# SoC bumps, one a rail every 50 um, on the M9 straps (printed by scripts/bumps.tcl)
+[power]
+sources.VDD = [["M9", 32.280, 25.000], ["M9", 82.280, 25.000], ["M9", 132.280, 25.000], ["M9", 182.280, 25.000], ["M9", 232.280, 25.000], ["M9", 282.280, 25.000], ["M9", 332.280, 25.000], ["M9", 382.280, 25.000], ["M9", 432.280, 25.000], ["M9", 458.880, 25.000], ["M9", 32.280, 75.000], ["M9", 82.280, 75.000], ["M9", 132.280, 75.000], ["M9", 182.280, 75.000], ["M9", 232.280, 75.000], ["M9", 282.280, 75.000], ["M9", 332.280, 75.000], ["M9", 382.280, 75.000], ["M9", 432.280, 75.000], ["M9", 458.880, 75.000], ["M9", 32.280, 125.000], ["M9", 82.280, 125.000], ["M9", 132.280, 125.000], ["M9", 182.280, 125.000], ["M9", 232.280, 125.000], ["M9", 282.280, 125.000], ["M9", 332.280, 125.000], ["M9", 382.280, 125.000], ["M9", 432.280, 125.000], ["M9", 458.880, 125.000], ["M9", 32.280, 175.000], ["M9", 82.280, 175.000], ["M9", 132.280, 175.000], ["M9", 182.280, 175.000], ["M9", 232.280, 175.000], ["M9", 282.280, 175.000], ["M9", 332.280, 175.000], ["M9", 382.280, 175.000], ["M9", 432.280, 175.000], ["M9", 458.880, 175.000], ["M9", 32.280, 225.000], ["M9", 82.280, 225.000], ["M9", 132.280, 225.000], ["M9", 182.280, 225.000], ["M9", 232.280, 225.000], ["M9", 282.280, 225.000], ["M9", 332.280, 225.000], ["M9", 382.280, 225.000], ["M9", 432.280, 225.000], ["M9", 458.880, 225.000], ["M9", 32.280, 275.000], ["M9", 82.280, 275.000], ["M9", 132.280, 275.000], ["M9", 182.280, 275.000], ["M9", 232.280, 275.000], ["M9", 282.280, 275.000], ["M9", 332.280, 275.000], ["M9", 382.280, 275.000], ["M9", 432.280, 275.000], ["M9", 458.880, 275.000]]
+sources.VSS = [["M9", 55.280, 25.000], ["M9", 105.280, 25.000], ["M9", 155.280, 25.000], ["M9", 205.280, 25.000], ["M9", 255.280, 25.000], ["M9", 305.280, 25.000], ["M9", 355.280, 25.000], ["M9", 405.280, 25.000], ["M9", 455.280, 25.000], ["M9", 55.280, 75.000], ["M9", 105.280, 75.000], ["M9", 155.280, 75.000], ["M9", 205.280, 75.000], ["M9", 255.280, 75.000], ["M9", 305.280, 75.000], ["M9", 355.280, 75.000], ["M9", 405.280, 75.000], ["M9", 455.280, 75.000], ["M9", 55.280, 125.000], ["M9", 105.280, 125.000], ["M9", 155.280, 125.000], ["M9", 205.280, 125.000], ["M9", 255.280, 125.000], ["M9", 305.280, 125.000], ["M9", 355.280, 125.000], ["M9", 405.280, 125.000], ["M9", 455.280, 125.000], ["M9", 55.280, 175.000], ["M9", 105.280, 175.000], ["M9", 155.280, 175.000], ["M9", 205.280, 175.000], ["M9", 255.280, 175.000], ["M9", 305.280, 175.000], ["M9", 355.280, 175.000], ["M9", 405.280, 175.000], ["M9", 455.280, 175.000], ["M9", 55.280, 225.000], ["M9", 105.280, 225.000], ["M9", 155.280, 225.000], ["M9", 205.280, 225.000], ["M9", 255.280, 225.000], ["M9", 305.280, 225.000], ["M9", 355.280, 225.000], ["M9", 405.280, 225.000], ["M9", 455.280, 225.000], ["M9", 55.280, 275.000], ["M9", 105.280, 275.000], ["M9", 155.280, 275.000], ["M9", 205.280, 275.000], ["M9", 255.280, 275.000], ["M9", 305.280, 275.000], ["M9", 355.280, 275.000], ["M9", 405.280, 275.000], ["M9", 455.280, 275.000]]
