@@ -72,13 +72,13 @@
       "+test=cases +case=eight_slots",
       "+test=workload +case=workload",
       "+test=paced +case=workload",
-      "+test=cases +case=back_to_back",
-      "+test=cases +case=two_cores_rows",
-      "+test=serial +case=grain_lag0_clip",
+      "+test=cases +case=back_to_back +directed=two_counts",
+      "+test=cases +case=two_cores_rows +directed=head_of_line",
+      "+test=serial +case=grain_lag0_clip +directed=cdef_serial",
       "+test=stalls +case=grain_lag3_overlap +seed=1",
-      "+test=edge +case=csfl_odd",
+      "+test=edge +case=csfl_odd +directed=lead",
       "+test=late +case=grain_lag3_overlap",
-      "+test=core_reset +case=back_to_back",
+      "+test=core_reset +case=back_to_back +directed=abort_drain",
       "+test=ctrl_reset +case=two_cores_rows",
       "+test=axi +case=grain_border"
     ]

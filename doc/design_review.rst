@@ -213,8 +213,9 @@ rules they rest on.
      - high
      - Both sticky checks need D < 32,768 as well as D >= H. The largest lead of 32,767 rows is
        stated.
-     - Model tests ``test_signed_distance`` and ``test_watermark_gate``. A directed top bench test
-       with a frame committed ahead of its core, planned.
+     - Model tests ``test_signed_distance`` and ``test_watermark_gate``. Top bench
+       ``+test=edge +directed=lead``: a frame committed 3,320 rows ahead waits, stays not decoded,
+       and flows once the count passes its base (fails on the design before the fix).
    * - W2
      - One count released both streams. Loop restoration finishes a row some rows after CDEF, so
        with the count at N the final rows below N were offered to grain before they were final.
@@ -222,8 +223,9 @@ rules they rest on.
      - A second input count per core, ``wm_final_gray``, with its own base ``wm_final_base``
        (parameter byte 0x1C), sticky restored bit and WM_FINAL registers. The CDEF count gates only
        ``cdef_`` and the final count only ``fin_``.
-     - Model test ``test_two_counts_gate_their_own_streams``. A directed top bench test with the
-       final count behind the CDEF count, planned.
+     - Model test ``test_two_counts_gate_their_own_streams``. Top bench ``+test=cases
+       +directed=two_counts``: each count held back in turn, each stream released by its own
+       count, sticky bits from their own counts. Every run drives both counts.
    * - W3
      - A producer that sends whole CDEF rows one after another fills the two-beat FIFO of slice
        ``r & 3`` and holds row ``r + 1`` behind it. At a ratio of 2 the unit then upscales about
@@ -232,7 +234,8 @@ rules they rest on.
      - No design change. The interface specification requires the CDEF producer to interleave the
        rows of four slices beat by beat and states the row-serial rate.
      - ``+test=workload`` and ``+test=paced +case=workload`` with an interleaving producer
-       (``FIGURE upscale_msps``). The row-serial rate is not measured.
+       (``FIGURE upscale_msps``). ``+test=serial +directed=cdef_serial`` measures row-serial
+       traffic (``FIGURE upscale_serial_msps``, 1,045) against the stated rate.
    * - W4
      - A core reset in the middle of a frame (``wm_base`` 40,000, H 2,160) left that core's
        upscaled count at 40,100. The frame is never resent, so the count stayed inside it until a
@@ -242,8 +245,9 @@ rules they rest on.
      - A core reset alone sets the target of each core's current frame to its ``wm_base + H``,
        reached one count a cycle after the reset. The next frame counts from its own base. The
        trackers still clear only with both resets.
-     - ``+test=core_reset`` checks that ``wm_up_gray`` holds during the reset and changes one bit
-       at a time after it. A directed test of the count after the close, planned.
+     - ``+test=core_reset`` checks that ``wm_up_gray`` holds during the reset, changes one bit at
+       a time after it, reaches the aborted frame's end and then counts the next frame (fails on
+       the design before the fix).
    * - W5
      - A core reset cuts a CDEF row after 3 of its 30 beats. The first leftover beat reaches the
        gate as the head beat of a free slot and waits, and every row behind it on ``cdef_``
@@ -252,7 +256,9 @@ rules they rest on.
      - Slots committed when the reset began are marked aborted (SLOT_STATE2). Every beat of an
        aborted slot that is not committed is taken and dropped, on both inputs. The bit clears at
        the slot's next commit, which software issues only after the producers have drained.
-     - A directed top bench test that offers the rest of a cut row after a core reset, planned.
+     - ``+test=core_reset +directed=abort_drain``: the producer keeps offering the rest of a cut
+       row, its beats are taken without output while other slots flow, and the slot works again
+       after its next commit (fails on the design before the fix).
    * - W6
      - A final-row producer offers band 3's row 96 while the final count is 40. Its head beat waits
        at the gate, and released rows of bands 0 to 2 behind it stall until the count reaches 97.
@@ -260,6 +266,8 @@ rules they rest on.
      - No design change. The gate stays the last check, and the interface specification and the
        integration notes require agents to offer a row only after its core has completed it.
      - ``+test=edge`` and ``+test=late`` check that no row leaves before its count releases it.
+       ``+test=cases +directed=head_of_line`` shows a waiting head beat holding the rows behind
+       it until its row is released.
 
 Not adopted
 -----------

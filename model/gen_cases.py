@@ -11,6 +11,9 @@ from gaussian import GAUSSIAN_TABLE, SplitMix64
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NUM_CORES = 4
 CORE_FIRST_BASE = (5, 21, 37, 53)
+# The final counts start far from the CDEF counts, so that a gate that mixes the two up is
+# caught, and core 0's final count wraps within its first frame.
+CORE_FIRST_FINAL_BASE = (65470, 1000, 20000, 45000)
 
 # every point of every plane, for frames whose samples sweep all segments. Cb then indexes its
 # own samples, since cb_mult 192, cb_luma_mult 128 and cb_offset 256 leave a sample unchanged.
@@ -281,9 +284,12 @@ def beat_word(beat):
 
 def assign_watermarks(frames):
     bases = {}
+    final_bases = {}
     for frame in frames:
         frame.wm_base = bases.get(frame.core, CORE_FIRST_BASE[frame.core])
+        frame.wm_final_base = final_bases.get(frame.core, CORE_FIRST_FINAL_BASE[frame.core])
         bases[frame.core] = (frame.wm_base + frame.height) & 0xFFFF
+        final_bases[frame.core] = (frame.wm_final_base + frame.height) & 0xFFFF
     initial = [0] * NUM_CORES
     release = [0] * NUM_CORES
     for core in range(NUM_CORES):
@@ -294,6 +300,8 @@ def assign_watermarks(frames):
             for frame in mine:
                 distance = ports.watermark_distance(release[core], frame.wm_base)
                 assert ports.slot_decoded(distance, frame.height)
+                distance = ports.watermark_distance(final_bases[core], frame.wm_final_base)
+                assert ports.slot_restored(distance, frame.height)
     return initial, release
 
 
@@ -493,6 +501,34 @@ def top_cases():
         for slot in (1, 2):
             assert frames[slot].frame_width % 8 and reads_past_frame_width(frames[slot], 0)
         return frames, [1, 0, 3, 2, 6, 4, 7, 5], "serial", "serial"
+
+    @case
+    def two_counts(stimulus):
+        # one frame a core, both shown; the testbench holds back one of each frame's two counts
+        first = make_frame(stimulus, 4, 0, 48, 40, 12, grain_params(stimulus, overlap_flag=1))
+        second = make_frame(stimulus, 5, 1, 40, 36, 15, grain_params(stimulus, overlap_flag=0))
+        return [first, second], [4, 5], "serial", "serial"
+
+    @case
+    def head_of_line(stimulus):
+        # slot 4 is held while slot 5 of another core is released; only slot 4, which has rows in
+        # a second band, is shown
+        first = make_frame(stimulus, 4, 0, 48, 40, 12, grain_params(stimulus, overlap_flag=1))
+        second = make_frame(stimulus, 5, 1, 40, 36, 15, grain_params(stimulus, overlap_flag=0))
+        return [first, second], [4], "serial", "serial"
+
+    @case
+    def abort_drain(stimulus):
+        # slot 2 is cut by a core reset in mid-row, and slot 5, never shown, runs while its beats drain
+        cut = make_frame(stimulus, 2, 0, 80, 48, 11, grain_params(stimulus, overlap_flag=1))
+        other = make_frame(stimulus, 5, 1, 64, 40, 13, grain_params(stimulus, overlap_flag=0))
+        return [cut, other], [2], "serial", "serial"
+
+    @case
+    def serial_rows(stimulus):
+        # rows of the workload's width and ratio for row-serial CDEF traffic, never shown
+        frame = make_frame(stimulus, 0, 0, 512, 32, 16, grain_params(stimulus))
+        return [frame], [], "serial", "serial"
 
     @case
     def workload(stimulus):

@@ -15,7 +15,13 @@ module goldeye_fgp_tb;
   localparam int RELEASE_STEP = 64;
   localparam int EDGE_STEPS = 10;
   localparam int SETTLE_LIMIT = 400;
-  localparam int RESET_DELAY = 1500;
+  localparam int RESET_ROWS = 100;
+  localparam int LEAD = 3320;
+  localparam int LARGEST_LEAD = 32767;
+  localparam int SERIAL_MSPS = 1000;
+  localparam int LEFTOVER_GAP = 64;
+  localparam int HOLD_LIMIT = 2000;
+  localparam int HELD_ROWS = 24;
   localparam real DECODER_PERIOD = 1.25;
 
   // stream and table numbers
@@ -23,6 +29,10 @@ module goldeye_fgp_tb;
   localparam int FIN = 1;
   localparam int UP = 2;
   localparam int FG = 3;
+
+  // the two counts of a core
+  localparam int CDEF_COUNT = 0;
+  localparam int FINAL_COUNT = 1;
 
   // AXI responses as the bench reports them
   localparam int OKAY = 0;
@@ -91,6 +101,7 @@ module goldeye_fgp_tb;
 
   // watermarks and scan
   logic [63:0] wm_core_gray = '0;
+  logic [63:0] wm_final_gray = '0;
   wire [63:0] wm_up_gray;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
@@ -141,6 +152,7 @@ module goldeye_fgp_tb;
     .axil_rresp   (axil_rresp),
     .irq          (irq),
     .wm_core_gray (wm_core_gray),
+    .wm_final_gray(wm_final_gray),
     .wm_up_gray   (wm_up_gray),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
@@ -152,6 +164,7 @@ module goldeye_fgp_tb;
   string test_name = "";
   string case_list = "";
   string case_name = "";
+  string directed_list = "";
   int wm_mode = RELEASED;
   int stall_percent = 0;
   int gap_percent = 0;
@@ -199,10 +212,10 @@ module goldeye_fgp_tb;
   int slot_width [8];
   int slot_height [8];
   int slot_core [8];
-  int slot_base [8];
+  int slot_base [2][8];
   int decode_order [$];
-  int core_start [4];
-  int core_final [4];
+  int core_start [2][4];
+  int core_final [2][4];
   bit core_used [4];
   bit [7:0] case_slots = '0;
 
@@ -215,6 +228,16 @@ module goldeye_fgp_tb;
   bit stream_fire [2];
   int stream_lane [2];
   int stream_index [2];
+  bit slot_open [2][8];
+  bit lane_leftover [8];
+  int leftover_gap = 0;
+  int leftover_taken_at [2];
+  int leftover_total = 0;
+  int release_cycle = 0;
+  int queued_fin [$];
+  int taken [2];
+  int taken_slot [2][8];
+  int taken_at_leftover [2][8];
   int last_input_cycle = 0;
   int writes_done = 0;
   int shown_index [8];
@@ -233,10 +256,13 @@ module goldeye_fgp_tb;
   int frame_last [4][8];
   bit line_done [8][3][MAX_LINES];
   int next_line [8][3];
+  int rows_out [8];
+  bit slot_discarding [8];
+  int closed_end [4];
 
   // watermarks
-  int wm_current [4];
-  int wm_target [4];
+  int wm_current [2][4];
+  int wm_target [2][4];
   int allowed [4];
   int wm_count [4];
   logic [15:0] wm_seen [4];
@@ -278,19 +304,22 @@ module goldeye_fgp_tb;
     end
   end
 
-  // decoder clock: each core's row count moves one step a decoder cycle toward its target
+  // decoder clock: each of a core's two row counts moves one step a decoder cycle toward its target
 
   initial begin
-    for (int k = 0; k < 4; k++) begin
-      wm_current[k] = 0;
-      wm_target[k] = 0;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        wm_current[c][k] = 0;
+        wm_target[c][k] = 0;
+      end
     end
     #0.37;
     forever begin
       #(DECODER_PERIOD);
       for (int k = 0; k < 4; k++) begin
-        if (wm_current[k] < wm_target[k]) wm_current[k] = wm_current[k] + 1;
-        wm_core_gray[16*k +: 16] = to_gray(wm_current[k][15:0]);
+        for (int c = 0; c < 2; c++) if (wm_current[c][k] < wm_target[c][k]) wm_current[c][k] = wm_current[c][k] + 1;
+        wm_core_gray[16*k +: 16] = to_gray(wm_current[CDEF_COUNT][k][15:0]);
+        wm_final_gray[16*k +: 16] = to_gray(wm_current[FINAL_COUNT][k][15:0]);
       end
     end
   end
@@ -320,6 +349,7 @@ module goldeye_fgp_tb;
   endfunction
 
   function automatic void fail(input string message);
+    if (finished) return;
     errors++;
     if (errors <= 25) $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
     if (errors == 25) $display("further failures are counted only");
@@ -364,6 +394,10 @@ module goldeye_fgp_tb;
 
   function automatic int high_water(input int a, input int b);
     return a > b ? a : b;
+  endfunction
+
+  function automatic int count_of(input int table_id);
+    return table_id == CDEF || table_id == UP ? CDEF_COUNT : FINAL_COUNT;
   endfunction
 
   // timing points: drive 0.2 of a period after an edge, sample 0.1 before the next
@@ -479,7 +513,8 @@ module goldeye_fgp_tb;
         slot_width[slot] = shadow_u16(slot, PS_UPSCALED_WIDTH);
         slot_height[slot] = shadow_u16(slot, PS_FRAME_HEIGHT);
         slot_core[slot] = int'(shadow[slot][PS_WM_CORE][1:0]);
-        slot_base[slot] = shadow_u16(slot, PS_WM_BASE);
+        slot_base[CDEF_COUNT][slot] = shadow_u16(slot, PS_WM_BASE);
+        slot_base[FINAL_COUNT][slot] = shadow_u16(slot, PS_WM_FINAL_BASE);
         if (slot_height[slot] < 1 || slot_height[slot] > MAX_LINES) fatal($sformatf("slot %0d height %0d", slot, slot_height[slot]));
       end
     end
@@ -576,28 +611,32 @@ module goldeye_fgp_tb;
     end
     for (int k = 0; k < 4; k++) begin
       core_used[k] = 1'b0;
-      core_start[k] = 0;
-      core_final[k] = 0;
+      for (int c = 0; c < 2; c++) begin
+        core_start[c][k] = 0;
+        core_final[c][k] = 0;
+      end
     end
     foreach (decode_order[i]) begin
       slot = decode_order[i];
       core = slot_core[slot];
       if (!core_used[core]) begin
         core_used[core] = 1'b1;
-        core_start[core] = slot_base[slot];
+        for (int c = 0; c < 2; c++) core_start[c][core] = slot_base[c][slot];
       end
     end
     for (int s = 0; s < 8; s++) begin
       if (slot_used[s] && !listed[s] && !core_used[slot_core[s]]) begin
         core_used[slot_core[s]] = 1'b1;
-        core_start[slot_core[s]] = slot_base[s];
+        for (int c = 0; c < 2; c++) core_start[c][slot_core[s]] = slot_base[c][s];
       end
     end
     for (int s = 0; s < 8; s++) begin
       if (slot_used[s]) begin
         core = slot_core[s];
-        slot_base[s] = core_start[core] + ((slot_base[s] - core_start[core]) & 16'hFFFF);
-        core_final[core] = high_water(core_final[core], slot_base[s] + slot_height[s]);
+        for (int c = 0; c < 2; c++) begin
+          slot_base[c][s] = core_start[c][core] + ((slot_base[c][s] - core_start[c][core]) & 16'hFFFF);
+          core_final[c][core] = high_water(core_final[c][core], slot_base[c][s] + slot_height[s]);
+        end
       end
     end
   endfunction
@@ -607,6 +646,7 @@ module goldeye_fgp_tb;
   function automatic void arm_scoreboard();
     expect_up.delete();
     expect_fg.delete();
+    for (int s = 0; s < 8; s++) rows_out[s] = 0;
     for (int t = UP; t <= FG; t++) begin
       received[t] = 0;
       for (int s = 0; s < 8; s++) begin
@@ -626,12 +666,18 @@ module goldeye_fgp_tb;
   endfunction
 
   function automatic void clear_progress();
+    for (int k = 0; k < 4; k++) allowed[k] = 0;
+    restart_progress(8'hFF);
+  endfunction
+
+  // frames sent again after a core reset; allowed keeps its high-water mark
+  function automatic void restart_progress(input bit [7:0] slots);
     for (int s = 0; s < 8; s++)
       for (int p = 0; p < 3; p++) begin
+        if (!slots[s]) continue;
         next_line[s][p] = 0;
         for (int n = 0; n < MAX_LINES; n++) line_done[s][p][n] = 1'b0;
       end
-    for (int k = 0; k < 4; k++) allowed[k] = 0;
     for (int k = 0; k < 4; k++) refresh_allowed(k);
   endfunction
 
@@ -647,12 +693,12 @@ module goldeye_fgp_tb;
     int value;
     int slot;
     int prefix;
-    value = core_used[core] ? core_start[core] : 0;
+    value = core_used[core] ? core_start[CDEF_COUNT][core] : 0;
     foreach (decode_order[i]) begin
       slot = decode_order[i];
       if (slot_core[slot] == core) begin
         prefix = frame_prefix(slot);
-        value = slot_base[slot] + prefix;
+        value = slot_base[CDEF_COUNT][slot] + prefix;
         if (prefix < slot_height[slot]) break;
       end
     end
@@ -687,6 +733,10 @@ module goldeye_fgp_tb;
     tag = tag_of(table_id, {1'b0, got});
     received[table_id]++;
     last_progress = cycle;
+    if (slot_discarding[tag & 7]) begin
+      fail($sformatf("%sbeat with tag %h left while the beats of aborted slot %0d are discarded", name, tag, tag & 7));
+      return;
+    end
     row = expected_row(table_id, tag);
     if (row < 0) begin
       fail($sformatf("%s beat with tag %h is not expected (no row of that tag is outstanding)", name, tag));
@@ -700,8 +750,8 @@ module goldeye_fgp_tb;
       band_last[row_slice[FG][row]] = cycle;
     end
     if (row_progress[table_id][row] == 0) begin
-      // a row is released when D covers it, or once D reaches the frame height (the decoded bit)
-      depth = wm_current[slot_core[slot]] - slot_base[slot];
+      // a row is released when D of its own count covers it, or once D reaches the frame height (the sticky bit)
+      depth = wm_current[count_of(table_id)][slot_core[slot]] - slot_base[count_of(table_id)][slot];
       if (depth <= row_need[table_id][row] && depth < slot_height[slot])
         fail($sformatf("%s%s left before the watermark released it (row count %0d, needs more than %0d)",
                        name, row_label(table_id, row), depth, row_need[table_id][row]));
@@ -723,6 +773,7 @@ module goldeye_fgp_tb;
     if (row_progress[table_id][row] == row_beats[table_id][row]) begin
       if (table_id == UP) begin
         void'(expect_up[tag].pop_front());
+        rows_out[slot]++;
         finish_line(row);
       end else begin
         void'(expect_fg[tag].pop_front());
@@ -732,18 +783,58 @@ module goldeye_fgp_tb;
 
   // producers
 
-  function automatic void plan_streams();
-    int lane;
-    int order [$];
-    int key;
+  // a row in flight (some beats taken, or its first beat offered) stays at the front of its lane,
+  // so that a producer that is not restarted can finish it
+  function automatic void clear_lanes(input bit keep_rows_in_flight);
+    int front;
+    bit in_flight;
     for (int l = 0; l < 8; l++) begin
-      lane_rows[l].delete();
-      lane_beat[l] = 0;
+      in_flight = lane_rows[l].size() != 0 && (lane_beat[l] != 0 || (stream_valid[l / 4] && stream_lane[l / 4] == l));
+      if (keep_rows_in_flight && in_flight) begin
+        front = lane_rows[l][0];
+        lane_rows[l].delete();
+        lane_rows[l].push_back(front);
+        lane_leftover[l] = 1'b1;
+      end else begin
+        lane_rows[l].delete();
+        lane_beat[l] = 0;
+        lane_leftover[l] = 1'b0;
+      end
     end
     for (int st = CDEF; st <= FIN; st++) begin
       next_lane[st] = 0;
-      stream_valid[st] = 1'b0;
-      stream_fire[st] = 1'b0;
+      if (!keep_rows_in_flight) begin
+        stream_valid[st] = 1'b0;
+        stream_fire[st] = 1'b0;
+      end
+    end
+    queued_fin.delete();
+    leftover_total = leftover_beats();
+    leftover_taken_at[CDEF] = cycle;
+    leftover_taken_at[FIN] = cycle;
+  endfunction
+
+  function automatic void queue_row(input int st, input int row);
+    int lane;
+    lane = 4 * st + ((st == FIN && serial_final) || (st == CDEF && sorted_cdef) ? 0 : row_slice[st][row]);
+    lane_rows[lane].push_back(row);
+    if (st == FIN) queued_fin.push_back(row);
+  endfunction
+
+  function automatic void queue_slot(input int st, input int slot);
+    for (int r = 0; r < row_count[st]; r++) if (row_slot[st][r] == slot) queue_row(st, r);
+  endfunction
+
+  function automatic void open_slots(input bit [7:0] slots, input bit open);
+    for (int st = CDEF; st <= FIN; st++)
+      for (int s = 0; s < 8; s++) if (slots[s]) slot_open[st][s] = open;
+  endfunction
+
+  function automatic void plan_streams(input bit keep_rows_in_flight);
+    int order [$];
+    int key;
+    clear_lanes(keep_rows_in_flight);
+    for (int st = CDEF; st <= FIN; st++) begin
       order.delete();
       for (int r = 0; r < row_count[st]; r++) order.push_back(r);
       // decode order: rows sorted by the count that releases them, planes in turn, and sent whole one
@@ -758,10 +849,7 @@ module goldeye_fgp_tb;
           end
         end
       end
-      foreach (order[i]) begin
-        lane = 4 * st + ((st == FIN && serial_final) || (st == CDEF && sorted_cdef) ? 0 : row_slice[st][order[i]]);
-        lane_rows[lane].push_back(order[i]);
-      end
+      foreach (order[i]) queue_row(st, order[i]);
     end
     plan_shown();
   endfunction
@@ -772,23 +860,25 @@ module goldeye_fgp_tb;
     int count;
     slot = row_slot[CDEF][row];
     count = row_need[CDEF][row] < slot_height[slot] ? row_need[CDEF][row] + 1 : slot_height[slot];
-    return 4 * (slot_base[slot] + count) + row_plane[CDEF][row];
+    return 4 * (slot_base[CDEF_COUNT][slot] + count) + row_plane[CDEF][row];
   endfunction
 
   // display order of the frames on the final-row stream, by first appearance
   function automatic void plan_shown();
     int count;
+    int row;
     count = 0;
     for (int s = 0; s < 8; s++) begin
       shown_index[s] = -1;
       shown_beats_left[s] = 0;
     end
-    for (int r = 0; r < row_count[FIN]; r++) begin
-      if (shown_index[row_slot[FIN][r]] < 0) begin
-        shown_index[row_slot[FIN][r]] = count;
+    foreach (queued_fin[i]) begin
+      row = queued_fin[i];
+      if (shown_index[row_slot[FIN][row]] < 0) begin
+        shown_index[row_slot[FIN][row]] = count;
         count++;
       end
-      shown_beats_left[shown_index[row_slot[FIN][r]]] += row_beats[FIN][r];
+      shown_beats_left[shown_index[row_slot[FIN][row]]] += row_beats[FIN][row];
     end
     shown_count = count;
     shown_done = 0;
@@ -800,9 +890,26 @@ module goldeye_fgp_tb;
     return st == CDEF || shown_index[row_slot[st][row]] < shown_done + 2;
   endfunction
 
+  // the rest of a row cut by a core reset goes out at its own pace; a new row needs its slot open
+  function automatic bit lane_may_offer(input int st, input int lane);
+    int row;
+    row = lane_rows[lane][0];
+    if (lane_leftover[lane]) return int'(cycle) - leftover_taken_at[st] >= leftover_gap;
+    if (lane_beat[lane] != 0) return 1'b1;
+    return slot_open[st][row_slot[st][row]] && row_may_start(st, row);
+  endfunction
+
   function automatic bit stream_empty(input int st);
     for (int l = 4 * st; l < 4 * st + 4; l++) if (lane_rows[l].size() != 0) return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic int leftover_beats();
+    int count;
+    count = 0;
+    for (int l = 0; l < 8; l++)
+      if (lane_leftover[l]) count += row_beats[l / 4][lane_rows[l][0]] - lane_beat[l];
+    return count;
   endfunction
 
   function automatic void drive_stream(input int st);
@@ -812,7 +919,7 @@ module goldeye_fgp_tb;
       stream_fire[st] = 1'b0;
       stream_valid[st] = 1'b0;
       lane = stream_lane[st];
-      if (st == FIN) begin
+      if (st == FIN && !lane_leftover[lane]) begin
         shown_beats_left[shown_index[row_slot[FIN][lane_rows[lane][0]]]]--;
         while (shown_done < shown_count && shown_beats_left[shown_done] == 0) shown_done++;
       end
@@ -820,12 +927,13 @@ module goldeye_fgp_tb;
       if (lane_beat[lane] == row_beats[st][lane_rows[lane][0]]) begin
         void'(lane_rows[lane].pop_front());
         lane_beat[lane] = 0;
+        lane_leftover[lane] = 1'b0;
       end
     end
     if (!stream_valid[st] && stream_go[st] && !(gap_percent != 0 && chance(gap_percent))) begin
       for (int i = 0; i < 4; i++) begin
         lane = 4 * st + (next_lane[st] + i) % 4;
-        if (lane_rows[lane].size() != 0 && (lane_beat[lane] != 0 || row_may_start(st, lane_rows[lane][0]))) begin
+        if (lane_rows[lane].size() != 0 && lane_may_offer(st, lane)) begin
           stream_lane[st] = lane;
           stream_index[st] = beat_order[st][row_first[st][lane_rows[lane][0]] + lane_beat[lane]];
           stream_valid[st] = 1'b1;
@@ -852,13 +960,15 @@ module goldeye_fgp_tb;
   function automatic void head_taken(input int st, input int row);
     int slot;
     int core;
+    int c;
     if (wm_mode != PACED) return;
     slot = row_slot[st][row];
     core = slot_core[slot];
-    while (wm_target[core] - slot_base[slot] <= row_need[st][row] && wm_target[core] - slot_base[slot] < slot_height[slot] &&
-           wm_target[core] < core_final[core]) begin
-      wm_target[core] = wm_target[core] + RELEASE_STEP;
-      if (wm_target[core] > core_final[core]) wm_target[core] = core_final[core];
+    c = count_of(st);
+    while (wm_target[c][core] - slot_base[c][slot] <= row_need[st][row] && wm_target[c][core] - slot_base[c][slot] < slot_height[slot] &&
+           wm_target[c][core] < core_final[c][core]) begin
+      wm_target[c][core] = wm_target[c][core] + RELEASE_STEP;
+      if (wm_target[c][core] > core_final[c][core]) wm_target[c][core] = core_final[c][core];
     end
   endfunction
 
@@ -892,6 +1002,12 @@ module goldeye_fgp_tb;
     for (int st = CDEF; st <= FIN; st++) begin
       if (stream_fire[st]) begin
         lane = stream_lane[st];
+        taken[st]++;
+        taken_slot[st][row_slot[st][lane_rows[lane][0]]]++;
+        if (lane_leftover[lane]) begin
+          leftover_taken_at[st] = cycle;
+          taken_at_leftover = taken_slot;
+        end
         last_progress = cycle;
         last_input_cycle = cycle;
         if (lane_beat[lane] == 0) head_taken(st, lane_rows[lane][0]);
@@ -937,10 +1053,12 @@ module goldeye_fgp_tb;
     end
 
     if (wm_mode == PACED && case_busy && int'(cycle) - last_input_cycle > 256) begin
-      for (int k = 0; k < 4; k++) begin
-        if (wm_target[k] < core_final[k]) begin
-          wm_target[k] = wm_target[k] + RELEASE_STEP;
-          if (wm_target[k] > core_final[k]) wm_target[k] = core_final[k];
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (wm_target[c][k] < core_final[c][k]) begin
+            wm_target[c][k] = wm_target[c][k] + RELEASE_STEP;
+            if (wm_target[c][k] > core_final[c][k]) wm_target[c][k] = core_final[c][k];
+          end
         end
       end
       last_input_cycle = cycle;
@@ -1198,9 +1316,22 @@ module goldeye_fgp_tb;
     stream_go[FIN] = 1'b0;
     stream_valid[CDEF] = 1'b0;
     stream_valid[FIN] = 1'b0;
+    clear_lanes(1'b0);
+    open_slots(8'hFF, 1'b0);
+    leftover_gap = 0;
+    for (int s = 0; s < 8; s++) begin
+      slot_discarding[s] = 1'b0;
+      for (int st = CDEF; st <= FIN; st++) begin
+        taken_slot[st][s] = 0;
+        taken_at_leftover[st][s] = 0;
+      end
+    end
     for (int k = 0; k < 4; k++) begin
-      wm_current[k] = core_start[k];
-      wm_target[k] = core_start[k];
+      closed_end[k] = -1;
+      for (int c = 0; c < 2; c++) begin
+        wm_current[c][k] = core_start[c][k];
+        wm_target[c][k] = core_start[c][k];
+      end
     end
     core_cycles(16);
     rst_ctrl_n = 1'b1;
@@ -1223,28 +1354,47 @@ module goldeye_fgp_tb;
       if (!slot_has_cdef[row_slot[UP][r]]) fatal($sformatf("case %s expects up_ rows of slot %0d, which has no CDEF rows", name, row_slot[UP][r]));
     plan_frames();
     for (int k = 0; k < 4; k++) begin
-      if (meta[10 + k] != (core_used[k] ? core_start[k] & 16'hFFFF : 0) || meta[6 + k] != (core_used[k] ? core_final[k] & 16'hFFFF : 0))
+      if (meta[10 + k] != (core_used[k] ? core_start[CDEF_COUNT][k] & 16'hFFFF : 0) ||
+          meta[6 + k] != (core_used[k] ? core_final[CDEF_COUNT][k] & 16'hFFFF : 0))
         fatal($sformatf("case %s: core %0d spans %0d to %0d by its parameter sets, but meta.hex gives %0d to %0d", name, k,
-                        core_start[k], core_final[k], meta[10 + k], meta[6 + k]));
+                        core_start[CDEF_COUNT][k], core_final[CDEF_COUNT][k], meta[10 + k], meta[6 + k]));
     end
     arm_scoreboard();
     clear_progress();
     $display("case %s: %0d writes, %0d CDEF beats, %0d final beats, %0d up_ and %0d fg_ beats expected",
              name, write_count, beat_count[CDEF], beat_count[FIN], beat_count[UP], beat_count[FG]);
     deadline = int'(cycle) + 100000 + 24 * write_count + 12 * (beat_count[CDEF] + beat_count[FIN] + beat_count[UP] + beat_count[FG]);
-    for (int k = 0; k < 4; k++) deadline += core_final[k] - core_start[k];
+    for (int k = 0; k < 4; k++) deadline += core_final[CDEF_COUNT][k] - core_start[CDEF_COUNT][k];
     if (wm_mode == LATE) deadline += 120000;
     if (wm_mode == EDGE) deadline += 2 * TEMPLATE_CYCLES;
     if (reset_kind != 0) deadline += deadline - int'(cycle);
   endtask
 
+  function automatic bit parameter_address(input logic [15:0] address);
+    return address >= PARAM_WINDOW && address < PARAM_WINDOW + 16'h0800;
+  endfunction
+
+  function automatic logic [31:0] shadow_word(input logic [15:0] address);
+    int slot;
+    int offset;
+    slot = int'(address[10:8]);
+    offset = int'(address[7:0]);
+    return {shadow[slot][offset + 3], shadow[slot][offset + 2], shadow[slot][offset + 1], shadow[slot][offset]};
+  endfunction
+
+  function automatic void shadow_put16(input int slot, input int offset, input int value);
+    shadow[slot][offset] = value[7:0];
+    shadow[slot][offset + 1] = value[15:8];
+  endfunction
+
+  // parameter sets are written from the shadow, which holds any base moved after a core reset
   task automatic replay_writes(input bit again);
     logic [15:0] address;
     logic [31:0] data;
     bit gaussian;
     for (int i = 0; i < write_count; i++) begin
       address = axil_mem[i][47:32];
-      data = axil_mem[i][31:0];
+      data = parameter_address(address) ? shadow_word(address) : axil_mem[i][31:0];
       gaussian = address >= GAUSS_WINDOW && address < GAUSS_WINDOW + 16'h1000;
       // the Gaussian SRAM keeps its contents through a core reset, so a replay leaves it alone
       if (!(again && gaussian)) write_expect(address, data, 4'hF, OKAY, again ? "replay after core reset" : "case write");
@@ -1252,13 +1402,16 @@ module goldeye_fgp_tb;
   endtask
 
   task automatic start_streams();
-    plan_streams();
+    plan_streams(1'b0);
+    open_slots(8'hFF, 1'b1);
     case_busy = 1'b1;
     last_progress = cycle;
     last_input_cycle = cycle;
-    for (int k = 0; k < 4; k++) begin
-      if (wm_mode == RELEASED || wm_mode == LATE) wm_target[k] = core_final[k];
-      else if (wm_mode == PACED) wm_target[k] = core_start[k] + RELEASE_STEP < core_final[k] ? core_start[k] + RELEASE_STEP : core_final[k];
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (wm_mode == RELEASED || wm_mode == LATE) wm_target[c][k] = core_final[c][k];
+        else if (wm_mode == PACED) wm_target[c][k] = core_start[c][k] + RELEASE_STEP < core_final[c][k] ? core_start[c][k] + RELEASE_STEP : core_final[c][k];
+      end
     end
     stream_go[CDEF] = 1'b1;
     stream_go[FIN] = wm_mode != LATE;
@@ -1273,8 +1426,18 @@ module goldeye_fgp_tb;
 
   task automatic finish_case();
     int waited;
+    bit moving;
     bit [7:0] upscaled;
     bit [7:0] displayed;
+
+    // both counts run past the end of every frame, so that each committed slot ends decoded and restored
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 2; c++) if (core_used[k]) wm_target[c][k] = high_water(wm_target[c][k], core_final[c][k]);
+    do begin
+      core_cycles(1);
+      moving = 1'b0;
+      for (int k = 0; k < 4; k++) for (int c = 0; c < 2; c++) if (wm_current[c][k] != wm_target[c][k]) moving = 1'b1;
+    end while (moving);
 
     // upscaled watermarks settle on the end of each core's last frame
     waited = 0;
@@ -1294,7 +1457,8 @@ module goldeye_fgp_tb;
       upscaled[s] = slot_has_cdef[s];
       displayed[s] = slot_has_fin[s];
     end
-    poll_step(REG_SLOT_STATE, {displayed, upscaled, 8'h00, case_slots}, {displayed, upscaled, 8'h00, 8'hFF}, "slot states after the case");
+    poll_step(REG_SLOT_STATE, {displayed, upscaled, case_slots, case_slots}, {displayed, upscaled, 8'hFF, 8'hFF}, "slot states after the case");
+    poll_step(REG_SLOT_STATE2, {16'h0, 8'h00, case_slots}, 32'hFFFF, "restored and aborted bits after the case");
     read_step(REG_STATUS, 32'h0, 32'h0000_00F1, OKAY, "status after the case");
     if (check_irq_bits) begin
       read_step(REG_IRQ_STATUS, {28'h0, 1'b0, |displayed, |upscaled, 1'b0}, 32'hF, OKAY, "interrupt status after the case");
@@ -1303,7 +1467,8 @@ module goldeye_fgp_tb;
     write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
     irq_step(1'b0, "irq after every status bit was cleared");
     for (int s = 0; s < 8; s++) if (case_slots[s]) write_step(REG_SLOT_RELEASE, s, 4'hF, OKAY, "release");
-    read_step(REG_SLOT_STATE, 32'h0, 32'hFF, OKAY, "slot states after release");
+    read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slot states after release");
+    read_step(REG_SLOT_STATE2, 32'h0, 32'hFFFF, OKAY, "restored bits after release");
     read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "command errors after release");
     run_steps();
   endtask
@@ -1381,23 +1546,25 @@ module goldeye_fgp_tb;
       if (shown) while (int'(cycle) < start + TEMPLATE_CYCLES) core_cycles(1);
       for (int count = 1; count <= EDGE_STEPS; count++) begin
         for (int k = 0; k < 4; k++)
-          if (frame[k] >= 0 && count <= slot_height[frame[k]]) wm_target[k] = slot_base[frame[k]] + count;
+          for (int c = 0; c < 2; c++)
+            if (frame[k] >= 0 && count <= slot_height[frame[k]]) wm_target[c][k] = slot_base[c][frame[k]] + count;
         last_progress = cycle;
         core_cycles(dwell);
         watermarks_settled($sformatf("row count %0d of frame %0d of each core", count, index + 1));
       end
 
       // the rest of these frames, until their last upscaled row has left
-      for (int k = 0; k < 4; k++) if (frame[k] >= 0) wm_target[k] = slot_base[frame[k]] + slot_height[frame[k]];
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < 2; c++) if (frame[k] >= 0) wm_target[c][k] = slot_base[c][frame[k]] + slot_height[frame[k]];
       do begin
         core_cycles(1);
         drained = 1'b1;
         for (int k = 0; k < 4; k++)
-          if (frame[k] >= 0 && slot_has_cdef[frame[k]] && allowed[k] < slot_base[frame[k]] + slot_height[frame[k]]) drained = 1'b0;
+          if (frame[k] >= 0 && slot_has_cdef[frame[k]] && allowed[k] < slot_base[CDEF_COUNT][frame[k]] + slot_height[frame[k]]) drained = 1'b0;
       end while (!drained);
       watermarks_settled($sformatf("the end of frame %0d of each core", index + 1));
     end
-    for (int k = 0; k < 4; k++) wm_target[k] = core_final[k];
+    for (int k = 0; k < 4; k++) for (int c = 0; c < 2; c++) wm_target[c][k] = core_final[c][k];
   endtask
 
   // with no row in flight, each core's wm_up_gray count settles on the rows that have left up_
@@ -1416,20 +1583,22 @@ module goldeye_fgp_tb;
         fail($sformatf("at %s, wm_up_gray of core %0d stays at %0d while the rows that have left up_ give %0d", when, k, wm_count[k], allowed[k]));
   endtask
 
-  // late-shown frame: after decode the count runs on until (count - wm_base) mod 2^16 is 1, then final rows start
+  // late-shown frame: after decode both counts run on until (count - base) mod 2^16 is 1, then final rows start
   task automatic show_late();
-    int goal [4];
+    int goal [2][4];
     bit moving;
     while (received[UP] < beat_count[UP]) core_cycles(1);
-    for (int k = 0; k < 4; k++) goal[k] = wm_target[k];
-    for (int s = 0; s < 8; s++)
-      if (slot_has_fin[s] && goal[slot_core[s]] == core_final[slot_core[s]]) goal[slot_core[s]] = slot_base[s] + 65537;
-    for (int k = 0; k < 4; k++) wm_target[k] = high_water(goal[k], wm_target[k]);
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 4; k++) goal[c][k] = wm_target[c][k];
+      for (int s = 0; s < 8; s++)
+        if (slot_has_fin[s] && goal[c][slot_core[s]] == core_final[c][slot_core[s]]) goal[c][slot_core[s]] = slot_base[c][s] + 65537;
+      for (int k = 0; k < 4; k++) wm_target[c][k] = high_water(goal[c][k], wm_target[c][k]);
+    end
     do begin
       core_cycles(256);
       last_progress = cycle;
       moving = 1'b0;
-      for (int k = 0; k < 4; k++) if (wm_current[k] != wm_target[k]) moving = 1'b1;
+      for (int k = 0; k < 4; k++) for (int c = 0; c < 2; c++) if (wm_current[c][k] != wm_target[c][k]) moving = 1'b1;
     end while (moving);
     $display("row counts wrapped past the late frames at cycle %0d", cycle);
     stream_go[FIN] = 1'b1;
@@ -1441,18 +1610,10 @@ module goldeye_fgp_tb;
     while (!(received[FG] >= beat_count[FG] / 3 && (beat_count[FG] != 0 || received[UP] >= beat_count[UP] / 2))) core_cycles(1);
   endtask
 
-  task automatic core_reset_alone();
-    logic [31:0] data;
-    int response;
+  // core reset alone, asserted between edges while the producers offer beats; rows in flight become
+  // leftovers that the unit must take and drop
+  task automatic core_reset_begin(input bit [7:0] committed);
     int fall;
-    int slot;
-
-    // early in the case, while the templates of the first frame shown are generated and upscaled
-    // rows leave, so that the watermark counts are moving
-    while (int'(cycle) < writes_done + RESET_DELAY || (beat_count[UP] != 0 && received[UP] == 0)) core_cycles(1);
-    $display("core reset at cycle %0d with %0d up_ and %0d fg_ beats out", cycle, received[UP], received[FG]);
-
-    // asserted between edges, with the producers still offering beats
     fall = cycle;
     rst_core_n = 1'b0;
     core_quiet_from = fall + 4;
@@ -1460,8 +1621,96 @@ module goldeye_fgp_tb;
     core_span_from = fall + 1;
     core_span_to = 32'h7FFF_FFFF;
     core_cycles(5);
-    plan_streams();
+    close_frames(committed);
+    open_slots(8'hFF, 1'b0);
+    for (int s = 0; s < 8; s++) if (committed[s]) slot_discarding[s] = 1'b1;
     arm_scoreboard();
+  endtask
+
+  task automatic core_reset_end();
+    release_cycle = cycle;
+    rst_core_n = 1'b1;
+    core_quiet_to = cycle + 2;
+    core_span_to = cycle + 3;
+  endtask
+
+  // a core follows a frame on up_ once one of its rows has left, and the reset sends its count on to
+  // that frame's end; with only part of a row out the end is allowed but not required
+  function automatic void close_frames(input bit [7:0] committed);
+    int slot;
+    for (int k = 0; k < 4; k++) begin
+      closed_end[k] = -1;
+      foreach (decode_order[i]) begin
+        slot = decode_order[i];
+        if (slot_core[slot] != k || frame_prefix(slot) >= slot_height[slot]) continue;
+        if (committed[slot] && frame_first[UP][slot] >= 0) begin
+          allowed[k] = high_water(allowed[k], slot_base[CDEF_COUNT][slot] + slot_height[slot]);
+          if (rows_out[slot] != 0) closed_end[k] = slot_base[CDEF_COUNT][slot] + slot_height[slot];
+        end
+        break;
+      end
+    end
+  endfunction
+
+  task automatic closure_reached();
+    int limit;
+    for (int k = 0; k < 4; k++) begin
+      if (closed_end[k] < 0) continue;
+      limit = int'(cycle) + closed_end[k] - wm_count[k] + SETTLE_LIMIT;
+      while (wm_count[k] < closed_end[k] && int'(cycle) < limit) core_cycles(1);
+      if (wm_count[k] != closed_end[k])
+        fail($sformatf("wm_up_gray of core %0d is at %0d after the core reset, but the frame it followed ends at %0d", k, wm_count[k], closed_end[k]));
+    end
+  endtask
+
+  // every leftover beat is taken, at the producer's pace, and nothing leaves for an aborted slot
+  task automatic drain_leftovers();
+    int limit;
+    limit = release_cycle + 200 + (leftover_gap + 4) * leftover_total;
+    while (leftover_beats() != 0 && int'(cycle) < limit) core_cycles(1);
+    if (leftover_beats() != 0) begin
+      fatal($sformatf("%0d of %0d leftover beats of aborted slots were not taken after the core reset", leftover_beats(), leftover_total));
+      return;
+    end
+    $display("%0d leftover beats of aborted slots were taken by cycle %0d", leftover_total, cycle);
+    core_cycles(200);
+  endtask
+
+  // new frames of a core start at the end of its aborted ones, on both counts
+  function automatic void rebase(input bit [7:0] slots);
+    int shift [2][4];
+    bit moved [4];
+    for (int k = 0; k < 4; k++) begin
+      moved[k] = 1'b0;
+      for (int c = 0; c < 2; c++) shift[c][k] = core_final[c][k] - core_start[c][k];
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      moved[slot_core[s]] = 1'b1;
+      for (int c = 0; c < 2; c++) slot_base[c][s] += shift[c][slot_core[s]];
+      shadow_put16(s, PS_WM_BASE, slot_base[CDEF_COUNT][s]);
+      shadow_put16(s, PS_WM_FINAL_BASE, slot_base[FINAL_COUNT][s]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!moved[k]) continue;
+      for (int c = 0; c < 2; c++) begin
+        core_start[c][k] += shift[c][k];
+        core_final[c][k] += shift[c][k];
+      end
+    end
+  endfunction
+
+  task automatic core_reset_alone();
+    logic [31:0] data;
+    int response;
+    int slot;
+
+    // once the first frame has 100 rows out of up_, so that its core follows it
+    slot = decode_order[0];
+    while (rows_out[slot] < RESET_ROWS) core_cycles(1);
+    $display("core reset at cycle %0d with %0d up_ and %0d fg_ beats out", cycle, received[UP], received[FG]);
+    core_reset_begin(case_slots);
+    plan_streams(1'b1);
 
     // the register port keeps working and the SRAM windows refuse
     poll_step(REG_STATUS, 32'h1, 32'h1, "status during core reset");
@@ -1476,10 +1725,8 @@ module goldeye_fgp_tb;
     run_steps();
     core_cycles(40);
 
-    // released between edges; the producers and a register read meet the first cycle after it
-    rst_core_n = 1'b1;
-    core_quiet_to = cycle + 2;
-    core_span_to = cycle + 3;
+    // released between edges; the leftovers and a register read meet the first cycle after it
+    core_reset_end();
     slot = 0;
     while (!case_slots[slot]) slot++;
     axi_read(PARAM_WINDOW + 16'(256 * slot + 4), data, response);
@@ -1487,13 +1734,23 @@ module goldeye_fgp_tb;
       fail($sformatf("parameter window read just after core reset answered %0d with %h", response, data));
     poll_step(REG_STATUS, 32'h0, 32'h1, "status after core reset");
     read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slot states after core reset");
+    read_step(REG_SLOT_STATE2, {16'h0, case_slots, 8'h00}, 32'hFFFF, OKAY, "aborted slots after core reset");
     write_step(REG_IRQ_STATUS, 32'h1, 4'hF, OKAY, "clear the abort interrupt");
     irq_step(1'b0, "irq after the abort bit was cleared");
     write_step(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
     run_steps();
+    closure_reached();
+    drain_leftovers();
 
-    // software commits the frames again and the producers resend them
+    // software commits the frames again at the ends of the aborted ones, and the producers resend them
+    rebase(case_slots);
+    restart_progress(case_slots);
     replay_writes(1'b1);
+    read_step(REG_SLOT_STATE2, 32'h0, 32'hFF00, OKAY, "aborted bits after the frames are committed again");
+    run_steps();
+    for (int s = 0; s < 8; s++) slot_discarding[s] = 1'b0;
+    open_slots(8'hFF, 1'b1);
+    for (int k = 0; k < 4; k++) for (int c = 0; c < 2; c++) wm_target[c][k] = core_final[c][k];
     last_progress = cycle;
     case_busy = 1'b1;
   endtask
@@ -1549,8 +1806,9 @@ module goldeye_fgp_tb;
     int spare;
     prepare_case(name);
     for (int k = 0; k < 4; k++) begin
-      core_start[k] = 16'h1234 + 16'h1111 * k;
-      core_final[k] = core_start[k];
+      core_start[CDEF_COUNT][k] = 16'h1234 + 16'h1111 * k;
+      core_start[FINAL_COUNT][k] = 16'h8765 + 16'h1111 * k;
+      for (int c = 0; c < 2; c++) core_final[c][k] = core_start[c][k];
     end
     reset_both();
 
@@ -1559,10 +1817,11 @@ module goldeye_fgp_tb;
     read_step(REG_CTRL, 32'h0, 32'h1, OKAY, "CTRL after reset");
     read_step(REG_STATUS, 32'h0, 32'h0000_00F1, OKAY, "status after reset");
     read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slot states after reset");
+    read_step(REG_SLOT_STATE2, 32'h0, 32'hFFFF_FFFF, OKAY, "restored and aborted bits after reset");
     read_step(REG_IRQ_STATUS, 32'h0, 32'hF, OKAY, "interrupt status after reset");
     read_step(REG_IRQ_ENABLE, 32'h0, 32'hF, OKAY, "interrupt enable after reset");
     irq_step(1'b0, "irq after reset");
-    read_step(16'h0050, 32'h0, 32'hFFFF_FFFF, SLVERR, "unmapped read");
+    read_step(16'h0060, 32'h0, 32'hFFFF_FFFF, SLVERR, "unmapped read");
     read_step(16'h3000, 32'h0, 32'hFFFF_FFFF, SLVERR, "unmapped read");
     read_step(REG_ID + 16'h1, 32'h0, 32'hFFFF_FFFF, SLVERR, "misaligned read");
     read_step(PARAM_WINDOW + 16'h2, 32'h0, 32'hFFFF_FFFF, SLVERR, "misaligned window read");
@@ -1637,7 +1896,8 @@ module goldeye_fgp_tb;
 
     // watermark registers
     for (int k = 0; k < 4; k++) begin
-      read_step(REG_WM_CORE0 + 16'(4 * k), core_start[k], 32'hFFFF, OKAY, $sformatf("WM_CORE of core %0d", k));
+      read_step(REG_WM_CORE0 + 16'(4 * k), core_start[CDEF_COUNT][k], 32'hFFFF, OKAY, $sformatf("WM_CORE of core %0d", k));
+      read_step(REG_WM_FINAL0 + 16'(4 * k), core_start[FINAL_COUNT][k], 32'hFFFF, OKAY, $sformatf("WM_FINAL of core %0d", k));
       read_step(REG_WM_UP0 + 16'(4 * k), 32'h0, 32'hFFFF, OKAY, $sformatf("WM_UP of core %0d", k));
     end
     run_steps();
@@ -1694,16 +1954,349 @@ module goldeye_fgp_tb;
     poll_step(REG_STATUS, 32'h0, 32'h1, "status after core reset");
     read_step(REG_STATUS, 32'h0, 32'h0000_00F1, OKAY, "display queue empty after core reset");
     read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slots free after core reset");
+    read_step(REG_SLOT_STATE2, {16'h0, 8'(1 << slot), 8'h00}, 32'hFFFF, OKAY, "aborted bit after core reset");
     write_step(REG_IRQ_STATUS, 32'h1, 4'hF, OKAY, "clear abort");
     irq_step(1'b0, "irq after the abort bit was cleared");
+    write_step(REG_SLOT_COMMIT, slot, 4'hF, OKAY, "commit of an aborted slot");
+    read_step(REG_SLOT_STATE2, 32'h0, 32'hFF00, OKAY, "a commit clears the aborted bit");
+    read_step(REG_SLOT_STATE, 32'h1 << slot, 32'hFF, OKAY, "slot state after the commit");
+    write_step(REG_SLOT_RELEASE, slot, 4'hF, OKAY, "release");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "no command error");
     run_steps();
+  endtask
+
+  // directed tests on the watermark gate and the core reset
+
+  task automatic begin_directed(input string name);
+    wm_mode = RELEASED;
+    stall_percent = 0;
+    gap_percent = 0;
+    serial_final = 1'b0;
+    sorted_cdef = 1'b0;
+    reset_kind = 0;
+    check_irq_bits = 1'b1;
+    prepare_case(name);
+  endtask
+
+  task automatic write_table();
+    logic [15:0] address;
+    for (int i = 0; i < write_count; i++) begin
+      address = axil_mem[i][47:32];
+      if ((address >= GAUSS_WINDOW && address < GAUSS_WINDOW + 16'h1000) || address == REG_CTRL)
+        write_expect(address, axil_mem[i][31:0], 4'hF, OKAY, "Gaussian table");
+    end
+  endtask
+
+  task automatic write_set(input int slot);
+    logic [15:0] address;
+    for (int b = 0; b < 256; b += 4) begin
+      address = PARAM_WINDOW + 16'(256 * slot + b);
+      write_expect(address, shadow_word(address), 4'hF, OKAY, $sformatf("parameter set of slot %0d", slot));
+    end
+  endtask
+
+  task automatic command(input logic [15:0] address, input int slot);
+    write_expect(address, slot, 4'hF, OKAY, $sformatf("command %h for slot %0d", address, slot));
+  endtask
+
+  function automatic bit frame_out(input int table_id, input int slot);
+    for (int r = 0; r < row_count[table_id]; r++)
+      if (row_slot[table_id][r] == slot && row_progress[table_id][r] != row_beats[table_id][r]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit slot_sent(input int st, input int slot);
+    for (int l = 4 * st; l < 4 * st + 4; l++)
+      foreach (lane_rows[l][i]) if (row_slot[st][lane_rows[l][i]] == slot) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void release_counts();
+    for (int k = 0; k < 4; k++) for (int c = 0; c < 2; c++) wm_target[c][k] = core_final[c][k];
+  endfunction
+
+  function automatic void begin_traffic();
+    plan_shown();
+    case_busy = 1'b1;
+    last_progress = cycle;
+    last_input_cycle = cycle;
+    stream_go[CDEF] = 1'b1;
+    stream_go[FIN] = 1'b1;
+  endfunction
+
+  // frame committed ahead of its core's counts
+  task automatic lead_test();
+    int slot;
+    int core;
+    int spare;
+    logic [7:0] spare_bit;
+    logic [31:0] data;
+
+    begin_directed("grain_border");
+    slot = decode_order[0];
+    core = slot_core[slot];
+    for (int c = 0; c < 2; c++) core_start[c][core] -= LEAD;
+    deadline += 2 * LEAD + TEMPLATE_CYCLES;
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    replay_writes(1'b0);
+    writes_done = cycle;
+
+    // a copy of the frame in a free slot, 32,767 rows ahead, then 32,767 rows behind
+    spare = (slot + 1) % 8;
+    while (case_slots[spare]) spare = (spare + 1) % 8;
+    spare_bit = 8'(1 << spare);
+    for (int b = 0; b < 256; b++) shadow[spare][b] = shadow[slot][b];
+    shadow_put16(spare, PS_WM_BASE, wm_current[CDEF_COUNT][core] + LARGEST_LEAD);
+    shadow_put16(spare, PS_WM_FINAL_BASE, wm_current[FINAL_COUNT][core] + LARGEST_LEAD);
+    write_set(spare);
+    command(REG_SLOT_COMMIT, spare);
+    core_cycles(64);
+    read_step(REG_SLOT_STATE, {16'h0, 8'h00, case_slots | spare_bit}, 32'hFFFF, OKAY, "slot states at the largest lead");
+    read_step(REG_SLOT_STATE2, 32'h0, 32'hFFFF, OKAY, "restored bits at the largest lead");
+    write_step(REG_SLOT_RELEASE, spare, 4'hF, OKAY, "release");
+    run_steps();
+    shadow_put16(spare, PS_WM_BASE, wm_current[CDEF_COUNT][core] - LARGEST_LEAD);
+    shadow_put16(spare, PS_WM_FINAL_BASE, wm_current[FINAL_COUNT][core] - LARGEST_LEAD);
+    write_set(spare);
+    command(REG_SLOT_COMMIT, spare);
+    poll_step(REG_SLOT_STATE, {16'h0, spare_bit, case_slots | spare_bit}, 32'hFFFF, "slot states 32,767 rows behind");
+    poll_step(REG_SLOT_STATE2, {24'h0, spare_bit}, 32'hFFFF, "restored bits 32,767 rows behind");
+    write_step(REG_SLOT_RELEASE, spare, 4'hF, OKAY, "release");
+    run_steps();
+
+    // the CDEF count climbs first, and the final count once the frame's templates are loaded
+    start_streams();
+    wm_target[FINAL_COUNT][core] = wm_current[FINAL_COUNT][core];
+    while (wm_current[CDEF_COUNT][core] < slot_base[CDEF_COUNT][slot]) begin
+      read_value(REG_SLOT_STATE, data);
+      if (data[8 + slot] && wm_current[CDEF_COUNT][core] < slot_base[CDEF_COUNT][slot])
+        fail($sformatf("slot %0d reads decoded with the CDEF count %0d rows short of its base", slot, slot_base[CDEF_COUNT][slot] - wm_current[CDEF_COUNT][core]));
+      core_cycles(16);
+    end
+    while (int'(cycle) < writes_done + TEMPLATE_CYCLES) core_cycles(1);
+    wm_target[FINAL_COUNT][core] = core_final[FINAL_COUNT][core];
+    while (wm_current[FINAL_COUNT][core] < slot_base[FINAL_COUNT][slot]) begin
+      read_value(REG_SLOT_STATE2, data);
+      if (data[slot] && wm_current[FINAL_COUNT][core] < slot_base[FINAL_COUNT][slot])
+        fail($sformatf("slot %0d reads restored with the final count %0d rows short of its base", slot, slot_base[FINAL_COUNT][slot] - wm_current[FINAL_COUNT][core]));
+      core_cycles(16);
+    end
+    if (received[UP] == 0 || received[FG] != 0)
+      fail($sformatf("%0d up_ and %0d fg_ beats out when the final count reached the base; expected up_ beats and no fg_ beat", received[UP], received[FG]));
+    wait_outputs();
+    finish_case();
+  endtask
+
+  // each frame with one of its two counts held at the base
+  task automatic two_counts_test();
+    int first;
+    int second;
+    int first_core;
+    int second_core;
+
+    begin_directed("two_counts");
+    first = row_slot[FIN][0];
+    second = decode_order[0] == first ? decode_order[1] : decode_order[0];
+    first_core = slot_core[first];
+    second_core = slot_core[second];
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    replay_writes(1'b0);
+    writes_done = cycle;
+
+    // CDEF rows of the first frame and final rows of the second wait. Each is offered only once the
+    // other frame's rows on its stream are in, because its waiting head beat would hold them back.
+    queue_slot(CDEF, second);
+    queue_slot(CDEF, first);
+    queue_slot(FIN, first);
+    queue_slot(FIN, second);
+    open_slots(8'hFF, 1'b1);
+    slot_open[CDEF][first] = 1'b0;
+    slot_open[FIN][second] = 1'b0;
+    release_counts();
+    wm_target[CDEF_COUNT][first_core] = core_start[CDEF_COUNT][first_core];
+    wm_target[FINAL_COUNT][second_core] = core_start[FINAL_COUNT][second_core];
+    begin_traffic();
+    while (!(frame_out(UP, second) && frame_out(FG, first))) begin
+      core_cycles(1);
+      if (slot_sent(CDEF, second)) slot_open[CDEF][first] = 1'b1;
+      if (slot_sent(FIN, first)) slot_open[FIN][second] = 1'b1;
+      if (int'(cycle) > writes_done + TEMPLATE_CYCLES + 10000)
+        fatal($sformatf("slot %0d is not all out of up_ on its CDEF count, or slot %0d not all out of fg_ on its final count", second, first));
+    end
+    core_cycles(HOLD_LIMIT);
+    if (!(stream_valid[CDEF] && row_slot[CDEF][lane_rows[stream_lane[CDEF]][0]] == first &&
+          stream_valid[FIN] && row_slot[FIN][lane_rows[stream_lane[FIN]][0]] == second))
+      fatal("the rows behind the held counts were not offered");
+    if (frame_first[UP][first] >= 0) fail($sformatf("slot %0d left up_ with its CDEF count held at the base", first));
+    if (frame_first[FG][second] >= 0) fail($sformatf("slot %0d left fg_ with its final count held at the base", second));
+    read_step(REG_SLOT_STATE, {16'h0, 8'(1 << second), 8'h00}, {16'h0, 8'(1 << first) | 8'(1 << second), 8'h00}, OKAY,
+              "decoded follows the CDEF count alone");
+    read_step(REG_SLOT_STATE2, {24'h0, 8'(1 << first)}, {24'h0, 8'(1 << first) | 8'(1 << second)}, OKAY,
+              "restored follows the final count alone");
+    read_step(REG_WM_CORE0 + 16'(4 * first_core), core_start[CDEF_COUNT][first_core], 32'hFFFF, OKAY, "WM_CORE of the held count");
+    read_step(REG_WM_CORE0 + 16'(4 * second_core), core_final[CDEF_COUNT][second_core], 32'hFFFF, OKAY, "WM_CORE of the running count");
+    read_step(REG_WM_FINAL0 + 16'(4 * first_core), core_final[FINAL_COUNT][first_core], 32'hFFFF, OKAY, "WM_FINAL of the running count");
+    read_step(REG_WM_FINAL0 + 16'(4 * second_core), core_start[FINAL_COUNT][second_core], 32'hFFFF, OKAY, "WM_FINAL of the held count");
+    run_steps();
+
+    release_counts();
+    wait_outputs();
+    finish_case();
+  endtask
+
+  // head beats held at the gate ahead of released rows
+  task automatic head_of_line_test();
+    int first;
+    int second;
+    int core;
+    int taken_before [2];
+
+    begin_directed("head_of_line");
+    first = row_slot[FIN][0];
+    second = decode_order[0] == first ? decode_order[1] : decode_order[0];
+    core = slot_core[first];
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    replay_writes(1'b0);
+    writes_done = cycle;
+
+    // the first final beat offered is the head of row 32, above the held count; rows 0 to 22 are released
+    queue_slot(CDEF, first);
+    queue_slot(CDEF, second);
+    queue_slot(FIN, first);
+    next_lane[FIN] = 1;
+    if (lane_rows[4 * FIN + 1].size() == 0 || row_slot[FIN][lane_rows[4 * FIN + 1][0]] != first || row_line[FIN][lane_rows[4 * FIN + 1][0]] != 32)
+      fatal("case head_of_line needs a shown frame with rows in the second band");
+    open_slots(8'hFF, 1'b1);
+    release_counts();
+    wm_target[CDEF_COUNT][core] = core_start[CDEF_COUNT][core];
+    wm_target[FINAL_COUNT][core] = core_start[FINAL_COUNT][core] + HELD_ROWS;
+    begin_traffic();
+    while (int'(cycle) < writes_done + TEMPLATE_CYCLES) core_cycles(1);
+    for (int st = CDEF; st <= FIN; st++) taken_before[st] = taken[st];
+    core_cycles(HOLD_LIMIT);
+    if (taken[CDEF] != taken_before[CDEF] || taken[FIN] != taken_before[FIN])
+      fail($sformatf("the streams moved behind waiting head beats (%0d cdef_ and %0d fin_ beats taken)", taken[CDEF] - taken_before[CDEF],
+                     taken[FIN] - taken_before[FIN]));
+    if (received[UP] != 0) fail($sformatf("%0d up_ beats passed the head of slot %0d row 0 waiting on cdef_", received[UP], first));
+    if (received[FG] != 0) fail($sformatf("%0d fg_ beats passed the head of slot %0d row 32 waiting on fin_", received[FG], first));
+
+    release_counts();
+    wait_outputs();
+    finish_case();
+  endtask
+
+  // row-serial CDEF traffic
+  task automatic cdef_serial_test();
+    int rate;
+    begin_directed("serial_rows");
+    sorted_cdef = 1'b1;
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    replay_writes(1'b0);
+    writes_done = cycle;
+    start_streams();
+    wait_outputs();
+    finish_case();
+    rate = frame_rate(UP);
+    $display("FIGURE upscale_serial_msps %0d", rate);
+    if (rate < SERIAL_MSPS * 9 / 10 || rate > SERIAL_MSPS * 5 / 4)
+      fail($sformatf("row-serial CDEF traffic was upscaled at %0d samples/us, but one slice at a time gives about %0d", rate, SERIAL_MSPS));
+  endtask
+
+  // core reset in mid-row, producers not restarted
+  task automatic abort_drain_test();
+    int cut;
+    int other;
+    int lane;
+    bit fin_cut;
+
+    begin_directed("abort_drain");
+    cut = decode_order[0];
+    other = decode_order[1];
+    deadline += TEMPLATE_CYCLES;
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+
+    // the other slot's set is written ahead, because window writes are refused during the reset
+    write_table();
+    write_set(cut);
+    write_set(other);
+    command(REG_SLOT_COMMIT, cut);
+    command(REG_DISP_PUSH, cut);
+    writes_done = cycle;
+    queue_slot(CDEF, cut);
+    queue_slot(FIN, cut);
+    open_slots(8'(1 << cut), 1'b1);
+    release_counts();
+    begin_traffic();
+
+    // a CDEF row with at least six beats to go, and a final row begun
+    do begin
+      core_cycles(1);
+      lane = stream_lane[CDEF];
+      fin_cut = 1'b0;
+      for (int l = 4 * FIN; l < 4 * FIN + 4; l++) if (lane_beat[l] != 0) fin_cut = 1'b1;
+    end while (!(rows_out[cut] >= 8 && fin_cut && stream_valid[CDEF] && lane_beat[lane] != 0 &&
+                 row_beats[CDEF][lane_rows[lane][0]] - lane_beat[lane] >= 6));
+    $display("core reset at cycle %0d in mid-row of slot %0d on both streams", cycle, cut);
+    core_reset_begin(8'(1 << cut));
+    clear_lanes(1'b1);
+    queue_slot(CDEF, other);
+    queue_slot(CDEF, cut);
+    queue_slot(FIN, cut);
+    plan_shown();
+    leftover_gap = LEFTOVER_GAP;
+    read_step(REG_ABORTED, 32'(1 << cut), 32'hFF, OKAY, "aborted slots");
+    run_steps();
+    core_cycles(20);
+    core_reset_end();
+
+    // the other slot, never shown, is committed at once
+    command(REG_SLOT_COMMIT, other);
+    slot_open[CDEF][other] = 1'b1;
+    read_step(REG_SLOT_STATE2, {16'h0, 8'(1 << cut), 8'h00}, 32'hFF00, OKAY, "aborted bits after the other slot's commit");
+    write_step(REG_IRQ_STATUS, 32'h1, 4'hF, OKAY, "clear the abort interrupt");
+    run_steps();
+    drain_leftovers();
+    if (taken_at_leftover[CDEF][other] == 0)
+      fail($sformatf("no beat of slot %0d was taken on cdef_ while the leftovers of slot %0d drained", other, cut));
+    closure_reached();
+
+    // the cut slot again, at the end of its aborted frame
+    leftover_gap = 0;
+    rebase(8'(1 << cut));
+    restart_progress(8'(1 << cut));
+    write_set(cut);
+    command(REG_SLOT_COMMIT, cut);
+    command(REG_DISP_PUSH, cut);
+    read_step(REG_SLOT_STATE2, 32'h0, 32'hFF00, OKAY, "aborted bits after the commit");
+    run_steps();
+    slot_discarding[cut] = 1'b0;
+    open_slots(8'(1 << cut), 1'b1);
+    release_counts();
+    wait_outputs();
+    finish_case();
   endtask
 
   // test selection
 
+  function automatic void split_list(input string list, ref string items [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) items.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     string names [$];
-    int start;
+    string directed [$];
     int seed;
     for (int t = 0; t < 4; t++) begin
       row_count[t] = 0;
@@ -1719,8 +2312,10 @@ module goldeye_fgp_tb;
       stream_index[st] = 0;
     end
     for (int k = 0; k < 4; k++) begin
-      core_start[k] = 0;
-      core_final[k] = 0;
+      for (int c = 0; c < 2; c++) begin
+        core_start[c][k] = 0;
+        core_final[c][k] = 0;
+      end
       core_used[k] = 1'b0;
       allowed[k] = 0;
       wm_count[k] = 0;
@@ -1728,15 +2323,14 @@ module goldeye_fgp_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("case=%s", case_list)) case_list = test_name == "workload" ? "workload" : "";
+    if (!$value$plusargs("directed=%s", directed_list)) directed_list = "";
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
-    start = 0;
-    for (int i = 0; i <= case_list.len(); i++) begin
-      if (i == case_list.len() || case_list[i] == ",") begin
-        if (i > start) names.push_back(case_list.substr(start, i - 1));
-        start = i + 1;
-      end
-    end
+    split_list(case_list, names);
+    split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
+    foreach (directed[i])
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line"}))
+        fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
       "workload": print_figures = 1'b1;
@@ -1774,6 +2368,16 @@ module goldeye_fgp_tb;
       $display("FIGURE upscale_paced_msps %0d", frame_rate(UP));
       if (frame_rate(UP) < GOAL_MSPS)
         fail($sformatf("upscaling with release paced in 64-row steps ran at %0d samples/us, below %0d", frame_rate(UP), GOAL_MSPS));
+    end
+
+    foreach (directed[i]) begin
+      case (directed[i])
+        "lead": lead_test();
+        "two_counts": two_counts_test();
+        "cdef_serial": cdef_serial_test();
+        "abort_drain": abort_drain_test();
+        default: head_of_line_test();
+      endcase
     end
     finish_run();
   end
