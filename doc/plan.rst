@@ -577,6 +577,40 @@ supply. M8 and M9 supply may cross it.
 
 ``clk_core`` enters on the south edge near the middle, clear of the keep-out.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed slice is 85.644 x 220.86 um (its abstract), sized for 54% utilization and routed at
+52.3%. ``flow/floorplan_top.tcl`` builds the top outline from it. Slice origins lie on a 0.432 um
+grid in x, where the sites and the M5 tracks of both levels coincide, and on whole row pairs
+(0.54 um) in y.
+
+.. list-table:: Top outline from the routed slice
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - value
+     - derivation
+   * - slice pitch
+     - 97.632 um
+     - 85.644 um slice and a 12 um channel, rounded down to the 0.432 um grid (channel 11.988 um)
+   * - core width
+     - 476.550 um
+     - 90 um west column, 3 x 97.632 um, 85.644 um for the fourth slice and an 8 um east margin
+   * - band
+     - 70.2 um
+     - 70 um rounded up to whole row pairs
+   * - core height
+     - 295.110 um
+     - band, 220.86 um slice and a 4 um north margin, with the slices' row start on the grid
+   * - die
+     - 478.710 x 297.270 um
+     - core and a 1.08 um margin on each side, 1.61:1
+   * - die area
+     - 142,306 um²
+     - the goal ``die_area_um2`` in ``signoff/goldeye_fgp.toml``
+
 Power grid
 ----------
 
@@ -742,8 +776,8 @@ A bit-exact Python reference model of both functions, written from the specifica
 the expected outputs of the test vectors in ``tests/cases``. The tests use a generated Gaussian
 table of the same range, extremes included, because the normative table is data loaded at boot.
 
-The top testbench is self-checking and selects a run with ``+test=NAME`` and its cases with
-``+case=NAME[,NAME]``. It checks each output beat against the model, each row's release against
-the watermark rules, and each change of ``wm_up_gray``. The runs and the faults they cover are
-listed in the design review record. A slice testbench that asserts the grain path latency on every
-sample is planned.
+The top testbench is self-checking and selects a run with ``+test=NAME``, its cases with
+``+case=NAME[,NAME]`` and a directed test that follows the run's own case with
+``+directed=NAME``. It checks each output beat against the model, each row's release against the
+watermark rules, and each change of ``wm_up_gray``. The runs and the faults they cover are listed
+in the design review record. The slice testbench asserts the grain path latency on every sample.

@@ -35,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the clock gates' test enables and the chains are added after synthesis"
 
+# top outline from the routed slice, as the plan derives it at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 142307
+
 # SoC bumps, one a rail every 50 um, on the M9 straps (printed by scripts/bumps.tcl)
 [power]
 sources.VDD = [["M9", 32.280, 25.000], ["M9", 82.280, 25.000], ["M9", 132.280, 25.000], ["M9", 182.280, 25.000], ["M9", 232.280, 25.000], ["M9", 282.280, 25.000], ["M9", 332.280, 25.000], ["M9", 382.280, 25.000], ["M9", 432.280, 25.000], ["M9", 458.880, 25.000], ["M9", 32.280, 75.000], ["M9", 82.280, 75.000], ["M9", 132.280, 75.000], ["M9", 182.280, 75.000], ["M9", 232.280, 75.000], ["M9", 282.280, 75.000], ["M9", 332.280, 75.000], ["M9", 382.280, 75.000], ["M9", 432.280, 75.000], ["M9", 458.880, 75.000], ["M9", 32.280, 125.000], ["M9", 82.280, 125.000], ["M9", 132.280, 125.000], ["M9", 182.280, 125.000], ["M9", 232.280, 125.000], ["M9", 282.280, 125.000], ["M9", 332.280, 125.000], ["M9", 382.280, 125.000], ["M9", 432.280, 125.000], ["M9", 458.880, 125.000], ["M9", 32.280, 175.000], ["M9", 82.280, 175.000], ["M9", 132.280, 175.000], ["M9", 182.280, 175.000], ["M9", 232.280, 175.000], ["M9", 282.280, 175.000], ["M9", 332.280, 175.000], ["M9", 382.280, 175.000], ["M9", 432.280, 175.000], ["M9", 458.880, 175.000], ["M9", 32.280, 225.000], ["M9", 82.280, 225.000], ["M9", 132.280, 225.000], ["M9", 182.280, 225.000], ["M9", 232.280, 225.000], ["M9", 282.280, 225.000], ["M9", 332.280, 225.000], ["M9", 382.280, 225.000], ["M9", 432.280, 225.000], ["M9", 458.880, 225.000], ["M9", 32.280, 275.000], ["M9", 82.280, 275.000], ["M9", 132.280, 275.000], ["M9", 182.280, 275.000], ["M9", 232.280, 275.000], ["M9", 282.280, 275.000], ["M9", 332.280, 275.000], ["M9", 382.280, 275.000], ["M9", 432.280, 275.000], ["M9", 458.880, 275.000]]
