@@ -34,7 +34,7 @@ if {$design eq "goldeye_fgp"} {
   set slice_pins [detach_slice_clocks $block]
 }
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$config(cts_args)
 if {$design eq "goldeye_fgp"} {
   set_propagated_clock [all_clocks]
   feed_control_gate $block

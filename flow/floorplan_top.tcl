@@ -132,6 +132,12 @@ foreach row [$block getRows] {
 # pins by edge, ordered again once the cells are placed
 source flow/pins_$design.tcl
 
+# No top cell stands in the channels or strips beside the slices. Only M7 crosses a slice, so a
+# cell there would be joined around it, far longer than its placement estimate.
+set first [[lindex $slices 0] getBBox]
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$first xMin] [$first yMin] [$core xMax] [$core yMax]
+
 # rows cut around the blocks and the keep-out, then taps
 cut_rows -halo_width_x $config(sram_halo) -halo_width_y $config(sram_halo)
 tapcell -distance 25 -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
