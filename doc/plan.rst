@@ -756,18 +756,162 @@ flat timing only on the placed slice without parasitics.
 Stage margins and RC correlation
 --------------------------------
 
-Every stage of the flow (synthesis, placement, clock tree, global route) states a setup margin.
-On the final run, each stage's worst slack less its margin must be at or below the routed,
-extracted slack of the same level. The margins are set from the first complete run of each level,
-as the largest amount by which a stage's slack exceeded the extracted slack there. No stage margin
-has been measured yet, and none is stated here until it is.
+Each stage that repairs timing against estimated parasitics reports its worst setup slack at the
+slow corner with its margin, in the line ``STAGE: setup slack X ps, less its margin of Y ps: Z ps``.
+The clock tree stage repairs setup to 20 ps over its placement estimate, and the global route
+stage to 10 ps over its global-route estimate. On the final run, Z of every stage must be at or
+below the routed, extracted slack of the same level. That slack is the ECO stage's when the ECO
+extracted a patched layout, and the route stage's otherwise. ``make stage-margins`` reads the
+stage logs of each level and fails when a stage overruns, when a log is missing or ends in an
+error, or when no extracted slack is found. It must first fail on ``tests/cases/margins_bad``,
+where the global route stage overruns.
 
-The flow estimates parasitics with a per-layer R and C table fitted to OpenRCX extraction of this
-block's routed databases. On the final run, the estimated R and C of each routing layer must lie
-within 5% of extraction at both levels, and the estimated slack of the worst 200 ``clk_core``
-endpoints within 20 ps of their extracted slack. Correlation is expected to be weakest in the slice spine, where the 8-tap adder
-trees and the scaling multiplies close at 1 GHz in narrow logic regions under the SLVT cap. The
-table has not been fitted yet, and no correlation figure is measured.
+.. list-table:: Stage margins on the slice's first routed run
+   :header-rows: 1
+
+   * - stage
+     - setup slack (ps)
+     - margin (ps)
+     - slack less margin (ps)
+   * - clock tree
+     - 20.6
+     - 20.0
+     - 0.6
+   * - global route
+     - 10.8
+     - 10.0
+     - 0.8
+   * - routed, extracted
+     - 27.6
+     - 0
+     - 27.6
+
+The flow estimates parasitics with the layer RC table ``flow/tech/rc_table.tcl``, which the
+technology set-up names as ``tech(rc)`` in place of the platform's ``setRC.tcl``. The table is
+fitted by ``make rc-table`` to OpenRCX extraction of this block's routed databases, with the
+platform's ``rcx_patterns.rules``. Each database is extracted again with ``-max_res 0``, so that
+every resistor of the extracted network belongs to exactly one wire or via shape. A resistor's
+resistance and ground capacitance count to the layer of its shape, and a coupling capacitance to
+the layer of the node that carries it. This attributes all of the extracted capacitance (25,021
+of 25,021 fF on the slice). A layer's resistance and capacitance per micron are its extracted
+totals over its routed centre-line length, summed over the signal nets of both levels.
+
+Clock nets are left out of the layer values and give the clock pair of ``set_wire_rc`` on their
+own, because their wider spacing lowers their capacitance (0.128 fF/um on M5, against 0.161 fF/um
+for signal wires). The placement estimate has no vias, so the resistance of the signal and clock
+pairs includes the vias of the routed nets. A layer that carries less than 1% of the signal wire
+keeps the platform's values, because so little wire gives no stable figure. M8 and M9, which the
+platform's table omits, get the minimum-width resistance of the extraction rules so that supply
+analysis can run. Via resistances stay as the platform's, which extraction uses as well.
+
+.. list-table:: Layer table fitted on the slice's first routed run (25,854 signal and 749 clock nets)
+   :header-rows: 1
+
+   * - layer
+     - routed wire (um)
+     - R fitted (ohm/um)
+     - R platform (ohm/um)
+     - C fitted (fF/um)
+     - C platform (fF/um)
+   * - M2
+     - 27,390
+     - 31.4
+     - 46.2
+     - 0.176
+     - 0.185
+   * - M3
+     - 76,469
+     - 32.0
+     - 36.3
+     - 0.163
+     - 0.154
+   * - M4
+     - 27,146
+     - 18.3
+     - 20.3
+     - 0.154
+     - 0.189
+   * - M5
+     - 21,547
+     - 19.1
+     - 19.3
+     - 0.161
+     - 0.172
+   * - M6 (platform values kept)
+     - 488
+     - 11.9
+     - 11.9
+     - 0.176
+     - 0.176
+   * - signal pair, vias included
+     - 153,040
+     - 54.1
+     - 32.3
+     - 0.163
+     - 0.173
+   * - clock pair, vias included
+     - 11,573
+     - 56.4
+     - 51.4
+     - 0.160
+     - 0.145
+
+``make rc-check`` judges the table on the routed database of each level. For every layer that
+carries at least 1% of the signal wire, the table's resistance and capacitance applied to the
+layer's routed length and summed over the signal nets must lie within 5% of the extracted
+resistance and capacitance attributed to that layer. The same bar holds for the signal and clock
+pairs and for each via layer. Slack is compared on the same database, so that only the parasitics
+differ. The estimate is the global-route estimate from the database's own guides, the one that
+the global route stage repairs against, and the reference is the routed extraction. The 200
+``clk_core`` endpoints with the worst extracted setup slack at the slow corner are matched by name,
+and each must lie within 20 ps of its estimated slack. Every endpoint is judged, not only the
+worst, because timing repair chooses its paths from the estimate. The check must first fail with
+the damaged table of ``tests/cases/rc_bad`` (M3 capacitance 12% high, M4 resistance 10% low).
+
+.. list-table:: Correlation on the slice's first routed run
+   :header-rows: 1
+
+   * - figure
+     - platform table
+     - fitted table
+   * - judged layer figures within 5%
+     - 2 of 8 (M2 R +47.3%, M4 C +23.2%)
+     - 8 of 8
+   * - signal pair R and C
+     - -40.3% and +6.0%
+     - 0.0% and 0.0%
+   * - clock pair R and C
+     - -8.9% and -9.4%
+     - 0.0% and 0.0%
+   * - signal wire capacitance in the global-route estimate
+     - 30,206 fF (+20.7%)
+     - 29,443 fF (+17.7%)
+   * - worst 200 endpoints beyond 20 ps
+     - 73
+     - 42
+   * - mean and largest slack difference
+     - -18.0 and -45.4 ps
+     - -15.2 and -42.9 ps
+   * - worst slack, estimated and extracted
+     - 10.8 and 27.6 ps
+     - 13.9 and 27.6 ps
+
+The table was fitted on this database, so its layer figures match by construction, and only the
+next routed run tests it. The slack target is missed, and the cause lies in the global route, not
+in the table. Most of the estimate's extra capacitance comes as a fixed amount per net: the 18,818
+signal nets under 0.5 fF get 0.13 fF more each, while nets over 10 fF get 4% less. A per-micron
+table cannot remove a per-net offset without making the long nets wrong. The estimate errs
+pessimistic, so the stage margins are not put at risk by it.
+
+To fit the table for another block, route it once with the current table and run
+``make rc-table`` with ``SLICE_ROUTE`` and ``TOP_ROUTE`` naming the routed folders. The fit uses
+the slice alone until the top has a routed database, and both levels from then on. The new
+table's first line names the databases. Every stage from placement on is then run again before
+``make rc-check`` and ``make stage-margins`` are judged on the final run.
+
+The first routed runs of both levels estimated with the platform's table. The fitted table is
+committed with its generator, and the technology set-up names it from the next full run on, so
+the correlation above has not yet been judged on a run that estimated with the fitted table.
 
 Verification
 ------------

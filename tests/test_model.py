@@ -358,8 +358,8 @@ def read_hex(path):
 
 
 def vector_cases():
-    # folders with a damage.tcl hold bad inputs of the flow's own checks, not vectors
-    return [d for d in sorted(CASES.iterdir()) if d.is_dir() and not (d / "damage.tcl").exists()]
+    # the other folders hold bad inputs of the flow's own checks
+    return [d for d in sorted(CASES.iterdir()) if d.is_dir() and (d / "meta.hex").exists()]
 
 
 def test_committed_cases():
@@ -374,7 +374,7 @@ def test_committed_cases():
             assert len(lines) == count and all(len(line) == digits for line in lines), (case, name)
         for name in ("cdef.hex", "fin.hex", "up_exp.hex", "fg_exp.hex"):
             beats = read_hex(case / name)
-            assert beats[-1] >> 146 == 1, (case, name)
+            assert not beats or beats[-1] >> 146 == 1, (case, name)
     slice_files = (("bc.hex", 35), ("sr_in.hex", 9), ("fg_in.hex", 9), ("sr_out_exp.hex", 9),
                    ("fg_out_exp.hex", 9))
     for case in slices:

@@ -1,0 +1,53 @@
+# layer RC table and the correlation and stage-margin checks on the routed levels. Included by the
+# main Makefile, which sets BUILD, SLICE, TOP, OPENROAD and TECH_DIR.
+SLICE_ROUTE ?= $(SLICE)
+TOP_ROUTE ?= $(TOP)
+RC_DIR := $(BUILD)/rc
+RC_LEVELS ?= fgp_slice goldeye_fgp
+
+.PHONY: rc-table rc-check stage-margins
+
+# the ECO stage writes its own extraction only when it changed the layout
+routed_db = $(if $(wildcard $(1)/8_eco.spef),$(1)/8_eco.odb,$(1)/7_route.odb)
+
+# the slice alone, or both levels once the top is routed
+rc-table: $(TECH_DIR)/asap7.tcl
+	mkdir -p $(RC_DIR)
+	LEVEL=fgp_slice DATABASE=$(call routed_db,$(SLICE_ROUTE)) RC_DIR=$(RC_DIR) \
+	  $(OPENROAD) flow/tech/rc_fit.tcl > $(RC_DIR)/rc_fit_fgp_slice.log 2>&1 || (tail -5 $(RC_DIR)/rc_fit_fgp_slice.log; false)
+	if [ -f $(call routed_db,$(TOP_ROUTE)) ]; then \
+	  LEVEL=goldeye_fgp DATABASE=$(call routed_db,$(TOP_ROUTE)) RC_DIR=$(RC_DIR) \
+	    MEASUREMENTS="$(RC_DIR)/fgp_slice.layers $(RC_DIR)/goldeye_fgp.layers" \
+	    $(OPENROAD) flow/tech/rc_fit.tcl > $(RC_DIR)/rc_fit_goldeye_fgp.log 2>&1 || (tail -5 $(RC_DIR)/rc_fit_goldeye_fgp.log; false); \
+	fi
+	head -1 flow/tech/rc_table.tcl
+
+# the damaged table must fail first, then every level is judged, and a level without a routed
+# database fails
+rc-check: $(TECH_DIR)/asap7.tcl
+	mkdir -p $(RC_DIR)
+	LEVEL=fgp_slice DATABASE=$(call routed_db,$(SLICE_ROUTE)) TABLE=tests/cases/rc_bad/rc_table.tcl \
+	  $(OPENROAD) scripts/rc_check.tcl > $(RC_DIR)/rc_check_bad.log 2>&1; \
+	  grep -q "^FAIL  M3 C" $(RC_DIR)/rc_check_bad.log && grep -q "^FAIL  M4 R" $(RC_DIR)/rc_check_bad.log \
+	  || (tail -5 $(RC_DIR)/rc_check_bad.log; echo "the damaged RC table passed"; false)
+	status=0; \
+	for level in $(RC_LEVELS); do \
+	  dir=$$([ $$level = fgp_slice ] && echo $(SLICE_ROUTE) || echo $(TOP_ROUTE)); \
+	  database=$$([ -f $$dir/8_eco.spef ] && echo $$dir/8_eco.odb || echo $$dir/7_route.odb); \
+	  LEVEL=$$level DATABASE=$$database SLICE_DIR=$(SLICE_ROUTE) \
+	    $(OPENROAD) scripts/rc_check.tcl > $(RC_DIR)/rc_check_$$level.log 2>&1 || status=1; \
+	  grep -E "^(pass|FAIL|info|rc check)" $(RC_DIR)/rc_check_$$level.log || tail -5 $(RC_DIR)/rc_check_$$level.log; \
+	done; \
+	exit $$status
+
+stage-margins:
+	mkdir -p $(RC_DIR)
+	LEVEL=fgp_slice OUT_DIR=tests/cases/margins_bad tclsh scripts/stage_margins.tcl > $(RC_DIR)/stage_margins_bad.log 2>&1; \
+	  grep -q "^stage margins: 1 of 4 stages overrun" $(RC_DIR)/stage_margins_bad.log \
+	  || (cat $(RC_DIR)/stage_margins_bad.log; echo "the overrun stage passed"; false)
+	status=0; \
+	for level in $(RC_LEVELS); do \
+	  dir=$$([ $$level = fgp_slice ] && echo $(SLICE_ROUTE) || echo $(TOP_ROUTE)); \
+	  LEVEL=$$level OUT_DIR=$$dir tclsh scripts/stage_margins.tcl || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,55 @@
+set level $::env(LEVEL)
+set log_dir $::env(OUT_DIR)
+
+# stage lines in flow order; route and the ECO stage report extracted slack
+set extracted_stages {route eco_before eco}
+set stages {}
+set routed ""
+foreach name {5_cts 6_grt 7_route 8_eco} {
+  set path $log_dir/$name.log
+  if {![file readable $path]} {
+    if {$name eq "8_eco"} continue
+    puts "stage margins: cannot read $path"
+    exit 1
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^Error: } $text]} {
+    puts "stage margins: $path ends in an error"
+    exit 1
+  }
+  foreach {-> stage slack margin less} [regexp -all -inline -line \
+      {^(\S+): setup slack (\S+) ps, less its margin of (\S+) ps: (\S+) ps$} $text] {
+    if {abs($slack - $margin - $less) > 0.15} {
+      puts "stage margins: $path states $stage slack $slack less $margin as $less"
+      exit 1
+    }
+    if {$stage in $extracted_stages} {
+      set routed $slack
+      set routed_stage $stage
+    } else {
+      lappend stages [list $stage $slack $margin $less]
+    }
+  }
+}
+if {$routed eq "" || ![llength $stages]} {
+  puts "stage margins: no stage lines or no extracted slack in $log_dir"
+  exit 1
+}
+
+set failures 0
+foreach entry $stages {
+  lassign $entry stage slack margin less
+  set message [format "%-12s setup %7.1f ps, margin %5.1f ps, less margin %7.1f ps, routed %7.1f ps" \
+    $stage $slack $margin $less $routed]
+  if {$less <= $routed} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+puts "info  $level routed, extracted setup slack $routed ps (stage $routed_stage)"
+puts "stage margins: $failures of [llength $stages] stages overrun"
+exit [expr {$failures ? 1 : 0}]
