@@ -132,14 +132,30 @@ foreach row [$block getRows] {
 # pins by edge, ordered again once the cells are placed
 source flow/pins_$design.tcl
 
-# No top cell stands in the channels or strips beside the slices. Only M7 crosses a slice, so a
-# cell there would be joined around it, far longer than its placement estimate.
-set first [[lindex $slices 0] getBBox]
-set core [$block getCoreArea]
-odb::dbBlockage_create $block [$first xMin] [$first yMin] [$core xMax] [$core yMax]
 
 # rows cut around the blocks and the keep-out, then taps
 cut_rows -halo_width_x $config(sram_halo) -halo_width_y $config(sram_halo)
+
+# No top cell stands in the channels or strips beside the slices, so their rows go. Only M7
+# crosses a slice, so a cell there would be joined around it, far longer than its placement
+# estimate.
+set region_x [[[lindex $slices 0] getBBox] xMin]
+set region_y [[[lindex $slices 0] getBBox] yMin]
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if {[$bounds yMax] <= $region_y || [$bounds xMax] <= $region_x} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x [$bounds xMin]
+  set y [$bounds yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($region_x - $x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $west_sites $site_width
+  }
+}
 tapcell -distance 25 -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
   -halo_width_x $config(sram_halo) -halo_width_y $config(sram_halo)
 
