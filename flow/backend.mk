@@ -11,13 +11,16 @@ export QT_QPA_PLATFORM := offscreen
 	cts-top grt-top route-top final-top signoff-top
 
 # stages of one level: $(1) design, $(2) build folder, $(3) further environment
-define backend_stages
+define tree_stages
 $(2)/5_cts.odb: $(2)/4_placed.odb flow/cts.tcl flow/stage.tcl constraints/$(1).func.sdc
 	DESIGN=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) flow/cts.tcl > $(2)/5_cts.log 2>&1 || (tail -20 $(2)/5_cts.log; false)
 
 $(2)/6_grt.odb: $(2)/5_cts.odb flow/grt.tcl
 	DESIGN=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) flow/grt.tcl > $(2)/6_grt.log 2>&1 || (tail -20 $(2)/6_grt.log; false)
+endef
 
+# routing to GDS: $(1) design, $(2) build folder, $(3) further environment
+define route_stages
 $(2)/7_route.odb: $(2)/6_grt.odb flow/route.tcl
 	DESIGN=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) flow/route.tcl > $(2)/7_route.log 2>&1 || (tail -20 $(2)/7_route.log; false)
 
@@ -28,8 +31,32 @@ $(2)/final.gds: $(2)/8_eco.odb flow/finish.tcl flow/stream.py
 	DESIGN=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) flow/finish.tcl > $(2)/9_finish.log 2>&1 || (tail -20 $(2)/9_finish.log; false)
 endef
 
-$(eval $(call backend_stages,fgp_slice,$(SLICE_ROUTE),))
-$(eval $(call backend_stages,goldeye_fgp,$(TOP_ROUTE),SLICE_DIR=$(SLICE_ROUTE)))
+# Extraction reads the slice's hold about 8 ps below the global-route estimate. The slice repairs
+# hold to 20 ps there, so that it keeps the top's 5 ps after routing without an ECO.
+$(eval $(call tree_stages,fgp_slice,$(SLICE_ROUTE),HOLD_MARGIN=20))
+$(eval $(call route_stages,fgp_slice,$(SLICE_ROUTE),HOLD_MARGIN=20))
+
+# The top repairs hold in sessions of one corner each (flow/hold.tcl), first SS and then FF,
+# after the tree and after global route.
+$(TOP_ROUTE)/5_1_cts.odb: $(TOP_ROUTE)/4_placed.odb flow/cts.tcl flow/cts_top.tcl flow/stage.tcl constraints/goldeye_fgp.func.sdc $(SLICE_ROUTE)/fgp_slice_ff.lib
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) $(OPENROAD) flow/cts.tcl > $(TOP_ROUTE)/5_1_cts.log 2>&1 || (tail -20 $(TOP_ROUTE)/5_1_cts.log; false)
+
+$(TOP_ROUTE)/5_cts.odb: $(TOP_ROUTE)/5_1_cts.odb flow/hold.tcl
+	for corner in ss ff; do \
+	  DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) STAGE=cts CORNER=$$corner $(OPENROAD) flow/hold.tcl \
+	    > $(TOP_ROUTE)/5_hold_$$corner.log 2>&1 || (tail -20 $(TOP_ROUTE)/5_hold_$$corner.log; false) || exit 1; \
+	done
+
+$(TOP_ROUTE)/6_1_grt.odb: $(TOP_ROUTE)/5_cts.odb flow/grt.tcl
+	DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) $(OPENROAD) flow/grt.tcl > $(TOP_ROUTE)/6_1_grt.log 2>&1 || (tail -20 $(TOP_ROUTE)/6_1_grt.log; false)
+
+$(TOP_ROUTE)/6_grt.odb: $(TOP_ROUTE)/6_1_grt.odb flow/hold.tcl
+	for corner in ss ff; do \
+	  DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) STAGE=grt CORNER=$$corner $(OPENROAD) flow/hold.tcl \
+	    > $(TOP_ROUTE)/6_hold_$$corner.log 2>&1 || (tail -20 $(TOP_ROUTE)/6_hold_$$corner.log; false) || exit 1; \
+	done
+
+$(eval $(call route_stages,goldeye_fgp,$(TOP_ROUTE),SLICE_DIR=$(SLICE_ROUTE)))
 
 cts-slice: $(SLICE_ROUTE)/5_cts.odb
 grt-slice: $(SLICE_ROUTE)/6_grt.odb
@@ -50,19 +77,22 @@ $(SLICE_ROUTE)/fgp_slice_ff.lib: $(SLICE_ROUTE)/final.gds flow/abstract_routed.t
 	    > $(SLICE_ROUTE)/10_views_$$corner.log 2>&1 || (tail -20 $(SLICE_ROUTE)/10_views_$$corner.log; false) || exit 1; \
 	done
 
-# sign-off reads the committed configuration; a level finished elsewhere gets a copy whose files
-# point there, with the same locked limits
-ifeq ($(SLICE_ROUTE),$(SLICE))
+# sign-off reads the committed configuration, whose files lie in build/fgp_slice; a level finished
+# elsewhere gets a copy whose files point there, with the same locked limits
+SLICE_HOME := $(BUILD)/fgp_slice
+SLICE_SIGNOFF_OUT ?= $(BUILD)/so/slice_full
+
+ifeq ($(SLICE_ROUTE),$(SLICE_HOME))
 SLICE_SIGNOFF := signoff/fgp_slice.toml
 else
 SLICE_SIGNOFF := $(SLICE_ROUTE)/fgp_slice.toml
 endif
 
 $(SLICE_ROUTE)/fgp_slice.toml: signoff/fgp_slice.toml
-	sed 's|"$(SLICE)/|"$(SLICE_ROUTE)/|' $< > $@
+	sed 's|"$(SLICE_HOME)/|"$(SLICE_ROUTE)/|' $< > $@
 
-signoff-slice: $(SLICE_ROUTE)/final.gds $(SLICE_SIGNOFF)
-	signoff run $(SLICE_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(BUILD)/so/slice_full
+signoff-slice: $(SLICE_ROUTE)/final.gds views-slice $(SLICE_SIGNOFF)
+	signoff run $(SLICE_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SLICE_SIGNOFF_OUT)
 
 signoff-top: $(TOP_ROUTE)/final.gds
 	signoff run signoff/goldeye_fgp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_full

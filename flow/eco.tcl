@@ -30,13 +30,15 @@ set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
 
 # nets at the detailed router's last markers
 set marked {}
-set channel [open $out_dir/7_route_drc.rpt]
-foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-  if {[lsearch -exact $marked $name] < 0 && $name ni {VDD VSS}} {
-    lappend marked $name
+if {[file exists $out_dir/7_route_drc.rpt]} {
+  set channel [open $out_dir/7_route_drc.rpt]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {[lsearch -exact $marked $name] < 0 && $name ni {VDD VSS}} {
+      lappend marked $name
+    }
   }
+  close $channel
 }
-close $channel
 puts "eco: [llength $marked] nets at router markers: $marked"
 
 if {!$repair_timing && ![llength $marked]} {
@@ -155,7 +157,31 @@ puts "eco: [llength $reroute] nets to route again"
 if {$repair_timing} {
   global_route -end_incremental
 }
-detailed_route -output_drc $out_dir/8_eco_drc.rpt -verbose 1
+
+# The router can still stop with DRT-1231 on a pin of an untouched net whose old wires block its
+# last access point. Those nets lose their wires as well and the route is run again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/8_eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![llength $pins] || [incr attempts] > 3} {
+    error $message
+  }
+  foreach {-> pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "no instance for pin $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} { error "pin $pin is on no net" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] loses its wires for $pin"
+  }
+}
 
 set markers 0
 if {[file exists $out_dir/8_eco_drc.rpt]} {

@@ -39,9 +39,14 @@ write_def $out_dir/final.def
 # stream with KLayout from the platform's technology file and library layouts; the SRAM models
 # have no layout and stay empty cells
 set gds_files [lmap flavour {L R SL} {file join $tech(platform) gds asap7sc7p5t_28_${flavour}_220121a.gds}]
+set lef_files [concat [list $tech(tech_lef)] $tech(cell_lefs) $tech(macro_lefs)]
+if {$design eq "goldeye_fgp"} {
+  lappend gds_files $slice_dir/final.gds
+  lappend lef_files $slice_dir/fgp_slice.lef
+}
 exec klayout -zz -r flow/stream.py -rd design=$design -rd def_file=$out_dir/final.def \
   -rd out=$out_dir/final.gds -rd tech=$tech(platform)/KLayout/asap7.lyt \
-  -rd lefs=[join [concat [list $tech(tech_lef)] $tech(cell_lefs) $tech(macro_lefs)]] \
+  -rd lefs=[join $lef_files] \
   -rd gds=[join $gds_files] -rd allow_empty=fakeram.* >@ stdout 2>@ stderr
 
 # layout picture, signal routing over the cells, supply hidden
