@@ -87,7 +87,7 @@ if {$repair_timing} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement {*}$config(legalize_args)
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
