@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 # the top feeds the slices' clock pins itself once the tree is built
 if {$design eq "goldeye_fgp"} {
   source flow/cts_top.tcl
+  block_slice_row $block
   set slice_pins [detach_slice_clocks $block]
 }
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list BUFx12_ASAP7_75t_L \

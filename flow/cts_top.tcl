@@ -224,3 +224,24 @@ proc report_top_clock {block corners} {
     }
   }
 }
+
+# The slices' row has no rows for top cells, but the tree builder only avoids blockages and
+# placed blocks. A hard blockage over the row, its channels and the strips beside it keeps the
+# builder's buffers out of the channels, from which legalization moved them up to 115 um.
+proc block_slice_row {block} {
+  set left {}
+  set bottom {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fgp_slice"} continue
+    set box [$inst getBBox]
+    set left [expr {$left eq "" ? [$box xMin] : min($left, [$box xMin])}]
+    set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $left && [$box yMin] == $bottom} return
+  }
+  set core [$block getCoreArea]
+  odb::dbBlockage_create $block $left $bottom [$core xMax] [$core yMax]
+}
+
