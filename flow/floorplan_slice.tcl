@@ -31,10 +31,10 @@ set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set macro_area [expr {4 * $sram_width * $sram_height}]
 
 # scan, tree, repair and hold buffers add about 30% to the synthesized cells by routing, and the
-# routed slice must sit at 54%. The SRAMs stack two high with the port logic in a band below them.
-# The slice is as tall as makes the top (four slices and its own margins, w across and m up) come
-# out at its aspect ratio r, from r H^2 + (r m - w) H - 4 A = 0 for the slice core area A, and never
-# lower than the two SRAMs and the plan's port band.
+# routed slice must sit at 54%. The SRAMs stack two high, a gap apart, with the port logic in a band
+# below them. The slice is as tall as makes the top (four slices and its own margins, w across and m
+# up) come out at its aspect ratio r, from r H^2 + (r m - w) H - 4 A = 0 for the slice core area A,
+# and never lower than the two SRAMs and the plan's port band.
 set core_area [expr {($cell_area * $config(growth) + $macro_area) / $config(utilization)}]
 array set top [top_config]
 set top_width [expr {$top(west_column) + 3 * $top(channel) + $top(east_margin)}]
@@ -42,7 +42,9 @@ set top_height [expr {$top(band) + $top(north_margin)}]
 set ratio $config(top_aspect)
 set height [expr {($top_width - $ratio * $top_height
   + sqrt(pow($ratio * $top_height - $top_width, 2) + 16 * $ratio * $core_area)) / (2 * $ratio)}]
-set height [expr {max($height, 2 * $sram_height + $config(port_band))}]
+set track 0.048
+set sram_gap [expr {21 * $track}]
+set height [expr {max($height, 2 * $sram_height + $sram_gap + $config(port_band))}]
 set row_height 0.270
 set site_width 0.054
 set core_height [expr {ceil($height / $row_height) * $row_height}]
@@ -58,13 +60,14 @@ source $tech(tracks)
 
 # template SRAMs in two facing columns against the west and east edges, flush with the north edge.
 # Their origins sit on the 48 nm M4 grid, so that their M4 pins meet the tracks.
+# The lower SRAM of a column sits 1.008 um (21 tracks) below the upper one. Abutted, the upper
+# SRAM's rd_out[0] lies 48 nm above the lower one's M4 obstruction, and its wire breaks M4 spacing.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set track 0.048
 foreach inst $macros column {west west east east} level {0 1 0 1} {
-  set y [expr {floor(($core_top - ($level + 1) * $sram_height) / $track) * $track}]
+  set y [expr {floor(($core_top - ($level + 1) * $sram_height - $level * $sram_gap) / $track) * $track}]
   if {$column eq "west"} {
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   } else {

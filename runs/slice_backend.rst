@@ -1,146 +1,248 @@
 Slice clock tree and routing
 ============================
 
-The slice was taken from place-slice-3 through the clock tree, global route and detailed route in
-a copy of its build folder, with the stage scripts ``flow/cts.tcl``, ``flow/grt.tcl``,
-``flow/route.tcl`` and ``flow/eco.tcl``. Setup is read at SS and hold at FF, each stage after its
-own repair, and each stage states the setup margin that its slack is judged with.
+The slice is taken from its placement through the clock tree, global route, detailed route, ECO
+and finishing stages (``flow/cts.tcl``, ``flow/grt.tcl``, ``flow/route.tcl``, ``flow/eco.tcl``,
+``flow/finish.tcl``), driven by ``flow/backend.mk``. Setup is read at SS and hold at FF, each
+stage after its own repair, and each stage states the setup margin that its slack is judged with.
+The routed slice's abstract and timing views for the top are written by
+``flow/abstract_routed.tcl``, one corner a session, from the functional constraints without a
+driving cell.
 
-The tree was built on M5 wire RC with BUFx12 buffers, the SRAM clock pins taken off the net for
-the build and hung on their gates' outputs after it. Straight after the build the stage read
--33.7 ps of setup and -71.2 ps of hold, and repair brought both back:
+First pass
+----------
+
+The first pass (route-slice-1) started from a copy of place-slice-3. The tree was built on M5
+wire RC with BUFx12 buffers, the SRAM clock pins taken off the net for the build and hung on their
+gates' outputs after it. Detailed route converged to 2 markers after its sixth iteration and held
+them to the 64th. On OpenRCX parasitics of that database, setup was +27.6 ps at SS and hold
++2.3 ps at FF:
 
 ::
 
-   cts_built ss: setup wns -33.7 ps  tns -1347.6 ps  hold wns -71.2 ps
-   cts ss: setup wns 20.6 ps  tns 0.0 ps  hold wns 26.7 ps
    cts ff: setup wns 324.4 ps  tns 0.0 ps  hold wns 8.3 ps
-   cts: setup slack 20.6 ps, less its margin of 20.0 ps: 0.6 ps
-
-Global route on M2 to M6 needed extra iterations to clear its first overflow and ended with none
-(16.4% of the resources used, M6 at 0.2%). On the routes, setup read -15.5 ps before repair and
-+10.8 ps after it, at 52% utilization:
-
-::
-
-   grt_routed ss: setup wns -15.5 ps  tns -23.2 ps  hold wns 19.0 ps
-   grt ss: setup wns 10.8 ps  tns 0.0 ps  hold wns 26.5 ps
    grt ff: setup wns 313.3 ps  tns 0.0 ps  hold wns 10.0 ps
-   grt: setup slack 10.8 ps, less its margin of 10.0 ps: 0.8 ps
-
-Detailed route converged from 8,382 violations in its first pass to 50 after the fourth and 2
-after the sixth, and then held at 2 to its 64th iteration: both are pin-access markers on SRAM
-read-data nets (``cb_rdata[0]`` and ``luma0_rdata[0]``). On OpenRCX parasitics of that routed
-database, setup is +27.6 ps at SS and hold +2.3 ps at FF:
-
-::
-
    route: 2 router markers
    eco_before ss: setup wns 27.6 ps  tns 0.0 ps  hold wns 20.0 ps
    eco_before ff: setup wns 327.8 ps  tns 0.0 ps  hold wns 2.3 ps
 
-Every stage's slack less its margin (cts 0.6 ps, grt 0.8 ps) lies below the routed, extracted
-slack of 27.6 ps, as the stage margins require. Hold at FF (+2.3 ps) is short of the 5 ps that the
-slice keeps for the top (design review R11).
-
-The ECO stage destroyed and rerouted the two marked nets with their neighbours (148 nets) and
-stopped with the router's own error, the trap that ``signoff help closing`` describes for ECOs on
-routed blocks:
+The ECO stage repaired hold, destroyed and rerouted 148 nets, and stopped in the router's second
+iteration:
 
 ::
 
    [ERROR DRT-1231] Pin u_io/sr_skid_data\[29\]$_DFF_P_/SE does not have access point
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - stage
-     - setup SS (ps)
-     - hold FF (ps)
-     - overflow
-     - markers
-     - utilization
-   * - cts-slice-1
-     - clock tree
-     - +20.6
-     - +8.3
-     - \-
-     - \-
-     - 52%
-   * - grt-slice-1
-     - global route
-     - +10.8
-     - +10.0
-     - 0
-     - \-
-     - 52%
-   * - route-slice-1
-     - detailed route, extracted
-     - +27.6
-     - +2.3
-     - 0
-     - 2
-     - 52%
-   * - eco-slice-1
-     - ECO
-     - \-
-     - \-
-     - \-
-     - stopped at DRT-1231
-     - \-
-
-The finishing stage then filled the routed database (before the ECO, so with the two markers)
-and streamed it to GDS with ``flow/stream.py`` (``fgp_slice_final.png``, filled rows and the four
-SRAMs). The SRAM macros have no layout in the kit and stay black boxes in the GDS.
-
-A whole ``signoff run`` of the slice on this GDS and database (before the ECO) ended with
-SIGNOFF FAIL in 14.4 minutes. Setup at SS is +27.6 ps in both modes, hold at FF +2.3 ps, clock
-latency 295 ps with 50 ps of skew, power 33.8 mW (25.3 mW of it the SRAMs, an estimate on their
-typical-only models), utilization 52.3%, and mutants 96.7%. ``record`` also failed, because
-``runs/signoff.csv`` has no row yet. Its items:
+A whole ``signoff run`` on the routed database from before the ECO ended with SIGNOFF FAIL. The
+failing items were these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 70
+   :widths: 14 86
 
    * - check
-     - result
      - what it printed
-   * - slack
-     - pass
-     - 33 of 33 items: setup, hold and the other checks in both modes at SS and FF on extracted
-       parasitics (SRAM paths are estimates, their views being typical only)
-   * - lvs, drc, grid, placement, macros, parasitics, corners, clocks, sdc, constrained,
-       exceptions, crossings, equiv, size, design, bench, gatesim, coverage, power
-     - pass
-     -
-   * - ir
-     - pass
-     - 0.12% worst static drop on VDD (limit 0.5%), fed at the 51 M6 pin shapes
    * - routing
-     - fail
-     - ``rules/Metal_Spacing/M4: 2``, the two router markers at the SRAM read-data pins of
-       ``cb_rdata[0]`` and ``luma0_rdata[0]``
+     - ``rules/Metal_Spacing/M4: 2``, at ``cb_rdata[0]`` (17.788, 135.768 um) and
+       ``luma0_rdata[0]`` (67.856, 135.768 um)
    * - electrical
-     - fail
      - ``port_buffers: 6 ports meet logic with no buffer or pad between: fg_in_head,
        fg_out_ready, rst_n, slice_id[0], slice_id[1] and 1 more``
    * - structure
-     - fail
-     - ``fg_out_data[31:16]`` constant and ``fg_in_data[31:16]`` unread; the grain lane's headers
-       carry a 16-bit tag, so these need an entry under ``[[allow]]`` with that reason
+     - 16 constant outputs (``fg_out_data[31:16]``) and 16 unread inputs (``fg_in_data[31:16]``)
    * - rtl
-     - fail
      - ``4 of 4423 registers' next states differ from the RTL: u_fetch.u_luma_cur.at_last,
-       u_fetch.u_luma_cur.pos[0], u_fetch.u_luma_up.at_last, u_fetch.u_luma_up.pos[0]``, the
-       window-end flop added in 8e18ebe and the position bit it follows; not yet diagnosed
+       u_fetch.u_luma_cur.pos[0], u_fetch.u_luma_up.at_last, u_fetch.u_luma_up.pos[0]``
+   * - record
+     - ``runs/signoff.csv`` had no row
 
-Both router markers sit where a column's two stacked SRAMs touch: the upper SRAM's
-``rd_out[0]`` pin lies 48 nm above the lower SRAM's edge, so no wire reaches it cleanly. A gap of
-about 1 um between the stacked SRAMs in the slice floorplan should clear them.
+Causes and fixes
+----------------
 
-Not done: the SRAM gap, the ECO's second attempt (destroying the wires of the nets that lost their access
-points too), buffers on the six ports, the ``[[allow]]`` entries, the diagnosis of the ``rtl``
-finding, and the routed slice's views for the top.
-These runs used the flow of ffd3dbc with the stage scripts as committed next to this record.
+**Router markers.** Each column's two SRAMs were abutted. The upper SRAM's ``rd_out[0]`` pin lies
+48 nm above its lower edge, and so 48 nm above the lower SRAM's M4 obstruction, which leaves no
+legal M4 wire onto the pin. The floorplan now places the lower SRAM of each column 1.008 um
+(21 M4 tracks) below the upper one. The core (83.48 x 218.70 um), the pins and the macro area are
+unchanged. The SRAM origins are now y = 135.744 um (upper) and 50.736 um (lower).
+
+**Port buffers.** The placement script inserted no port buffers, and a port passed only where hold
+repair had happened to put a lone buffer on its net. ``flow/place.tcl`` now runs ``buffer_ports``
+on inputs and outputs after the timing-driven placement. Any input whose net still reaches more
+than one buffer afterwards is buffered with ``insert_buffer``, which covers ports under case
+analysis and inouts. On the slice this gave:
+
+::
+
+   [INFO RSZ-0027] Inserted 209 BUFx2_ASAP7_75t_L input buffers.
+   [INFO RSZ-0028] Inserted 65 BUFx2_ASAP7_75t_L output buffers.
+   place: 0 ports buffered by insert_buffer
+
+The 16 constant outputs and 16 unread inputs get no buffer.
+
+**Structure.** The grain lane's headers are ``{16'b0, fin_user}`` and its samples 10 bits, so at
+``LANES`` = 1 the upper half of the 32-bit lane bus is never read on the way in and is driven 0 on
+the way out. The 32 bits are listed under ``[[allow]]`` in ``signoff/fgp_slice.toml``.
+
+**RTL comparison.** No registers were merged into the failing ones, and none were retimed. The
+plan stage computes the luma window columns as 9 + 2x, which is always odd, so
+``stage_luma_cur_col[0]``, ``stage_luma_up_col[0]`` and the plan's output registers
+``luma_cur_pos[0]`` and ``luma_up_pos[0]`` always hold 1. Yosys replaces such registers by a
+constant (``opt_dff``, 11 bits in ``u_fetch.u_plan``), and ``hilomap`` ties the position bits
+high:
+
+::
+
+   Add .../u_plan/$auto$insbuf.cc:97:execute$70450: $auto$hilomap.cc:39:hilomap_worker$70256 -> \luma_cur_pos [0]
+
+The sources ``u_luma_cur`` and ``u_luma_up`` keep their hierarchy, so their ``pos[0]`` and
+``at_last`` survive with a tie on ``load_pos[0]``, while the RTL side loads them from a register
+that has no partner in the netlist. This removal cannot be turned off in Yosys. A ``keep``
+attribute on the flip-flops and ``opt_merge -keepdc`` stop merging, but the constant pass ignores
+both. The two RTL registers are therefore listed under ``[[retimed]]``, and the fan-out is
+compared over random cycles. The other RTL registers without a partner (``u_apply.s9_low[3:0]``,
+unused because ``noise_sum[3:0]`` is never read, and ``stage_luma_*_end[1]``) cause no
+difference.
+
+**Hold.** The 7.7 ps between the global-route estimate (+10.0 ps) and extraction (+2.3 ps) left
+the slice below the 5 ps that it keeps for the top, and the ECO that was to restore it could not
+be routed. ``flow/grt.tcl`` now takes its hold margin from ``HOLD_MARGIN`` (10 ps by default),
+and ``flow/backend.mk`` sets 20 ps for the slice. Global route then inserts 746 hold buffers
+(180 at 10 ps), and the route meets the ECO stage's 8 ps without an ECO.
+
+**Detailed route run time.** Of the first pass's 89 minutes, iterations 0 to 3 took 65 (19, 22, 15
+and 9 minutes, from 8,382 violations to 50), and iterations 6 to 64 took 22 minutes on the two
+markers that no iteration could fix. The early iterations are slow because the logic is packed
+into the south half of the channel between the SRAMs. The placer holds it to its 60% target
+density, while the cells fill only 29.5% of the core outside the SRAMs, so the upper SRAMs' pins
+are reached by long wires through a crowded region. The SRAM gap removes the tail of futile
+iterations. A lower placement density in ``flow/fgp_slice.cfg`` should shorten the early
+iterations, but this was not tried.
+
+**ECO.** ``flow/eco.tcl`` now captures the router's output, and on DRT-1231 it destroys the
+wires of each net whose pin lost its access point and routes again, at most three times. A
+missing marker report from a clean route is no longer an error.
+
+Second pass
+-----------
+
+The second pass (route-slice-2) was rebuilt from synthesis in ``build/fgp_slice_be2`` at 6
+threads, while the top ran beside it:
+
+::
+
+   FLOW_THREADS=6 make -f Makefile -f flow/backend.mk SLICE=build/fgp_slice_be2 views-slice
+
+::
+
+   cts ss: setup wns 18.6 ps  tns 0.0 ps  hold wns 22.2 ps
+   cts ff: setup wns 292.3 ps  tns 0.0 ps  hold wns 7.2 ps
+   [INFO RSZ-0032] Inserted 746 hold buffers.
+   grt ss: setup wns 11.1 ps  tns 0.0 ps  hold wns 40.9 ps
+   grt ff: setup wns 290.1 ps  tns 0.0 ps  hold wns 18.0 ps
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 router markers
+   route ss: setup wns 10.7 ps  tns 0.0 ps  hold wns 30.4 ps
+   route ff: setup wns 297.7 ps  tns 0.0 ps  hold wns 10.4 ps
+   eco: nothing to repair
+
+Detailed route went from 8,314 violations after iteration 0 to 21 after iteration 3 and 0 after
+the stubborn-tile iteration 6, in 95.5 minutes at 6 threads on a loaded machine. The stage
+margins hold: the tree's slack less its margin (-1.4 ps) and the global route's (1.1 ps) lie
+below the routed 10.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis to placement
+     - 5.2
+   * - clock tree
+     - 1.9
+   * - global route and repair
+     - 17.9
+   * - detailed route and extraction
+     - 101.0
+   * - ECO, finishing and GDS
+     - 2.4
+   * - views at SS, TT and FF
+     - 1.7
+
+The whole sign-off of this layout passed in 21.7 minutes and wrote the first row of
+``runs/signoff.csv``:
+
+::
+
+   signoff run build/fgp_slice_be2/fgp_slice.toml -j 6 --out build/so/slice_be2 --record
+   PASS  rtl          7 of 7 items passed, 1097 s
+   PASS  routing      6 of 6 items passed, 745 s
+   PASS  electrical   13 of 13 items passed, 164 s
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fgp_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The rtl check proves all but 84 of 13,786 compare points, which rest on random cycles as before.
+Hold is +10.4 ps at FF in both modes, and setup +10.7 ps at SS in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-slice-1
+     - route-slice-2
+   * - router markers (routing)
+     - 2, M4 spacing
+     - 0
+   * - ports without a buffer (electrical)
+     - 6
+     - 0
+   * - unlisted constant outputs and unread inputs (structure)
+     - 32
+     - 0, 32 listed
+   * - registers that differ from the RTL (rtl)
+     - 4
+     - 0
+   * - setup at SS, func mode
+     - +27.6 ps
+     - +10.7 ps
+   * - hold at FF, func and shift
+     - +2.3 ps
+     - +10.4 ps
+   * - hold at TT
+     - +12.3 ps
+     - +23.3 ps
+   * - clock latency and skew at SS
+     - 295 ps, 50 ps
+     - 308 ps, 59 ps
+   * - cell area and utilization
+     - 3,865.6 um2, 52.3%
+     - 4,126.9 um2, 53.7%
+   * - wire length
+     - 164,669 um
+     - 170,740 um
+   * - power (SRAMs)
+     - 33.8 mW (25.3 mW)
+     - 34.0 mW (25.3 mW)
+   * - static IR drop on VDD
+     - 0.12%
+     - 0.16% (1.1 mV)
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - detailed route
+     - 89.4 min at 8 threads
+     - 95.5 min at 6 threads
+   * - sign-off
+     - FAIL, 14.4 min
+     - PASS, 21.7 min
+
+The routed slice's views are ``fgp_slice.lef`` (written at SS) and ``fgp_slice_ss.lib``,
+``fgp_slice_tt.lib`` and ``fgp_slice_ff.lib`` beside ``final.gds`` in the build folder.
+
+The hold buffers raised the utilization to 53.7%, just under the floorplan's 54% target. The
+SRAM macros have no layout in the kit and stay black boxes in the GDS.
+
+Not checked
+-----------
+
+The ECO stage's DRT-1231 retry did not run, because the route needed no ECO. The lower placement
+density was not tried. Flat timing at the top with these views has not been run.
