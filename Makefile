@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
-.PHONY: all tech synth floorplan place \
+.PHONY: all tech synth floorplan place signoff own-checks scan-shift reset-x flat-timing \
 	synth-slice floorplan-slice place-slice abstract-slice \
 	synth-top floorplan-top place-top \
 	early early-slice early-top check-floorplan flow-check clean
@@ -124,10 +124,10 @@ bench:
 function: function-slice function-top
 
 function-slice:
-	signoff run signoff/fgp_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_fgp_slice
+	signoff run signoff/fgp_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_fgp_slice
 
 function-top:
-	signoff run signoff/goldeye_fgp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_goldeye_fgp
+	signoff run signoff/goldeye_fgp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_goldeye_fgp
 
 # what CI runs on every landing; the two halves share the machine
 ci:
@@ -169,5 +169,13 @@ flat-timing: $(TECH_DIR)/asap7.tcl
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(TOP)/flat_timing_bad.log 2>&1; \
 	  grep -q "^flat timing: [1-9] of" $(TOP)/flat_timing_bad.log || (tail -5 $(TOP)/flat_timing_bad.log; echo "the skewed slice clock passed"; false)
 
+# every level from a clean checkout to GDS, sign-off at both levels and the project's own checks;
+# hours, outside CI. A failure stops it, and the pending list names what is known to fail.
+signoff: final-slice signoff-slice final-top signoff-top
+	$(MAKE) -k own-checks rc-check stage-margins
+
 clean:
 	rm -rf $(TECH_DIR) $(SLICE) $(TOP)
+
+include flow/backend.mk
+include flow/correlation.mk

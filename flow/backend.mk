@@ -80,7 +80,9 @@ $(SLICE_ROUTE)/fgp_slice_ff.lib: $(SLICE_ROUTE)/final.gds flow/abstract_routed.t
 # sign-off reads the committed configuration, whose files lie in build/fgp_slice; a level finished
 # elsewhere gets a copy whose files point there, with the same locked limits
 SLICE_HOME := $(BUILD)/fgp_slice
-SLICE_SIGNOFF_OUT ?= $(BUILD)/so/slice_full
+TOP_HOME := $(BUILD)/goldeye_fgp
+SLICE_SIGNOFF_OUT ?= $(BUILD)/signoff/fgp_slice
+TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/goldeye_fgp
 
 ifeq ($(SLICE_ROUTE),$(SLICE_HOME))
 SLICE_SIGNOFF := signoff/fgp_slice.toml
@@ -94,5 +96,14 @@ $(SLICE_ROUTE)/fgp_slice.toml: signoff/fgp_slice.toml
 signoff-slice: $(SLICE_ROUTE)/final.gds views-slice $(SLICE_SIGNOFF)
 	signoff run $(SLICE_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SLICE_SIGNOFF_OUT)
 
-signoff-top: $(TOP_ROUTE)/final.gds
-	signoff run signoff/goldeye_fgp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_full
+ifeq ($(TOP_ROUTE)$(SLICE_ROUTE),$(TOP_HOME)$(SLICE_HOME))
+TOP_SIGNOFF := signoff/goldeye_fgp.toml
+else
+TOP_SIGNOFF := $(TOP_ROUTE)/goldeye_fgp.toml
+endif
+
+$(TOP_ROUTE)/goldeye_fgp.toml: signoff/goldeye_fgp.toml
+	sed -e 's|"$(TOP_HOME)/|"$(TOP_ROUTE)/|' -e 's|slice_dir = "$(SLICE_HOME)"|slice_dir = "$(SLICE_ROUTE)"|' $< > $@
+
+signoff-top: $(TOP_ROUTE)/final.gds $(SLICE_ROUTE)/fgp_slice_ff.lib $(TOP_SIGNOFF)
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
