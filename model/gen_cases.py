@@ -10,7 +10,9 @@ from gaussian import GAUSSIAN_TABLE, SplitMix64
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NUM_CORES = 4
-CORE_FIRST_BASE = (5, 21, 37, 53)
+# Core 2's first frame in back_to_back, cut by the core-reset run, then ends at 196, whose bit 6 is
+# set, so that the reset's close of an aborted frame is checked on that bit too.
+CORE_FIRST_BASE = (5, 21, 60, 53)
 # The final counts start far from the CDEF counts, so that a gate that mixes the two up is
 # caught, and core 0's final count wraps within its first frame.
 CORE_FIRST_FINAL_BASE = (65470, 1000, 20000, 45000)

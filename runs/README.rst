@@ -101,6 +101,51 @@ Commits name the RTL and flow that the run used.
      - 0
      - \-
      - as cts-top-2
+   * - route-slice-2
+     - fgp_slice
+     - detailed route, extracted, GDS, sign-off
+     - +10.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,127 um2 cells, 53.7%; SIGNOFF PASS (signoff-slice-2)
+   * - cts-top-3
+     - goldeye_fgp
+     - clock tree, hold at SS and FF alone
+     - +13.6
+     - 0
+     - +9.0
+     - \-
+     - \-
+     - 76,337 cells; routed slice views, placement of place-top-2
+   * - grt-top-2
+     - goldeye_fgp
+     - global route, repairs stopped
+     - -267.0
+     - -100,742
+     - -260.6
+     - 0
+     - \-
+     - as cts-top-3
+   * - place-top-3
+     - goldeye_fgp
+     - placement
+     - -3.2
+     - -5.9
+     - \-
+     - \-
+     - \-
+     - 9,002 um2 cells, 58,893 cells; frozen RTL, slices' row cleared
+   * - cts-top-4
+     - goldeye_fgp
+     - clock tree, hold at SS and FF alone
+     - -8.1
+     - -15.0
+     - +5.0
+     - \-
+     - \-
+     - 17,590 hold buffers
    * - bench-1
      - goldeye_fgp
      - bench
@@ -119,6 +164,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - grain 3,964 and upscale 3,938 Msps
+   * - bench-3
+     - goldeye_fgp
+     - bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - grain 3,964, upscale 3,938, row-serial upscale 1,045 Msps
 
 place-slice-1 used the slice RTL of 63271fc, place-slice-2 the same database with setup repair
 added to the placement script, and place-slice-3 the RTL of 8e18ebe and later. place-top-1 ran
@@ -127,6 +181,13 @@ that of ffd3dbc, which differs from the scripts that ran only in comments. bench
 workload run of cc25ed1 before its broadcast change and bench-2 after it. The top's clock tree
 and global route runs used the flow of 559f067 with ``flow/cts_top.tcl`` and are recorded in
 ``top_backend.rst``; the slice's back end is recorded in ``slice_backend.rst``.
+
+route-slice-2 is the slice rebuilt from synthesis on the flow of 11ef8b0, and signoff-slice-2 its
+whole ``signoff run --record`` (``slice_backend.rst``). cts-top-3 and grt-top-2 reused the
+placement of place-top-2 with the routed slice's views; place-top-3 and cts-top-4 are the top
+rebuilt on the frozen RTL of 5f84348, placed with the flow of bebba33 and given its tree with that
+of 11ef8b0 (``top_backend.rst``). bench-3 is
+the function run of CI on a87d923.
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are
@@ -150,8 +211,18 @@ Project checks
      - place-slice-3 and place-top-2
      - pass at both levels; the damaged copy fails with two findings
    * - scan shift simulation (``scripts/scan_shift.tcl``)
-     - placed slice netlist before place-slice-3
-     - pass: 8 chains of 541 and 542 flops; the top has not run
+     - placed top netlist of place-top-3 with the routed slice of route-slice-1
+     - pass: 36 chains, the top's 4 of 3,030 and 3,031 flops and each slice's 8 of 551 and 552,
+       64 bits through each (Icarus, 10 minutes); the routed top has not run
+   * - stage margins (``scripts/stage_margins.tcl``)
+     - route-slice-2
+     - pass: cts 18.6 less 20.0 ps and grt 11.1 less 10.0 ps, both below the routed +10.7 ps; the
+       top has no routed database
+   * - RC correlation (``scripts/rc_check.tcl``)
+     - route-slice-2 with the table fitted on route-slice-1
+     - fail: every layer meets 5% (worst M4 capacitance -3.3%), but 10 of the 200 worst endpoints
+       lie more than 20 ps from extraction (largest 35.3 ps, mean 7.4 ps); on route-slice-1, where
+       the table was fitted, 42 of 200; the top has no routed database
    * - flat timing (``scripts/flat_timing.tcl``)
      - placed slice without parasitics
      - runs, but is not a sign-off figure; no routed data exists yet

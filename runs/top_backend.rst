@@ -228,3 +228,65 @@ Left open
   broken down further.
 - The ``u_tplgen`` SRAM 1 clock is 258 ps ahead of the registers at SS.
 - No detailed route, extraction or sign-off check has run on the top.
+
+Second pass: routed slice views, one corner a session
+-----------------------------------------------------
+
+The top was taken again from the same placement (place-top-2, RTL of e1ee80a) through the tree
+and global route, now with the views of the routed slice (one corner a session, without a
+driving cell) and with hold repaired in sessions of one corner each (``flow/hold.tcl``). Two
+faults of the first pass were found here, and both were fixed before the third pass.
+
+Hold and the control clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same tree (cts-top-3), hold at FF read -329.4 ps with both corners loaded and -119.9 ps
+with the fast corner alone. The difference sits in paths into ``clk_ctrl``, whose source latency
+up to its gate the timer takes from the slow corner when both are loaded, as the tool's notes on
+generated clocks warn. The gate cannot move up the tree, because ``ctrl_clk_en`` is timed to it
+and its clock must arrive near the registers' mean. Hold is therefore repaired with one corner
+loaded, first at SS, where the setup margin can be read, and then at FF, where buffers stay off
+paths with less than 250 ps of setup slack:
+
+::
+
+   cts_hold ss: hold wns -131.0 ps before, 5.6 ps after, tns 0.0 ps
+   cts_hold ff: hold wns -53.4 ps before, 9.0 ps after, tns 0.0 ps
+
+The two sessions inserted 7,151 and 10,116 hold buffers (59,070 cells before, 76,337 after).
+Most of them sit on scan paths between gated and free branches of the tree, which parted by 100
+to 175 ps at SS, for example 589.7 ps at a gated register against 764.9 ps at a free one:
+
+::
+
+  589.7 ^ u_tplgen/g_prior[1].u_stream/buffer[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  764.9 ^ u_tplgen/row[4]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+ -127.7   slack (VIOLATED)
+
+The third pass builds the tree with the builder's level balancing for clock gates
+(``-balance_levels``).
+
+Nets around the slices
+~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing (grt-top-2) again ended without overflow after 22 extra iterations (15 minutes
+48 seconds), and timing on the routes was again far off:
+
+::
+
+   grt_routed ss: setup wns -267.0 ps  tns -100742.4 ps  hold wns -400.4 ps
+   grt_routed ff: setup wns 35.2 ps  tns 0.0 ps  hold wns -260.6 ps
+
+A clock repeater read 257.4 ps at FF on its global route against 30.9 ps at SS on the tree
+stage's estimate. Its input net, ``clknet_3_3_0_clk_core_regs``, spans 86.9 to 179.6 um in x at
+y 167.5 to 179.1 um, straight across ``u_slice0`` (x 91.2 to 176.8 um), because its driver stood
+in the 12 um channel east of the slice. Over a slice only M7 is free and it runs north-south, so
+the router took the net round the slice while the estimate had drawn it straight. The same
+happens to data nets with cells in the channels, and to the north pins, which were spread along
+the whole north edge (``wm_up_gray[19]`` missed its 1.0 ns bound by 267 ps). The run was stopped
+in its setup repair.
+
+For the third pass the rows in the channels and in the strips beside and above the slices are
+removed, so that top cells stand only in the west column and the band, north pins stay above
+the west column and east pins beside the band. A first attempt with a placement blockage over
+those rows failed the placement check on the end caps inside it (DPL-0004, 6,687 cells).

@@ -8,51 +8,58 @@ super-resolution lane and one film-grain lane at one sample a cycle. The block h
 
 <img src="runs/goldeye_fgp_4_placed.png" width="480" alt="placed top level: west column with six SRAMs, four slices in a row over the south band, keep-out under the third slice">
 
-The design is not signed off. Both levels are placed at 1.0 GHz. Clock trees, routing, GDS and
-the sign-off runs of the back end are open.
+The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
+signoff-slice-2 on its second routed layout). The top, `goldeye_fgp`, has been rebuilt on the
+frozen RTL with its cells kept off the slices' row and is in its back end; it has not reached
+GDS or a sign-off run yet. `runs/README.rst` holds the runs and `signoff/pending` what is known
+to fail.
+
+The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
+From there on an RTL change needs a reason from a report, a review or a failing test, written in
+its commit message.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst` on the commits named there. Timing figures are
-from placement with ideal clocks and the typical-only SRAM views derated by 10%, so they are
-estimates and not sign-off slack.
+Figures come from the runs in `runs/README.rst` on the commits named there. Figures that rest on
+the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 ns, slack >= 0 | slice +18.2 ps, top -1.0 ps at placement | place-slice-3, place-top-2, ffd3dbc |
-| grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | bench-2, cc25ed1 |
-| upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 with watermark-paced release) | bench-2, cc25ed1 |
-| grain path latency | <= 14 cycles | 13 on every sample | slice bench, 63271fc |
-| cells, slice | estimate 20,000 | 21,485 at placement (21,431 at first synthesis), `LANES` = 1 | place-slice-3 |
-| cells, top's own logic | estimate 18,000 | 55,924 at placement | place-top-2 |
-| SLVT share | <= 25% a level | slice 0.05%, top 0.03% | place-slice-3, place-top-2 |
-| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 2,909 to 2,910 | place-slice-3, place-top-2 |
-| slice utilization | 54% +-2 after routing | 49.3% at placement (core 83.5 x 218.7 um) | place-slice-3 |
-| top outline | about 1.6:1 | 478.7 x 297.3 um, 1.61:1 | place-top-2 |
-| channels between slices | <= 12 um | 11.99 um | place-top-2 |
-| keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in place under the third slice, checks pass | place-top-2 |
-| mutants caught | 26 of 30 and 14 of 20 | top 29 and 20, slice 29 and 20 | `make function`, c089f29 |
-| coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | `signoff --only coverage`, c089f29 |
-| hold at FF, IR drop, DRC, LVS, power, RC correlation, stage margins | as locked | not run yet | |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +10.7 ps (signed off); top -3.2 ps at placement, -8.1 ps after the tree on estimates | signoff-slice-2, 11ef8b0; place-top-3, cts-top-4, a87d923 |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +10.4 ps in both modes | signoff-slice-2 |
+| grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
+| upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
+| grain path latency | <= 14 cycles | 13 on every sample | slice bench |
+| cells, slice | estimate 20,000 | 21,399 at synthesis, 29,929 placed with the tree, hold and fill-free repairs | signoff-slice-2 |
+| cells, top's own logic | estimate 18,000 | 58,358 at synthesis, 58,893 placed | place-top-3 |
+| SLVT share | <= 25% a level | slice 0.7%, top 0.03% at placement | signoff-slice-2, place-top-3 |
+| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through all 36 chains (placed top, routed slice) | place-top-3 |
+| slice utilization | 54% | 53.7% routed (85.644 x 220.86 um) | signoff-slice-2 |
+| top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
+| channels between slices | <= 12 um | 11.988 um | place-top-3 |
+| keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); its move to the power map's hottest place waits for the first routed top | place-top-3 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top not run | signoff-slice-2 |
+| DRC, LVS | clean | slice clean; top not run | signoff-slice-2 |
+| mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | CI function run, a87d923 |
+| coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
+| power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure) | signoff-slice-2 |
+| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | fitted on route-slice-1 and judged on route-slice-2: every layer within 5% (worst M4 C -3.3%), 10 of 200 endpoints beyond 20 ps (largest 35.3 ps); not yet used by the flow | rc-check on route-slice-2 |
+| stage margins | no stage over the routed slack | slice passes (cts -1.4 ps, grt +1.1 ps against +10.7 ps routed) | route-slice-2 |
 
 ## What is open
 
-- Clock tree, routing, GDS and the full `signoff run` at both levels. The slice is routed and
-  streamed to GDS with two router markers left; its first whole `signoff run` passes slack in
-  every mode and corner, LVS, DRC and IR drop (0.12%), and fails routing (the two markers),
-  electrical (six unbuffered ports), structure (unused upper bits of the grain lane) and rtl (four
-  registers of the grain window), as `runs/slice_backend.rst` records. The top has a clock
-  tree and a global route with no overflow, but misses setup by 255 ps and hold at FF by 306 ps
-  there (grt-top-1), with views of the placed slice standing in for the routed slice's
-  (`runs/top_backend.rst`).
-- The top's own logic is about three times its estimate, mostly the template generator (23,000
-  cells), the merge (12,500) and the distribution (9,900). The size check allows 1.5 times the
-  planned 36,000 cells without buffers and ties, and the first synthesized netlist sits just
-  under that.
-- One top mutant survives (bit 5 of the ninth Cb slope held at 0), and one slice mutant
-  (`chroma_up_pass` at the left edge) is argued to be equivalent without a finished proof. Both
-  bars are met.
-- The RC table fitted to OpenRCX and the per-stage setup margins wait for routed databases.
+- The top's back end on the frozen RTL: clock tree, global route, detailed route, GDS, the full
+  `signoff run` in both modes, flat timing across the hierarchy, scan shift and IR drop on the
+  routed top, the power map and the keep-out's move (see `runs/top_backend.rst`).
+- The RC table is fitted on the slice but the flow still estimates with the platform's table,
+  and `make rc-check` fails on the slice's slack bar (10 of the 200 worst endpoints beyond 20 ps
+  on route-slice-2, a per-net offset of the global-route estimate).
+- Two always-odd window position bits of the slice (`luma_cur_pos[0]`, `luma_up_pos[0]`) are
+  tied off by synthesis and listed under `[[retimed]]` in the slice's sign-off configuration;
+  removing them from the RTL would need a change after the freeze.
+- The top's own logic is about three times its estimate (58,358 cells against 18,000).
+- Top mutants: two survivors, a Cb slope bit of the parameter block and the closing count of
+  an aborted frame; the latter gets a stronger test in the core-reset run.
 
 ## Layout of the repository
 
