@@ -40,7 +40,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); its move to the power map's hottest place waits for the first routed top | place-top-3 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top not run | signoff-slice-2 |
 | DRC, LVS | clean | slice clean; top not run | signoff-slice-2 |
-| mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | CI function run, a87d923 |
+| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | mutants run on 81ee654, CI function run on a87d923 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure) | signoff-slice-2 |
 | RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | fitted on route-slice-1 and judged on route-slice-2: every layer within 5% (worst M4 C -3.3%), 10 of 200 endpoints beyond 20 ps (largest 35.3 ps); not yet used by the flow | rc-check on route-slice-2 |
@@ -58,8 +58,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   tied off by synthesis and listed under `[[retimed]]` in the slice's sign-off configuration;
   removing them from the RTL would need a change after the freeze.
 - The top's own logic is about three times its estimate (58,358 cells against 18,000).
-- Top mutants: two survivors, a Cb slope bit of the parameter block and the closing count of
-  an aborted frame; the latter gets a stronger test in the core-reset run.
+- One top mutant survives (bit 5 of the ninth Cb slope held at 0), and one slice mutant is
+  argued to be equivalent without a finished proof. Both bars are met.
 
 ## Layout of the repository
 
