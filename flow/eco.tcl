@@ -28,6 +28,13 @@ set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
 
+# A level whose control clock mixes corners when both are loaded reads hold here falsely, so its
+# ECO repairs setup and router markers only, and hold is judged one corner at a time
+# (flow/corner.tcl).
+if {$config(hold_session)} {
+  set repair_timing [expr {$setup < $setup_margin}]
+}
+
 # nets at the detailed router's last markers
 set marked {}
 if {[file exists $out_dir/7_route_drc.rpt]} {
@@ -72,9 +79,11 @@ foreach inst [$block getInsts] {
 
 if {$repair_timing} {
   global_route -start_incremental
-  unset_dont_use [get_lib_cells $tech(hold_cells)]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  apply_dont_use
+  if {!$config(hold_session)} {
+    unset_dont_use [get_lib_cells $tech(hold_cells)]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    apply_dont_use
+  }
   repair_timing -setup -setup_margin $setup_margin
 
   # only new and resized cells move; the rest are locked while they are legalized
