@@ -290,3 +290,37 @@ For the third pass the rows in the channels and in the strips beside and above t
 removed, so that top cells stand only in the west column and the band, north pins stay above
 the west column and east pins beside the band. A first attempt with a placement blockage over
 those rows failed the placement check on the end caps inside it (DPL-0004, 6,687 cells).
+
+Third pass: frozen RTL, slices' row cleared
+-------------------------------------------
+
+The top was synthesized again on the frozen RTL of 5f84348 (58,358 cells) and placed with the
+rows in the channels and beside the slices removed (place-top-3: -3.2 ps of setup, -5.9 ps TNS,
+58,893 cells, ideal clocks). The first tree on it stopped in legalization (DPL-0036) on a
+repeater that repair_design had put over the slices. With the legalizer allowed 300 um, the next
+tree moved the builder's own buffers out of the channels by up to 115 um, and setup after the
+tree's repair fell to -338.2 ps:
+
+::
+
+   136.1  552.4 ^ clkbuf_1_0_1_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+   127.1  679.4 ^ clkbuf_2_0_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+   cts ss: setup wns -338.2 ps  tns -516283.5 ps  hold wns -468.1 ps
+
+The tree builder avoids only blockages and placed blocks, and a channel without rows is
+neither. The tree stage therefore lays a hard blockage over the slices' row before the build
+(``block_slice_row`` in ``flow/cts_top.tcl``). With it, and with the builder balancing the
+clock gates' levels (cts-top-4):
+
+::
+
+   slice branch: 8 delay stages ahead of the slices
+   cts_built ss: setup wns -135.6 ps  tns -19065.3 ps  hold wns -220.5 ps
+   cts ss: setup wns -8.1 ps  tns -15.0 ps  hold wns -218.8 ps
+   cts_hold ss: hold wns -184.4 ps before, 4.6 ps after, tns 0.0 ps
+   cts_hold ff: hold wns -47.7 ps before, 5.0 ps after, tns 0.0 ps
+
+The top's 11,682 registers are clocked 531.5 to 666.1 ps after the clock pin at SS (mean
+600.5 ps), and the slices' registers, counted through their views, 51.6 ps before to 25.1 ps after
+that mean. The hold sessions inserted 7,293 and 10,297 buffers (79,633 cells, 11,154 um²). Level
+balancing did not reduce the hold repair, which stays the largest cost of the top's tree.
