@@ -146,6 +146,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - 17,590 hold buffers
+   * - grt-top-3
+     - goldeye_fgp
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - not cleared after 59 extra iterations
+     - \-
+     - as cts-top-4
    * - bench-1
      - goldeye_fgp
      - bench

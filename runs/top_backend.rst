@@ -324,3 +324,20 @@ The top's 11,682 registers are clocked 531.5 to 666.1 ps after the clock pin at 
 600.5 ps), and the slices' registers, counted through their views, 51.6 ps before to 25.1 ps after
 that mean. The hold sessions inserted 7,293 and 10,297 buffers (79,633 cells, 11,154 um²). Level
 balancing did not reduce the hold repair, which stays the largest cost of the top's tree.
+
+Its global route (grt-top-3) ran all 50 extra iterations without clearing the first pass's
+overflow, took the non-default rule off a clock net and began 50 more, and was stopped after 43
+minutes:
+
+::
+
+   [INFO GRT-0102] Start extra iteration 49/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_params\/_3681_
+   [INFO GRT-0102] Start extra iteration 1/50
+
+The placement picture (``goldeye_fgp_4_placed.png``) shows the cause. At the target density of
+0.60 the band's cells lie in a strip about 20 um high under the slices' pins, where their buses
+and the 308 pins of each slice meet, and the south of the band is empty. The top's cells fill
+about a quarter of the west column and the band, so the next placement spreads them at a target
+density of 0.35. The early sign-off checks (placement taps, constraints, exceptions) and the
+floorplan and scan check pass on place-top-3.
