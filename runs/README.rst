@@ -155,6 +155,24 @@ Commits name the RTL and flow that the run used.
      - not cleared after 59 extra iterations
      - \-
      - as cts-top-4
+   * - place-top-4
+     - goldeye_fgp
+     - placement
+     - -4.5
+     - -4.5
+     - \-
+     - \-
+     - \-
+     - target density 0.35
+   * - cts-top-5
+     - goldeye_fgp
+     - clock tree, hold at SS and FF alone
+     - -0.1
+     - -0.1
+     - +6.0
+     - \-
+     - \-
+     - 81,030 cells, 11,265 um2; hold at SS -0.7 ps
    * - bench-1
      - goldeye_fgp
      - bench
@@ -196,7 +214,8 @@ whole ``signoff run --record`` (``slice_backend.rst``). cts-top-3 and grt-top-2 
 placement of place-top-2 with the routed slice's views; place-top-3 and cts-top-4 are the top
 rebuilt on the frozen RTL of 5f84348, placed with the flow of bebba33 and given its tree with that
 of 11ef8b0 (``top_backend.rst``). bench-3 is
-the function run of CI on a87d923.
+the function run of CI on a87d923. place-top-4 and cts-top-5 repeat place-top-3 and cts-top-4 with
+the target density of db85e72.
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are

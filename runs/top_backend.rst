@@ -341,3 +341,26 @@ and the 308 pins of each slice meet, and the south of the band is empty. The top
 about a quarter of the west column and the band, so the next placement spreads them at a target
 density of 0.35. The early sign-off checks (placement taps, constraints, exceptions) and the
 floorplan and scan check pass on place-top-3.
+
+Fourth pass: placement spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the target density at 0.35 (place-top-4, flow of db85e72) the band's cells spread over the
+band west of the keep-out and the column's west strip (``goldeye_fgp_4_placed.png``), at -4.5 ps of
+setup with ideal clocks. The tree and its repairs (cts-top-5) gave:
+
+::
+
+   slice branch: 11 delay stages ahead of the slices
+   cts_built ss: setup wns -169.7 ps  tns -20233.2 ps  hold wns -258.2 ps
+   cts ss: setup wns -0.1 ps  tns -0.1 ps  hold wns -236.7 ps
+   cts_hold ss: hold wns -192.1 ps before, -0.7 ps after, tns -0.7 ps
+   cts_hold ff: hold wns -50.8 ps before, 6.0 ps after, tns 0.0 ps
+
+The top's registers are clocked 602.4 to 740.4 ps at SS (mean 652.2 ps), the slices' 27.6 ps
+before to 48.3 ps after that mean. The hold sessions inserted 7,820 and 10,659 buffers (81,030
+cells, 11,265 um²). Its global route (grt-top-4) again ran into extra iterations to clear the
+first pass's overflow, so the overflow does not come from cell density alone. Where the first
+pass overflows is not yet known, because the router writes its congestion report only at the
+end; the slices' 308 pins, two tracks apart on 30 um of each slice's south edge, and the SRAMs'
+pins on the west column's M4 are the places to look first.

@@ -6,12 +6,13 @@ bit-exact to the AV1 specification for 10-bit 4:2:0. A top level, `goldeye_fgp`,
 frame's grain templates and broadcasts them to four hardened slices, `fgp_slice`, which each run one
 super-resolution lane and one film-grain lane at one sample a cycle. The block holds 22 SRAMs.
 
-<img src="runs/goldeye_fgp_4_placed.png" width="480" alt="placed top level: west column with six SRAMs, four slices in a row over the south band, keep-out under the third slice">
+<img src="runs/goldeye_fgp_4_placed.png" width="480" alt="placed top level: the top's cells in the west column beside its six SRAMs and in the south band, the slices' row above the band, the keep-out in the band under the third slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-2 on its second routed layout). The top, `goldeye_fgp`, has been rebuilt on the
-frozen RTL with its cells kept off the slices' row and is in its back end; it has not reached
-GDS or a sign-off run yet. `runs/README.rst` holds the runs and `signoff/pending` what is known
+frozen RTL with its cells kept off the slices' row, and has its clock tree (place-top-4 above,
+cts-top-5); its global route does not yet clear its overflow, and it has not reached GDS or a
+sign-off run. `runs/README.rst` holds the runs and `signoff/pending` what is known
 to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -25,13 +26,13 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +10.7 ps (signed off); top -3.2 ps at placement, -8.1 ps after the tree on estimates | signoff-slice-2, 11ef8b0; place-top-3, cts-top-4, a87d923 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +10.4 ps in both modes | signoff-slice-2 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +10.7 ps (signed off); top -4.5 ps at placement, -0.1 ps after the tree, on estimates | signoff-slice-2, 11ef8b0; place-top-4, cts-top-5, db85e72 |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +10.4 ps in both modes; top +6.0 ps at FF and -0.7 ps at SS after the tree, on estimates, with 18,479 hold buffers | signoff-slice-2; cts-top-5 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
 | cells, slice | estimate 20,000 | 21,399 at synthesis, 29,929 placed with the tree, hold and fill-free repairs | signoff-slice-2 |
-| cells, top's own logic | estimate 18,000 | 58,358 at synthesis, 58,893 placed | place-top-3 |
+| cells, top's own logic | estimate 18,000 | 58,358 at synthesis, 58,893 placed, 81,030 after the tree and hold repair | place-top-3, cts-top-5 |
 | SLVT share | <= 25% a level | slice 0.7%, top 0.03% at placement | signoff-slice-2, place-top-3 |
 | scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through all 36 chains (placed top, routed slice) | place-top-3 |
 | slice utilization | 54% | 53.7% routed (85.644 x 220.86 um) | signoff-slice-2 |
@@ -48,9 +49,12 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The top's back end on the frozen RTL: clock tree, global route, detailed route, GDS, the full
-  `signoff run` in both modes, flat timing across the hierarchy, scan shift and IR drop on the
-  routed top, the power map and the keep-out's move (see `runs/top_backend.rst`).
+- The top's back end on the frozen RTL: its global route overflows in its first pass and has
+  not yet cleared (where is not yet known), so detailed route, GDS, the full `signoff run` in
+  both modes, flat timing across the hierarchy, scan shift and IR drop on the routed top, the
+  power map and the keep-out's move are open (`runs/top_backend.rst`).
+- The top's tree needs about 18,500 hold buffers, mostly on scan paths between gated and free
+  branches that part by 100 to 175 ps at SS.
 - The RC table is fitted on the slice but the flow still estimates with the platform's table,
   and `make rc-check` fails on the slice's slack bar (10 of the 200 worst endpoints beyond 20 ps
   on route-slice-2, a per-net offset of the global-route estimate).
