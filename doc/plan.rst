@@ -565,7 +565,9 @@ broadcast, CDEF and final rows eastward, upscaled rows westward, grained rows ea
 carry 640 data bits and about 90 tag, address and handshake bits, about 730 horizontal wires.
 
 Because the slices use M1 to M6 and M7 runs north-south, top-level signals reach a slice only from
-the band, never across it. The band is 70 um high so that 40 um of it stays free beside the 40 x
+the band, never across it. For the same reason no top cell stands in the channels or in the strips
+beside and above the slices: their rows are removed, the clock tree is kept out of them by a
+blockage, north pins stay above the west column and east pins beside the band. The band is 70 um high so that 40 um of it stays free beside the 40 x
 30 um keep-out wherever the keep-out goes. In 40 um the horizontal layers M2, M4 and M6 offer about
 2,500 tracks, and about 1,740 after rails and straps, against the 730 bus wires and the slice pin
 escapes.
