@@ -364,3 +364,35 @@ first pass's overflow, so the overflow does not come from cell density alone. Wh
 pass overflows is not yet known, because the router writes its congestion report only at the
 end; the slices' 308 pins, two tracks apart on 30 um of each slice's south edge, and the SRAMs'
 pins on the west column's M4 are the places to look first.
+
+Where the first pass overflows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A diagnostic global route of cts-top-5's database without extra iterations
+(``global_route -congestion_iterations 0 -allow_congestion``, 22 seconds after pin access)
+reports 64,137 of overflow, 45,205 of it on M4:
+
+::
+
+   M4             1544232        310805           20.13%            37 /  1 / 45205
+   Total          8769043       1425525           16.26%            66 / 44 / 64137
+
+Sorted by place, 37,577 of it lies inside the slices' outlines, in global-route cells of zero
+capacity, within 12 um of the slices' south edges (8,589 in the first micron). The west column
+holds 8,569, the band only 348. For example the broadcast bus runs inside ``u_slice2`` to its pin:
+
+::
+
+   violation type: Horizontal congestion
+   	srcs: net:bc_data\[6\] net:net7972 net:net7977
+   	comment: capacity:0 usage:3 overflow:3
+   	bbox = (290.7000, 77.5200) - (291.2700, 78.0900) on Layer -
+
+The slice's abstract obstructs M1 to M6 over its whole outline from y = 0, and its pins are M5
+shapes 84 nm long on that edge (``bc_data[6]`` at 60.144 0 60.168 0.084), so every pin lies in a
+global-route cell that the obstruction closes. The router reaches each pin through a cell of
+zero capacity, and once it pays for that, it also runs along inside the slice. Extra iterations
+cannot clear it, which is why grt-top-3 and grt-top-4 did not converge. The next step is a pin
+strip along each slice's south edge, free of the slice's own M2 to M6 wiring and left open in its
+abstract, so that the top reaches the pins from open cells; the west column's overflow (near the
+SRAM pins) is the second to look at.
