@@ -49,8 +49,10 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The top's back end on the frozen RTL: its global route overflows in its first pass and has
-  not yet cleared (where is not yet known), so detailed route, GDS, the full `signoff run` in
+- The top's back end on the frozen RTL: its global route overflows inside the slices' outlines,
+  because each slice pin is an 84 nm M5 shape on an edge that the slice abstract obstructs from
+  y = 0, and extra iterations cannot clear that; a pin strip left open along each slice's south
+  edge is the next step. Detailed route, GDS, the full `signoff run` in
   both modes, flat timing across the hierarchy, scan shift and IR drop on the routed top, the
   power map and the keep-out's move are open (`runs/top_backend.rst`).
 - The top's tree needs about 18,500 hold buffers, mostly on scan paths between gated and free
