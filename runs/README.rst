@@ -173,6 +173,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - 81,030 cells, 11,265 um2; hold at SS -0.7 ps
+   * - grt-top-4
+     - goldeye_fgp
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - not cleared after 26 extra iterations; 64,137 in the first pass, 37,577 of it inside the slices
+     - \-
+     - as cts-top-5
    * - bench-1
      - goldeye_fgp
      - bench
