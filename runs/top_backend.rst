@@ -361,10 +361,8 @@ The top's registers are clocked 602.4 to 740.4 ps at SS (mean 652.2 ps), the sli
 before to 48.3 ps after that mean. The hold sessions inserted 7,820 and 10,659 buffers (81,030
 cells, 11,265 um²). Its global route (grt-top-4) again ran into extra iterations to clear the
 first pass's overflow and was stopped after 26 of them, so the overflow does not come from cell
-density alone. Where the first
-pass overflows is not yet known, because the router writes its congestion report only at the
-end; the slices' 308 pins, two tracks apart on 30 um of each slice's south edge, and the SRAMs'
-pins on the west column's M4 are the places to look first.
+density alone. The router writes its congestion report only at the end, so a route without
+extra iterations was run to find where the first pass overflows.
 
 Where the first pass overflows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
