@@ -1,4 +1,5 @@
 source flow/views.tcl
+source flow/abstract_strip.tcl
 source flow/cells.tcl
 
 read_db $out_dir/final.odb
@@ -19,4 +20,5 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  open_pin_strip $out_dir/$design.lef
 }

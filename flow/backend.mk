@@ -71,7 +71,7 @@ final-top: $(TOP_ROUTE)/final.gds
 # abstract and timing views of the routed slice, one corner a session
 views-slice: $(SLICE_ROUTE)/fgp_slice_ff.lib
 
-$(SLICE_ROUTE)/fgp_slice_ff.lib: $(SLICE_ROUTE)/final.gds flow/abstract_routed.tcl constraints/fgp_slice.func.sdc
+$(SLICE_ROUTE)/fgp_slice_ff.lib: $(SLICE_ROUTE)/final.gds flow/abstract_routed.tcl flow/abstract_strip.tcl constraints/fgp_slice.func.sdc
 	for corner in ss tt ff; do \
 	  DESIGN=fgp_slice OUT_DIR=$(SLICE_ROUTE) CORNER=$$corner $(OPENROAD) flow/abstract_routed.tcl \
 	    > $(SLICE_ROUTE)/10_views_$$corner.log 2>&1 || (tail -20 $(SLICE_ROUTE)/10_views_$$corner.log; false) || exit 1; \

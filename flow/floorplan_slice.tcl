@@ -50,12 +50,17 @@ set site_width 0.054
 set core_height [expr {ceil($height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set margin 1.08
-puts [format "slice: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+# The pins reach up through a strip along the south edge that holds no other wiring of the slice,
+# so that the top's router finds free tracks at them; the core gives the strip its lowest rows and
+# the outline stays as it was.
+set strip $config(pin_strip)
+set core_bottom [expr {max($margin, $strip)}]
+puts [format "slice: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, pin strip %.2f um" \
+  $cell_area $macro_area $core_width [expr {$core_height + $margin - $core_bottom}] $strip]
 
 initialize_floorplan -site $tech(site) \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin $core_bottom [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $tech(tracks)
 
 # template SRAMs in two facing columns against the west and east edges, flush with the north edge.
@@ -78,6 +83,16 @@ foreach inst $macros column {west west east east} level {0 1 0 1} {
 
 # pins, ordered again once the cells are placed
 source flow/pins_$design.tcl
+
+# Routing blockages fill the strip below the core on every layer of the slice but the pins' M5,
+# up to half a micron under the core, so that the slice's own wires reach a pin only at its upper
+# end; the abstract leaves the same strip open (flow/abstract_strip.tcl).
+set tech_db [$block getTech]
+set die [$block getDieArea]
+set strip_top [expr {round(($core_bottom - $config(pin_strip_reach)) * $dbu)}]
+foreach name {M1 M2 M3 M4 M6} {
+  odb::dbObstruction_create $block [$tech_db findLayer $name] [$die xMin] [$die yMin] [$die xMax] $strip_top
+}
 
 # taps, and no rows in a halo around the SRAMs
 tapcell -distance 25 -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
