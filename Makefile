@@ -36,7 +36,7 @@ floorplan-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_placed.odb
 
 # technology set-up from the installed kit
-$(TECH_DIR)/asap7.tcl: flow/tech/setup.tcl
+$(TECH_DIR)/asap7.tcl: flow/tech/setup.tcl flow/tech/rc_table.tcl
 	tclsh flow/tech/setup.tcl $(TECH_DIR)
 
 # slice
@@ -57,7 +57,7 @@ $(SLICE)/4_placed.odb: $(SLICE)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/fg
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/place.tcl > $(SLICE)/4_place.log 2>&1 || (tail -20 $(SLICE)/4_place.log; false)
 
 # abstract and timing views of the placed slice for the top, one corner a session
-$(SLICE)/fgp_slice.lef: $(SLICE)/4_placed.odb flow/abstract.tcl constraints/fgp_slice.func.sdc
+$(SLICE)/fgp_slice.lef: $(SLICE)/4_placed.odb flow/abstract.tcl flow/abstract_strip.tcl constraints/fgp_slice.func.sdc
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=ss $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_ss.log 2>&1 || (tail -20 $(SLICE)/5_abstract_ss.log; false)
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=tt $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_tt.log 2>&1 || (tail -20 $(SLICE)/5_abstract_tt.log; false)
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=ff $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_ff.log 2>&1 || (tail -20 $(SLICE)/5_abstract_ff.log; false)

@@ -187,7 +187,8 @@ puts $output "set tech(tie_high) [list $tie_high]"
 puts $output "set tech(tie_low) [list $tie_low]"
 puts $output "set tech(tap_cell) [list $tap_cell]"
 puts $output "set tech(fill_cells) [list $fill_cells]"
-puts $output "set tech(rc) [list $platform/setRC.tcl]"
+# layer RC for estimates: the table fitted to extraction on the routed slice (make rc-table)
+puts $output "set tech(rc) flow/tech/rc_table.tcl"
 puts $output "set tech(tracks) [list $platform/openRoad/make_tracks.tcl]"
 puts $output "set tech(kit_layers) [list $kit_layers]"
 foreach level {fgp_slice goldeye_fgp} {
