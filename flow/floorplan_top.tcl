@@ -79,7 +79,9 @@ set sram_y_grid 2.16
 set pair_right [expr {$margin + $config(west_column) - $config(sram_gap)}]
 set west_x [expr {floor(($pair_right - 2 * $sram_width - $config(sram_channel)) / $x_grid) * $x_grid}]
 set east_x [expr {floor(($pair_right - $sram_width) / $x_grid) * $x_grid}]
-set y [expr {$margin + $config(sram_halo)}]
+# The stack starts above a corridor along the south edge: the column's traffic to the band runs
+# east under it, since over an SRAM only M6 is free for horizontal wires.
+set y [expr {$margin + $config(sram_corridor)}]
 foreach pair $pairs {
   lassign $pair west east
   set row_y [expr {ceil($y / $sram_y_grid) * $sram_y_grid}]
@@ -89,6 +91,10 @@ foreach pair $pairs {
   $east setPlacementStatus FIRM
   set tallest [expr {max([[$west getMaster] getHeight], [[$east getMaster] getHeight]) / double($dbu)}]
   set y [expr {$row_y + $tallest + $config(sram_gap)}]
+}
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+if {$y - $config(sram_gap) + $config(sram_halo) > $core_top} {
+  error [format "the SRAM stack reaches %.2f um, above the core's top at %.2f um" [expr {$y - $config(sram_gap)}] $core_top]
 }
 
 # keep-out for the SoC's thermal and process monitor, in the band under the third slice and

@@ -24,7 +24,8 @@ if {[regexp {STA-0366|STA-0367|STA-0368|STA-0369|not found} $sdc_log]} {
 
 # first placement for the chain order
 global_placement -skip_io -density $config(density)
-stitch_scan_chains $block $config(scan_chains) $tech(buffer) $out_dir/scan_chains.txt
+set scan_window [expr {[info exists config(scan_window)] ? $config(scan_window) : 0}]
+stitch_scan_chains $block $config(scan_chains) $tech(buffer) $out_dir/scan_chains.txt $scan_window
 
 # every endpoint constrained once the chains are in
 sta::redirect_string_begin
@@ -72,7 +73,7 @@ repair_timing -setup -setup_margin 0
 write_db $out_dir/4_2_repaired.odb
 
 # legal placement, blocks too: inside the core, on the manufacturing grid and clear of each other
-detailed_placement
+detailed_placement {*}$config(legalize_args)
 optimize_mirroring
 check_placement -verbose
 set grid [[$block getTech] getManufacturingGrid]
@@ -103,6 +104,7 @@ report_cells $block $tech(slvt_cap_pct)
 report_design_area
 report_checks -path_delay max -corner ss -format full_clock_expanded -digits 1
 report_worst_slack -max -digits 1
-report_tns -max -digits 1
+# the figure without report_tns, which once stopped the stage here reading a flag it was not given
+puts [format "tns max %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,7 +1,12 @@
 # scan chains stitched by cell location: chain j runs from scan_in[j] to scan_out[j] through one
 # vertical strip of the block, up its west half and down its east half, so both ends lie at the south;
 # the list file gives each chain's ports, length and inversions (every SDFH QN inverts)
-proc stitch_scan_chains {block chains buffer list_file} {
+#
+# With a window of n flops, each run of n flops along a chain is ordered by the number of clock gates
+# ahead of each flop, most first, keeping the location order within a class. The tree clocks gated
+# registers later than free ones, so inside a window the chain steps only from a later to an
+# earlier clock, which needs no hold delay; only the step into the next window does.
+proc stitch_scan_chains {block chains buffer list_file {window 0}} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
 
   # scan flops; a synchronizer's second stage always follows its first
@@ -21,7 +26,7 @@ proc stitch_scan_chains {block chains buffer list_file} {
       lappend members [dict get $names "$path/q$bit\$_DFF_P_"]
     }
     lassign [$inst getLocation] x y
-    lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members]
+    lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members [clock_gate_depth $inst]]
   }
   set total [dict size $names]
   if {$total < $chains} { error "only $total scan flops for $chains chains" }
@@ -48,6 +53,13 @@ proc stitch_scan_chains {block chains buffer list_file} {
     set half [expr {[llength $strip] / 2}]
     set order [concat [lsort -real -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
       [lsort -real -decreasing -index 1 [lrange $strip $half end]]]
+    if {$window > 0} {
+      set windows {}
+      for {set start 0} {$start < [llength $order]} {incr start $window} {
+        lappend windows {*}[lsort -integer -decreasing -index 3 [lrange $order $start [expr {$start + $window - 1}]]]
+      }
+      set order $windows
+    }
     set insts {}
     foreach item $order {
       lappend insts {*}[lindex $item 2]
@@ -113,4 +125,27 @@ proc stitch_scan_chains {block chains buffer list_file} {
   puts "scan: $chains chains, $total flops, lengths $lengths"
   if {$longest > 1.1 * $shortest} { error "scan chains differ by more than 10% ($shortest to $longest)" }
   return $lengths
+}
+
+# clock gates between a flop's clock pin and the clock port, through buffers and inverters
+proc clock_gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $depth
 }
