@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
-.PHONY: all tech synth floorplan place signoff own-checks scan-shift reset-x flat-timing \
+.PHONY: all tech synth floorplan place signoff own-checks scan-shift reset-x flat-timing pins-freeze \
 	synth-slice floorplan-slice place-slice abstract-slice \
 	synth-top floorplan-top place-top \
 	early early-slice early-top check-floorplan flow-check clean
@@ -47,13 +47,13 @@ $(SLICE)/synth.v: $(TECH_DIR)/asap7.tcl flow/synth.tcl flow/synth.abc designs/fg
 $(SLICE)/1_scan.odb: $(SLICE)/synth.v flow/scan.tcl flow/views.tcl flow/cells.tcl
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/scan.tcl > $(SLICE)/1_scan.log 2>&1 || (tail -20 $(SLICE)/1_scan.log; false)
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_scan.odb flow/floorplan_slice.tcl flow/pins_fgp_slice.tcl flow/fgp_slice.cfg flow/goldeye_fgp.cfg
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_scan.odb flow/floorplan_slice.tcl flow/pins_fgp_slice.tcl flow/fgp_slice_pins.tcl flow/fgp_slice.cfg flow/goldeye_fgp.cfg
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/floorplan_slice.tcl > $(SLICE)/2_floorplan.log 2>&1 || (tail -20 $(SLICE)/2_floorplan.log; false)
 
 $(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb flow/pdn_slice.tcl
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/pdn_slice.tcl > $(SLICE)/3_pdn.log 2>&1 || (tail -20 $(SLICE)/3_pdn.log; false)
 
-$(SLICE)/4_placed.odb: $(SLICE)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/fgp_slice.cfg constraints/fgp_slice.func.sdc
+$(SLICE)/4_placed.odb: $(SLICE)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/pins_fgp_slice.tcl flow/fgp_slice_pins.tcl flow/fgp_slice.cfg constraints/fgp_slice.func.sdc
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) $(OPENROAD) flow/place.tcl > $(SLICE)/4_place.log 2>&1 || (tail -20 $(SLICE)/4_place.log; false)
 
 # abstract and timing views of the placed slice for the top, one corner a session
@@ -61,6 +61,10 @@ $(SLICE)/fgp_slice.lef: $(SLICE)/4_placed.odb flow/abstract.tcl flow/abstract_st
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=ss $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_ss.log 2>&1 || (tail -20 $(SLICE)/5_abstract_ss.log; false)
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=tt $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_tt.log 2>&1 || (tail -20 $(SLICE)/5_abstract_tt.log; false)
 	DESIGN=fgp_slice OUT_DIR=$(SLICE) CORNER=ff $(OPENROAD) flow/abstract.tcl > $(SLICE)/5_abstract_ff.log 2>&1 || (tail -20 $(SLICE)/5_abstract_ff.log; false)
+
+# the slice's pin positions, from the routed slice, for the slice's later builds (flow/pins_freeze.tcl)
+pins-freeze: $(TECH_DIR)/asap7.tcl
+	DATABASE=$(SLICE)/final.odb $(OPENROAD) flow/pins_freeze.tcl
 
 # top, with the slice as a hardened block
 $(TOP)/synth.v: $(TECH_DIR)/asap7.tcl flow/synth.tcl flow/synth.abc designs/goldeye_fgp.json $(call rtl_files,goldeye_fgp)
