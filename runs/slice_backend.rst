@@ -241,6 +241,41 @@ The routed slice's views are ``fgp_slice.lef`` (written at SS) and ``fgp_slice_s
 The hold buffers raised the utilization to 53.7%, just under the floorplan's 54% target. The
 SRAM macros have no layout in the kit and stay black boxes in the GDS.
 
+Third pass: a pin strip for the top
+-----------------------------------
+
+The top's global route did not converge because every slice pin lay in a global-route cell that
+the abstract's obstruction closed (``top_backend.rst``). route-slice-3 (flow of bc027e2, with the
+fitted RC table of 4a9198f, on a new machine and so from synthesis) keeps a 2.7 um strip along the
+south edge: the core starts at its top and the outline is unchanged (85.644 x 220.86 um), each M5
+pin ran from the edge to the core, routing blockages on M1 to M4 and M6 fill the strip up to
+2.16 um, and ``flow/abstract_strip.tcl`` starts the abstract's obstructions at 2.16 um
+(``abstract: 12 obstructions start at y = 2.160 um, above the pin strip``). It placed at +70.2 ps,
+was +17.6 ps at SS and +11.5 ps at FF on extraction, had no router marker after 71 minutes of
+detailed route at 8 threads, and needed no ECO.
+
+Its ``signoff run`` (signoff-slice-3, 12 minutes) failed routing, LVS and DRC at the pins:
+
+::
+
+   FAIL  routing      5 of 6 items passed, 580 s
+           fail shorts: 31 shorts: VSS to fg_in_data[12] on M5 at 41.434 2.694 um, VSS to fg_in_data[10] on M5 at 45.754 2.694 um, ...
+   FAIL  lvs          6 of 7 items passed, 139 s
+           fail shorts: 1 shorts: VSS to bc_addr[4] to bc_data[112] to bc_data[118]
+   FAIL  drc          3 of 4 items passed, 685 s
+           fail rule/M5.AUX.3: 22 of 'M5 may not bend' at (21.96, 2.68) in fgp_slice, ...
+
+The VSS stripes on M5 start at 2.677 um, on the core's lowest rail, and a pin under a stripe that
+ran up to 2.7 um overlapped its foot; the router, which reported no marker, saw pin and stripe as
+touching shapes. Every other check passed: setup +7.9 ps at SS and hold +11.5 ps at FF in both
+modes, IR drop 0.17%, 34.0 mW, 54.1% utilization (the strip takes the core's lowest rows).
+
+The pins now end at 2.52 um, 0.157 um below the stripes (b8e7c56). Their positions are kept:
+``make pins-freeze`` wrote them from route-slice-3 to ``flow/fgp_slice_pins.tcl``, and the pin
+script places them there, since the top's floorplan, abstract and routes are built on them and a
+rebuilt slice would otherwise assign them again after its own placement. route-slice-4 is the
+slice rebuilt from route-slice-3's scan netlist with that change.
+
 Not checked
 -----------
 

@@ -395,3 +395,69 @@ cannot clear it, which is why grt-top-3 and grt-top-4 did not converge. The next
 strip along each slice's south edge, free of the slice's own M2 to M6 wiring and left open in its
 abstract, so that the top reaches the pins from open cells; the west column's overflow (near the
 SRAM pins) is the second to look at.
+
+Fifth pass: pin strip, SRAM corridor, chains ordered by clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes went into the fifth pass (flow of 04f7cc1 and b8e7c56, on a new machine, so the
+whole flow ran again from the technology set-up; the flow now estimates with the fitted RC table
+of 4a9198f):
+
+- The slice keeps a 2.7 um strip along its south edge for its pins (route-slice-3,
+  ``slice_backend.rst``). Its core starts at the strip's top, routing blockages keep its other
+  wiring out of the strip, and its abstract's obstructions start at 2.16 um, so the top reaches
+  each pin through open global-route cells.
+- The west column's SRAM stack starts 30 um up. A first global route of the placed top without
+  extra iterations (22 seconds after pin access) put 9,872 of its 33,420 overflow in the column,
+  in cells over the eastern SRAMs whose horizontal capacity was 3 to 6 (only M6 is free there),
+  where the column's wires run east to the band:
+
+  ::
+
+     violation type: Horizontal congestion
+     	srcs: net:cdef_data[25] net:fin_data[34] net:u_tplgen/plane_rdata\[103\] ...
+     	comment: capacity:3 usage:8 overflow:5
+     	bbox = (75.2400, 41.0400) - (75.8100, 41.6100) on Layer -
+
+- The top's chains are stitched in runs of 64 flops ordered gated flops first (``flow/stitch.tcl``),
+  so that inside a run the chain steps from a later clock to an earlier one.
+
+The same first-pass route on the pin strip's placement (place-top-5) still read 30,937 of
+overflow, 21,874 of it inside the slices' outlines, mostly the 128 bits of the broadcast bus whose
+nets join three slices' pins along their south edges, routed first along the pins' row. Unlike
+grt-top-3 and grt-top-4, the flow's route (grt-top-5) cleared it:
+
+::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 9/50
+   M4             1513199        290686           19.21%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:03:28
+
+Figures of the pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - fourth pass (place-top-4, cts-top-5, grt-top-4)
+     - fifth pass (place-top-5, cts-top-6, grt-top-5)
+   * - setup at SS, placement (ideal clocks)
+     - -4.5 ps
+     - -1.9 ps
+   * - setup at SS after the tree's repairs
+     - -0.1 ps
+     - -65.2 ps
+   * - hold buffers, tree sessions at SS and FF
+     - 7,820 and 10,659
+     - 4,767 and 4,249
+   * - hold after the tree's sessions, SS and FF alone
+     - -0.7 ps and +6.0 ps
+     - +3.9 ps and +6.5 ps
+   * - global-route overflow
+     - not cleared after 26 extra iterations
+     - 0 after 9
+   * - setup at SS on the global route, before and after repair
+     - \-
+     - -214.7 ps, +10.7 ps
