@@ -182,6 +182,51 @@ Commits name the RTL and flow that the run used.
      - not cleared after 26 extra iterations; 64,137 in the first pass, 37,577 of it inside the slices
      - \-
      - as cts-top-5
+   * - route-slice-3
+     - fgp_slice
+     - detailed route, extracted, GDS, sign-off
+     - +7.9
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 4,129 um2 cells, 54.1%; SIGNOFF FAIL (signoff-slice-3): 31 pin-to-VSS shorts
+   * - route-slice-4
+     - fgp_slice
+     - detailed route, extracted, GDS, sign-off
+     - +22.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,106 um2 cells, 54.1%; SIGNOFF PASS (signoff-slice-4)
+   * - place-top-5
+     - goldeye_fgp
+     - placement
+     - -1.9
+     - -1.9
+     - -12.0
+     - \-
+     - \-
+     - pin strip, SRAM corridor, chains ordered by clock gate
+   * - cts-top-6
+     - goldeye_fgp
+     - clock tree, hold at SS and FF alone
+     - -65.2
+     - -876.6
+     - +6.5
+     - \-
+     - \-
+     - 9,016 hold buffers; hold at SS +3.9 ps
+   * - grt-top-5
+     - goldeye_fgp
+     - global route, repairs, hold at SS and FF alone
+     - +10.7
+     - 0
+     - +3.0
+     - 0 after 9 extra iterations
+     - \-
+     - 77,487 cells before the hold sessions, 1,182 hold buffers in them; hold at SS +10.2 ps
    * - bench-1
      - goldeye_fgp
      - bench
@@ -225,6 +270,15 @@ rebuilt on the frozen RTL of 5f84348, placed with the flow of bebba33 and given 
 of 11ef8b0 (``top_backend.rst``). bench-3 is
 the function run of CI on a87d923. place-top-4 and cts-top-5 repeat place-top-3 and cts-top-4 with
 the target density of db85e72.
+
+route-slice-3 is the slice with the pin strip (flow of bc027e2, estimates from the fitted RC table
+of 4a9198f), rebuilt from synthesis on a new machine; its sign-off found 31 shorts where pins
+touched the M5 VSS stripes' feet. route-slice-4 is the same scan netlist with the pins ended below
+the stripes at frozen positions (b8e7c56), and signoff-slice-4 its whole ``signoff run --record``
+(13 minutes, SIGNOFF PASS; its 12 figures are in ``signoff.csv``). Its detailed route took 37
+minutes at 8 threads. place-top-5, cts-top-6 and grt-top-5 are the top on the flow of b8e7c56
+with route-slice-3's views (``top_backend.rst``, fifth pass); the two slices' pins and
+outlines are the same.
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are
