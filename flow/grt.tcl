@@ -14,6 +14,10 @@ set signal_max [dict get $layers signal_max]
 set_routing_layers -signal $signal_min-$signal_max \
   -clock [dict get $layers clock_min]-[dict get $layers clock_max]
 set_global_routing_layer_adjustment $signal_min-$signal_max 0.25
+# a level may hold back more of its lower layers for the detailed router's pin access
+foreach {layer adjustment} [expr {[info exists config(grt_adjustments)] ? $config(grt_adjustments) : {}}] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # the clock nets are known to the router only through the constraints
 read_stage_constraints $design
