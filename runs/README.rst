@@ -302,18 +302,22 @@ Project checks
      - place-slice-3 and place-top-2
      - pass at both levels; the damaged copy fails with two findings
    * - scan shift simulation (``scripts/scan_shift.tcl``)
-     - placed top netlist of place-top-3 with the routed slice of route-slice-1
+     - placed top netlist of place-top-5 (chains ordered by clock gate) with route-slice-4's
+       netlist; route-slice-4 alone
      - pass: 36 chains, the top's 4 of 3,030 and 3,031 flops and each slice's 8 of 551 and 552,
-       64 bits through each (Icarus, 10 minutes); the routed top has not run
+       64 bits through each (Icarus, about 20 minutes); the slice's 8 chains alone pass; the
+       routed top has not run
    * - stage margins (``scripts/stage_margins.tcl``)
-     - route-slice-2
-     - pass: cts 18.6 less 20.0 ps and grt 11.1 less 10.0 ps, both below the routed +10.7 ps; the
+     - route-slice-4
+     - pass: cts 17.0 less 20.0 ps and grt 9.7 less 10.0 ps, both below the routed +22.2 ps; the
        top has no routed database
    * - RC correlation (``scripts/rc_check.tcl``)
-     - route-slice-2 with the table fitted on route-slice-1
-     - fail: every layer meets 5% (worst M4 capacitance -3.3%), but 10 of the 200 worst endpoints
-       lie more than 20 ps from extraction (largest 35.3 ps, mean 7.4 ps); on route-slice-1, where
-       the table was fitted, 42 of 200; the top has no routed database
+     - route-slice-4, the first slice whose flow estimated with the table (fitted on route-slice-1)
+     - fail: every layer meets 5%, but 12 of the 200 worst endpoints lie more than 20 ps from
+       extraction (largest 30.4 ps, mean 8.9 ps, the estimate pessimistic; worst slack 9.7 ps
+       estimated, 22.2 ps extracted); on route-slice-3, 17 of 200 (largest 39.4 ps); on
+       route-slice-2, before the flow used the table, 10 of 200 (35.3 ps); the top has no routed
+       database
    * - flat timing (``scripts/flat_timing.tcl``)
      - placed slice without parasitics
      - runs, but is not a sign-off figure; no routed data exists yet

@@ -461,3 +461,41 @@ Figures of the pass:
    * - setup at SS on the global route, before and after repair
      - \-
      - -214.7 ps, +10.7 ps
+
+Detailed route of the fifth pass, and the layers held back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first detailed route of the top (route-top-1, on grt-top-5, 7 threads, beside the slice's
+own route and a CI run) ended its first pass after 47.5 minutes with 30,434 markers, more than
+half of them on M2:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 30434.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    617      0    491      0    103      0     24      0
+   EOL                  0   1420      0    321      0    268      0     30      0      3      0      1
+   Metal Spacing       26    785      0   1954      0    845      0    229      0     32      0      4
+   Recheck             15   3277      0   2195      0   1008      0    267      0     84      0     11
+   Short                0   3092    158    971     35    839     73    447     30    241      8     10
+   eolKeepOut           0   7701      0   1158      0   1377      0    156      0    125      0      3
+
+The slice's first pass leaves about as many for its size (8,436 for a third of the cells) and
+converges in four more, but the top's second pass ran at about 10% in ten minutes, which put the
+whole route past this session, and it was stopped at 20% (25,264 markers). The global route had
+used M5 to M7 for under 16% of their capacity, and M2 for 26%. The top now holds back M2 (0.5),
+M3 (0.4) and M4 (0.3) more than the upper layers (0.2) in its global route (``grt_adjustments``
+in ``flow/goldeye_fgp.cfg``). On the same tree (grt-top-6) the route needed 31 extra iterations
+(13.6 minutes) and cleared; demand moved up:
+
+::
+
+   M2             1069856        315289           29.47%             0 /  0 /  0
+   M3             1489246        379245           25.47%             0 /  0 /  0
+   M4             1362501        332758           24.42%             0 /  0 /  0
+   M5             1444624        227004           15.71%             0 /  0 /  0
+   M6             1183288        226304           19.13%             0 /  0 /  0
+   M7             1242396         67311            5.42%             0 /  0 /  0
+
+against 420,181, 448,060, 290,686, 177,774, 165,114 and 42,347 on grt-top-5. Setup at SS read
+-122.2 ps on the route and +10.5 ps after repair; grt-top-6 used route-slice-4's views.

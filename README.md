@@ -9,11 +9,11 @@ super-resolution lane and one film-grain lane at one sample a cycle. The block h
 <img src="runs/goldeye_fgp_4_placed.png" width="480" alt="placed top level: the top's cells in the west column beside its six SRAMs and in the south band, the slices' row above the band, the keep-out in the band under the third slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
-signoff-slice-2 on its second routed layout). The top, `goldeye_fgp`, has been rebuilt on the
-frozen RTL with its cells kept off the slices' row, and has its clock tree (place-top-4 above,
-cts-top-5); its global route does not yet clear its overflow, and it has not reached GDS or a
-sign-off run. `runs/README.rst` holds the runs and `signoff/pending` what is known
-to fail.
+signoff-slice-4, on the slice rebuilt with a pin strip along its south edge). The top,
+`goldeye_fgp`, now clears its global route (grt-top-5) with the pin strip, a corridor under its
+SRAM stack and scan chains ordered by clock gate; its detailed route had not finished when this
+state was recorded, so it has no GDS or sign-off run yet. `runs/README.rst` holds the runs and
+`signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in
@@ -26,46 +26,48 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +10.7 ps (signed off); top -4.5 ps at placement, -0.1 ps after the tree, on estimates | signoff-slice-2, 11ef8b0; place-top-4, cts-top-5, db85e72 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +10.4 ps in both modes; top +6.0 ps at FF and -0.7 ps at SS after the tree, on estimates, with 18,479 hold buffers | signoff-slice-2; cts-top-5 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top +10.7 ps on the global route's estimate after repair | signoff-slice-4, b8e7c56; grt-top-5, b8e7c56 |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top +3.0 ps at FF and +10.2 ps at SS on the global route's estimate, with 10,198 hold buffers | signoff-slice-4; grt-top-5 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
-| cells, slice | estimate 20,000 | 21,399 at synthesis, 29,929 placed with the tree, hold and fill-free repairs | signoff-slice-2 |
-| cells, top's own logic | estimate 18,000 | 58,358 at synthesis, 58,893 placed, 81,030 after the tree and hold repair | place-top-3, cts-top-5 |
-| SLVT share | <= 25% a level | slice 0.7%, top 0.03% at placement | signoff-slice-2, place-top-3 |
-| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through all 36 chains (placed top, routed slice) | place-top-3 |
-| slice utilization | 54% | 53.7% routed (85.644 x 220.86 um) | signoff-slice-2 |
+| cells, slice | estimate 20,000 | 21,399 at synthesis | signoff-slice-4 |
+| cells, top's own logic | estimate 18,000 | 58,358 at synthesis, 77,487 after the tree, its hold sessions and the global route's repairs, 78,669 with the global route's hold buffers | place-top-3, grt-top-5 |
+| SLVT share | <= 25% a level | slice 0.7% (signoff-slice-2), top 1.5% after global route | signoff-slice-2, grt-top-5 |
+| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through the 8 chains of the routed slice (route-slice-4), and through all 36 on the placed top of place-top-3 | route-slice-4, place-top-5 |
+| slice utilization | 54% | 54.1% routed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | signoff-slice-4 |
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); its move to the power map's hottest place waits for the first routed top | place-top-3 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.16%; top not run | signoff-slice-2 |
-| DRC, LVS | clean | slice clean; top not run | signoff-slice-2 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top not run | signoff-slice-4 |
+| DRC, LVS | clean | slice clean; top not run | signoff-slice-4 |
 | mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | mutants run on 81ee654, CI function run on a87d923 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
-| power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure) | signoff-slice-2 |
-| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | fitted on route-slice-1 and judged on route-slice-2: every layer within 5% (worst M4 C -3.3%), 10 of 200 endpoints beyond 20 ps (largest 35.3 ps); not yet used by the flow | rc-check on route-slice-2 |
-| stage margins | no stage over the routed slack | slice passes (cts -1.4 ps, grt +1.1 ps against +10.7 ps routed) | route-slice-2 |
+| power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure) | signoff-slice-4 |
+| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic); top not routed | rc-check on route-slice-4 |
+| stage margins | no stage over the routed slack | slice passes (cts -3.0 ps, grt -0.3 ps less their margins, against +22.2 ps routed) | route-slice-4 |
 
 ## What is open
 
-- The top's back end on the frozen RTL: its global route overflows inside the slices' outlines,
-  because each slice pin is an 84 nm M5 shape on an edge that the slice abstract obstructs from
-  y = 0, and extra iterations cannot clear that; a pin strip left open along each slice's south
-  edge is the next step. Detailed route, GDS, the full `signoff run` in
-  both modes, flat timing across the hierarchy, scan shift and IR drop on the routed top, the
-  power map and the keep-out's move are open (`runs/top_backend.rst`).
-- The top's tree needs about 18,500 hold buffers, mostly on scan paths between gated and free
-  branches that part by 100 to 175 ps at SS.
-- The RC table is fitted on the slice but the flow still estimates with the platform's table,
-  and `make rc-check` fails on the slice's slack bar (10 of the 200 worst endpoints beyond 20 ps
-  on route-slice-2, a per-net offset of the global-route estimate).
+- The top's detailed route (on grt-top-5, flow of b8e7c56) left 30,434 markers after its first
+  pass, much as the slice's did (8,436 for a third of the cells), and had not converged when this
+  state was recorded. GDS, the full `signoff run` in both modes, flat timing across the
+  hierarchy, scan shift and IR drop on the routed top, the power map and the keep-out's move are
+  open (`runs/top_backend.rst`).
+- The top's tree and global route took 10,198 hold buffers (18,479 after the tree alone in the
+  fourth pass); the chains are now ordered by clock gate in runs of 64 flops.
+- `make rc-check` fails on the slice's slack bar (12 of the 200 worst endpoints beyond 20 ps on
+  route-slice-4, largest 30.4 ps, the global-route estimate pessimistic; every layer within 5%).
+  The estimate's capacitance in timing is about 18% above extraction, mostly 0.13 fF on each of
+  the 22,000 nets that stay inside one global-route cell.
+- The slice's hold at FF is +5.3 ps, just above the 5 ps it keeps for the top.
 - Two always-odd window position bits of the slice (`luma_cur_pos[0]`, `luma_up_pos[0]`) are
   tied off by synthesis and listed under `[[retimed]]` in the slice's sign-off configuration;
   removing them from the RTL would need a change after the freeze.
 - The top's own logic is about three times its estimate (58,358 cells against 18,000).
-- One top mutant survives (bit 5 of the ninth Cb slope held at 0), and one slice mutant is
-  argued to be equivalent without a finished proof. Both bars are met.
+- One top mutant survives (bit 5 of the ninth Cb slope held at 0), and one slice mutant
+  (`u_fetch.chroma_up_pass` held at 0) is argued to be equivalent without a finished proof. Both
+  bars are met.
 
 ## Layout of the repository
 
