@@ -276,6 +276,21 @@ script places them there, since the top's floorplan, abstract and routes are bui
 rebuilt slice would otherwise assign them again after its own placement. route-slice-4 is the
 slice rebuilt from route-slice-3's scan netlist with that change.
 
+route-slice-4 (flow of b8e7c56, from route-slice-3's scan netlist) placed at +57.1 ps, was
++9.7 ps at SS after the global route's repairs and +22.2 ps on extraction, with hold +10.5 ps at
+FF by the flow's estimate. Detailed route converged in 37 minutes at 8 threads (8,436, 1,244, 968,
+18 and 0 markers), and no ECO was needed. Its whole ``signoff run --record`` (signoff-slice-4)
+passed:
+
+::
+
+   figures: synth_cells=21399 die_area_um2=18915 core_area_um2=18123 cell_area_um2=4106.1 wire_length_um=1.696e+05 power_mw=34.004 period_ns=1 setup_slack_ns=0.022186 hold_slack_ns=0.005272 timed_endpoints=18422 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS fgp_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Sign-off reads hold at FF as +5.3 ps, 5 ps below the flow's estimate and just above the 5 ps that
+the slice keeps for the top. The pins of route-slice-4 lie where route-slice-3's did, so the top's
+fifth pass, built on route-slice-3's abstract, continues on route-slice-4's views.
+
 Not checked
 -----------
 
