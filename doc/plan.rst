@@ -405,7 +405,10 @@ The modes are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``shift`` (both 
 test enable opens the register clock gates, so all registers shift on ``clk_core``. The SRAM
 clocks stay off in scan mode.
 
-There are eight chains a slice and four at the top, 36 in all, stitched in placement order. Chains
+There are eight chains a slice and four at the top, 36 in all, stitched in placement order. At the
+top, each run of 64 flops along a chain is ordered gated flops first, because the tree clocks the
+gated branches later than the free registers, and a step from a free to a gated flop needs hold
+delay. Chains
 0 to 3 belong to the top, and chain ``4 + 8k + j`` is chain ``j`` of slice ``k``, which reaches the
 top ports directly. At each level the longest chain holds at most 10% more flops than the shortest.
 
@@ -526,6 +529,13 @@ grain datapaths. The port logic fills the 40 um below the SRAMs. All 308 slice p
 south edge on M5, where the top's band reaches them, and at two tracks apart they take less than
 30 um of the 80 um edge. Slice routing and supply use M1 to M6.
 
+The slice keeps a pin strip along its south edge: its core starts 2.7 um up, each pin runs from
+the edge to 2.52 um (below the feet of the M5 supply stripes), routing blockages keep the slice's
+other layers out of the strip up to 2.16 um, and the abstract's obstructions start there. The top
+reaches each pin through open global-route cells; with the abstract obstructed from the edge, the
+top's global route could not clear. The pin positions are frozen in ``flow/fgp_slice_pins.tcl``
+once the top is built on them.
+
 Top
 ~~~
 
@@ -555,7 +565,9 @@ a south band 70 um high.
 
 The west column, about 90 um wide, holds the stream port registers along the west edge,
 ``fgp_dist`` and ``fgp_merge`` for ``up_``, the generator with its six SRAMs in facing pairs, and
-``fgp_regs`` and ``fgp_wmsync`` at its north end under the AXI4-Lite and watermark pins. Its
+``fgp_regs`` and ``fgp_wmsync`` at its north end under the AXI4-Lite and watermark pins. The SRAM
+stack starts 30 um above the south edge, so that the column's wires to the band pass under it
+(over an SRAM only M6 runs horizontally). Its
 25,300 um² carry 7,725 um² of SRAM (five 256x128 and one 256x64) and the top logic outside the
 band. The top logic is estimated at 18,000 cells, about 3,040 um² routed.
 
