@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
-.PHONY: all tech synth floorplan place signoff own-checks scan-shift reset-x flat-timing pins-freeze \
+.PHONY: all tech synth floorplan place signoff own-checks scan-shift reset-x flat-timing pins-freeze power-map \
 	synth-slice floorplan-slice place-slice abstract-slice \
 	synth-top floorplan-top place-top \
 	early early-slice early-top check-floorplan flow-check clean
@@ -145,7 +145,7 @@ ci-flow: flow-check
 # the project's own sign-off scripts; STAGE picks the netlists (final after routing, 4_placed before)
 STAGE ?= final
 
-own-checks: scan-shift reset-x flat-timing
+own-checks: scan-shift reset-x flat-timing power-map
 
 scan-shift: $(TECH_DIR)/asap7.tcl
 	LEVEL=fgp_slice STAGE=$(STAGE) tclsh scripts/scan_shift.tcl
@@ -172,6 +172,15 @@ flat-timing: $(TECH_DIR)/asap7.tcl
 	LEVEL=goldeye_fgp CORNER=ss STAGE=$(if $(filter final,$(STAGE)),routed,placed) DAMAGE=tests/cases/flat_timing_bad/damage.tcl \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(TOP)/flat_timing_bad.log 2>&1; \
 	  grep -q "^flat timing: [1-9] of" $(TOP)/flat_timing_bad.log || (tail -5 $(TOP)/flat_timing_bad.log; echo "the skewed slice clock passed"; false)
+
+# power map of the routed top in 20 um bins from sign-off's per-instance power; the damaged
+# report must stop the script first
+power-map: $(TECH_DIR)/asap7.tcl
+	DATABASE=$(SLICE_ROUTE)/final.odb POWER=tests/cases/power_map_bad/instances.tsv OUT=$(BUILD)/power_map_bad.csv \
+	  $(OPENROAD) scripts/power_map.tcl > $(BUILD)/power_map_bad.log 2>&1; \
+	  grep -q "^power map: unparsed line" $(BUILD)/power_map_bad.log || (tail -5 $(BUILD)/power_map_bad.log; echo "the damaged power report passed"; false)
+	DATABASE=$(TOP_ROUTE)/final.odb POWER=$(TOP_SIGNOFF_OUT)/power/instances.tsv OUT=$(TOP_ROUTE)/power_map.csv \
+	  $(OPENROAD) scripts/power_map.tcl
 
 # every level from a clean checkout to GDS, sign-off at both levels and the project's own checks;
 # hours, outside CI. A failure stops it, and the pending list names what is known to fail.
