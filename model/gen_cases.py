@@ -535,6 +535,10 @@ def top_cases():
     @case
     def workload(stimulus):
         grain = full_point_params(stimulus, ar_coeff_lag=3, overlap_flag=1, clip_to_restricted_range=0)
+        # The last Cb point's scaling makes the ninth Cb slope 10,924, whose bit 5 is set, so that
+        # scaling-function entries 221, 227, 233 and 239 move when that bit is lost (a mutant that
+        # held param_bits[1187] at 0 survived every run before).
+        grain.point_cb_scaling[9] = 42
         while not offsets_at_limits(grain.grain_seed, 512, 128):
             grain.grain_seed = stimulus.below(1 << 16)
         frame = make_frame(stimulus, 0, 0, 512, 128, 16, grain, sweep=True)
