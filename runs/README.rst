@@ -227,6 +227,33 @@ Commits name the RTL and flow that the run used.
      - 0 after 9 extra iterations
      - \-
      - 77,487 cells before the hold sessions, 1,182 hold buffers in them; hold at SS +10.2 ps
+   * - route-top-1
+     - goldeye_fgp
+     - detailed route, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 30,434 after the first pass, 25,264 at 20% of the second
+     - on grt-top-5, 7 threads
+   * - grt-top-6
+     - goldeye_fgp
+     - global route with M2 to M4 held back, repairs, hold at SS and FF alone
+     - +10.5
+     - 0
+     - -37.6
+     - 0 after 31 extra iterations
+     - \-
+     - 77,516 cells before the hold sessions; hold at SS -16.0 ps; route-slice-4's views
+   * - route-top-2
+     - goldeye_fgp
+     - detailed route, not finished when recorded
+     - \-
+     - \-
+     - \-
+     - 0
+     - 23,807, 3,082 and 1,562 after the first three passes
+     - on grt-top-6, 14 threads
    * - bench-1
      - goldeye_fgp
      - bench
@@ -279,6 +306,12 @@ the stripes at frozen positions (b8e7c56), and signoff-slice-4 its whole ``signo
 minutes at 8 threads. place-top-5, cts-top-6 and grt-top-5 are the top on the flow of b8e7c56
 with route-slice-3's views (``top_backend.rst``, fifth pass); the two slices' pins and
 outlines are the same.
+
+Mutants at the top: ``signoff run signoff/goldeye_fgp.toml --only mutants`` on the RTL of
+5f84348 with the earlier cases left one survivor, bit 5 of the ninth Cb slope in
+``u_slice2``'s parameter register held at 0 (29 of 30 and 20 of 20). With the workload case's last
+Cb point scaled to 42 (8a99242), which sets that bit and moves four scaling-function entries, the
+same check caught 30 of 30 and 20 of 20 (17.8 minutes at 4 jobs beside a detailed route).
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are

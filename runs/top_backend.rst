@@ -499,3 +499,26 @@ in ``flow/goldeye_fgp.cfg``). On the same tree (grt-top-6) the route needed 31 e
 
 against 420,181, 448,060, 290,686, 177,774, 165,114 and 42,347 on grt-top-5. Setup at SS read
 -122.2 ps on the route and +10.5 ps after repair; grt-top-6 used route-slice-4's views.
+
+The second detailed route (route-top-2, on grt-top-6 after its hold sessions, 14 threads) converged
+steadily:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23807.
+   [INFO DRT-0267] cpu time = 04:52:15, elapsed time = 00:23:44, memory = 23234.06 (MB), peak = 27628.24 (MB)
+   [INFO DRT-0199]   Number of violations = 3082.
+   [INFO DRT-0267] cpu time = 07:15:31, elapsed time = 00:35:49, memory = 25429.48 (MB), peak = 30684.16 (MB)
+   [INFO DRT-0199]   Number of violations = 1562.
+   [INFO DRT-0267] cpu time = 04:13:26, elapsed time = 00:22:37, memory = 24867.30 (MB), peak = 30684.16 (MB)
+
+M2 still held over half of the first pass's markers (12,689 of 23,807, against 17,291 of 30,434
+in route-top-1). The run peaks at about 31 GB, so a second run of this size cannot share the
+machine.
+
+The hold sessions after grt-top-6 did not close: SS went from -75.0 to -16.0 ps (a shift step
+inside one gated branch of ``u_tplgen``, where a 66.6 ps leaf net sets the skew) and FF from -44.1
+to -37.6 ps (input port ``cdef_user[12]`` to ``u_dist/u_cdef_route/u_port/skid_data[92]``, which
+the FF session does not buffer because its setup slack at FF is under the 250 ps it keeps). The
+top's ECO stage leaves hold out (``hold_session``), so these need single-corner hold sessions
+in the ECO as well.

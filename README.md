@@ -10,9 +10,9 @@ super-resolution lane and one film-grain lane at one sample a cycle. The block h
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge). The top,
-`goldeye_fgp`, now clears its global route (grt-top-5) with the pin strip, a corridor under its
-SRAM stack and scan chains ordered by clock gate; its detailed route had not finished when this
-state was recorded, so it has no GDS or sign-off run yet. `runs/README.rst` holds the runs and
+`goldeye_fgp`, now clears its global route (grt-top-5, grt-top-6) with the pin strip, a corridor
+under its SRAM stack and scan chains ordered by clock gate; its detailed route had not finished
+when this state was recorded, so it has no GDS or sign-off run yet. `runs/README.rst` holds the runs and
 `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -26,8 +26,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top +10.7 ps on the global route's estimate after repair | signoff-slice-4, b8e7c56; grt-top-5, b8e7c56 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top +3.0 ps at FF and +10.2 ps at SS on the global route's estimate, with 10,198 hold buffers | signoff-slice-4; grt-top-5 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top +10.7 ps (grt-top-5) and +10.5 ps (grt-top-6) on the global route's estimate after repair | signoff-slice-4, b8e7c56; grt-top-5, b8e7c56; grt-top-6, 9294eef |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top +3.0 ps at FF and +10.2 ps at SS on the global route's estimate, with 10,198 hold buffers (grt-top-5); -37.6 ps at FF and -16.0 ps at SS on grt-top-6, the route being detailed | signoff-slice-4; grt-top-5, grt-top-6 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
@@ -41,7 +41,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); its move to the power map's hottest place waits for the first routed top | place-top-3 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top not run | signoff-slice-4 |
 | DRC, LVS | clean | slice clean; top not run | signoff-slice-4 |
-| mutants caught | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | mutants run on 81ee654, CI function run on a87d923 |
+| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top: mutants run on 8a99242; slice: signoff-slice-4 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure) | signoff-slice-4 |
 | RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic); top not routed | rc-check on route-slice-4 |
@@ -49,11 +49,14 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The top's detailed route (on grt-top-5, flow of b8e7c56) left 30,434 markers after its first
-  pass, much as the slice's did (8,436 for a third of the cells), and had not converged when this
-  state was recorded. GDS, the full `signoff run` in both modes, flat timing across the
-  hierarchy, scan shift and IR drop on the routed top, the power map and the keep-out's move are
-  open (`runs/top_backend.rst`).
+- The top's detailed route had not finished when this state was recorded. The first (on
+  grt-top-5) left 30,434 markers after its first pass and ran too slowly to finish; with M2 to M4
+  held back in the global route (grt-top-6) the second left 23,807, 3,082 and 1,562 after its
+  first three passes (route-top-2). GDS, the full `signoff run` in both modes, flat timing across
+  the hierarchy, scan shift and IR drop on the routed top, the power map and the keep-out's move
+  are open (`runs/top_backend.rst`).
+- The global route's hold sessions left -16.0 ps at SS and -37.6 ps at FF (an input port) on
+  grt-top-6, and the top's ECO stage does not repair hold yet.
 - The top's tree and global route took 10,198 hold buffers (18,479 after the tree alone in the
   fourth pass); the chains are now ordered by clock gate in runs of 64 flops.
 - `make rc-check` fails on the slice's slack bar (12 of the 200 worst endpoints beyond 20 ps on
@@ -65,9 +68,9 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   tied off by synthesis and listed under `[[retimed]]` in the slice's sign-off configuration;
   removing them from the RTL would need a change after the freeze.
 - The top's own logic is about three times its estimate (58,358 cells against 18,000).
-- One top mutant survives (bit 5 of the ninth Cb slope held at 0), and one slice mutant
-  (`u_fetch.chroma_up_pass` held at 0) is argued to be equivalent without a finished proof. Both
-  bars are met.
+- One slice mutant survives (`u_fetch.chroma_up_pass` held at 0 at the left edge) and is argued
+  to be equivalent without a finished proof. The top's last survivor (bit 5 of the ninth Cb slope
+  held at 0) is caught since the workload case sets that bit (8a99242).
 
 ## Layout of the repository
 
