@@ -252,7 +252,7 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - 0
-     - 23,807, 3,082 and 1,562 after the first three passes
+     - 23,807, 3,082, 1,562, 64, 7 and 7 after six passes; 7 left in the stubborn-tile passes
      - on grt-top-6, 14 threads
    * - bench-1
      - goldeye_fgp

@@ -51,8 +51,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 - The top's detailed route had not finished when this state was recorded. The first (on
   grt-top-5) left 30,434 markers after its first pass and ran too slowly to finish; with M2 to M4
-  held back in the global route (grt-top-6) the second left 23,807, 3,082 and 1,562 after its
-  first three passes (route-top-2). GDS, the full `signoff run` in both modes, flat timing across
+  held back in the global route (grt-top-6) the second came down to 23,807, 3,082, 1,562, 64
+  and 7 markers in its first five passes (route-top-2), and was still working on the last 7. GDS, the full `signoff run` in both modes, flat timing across
   the hierarchy, scan shift and IR drop on the routed top, the power map and the keep-out's move
   are open (`runs/top_backend.rst`).
 - The global route's hold sessions left -16.0 ps at SS and -37.6 ps at FF (an input port) on
