@@ -513,7 +513,7 @@ steadily:
    [INFO DRT-0267] cpu time = 04:13:26, elapsed time = 00:22:37, memory = 24867.30 (MB), peak = 30684.16 (MB)
 
 The fourth pass left 64 markers and the fifth and sixth 7 each; at the time of recording (about
-75 minutes in) the router was still working on those 7 in its stubborn-tile passes, so the run
+95 minutes in) the router was still working on those 7 in its stubborn-tile passes, so the run
 has no routed database, extraction or antenna check yet.
 
 M2 still held over half of the first pass's markers (12,689 of 23,807, against 17,291 of 30,434
