@@ -24,7 +24,7 @@ define route_stages
 $(2)/7_route.odb: $(2)/6_grt.odb flow/route.tcl
 	DESIGN=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) flow/route.tcl > $(2)/7_route.log 2>&1 || (tail -20 $(2)/7_route.log; false)
 
-$(2)/8_eco.odb: $(2)/7_route.odb flow/eco.tcl
+$(2)/8_eco.odb: $(2)/7_route.odb flow/eco.tcl flow/reroute.tcl
 	DESIGN=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) flow/eco.tcl > $(2)/8_eco.log 2>&1 || (tail -20 $(2)/8_eco.log; false)
 
 $(2)/final.gds: $(2)/8_eco.odb flow/finish.tcl flow/stream.py

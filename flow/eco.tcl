@@ -1,6 +1,7 @@
 source flow/views.tcl
 source flow/cells.tcl
 source flow/stage.tcl
+source flow/reroute.tcl
 
 read_db $out_dir/7_route.odb
 apply_dont_use
@@ -24,16 +25,28 @@ report_stage eco_before $setup_margin
 # hold keeps 8 ps inside the slice: the 5 ps that the top relies on, and 3 ps for the difference
 # between this extraction and sign-off's
 set hold_margin 8
+
+# A level whose control clock mixes corners when both are loaded (flow/hold.tcl) reads false hold
+# misses of up to 230 ps on the paths to and from that clock here. Each ECO route of the top
+# takes about as long as its first detailed route, so the stage still runs once with both
+# corners: those paths are left out of this session's hold repair only (they were repaired one
+# corner at a time after the tree and the global route, and flow/corner.tcl and sign-off judge
+# them on the result), and the rest keeps 5 ps for the difference to sign-off's extraction.
+# On grt-top-6, leaving them out gave -44.7 ps at FF and +9.4 ps at SS with both corners,
+# against -37.6 and -16.0 ps read one corner a session.
+if {$config(hold_session)} {
+  set hold_margin 5
+  set mixed [get_clocks $config(hold_mixed_clocks)]
+  set_false_path -hold -from $mixed
+  set_false_path -hold -to $mixed
+}
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
-
-# A level whose control clock mixes corners when both are loaded reads hold here falsely, so its
-# ECO repairs setup and router markers only, and hold is judged one corner at a time
-# (flow/corner.tcl).
-if {$config(hold_session)} {
-  set repair_timing [expr {$setup < $setup_margin}]
+foreach corner $corners {
+  set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
 }
+set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps; repair %s" $setup $hold [expr {$repair_timing ? "yes" : "no"}]]
 
 # nets at the detailed router's last markers
 set marked {}
@@ -51,154 +64,34 @@ puts "eco: [llength $marked] nets at router markers: $marked"
 if {!$repair_timing && ![llength $marked]} {
   puts "eco: nothing to repair"
   write_db $out_dir/8_eco.odb
+  file copy -force $out_dir/7_route.spef $out_dir/8_eco.spef
   exit
 }
 
-# pins and places of every net, to find the nets that the repair touches
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-set before [net_signatures $block]
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
+eco_snapshot $block
 
 if {$repair_timing} {
   global_route -start_incremental
-  if {!$config(hold_session)} {
-    unset_dont_use [get_lib_cells $tech(hold_cells)]
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-    apply_dont_use
-  }
+  unset_dont_use [get_lib_cells $tech(hold_cells)]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  apply_dont_use
   repair_timing -setup -setup_margin $setup_margin
+  if {$config(hold_session)} {
+    reset_path -hold -from $mixed
+    reset_path -hold -to $mixed
+  }
 
-  # only new and resized cells move; the rest are locked while they are legalized
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement {*}$config(legalize_args)
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  eco_legalize $block $config(legalize_args)
 }
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
-    dict set moved $name 1
-  }
+# The detailed router reads the routed database again and runs its passes over the whole layout:
+# on route-slice-4 with no change at all, its first pass took as long as the first pass of the
+# slice's own route and found 446 M1 and M2 spacing markers. The level's limit on the passes
+# applies here too.
+set route_args {}
+if {[info exists config(droute_end_iter)]} {
+  lappend route_args -droute_end_iter $config(droute_end_iter)
 }
-
-# touched nets and the nets at markers lose their wires and are routed again
-set after [net_signatures $block]
-set reroute $marked
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend reroute $name
-  }
-}
-
-# so do the nets of every cell within a micron of a new or moved one. Their old wires can block
-# the access points that the router needs on untouched pins, and it then stops with DRT-1231.
-set dbu [[$block getTech] getDbUnitsPerMicron]
-set reach [expr {$dbu}]
-set bucket [expr {5 * $dbu}]
-set grid [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend grid [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && ![dict exists $moved $name]} continue
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket}]
-  set row [expr {[$box yMin] / $bucket}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
-      if {![dict exists $grid $key]} continue
-      foreach other [dict get $grid $key] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
-            || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend reroute [$net getName]
-          }
-        }
-      }
-    }
-  }
-}
-
-set reroute [lsort -unique $reroute]
-foreach name $reroute {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "no net $name in the database" }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $reroute] nets to route again"
-if {$repair_timing} {
-  global_route -end_incremental
-}
-
-# The router can still stop with DRT-1231 on a pin of an untouched net whose old wires block its
-# last access point. Those nets lose their wires as well and the route is run again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/8_eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![llength $pins] || [incr attempts] > 3} {
-    error $message
-  }
-  foreach {-> pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { error "no instance for pin $pin" }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL"} { error "pin $pin is on no net" }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: [$net getName] loses its wires for $pin"
-  }
-}
-
-set markers 0
-if {[file exists $out_dir/8_eco_drc.rpt]} {
-  set channel [open $out_dir/8_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-puts "eco: $markers router markers"
+set markers [eco_reroute $block $marked $repair_timing $out_dir/8_eco_drc.rpt $route_args]
 if {$markers} {
   write_db $out_dir/8_eco_markers.odb
   error "the ECO route left $markers markers"

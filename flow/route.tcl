@@ -12,13 +12,18 @@ set signal_max [dict get $layers signal_max]
 set_routing_layers -signal $signal_min-$signal_max \
   -clock [dict get $layers clock_min]-[dict get $layers clock_max]
 
-# detailed route on the global route's guides
-detailed_route -output_drc $out_dir/7_route_drc.rpt -verbose 1
+# detailed route on the global route's guides; a level may end the router's passes early and
+# leave its last markers to the ECO stage
+set route_args {}
+if {[info exists config(droute_end_iter)]} {
+  lappend route_args -droute_end_iter $config(droute_end_iter)
+}
+detailed_route -output_drc $out_dir/7_route_drc.rpt -verbose 1 {*}$route_args
 
 # antennas by the technology's rules; diodes cost one more detailed route
 if {[check_antennas -report_file $out_dir/7_route_antennas.rpt]} {
   repair_antennas -iterations 3
-  detailed_route -output_drc $out_dir/7_route_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/7_route_drc.rpt -verbose 1 {*}$route_args
   if {[check_antennas -report_file $out_dir/7_route_antennas.rpt]} {
     error "antenna violations remain after repair"
   }

@@ -14,12 +14,15 @@ proc read_stage_constraints {design} {
   set_propagated_clock [all_clocks]
 }
 
-# setup at the slow corner, hold at both, and the stage's setup slack less its margin
+# setup at the slow corner, hold at the fast one, and the stage's setup slack less its margin; a
+# session with one corner loaded reports both on that corner
 proc report_stage {stage setup_margin} {
+  set setup_corner [expr {"ss" in $::corners ? "ss" : [lindex $::corners 0]}]
+  set hold_corner [expr {"ff" in $::corners ? "ff" : [lindex $::corners 0]}]
   puts "== $stage"
-  report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
-  report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
-  foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $setup_corner -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes $hold_corner -format full_clock_expanded -digits 1
+  foreach corner $::corners {
     set scene [sta::find_scene $corner]
     set setup [sta::worst_slack_scene $scene max]
     set hold [sta::worst_slack_scene $scene min]
@@ -27,7 +30,7 @@ proc report_stage {stage setup_margin} {
     puts [format "%s %s: setup wns %.1f ps  tns %.1f ps  hold wns %.1f ps" $stage $corner \
       [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
   }
-  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $setup_corner] max]]
   puts [format "%s: setup slack %.1f ps, less its margin of %.1f ps: %.1f ps" $stage $setup \
     $setup_margin [expr {$setup - $setup_margin}]]
   report_clock_skew -digits 1

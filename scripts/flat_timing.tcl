@@ -153,6 +153,36 @@ report_checks -path_delay min -format full_clock_expanded -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
 
+# top-to-slice skew: the core clock's late arrival at the registers of each slice against that at
+# the top's own registers, on propagated clocks (routed data only)
+if {$stage eq "routed" && [dict size $blocks]} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    set name [get_full_name $pin]
+    set group top
+    dict for {instance master} $blocks {
+      if {[string match $instance/* $name]} { set group $instance }
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { fail "no clock arrival at $name" }
+    dict lappend groups $group $arrival
+  }
+  if {![dict exists $groups top]} { fail "no top register on clk_core" }
+  set means [dict create]
+  foreach group [concat top [dict keys $blocks]] {
+    if {![dict exists $groups $group]} { fail "no register of $group on clk_core" }
+    set values [lsort -real [dict get $groups $group]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $group $mean
+    puts [format "info  clock arrival %-8s %5d registers: min %.1f mean %.1f max %.1f ps" $group \
+      [llength $values] [lindex $values 0] $mean [lindex $values end]]
+  }
+  dict for {instance master} $blocks {
+    puts [format "info  top-to-slice skew %s: %+.1f ps (slice mean less top mean)" $instance \
+      [expr {[dict get $means $instance] - [dict get $means top]}]]
+  }
+}
+
 # worst slack against the top's own sign-off figure of the same mode and corner
 set report build/signoff/$top/report.json
 set signoff_text ""

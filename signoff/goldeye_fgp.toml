@@ -1,5 +1,8 @@
 include = "signoff/goldeye_fgp.limits.toml"
 design = "designs/goldeye_fgp.json"
+# the top holds about 80,000 cells of its own and four hardened slices; its tools get four times
+# their time-outs
+patience = 4
 
 [vars]
 slice_dir = "build/fgp_slice"
