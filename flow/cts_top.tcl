@@ -54,7 +54,7 @@ proc slice_arrival {pin corner} {
 proc add_clock_buffer {block name driver location} {
   global tech
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech(clock_root)] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_y]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $driver
   [$buffer findITerm Y] connect $net

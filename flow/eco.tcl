@@ -85,13 +85,15 @@ if {$repair_timing} {
 }
 # The detailed router reads the routed database again and runs its passes over the whole layout:
 # on route-slice-4 with no change at all, its first pass took as long as the first pass of the
-# slice's own route and found 446 M1 and M2 spacing markers. The level's limit on the passes
-# applies here too.
+# slice's own route and left 446 M1 and M2 spacing markers, as many after its second pass. A
+# level can therefore route everything again from the guides (config(eco_reroute_all)), as its
+# own route did. The level's limit on the passes applies here too.
 set route_args {}
 if {[info exists config(droute_end_iter)]} {
   lappend route_args -droute_end_iter $config(droute_end_iter)
 }
-set markers [eco_reroute $block $marked $repair_timing $out_dir/8_eco_drc.rpt $route_args]
+set reroute_all [expr {[info exists config(eco_reroute_all)] && $config(eco_reroute_all)}]
+set markers [eco_reroute $block $marked $repair_timing $out_dir/8_eco_drc.rpt $route_args $reroute_all]
 if {$markers} {
   write_db $out_dir/8_eco_markers.odb
   error "the ECO route left $markers markers"

@@ -25,6 +25,16 @@ foreach net {VDD VSS} {
 report_cells $block $tech(slvt_cap_pct)
 report_design_area
 
+# Verilog keeps nets and instances in one name space: a net named as an instance (the tree's added
+# buffers of flow/cts_top.tcl were built so before their nets took the suffix) takes the suffix _y
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net eq "NULL"} continue
+  if {[$block findNet [$inst getName]_y] ne "NULL"} { error "cannot rename net [$inst getName]" }
+  $net rename [$inst getName]_y
+  puts "finish: net [$inst getName] renamed [$inst getName]_y"
+}
+
 # hand-off views; the netlist is written ahead of the fillers, which have no timing view
 write_verilog $out_dir/final.v
 

@@ -48,7 +48,9 @@ proc eco_legalize {block legalize_args} {
 # marked: nets at router markers; incremental: the global route was opened with -start_incremental;
 # route_args: further options of the detailed router. Returns the number of markers that the
 # detailed router leaves in drc_file.
-proc eco_reroute {block marked incremental drc_file {route_args {}}} {
+# reroute_all: every signal net loses its wires and the whole layout is routed again from the
+# guides, for a level where the router does not converge on its own wires.
+proc eco_reroute {block marked incremental drc_file {route_args {}} {reroute_all 0}} {
   set moved [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -102,6 +104,13 @@ proc eco_reroute {block marked incremental drc_file {route_args {}}} {
     }
   }
 
+  if {$reroute_all} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend reroute [$net getName]
+      }
+    }
+  }
   set reroute [lsort -unique $reroute]
   foreach name $reroute {
     set net [$block findNet $name]
