@@ -16,6 +16,15 @@ set_routing_layers -signal $signal_min-$signal_max \
 # routed timing from the route stage's extraction
 source $tech(rc)
 read_stage_constraints $design
+# A level that routes everything again (config(eco_reroute_all)) repairs without the incremental
+# global route, whose setup repair stopped on route-top-3 with RSZ-0074 (no tree from the global
+# route for a net that the hold repair had not touched): nets that the repair changes are
+# estimated from placement, the rest keep their extraction, and the whole layout is routed
+# globally again after the repair.
+set reroute_all [expr {[info exists config(eco_reroute_all)] && $config(eco_reroute_all)}]
+if {$reroute_all} {
+  estimate_parasitics -placement
+}
 foreach corner $corners {
   read_spef -corner $corner $out_dir/7_route.spef
 }
@@ -48,6 +57,11 @@ foreach corner $corners {
 set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps; repair %s" $setup $hold [expr {$repair_timing ? "yes" : "no"}]]
 
+# chains that end on a synchronizer's first stage, which the stitch could leave before it paired
+# the stages of bused synchronizers (flow/chain_end.tcl); the swap is routed with the repair
+source flow/chain_end.tcl
+set chain_fixes 0
+
 # nets at the detailed router's last markers
 set marked {}
 if {[file exists $out_dir/7_route_drc.rpt]} {
@@ -61,6 +75,12 @@ if {[file exists $out_dir/7_route_drc.rpt]} {
 }
 puts "eco: [llength $marked] nets at router markers: $marked"
 
+eco_snapshot $block
+set chain_fixes [fix_chain_ends $block]
+if {$chain_fixes} {
+  set repair_timing 1
+}
+
 if {!$repair_timing && ![llength $marked]} {
   puts "eco: nothing to repair"
   write_db $out_dir/8_eco.odb
@@ -68,17 +88,30 @@ if {!$repair_timing && ![llength $marked]} {
   exit
 }
 
-eco_snapshot $block
-
-if {$repair_timing} {
+if {$repair_timing && !$reroute_all} {
   global_route -start_incremental
+}
+# The repair builds its buffer trees from a net's routing where it has any, and stopped (RSZ-0074)
+# on a net whose old wires no longer reached the pins that the hold repair had left it, although
+# no incremental route was open. Such a level routes everything again anyway, so every signal
+# net loses its wires and guides here; the timer keeps the extraction of the unchanged nets.
+if {$repair_timing && $reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {$repair_timing} {
   unset_dont_use [get_lib_cells $tech(hold_cells)]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   apply_dont_use
   repair_timing -setup -setup_margin $setup_margin
   if {$config(hold_session)} {
-    reset_path -hold -from $mixed
-    reset_path -hold -to $mixed
+    unset_path_exceptions -hold -from $mixed
+    unset_path_exceptions -hold -to $mixed
   }
 
   eco_legalize $block $config(legalize_args)
@@ -86,14 +119,14 @@ if {$repair_timing} {
 # The detailed router reads the routed database again and runs its passes over the whole layout:
 # on route-slice-4 with no change at all, its first pass took as long as the first pass of the
 # slice's own route and left 446 M1 and M2 spacing markers, as many after its second pass. A
-# level can therefore route everything again from the guides (config(eco_reroute_all)), as its
-# own route did. The level's limit on the passes applies here too.
+# level can therefore route everything again (config(eco_reroute_all)), globally and in detail, as
+# its own route did. The level's limit on the passes applies here too.
 set route_args {}
 if {[info exists config(droute_end_iter)]} {
   lappend route_args -droute_end_iter $config(droute_end_iter)
 }
-set reroute_all [expr {[info exists config(eco_reroute_all)] && $config(eco_reroute_all)}]
-set markers [eco_reroute $block $marked $repair_timing $out_dir/8_eco_drc.rpt $route_args $reroute_all]
+set markers [eco_reroute $block $marked [expr {$repair_timing && !$reroute_all}] $out_dir/8_eco_drc.rpt \
+  $route_args $reroute_all]
 if {$markers} {
   write_db $out_dir/8_eco_markers.odb
   error "the ECO route left $markers markers"

@@ -123,6 +123,16 @@ proc eco_reroute {block marked incremental drc_file {route_args {}} {reroute_all
   if {$incremental} {
     global_route -end_incremental
   }
+  # everything again: the level's global route from the start, with its layer adjustments
+  if {$reroute_all} {
+    set layers [dict create {*}$::tech(layers,$::design)]
+    set_global_routing_layer_adjustment [dict get $layers signal_min]-[dict get $layers signal_max] 0.25
+    foreach {layer adjustment} [expr {[info exists ::config(grt_adjustments)] ? $::config(grt_adjustments) : {}}] {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -congestion_report_file $::out_dir/8_eco_congestion.rpt -verbose
+  }
 
   # The router can still stop with DRT-1231 on a pin of an untouched net whose old wires block its
   # last access point. Those nets lose their wires as well and the route is run again.

@@ -9,11 +9,13 @@
 proc stitch_scan_chains {block chains buffer list_file {window 0}} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
 
-  # scan flops; a synchronizer's second stage always follows its first
+  # scan flops; a synchronizer's second stage always follows its first. The database escapes a
+  # bus bit's brackets (meta\[3\]), so the stages are paired by their names without the escapes;
+  # before that, the bused synchronizers' stages went apart and a chain could end on a first stage.
   set names {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict set names [$inst getName] $inst
+      dict set names [string map {\\ {}} [$inst getName]] $inst
     }
   }
   set items {}

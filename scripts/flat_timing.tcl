@@ -10,14 +10,19 @@ proc setting {name default} {
   return $default
 }
 
-# sign-off writes each level's layout netlist and parasitics under its own folder
+# sign-off writes each level's layout netlist and parasitics under its own folder,
+# build/signoff/LEVEL unless SIGNOFF_DIR_LEVEL names another (a run with its own --out)
+proc signoff_dir {level} {
+  return [setting SIGNOFF_DIR_$level build/signoff/$level]
+}
+
 proc routed_netlist {level} {
-  return build/signoff/$level/layout/final.v
+  return [signoff_dir $level]/layout/final.v
 }
 
 proc routed_spef {level corner} {
   foreach name [list [string toupper $corner] [string tolower $corner]] {
-    set path build/signoff/$level/parasitics/$name.spef
+    set path [signoff_dir $level]/parasitics/$name.spef
     if {[file readable $path]} { return $path }
   }
   return ""
@@ -56,7 +61,7 @@ foreach level $levels {
       set netlist [routed_netlist $level]
       set spef [routed_spef $level $corner]
       if {![file readable $netlist]} { fail "no routed netlist $netlist (signoff run signoff/$level.toml writes it)" }
-      if {$spef eq ""} { fail "no $corner parasitics of $level under build/signoff/$level/parasitics" }
+      if {$spef eq ""} { fail "no $corner parasitics of $level under [signoff_dir $level]/parasitics" }
       dict set spefs $level $spef
     }
     placed {
@@ -184,7 +189,7 @@ if {$stage eq "routed" && [dict size $blocks]} {
 }
 
 # worst slack against the top's own sign-off figure of the same mode and corner
-set report build/signoff/$top/report.json
+set report [signoff_dir $top]/report.json
 set signoff_text ""
 if {[file readable $report]} {
   set handle [open $report]
