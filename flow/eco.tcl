@@ -6,6 +6,14 @@ source flow/reroute.tcl
 read_db $out_dir/7_route.odb
 apply_dont_use
 set block [ord::get_db_block]
+eco_snapshot $block
+
+# chains that end on a synchronizer's first stage, which the stitch could leave before it paired
+# the stages of bused synchronizers (flow/chain_end.tcl); the swap is made ahead of the timer's
+# set-up, whose parasitics would otherwise be out of step with the netlist (EST-0104), and is
+# routed with the repair
+source flow/chain_end.tcl
+set chain_fixes [fix_chain_ends $block]
 
 set layers [dict create {*}$tech(layers,$design)]
 set signal_min [dict get $layers signal_min]
@@ -57,11 +65,6 @@ foreach corner $corners {
 set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps; repair %s" $setup $hold [expr {$repair_timing ? "yes" : "no"}]]
 
-# chains that end on a synchronizer's first stage, which the stitch could leave before it paired
-# the stages of bused synchronizers (flow/chain_end.tcl); the swap is routed with the repair
-source flow/chain_end.tcl
-set chain_fixes 0
-
 # nets at the detailed router's last markers
 set marked {}
 if {[file exists $out_dir/7_route_drc.rpt]} {
@@ -75,8 +78,6 @@ if {[file exists $out_dir/7_route_drc.rpt]} {
 }
 puts "eco: [llength $marked] nets at router markers: $marked"
 
-eco_snapshot $block
-set chain_fixes [fix_chain_ends $block]
 if {$chain_fixes} {
   set repair_timing 1
 }

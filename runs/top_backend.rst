@@ -526,3 +526,94 @@ to -37.6 ps (input port ``cdef_user[12]`` to ``u_dist/u_cdef_route/u_port/skid_d
 the FF session does not buffer because its setup slack at FF is under the 250 ps it keeps). The
 top's ECO stage leaves hold out (``hold_session``), so these need single-corner hold sessions
 in the ECO as well.
+
+Sixth pass: detailed route, routed ECO and the first sign-off runs
+------------------------------------------------------------------
+
+route-top-3 is the detailed route of grt-top-6's database (after its hold sessions) on the flow of
+fbe937f, which ends the router after its tenth pass (``droute_end_iter``), at 14 threads. It
+repeated route-top-2's passes exactly and then cleared the last 7 markers in its sixth pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23807.
+   [INFO DRT-0199]   Number of violations = 3082.
+   [INFO DRT-0199]   Number of violations = 1562.
+   [INFO DRT-0199]   Number of violations = 64.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:03:36, elapsed time = 01:47:55, memory = 23324.31 (MB), peak = 30096.81 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   route: 0 router markers
+
+Its extraction, read one corner a session (``flow/corner.tcl``):
+
+::
+
+   7_route ss alone: setup wns -60.1 ps  tns -891.8 ps  hold wns -50.3 ps  tns -2354.9 ps
+   7_route ff alone: setup wns 238.2 ps  tns 0.0 ps  hold wns -49.8 ps  tns -11631.8 ps
+
+With both corners loaded the same database reads -162.0 ps of hold at SS and -190.0 ps at FF:
+the control clock's paths mix the corners (a hold path from ``u_params/prm_rdata[56]`` to
+``u_regs/axil_rdata[24]`` gets 124.5 ps through the control clock's gate at FF). The worst setup
+path runs from ``u_dist/u_cdef_fanout/g_lane[3].u_lane/read_pointer`` to ``u_slice3``'s input
+``sr_in_data[1]``: three hold buffers of the global route's sessions (85 ps), a 106 ps repeater
+to the slice's pin, and the slice view's 20.2 ps of setup. The global route's estimate had read
++10.5 ps at SS after repair.
+
+The ECO stage did not serve the top as it stood:
+
+* The detailed router does not take up a routed database where it left it. On route-slice-4,
+  with nothing changed, ``detailed_route`` ran its first pass over the whole slice in 19.7 minutes
+  at 4 threads (the slice's own first pass took 10 minutes at 8) and left 446 M1 and M2 spacing
+  markers, as many after its second pass; the probe was stopped there. The top's ECO therefore
+  routes everything again, globally and in detail (``eco_reroute_all``), which costs about as
+  much as its first route.
+* The top's ECO repaired no hold (``hold_session``), and one corner a session would cost one
+  whole route each. On grt-top-6's database, leaving the paths to and from ``clk_ctrl`` out of
+  the hold check read -44.7 ps at FF and +9.4 ps at SS with both corners loaded, against -37.6
+  and -16.0 ps one corner a session, where the full set read -219.3 and -144.6 ps. The ECO now
+  repairs hold with both corners and those paths left out (``hold_mixed_clocks``); they are
+  judged one corner a session after it and by sign-off.
+* Its setup repair stopped twice with RSZ-0074 ("Failed to build tree from global routes for pin
+  u_tplgen/place10461/Y", a net that the hold repair had not touched): once with the incremental
+  global route open, once without it and with the guides cleared. The repair builds its buffer
+  trees from a net's old wires, which no longer reach the pins after the hold buffers. With every
+  signal net's wires and guides removed ahead of the repair, it ran: 565 hold buffers (hold -50.3
+  to +5.0 ps with the control clock left out), then setup -60.1 to -33.0 ps at SS on the
+  placement estimate of the changed nets, 4 endpoints left (RSZ-0062). A later run of the same
+  stage put in 258 hold buffers, after the chain swap below changed the start.
+* ``reset_path`` is no OpenSTA command; the stage uses ``unset_path_exceptions``.
+
+The first sign-off runs were made on route-top-3 as routed, without the ECO (GDS by
+``flow/finish.tcl``; run top-pre in ``runs/README.rst``):
+
+* The first stopped in equivalence: yosys refused the netlist because the 14 buffers that
+  ``flow/cts_top.tcl`` adds to the slices' branch shared their names with their output nets.
+  The nets now take the suffix ``_y``, and ``flow/finish.tcl`` renames any such net.
+* The second was killed by the kernel after 25 minutes: sign-off's own process had grown to
+  48.7 GB (``Out of memory: Killed process ... (python3) ... anon-rss:48681252kB``) on this
+  47 GB machine, beside the scan shift simulation. lock, size, design, placement, equiv, bench
+  and coverage had passed; structure and crossings had failed.
+* structure failed on 98 constant outputs and 96 unread inputs: bits 16i+10 to 16i+15 of the row
+  streams' containers and bit 0 of the AXI4-Lite responses. They are listed under ``[[allow]]``
+  with their reasons, and structure passes (``--only structure,crossings``).
+* crossings had no entries for the resets and watermark inputs; with them, it fails on one
+  design fault: ``scan_out[1]`` is fed by ``u_wmsync.u_core_sync.meta[53]``, a synchronizer's first
+  stage. ``flow/stitch.tcl`` pairs each first stage with its second by name, but the database
+  escapes a bus bit's brackets, so the 128 bused watermark stages were stitched apart. The
+  stitch now pairs unescaped names, and the ECO swaps a first stage at a chain's end with its
+  second stage (``flow/chain_end.tcl``), which keeps every chain's length and inversions.
+
+Scan shift passes through all 36 chains of route-top-3's netlist with route-slice-4's (Icarus,
+64 bits a chain, about 25 minutes).
+
+Flat timing of route-top-3 (sign-off's netlist and extraction of the top, route-slice-4's for each
+slice, ``scripts/flat_timing.tcl``), func at SS: setup -34.0 ps, to the enable of the cloned clock
+gate ``clone_1_u_tplgen/g_prior[2].u_stream/clock_gate_1`` (105.5 ps of gate setup and a 123.6 ps
+wire); hold +5.7 ps. The timer does not join the top's extraction of a net that crosses into a
+slice with the slice's own from its port, so 767 such nets carry one side's wire only; the
+script counts them and prints a note. The core clock reaches the slices' registers, on average,
+2.1 ps after the top's own (``u_slice0``), 44.1 ps before (``u_slice1``), 17.6 and 40.6 ps after
+(``u_slice2``, ``u_slice3``): 85 ps between slices, which the slices' branch has not trimmed.

@@ -134,15 +134,60 @@ if {[info exists ::env(DAMAGE)]} {
   source $::env(DAMAGE)
 }
 
-# every net annotated, every endpoint constrained
+# every net annotated, every endpoint constrained. A driver without a load (an unread input port,
+# a tree's dummy load, a spare tie) has no wire and stays unannotated. A net that crosses into a
+# block has the top's extraction up to the block's pin and the block's own from its port, which
+# the timer does not join: such a driver is partly unannotated, and the block's side of that net
+# is left out of its delay; so is the top's side of a net that a block drives (counted, and
+# printed as a note).
 if {$stage eq "routed"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  puts -nonewline $annotation
-  if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    fail "some nets have no parasitics"
+  set section ""
+  set unloaded 0
+  set loaded {}
+  set boundary 0
+  set inside {}
+  set driver ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set section none
+      set total_none $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set section partial
+      set total_partial $count
+    } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "none"} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} { set pin [get_ports -quiet $name] }
+      if {![llength $pin]} { fail "unparsed driver $name in the annotation report" }
+      set net [expr {[llength [get_pins -quiet $name]] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+      set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+      if {$loads} { lappend loaded $name } else { incr unloaded }
+    } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "partial"} {
+      set driver $name
+      incr boundary
+    } elseif {[regexp {^  (\S.*)$} $line -> name] && $section eq "partial"} {
+      set within 0
+      dict for {instance master} $blocks {
+        if {[string match $instance/* $name] || [string match $instance/* $driver]} { set within 1 }
+      }
+      if {!$within} { lappend inside "$driver to $name" }
+    } elseif {[string trim $line] ne ""} {
+      fail "unparsed line in the annotation report: $line"
+    }
   }
+  if {![info exists total_none] || ![info exists total_partial]} { fail "no annotation counts in the report" }
+  if {$unloaded + [llength $loaded] != $total_none || $boundary != $total_partial} {
+    fail "the annotation report's counts do not match its lists"
+  }
+  if {[llength $loaded]} {
+    fail "[llength $loaded] drivers with loads have no parasitics, first [lindex $loaded 0]"
+  }
+  if {[llength $inside]} {
+    fail "[llength $inside] loads lack parasitics on nets that no block touches, first [lindex $inside 0]"
+  }
+  puts "info  parasitics: $unloaded drivers without a load and unannotated; $boundary nets across a block's edge annotated on one side only"
 }
 sta::redirect_string_begin
 check_setup -verbose
