@@ -254,6 +254,24 @@ Commits name the RTL and flow that the run used.
      - 0
      - 23,807, 3,082, 1,562, 64, 7 and 7 after six passes; 7 left in the stubborn-tile passes
      - on grt-top-6, 14 threads
+   * - route-top-3
+     - goldeye_fgp
+     - detailed route, extracted
+     - -60.1
+     - -892
+     - -50.3 (SS), -49.8 (FF)
+     - 0
+     - 23,807 to 0 in seven passes, 1 h 48 min
+     - on grt-top-6, 14 threads; hold one corner a session
+   * - top-pre
+     - goldeye_fgp
+     - sign-off of route-top-3 without ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped: equivalence (net and buffer names), then killed at 48.7 GB (see top_backend.rst)
    * - bench-1
      - goldeye_fgp
      - bench
@@ -335,11 +353,11 @@ Project checks
      - place-slice-3 and place-top-2
      - pass at both levels; the damaged copy fails with two findings
    * - scan shift simulation (``scripts/scan_shift.tcl``)
-     - placed top netlist of place-top-5 (chains ordered by clock gate) with route-slice-4's
-       netlist; route-slice-4 alone
+     - routed top of route-top-3 (sign-off's netlist of top-pre) with route-slice-4's netlist;
+       route-slice-4 alone
      - pass: 36 chains, the top's 4 of 3,030 and 3,031 flops and each slice's 8 of 551 and 552,
-       64 bits through each (Icarus, about 20 minutes); the slice's 8 chains alone pass; the
-       routed top has not run
+       64 bits through each (Icarus, about 25 minutes); the slice's 8 chains alone pass. The
+       routed top after its ECO, whose chain 1 ends on its other synchronizer stage, has not run
    * - stage margins (``scripts/stage_margins.tcl``)
      - route-slice-4
      - pass: cts 17.0 less 20.0 ps and grt 9.7 less 10.0 ps, both below the routed +22.2 ps; the
@@ -352,8 +370,13 @@ Project checks
        route-slice-2, before the flow used the table, 10 of 200 (35.3 ps); the top has no routed
        database
    * - flat timing (``scripts/flat_timing.tcl``)
-     - placed slice without parasitics
-     - runs, but is not a sign-off figure; no routed data exists yet
+     - top-pre (route-top-3 without ECO) with signoff-slice-4's netlist and extraction for each
+       slice, func mode
+     - fail: setup -34.0 ps at SS (a cloned clock gate's enable in ``u_tplgen``), hold +5.7 ps
+       at SS; setup +213.5 ps and hold -31.9 ps at FF (``u_dist`` into ``u_slice3``, whose clock
+       comes 41 ps after the top's mean). Slices' clocks against the top's registers' mean: +2.1,
+       -44.1, +17.6, +40.6 ps at SS and +7.9, -32.6, +21.0, +41.3 ps at FF. 767 nets across a
+       slice's edge carry one side's extraction only. Not run on the ECO's result or in shift
    * - sign-off early checks
      - place-slice-3 database, top synthesized netlist
      - SIGNOFF PARTIAL at both levels, the best an early run gives

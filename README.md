@@ -10,10 +10,12 @@ super-resolution lane and one film-grain lane at one sample a cycle. The block h
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge). The top,
-`goldeye_fgp`, now clears its global route (grt-top-5, grt-top-6) with the pin strip, a corridor
-under its SRAM stack and scan chains ordered by clock gate; its detailed route had not finished
-when this state was recorded, so it has no GDS or sign-off run yet. `runs/README.rst` holds the runs and
-`signoff/pending` what is known to fail.
+`goldeye_fgp`, is routed with no router marker (route-top-3), but its extraction misses setup by
+60.1 ps at SS and hold by about 50 ps at both corners before its ECO, and no sign-off run of it
+has finished: the first stopped on a netlist naming fault, the second was killed when sign-off's
+own process outgrew the machine's 47 GB memory (run top-pre, `runs/top_backend.rst`). The ECO
+that repairs hold and setup and routes the top again was running when this state was recorded.
+`runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in
@@ -26,21 +28,21 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top +10.7 ps (grt-top-5) and +10.5 ps (grt-top-6) on the global route's estimate after repair | signoff-slice-4, b8e7c56; grt-top-5, b8e7c56; grt-top-6, 9294eef |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top +3.0 ps at FF and +10.2 ps at SS on the global route's estimate, with 10,198 hold buffers (grt-top-5); -37.6 ps at FF and -16.0 ps at SS on grt-top-6, the route being detailed | signoff-slice-4; grt-top-5, grt-top-6 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -60.1 ps on its own extraction before the ECO, into a slice's input (route-top-3), and -34.0 ps flat with the slices' extraction (a clock gate's enable); +10.5 ps on grt-top-6's estimate | signoff-slice-4, b8e7c56; route-top-3, top-pre, fbe937f |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -49.8 ps at FF and -50.3 ps at SS on its own extraction, one corner a session, before the ECO (route-top-3); flat -31.9 ps at FF, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
 | cells, slice | estimate 20,000 | 21,399 at synthesis | signoff-slice-4 |
 | cells, top's own logic | estimate 18,000 | 58,358 at synthesis, 77,487 after the tree, its hold sessions and the global route's repairs, 78,669 with the global route's hold buffers | place-top-3, grt-top-5 |
 | SLVT share | <= 25% a level | slice 0.7% (signoff-slice-2), top 1.5% after global route | signoff-slice-2, grt-top-5 |
-| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through the 8 chains of the routed slice (route-slice-4), and through all 36 on the placed top of place-top-3 | route-slice-4, place-top-5 |
+| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through the 8 chains of the routed slice (route-slice-4), and through all 36 on the routed top before its ECO (route-top-3) | route-slice-4, route-top-3 |
 | slice utilization | 54% | 54.1% routed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | signoff-slice-4 |
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); its move to the power map's hottest place waits for the first routed top | place-top-3 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top not run | signoff-slice-4 |
-| DRC, LVS | clean | slice clean; top not run | signoff-slice-4 |
+| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3); the deck has not run on the top | signoff-slice-4, route-top-3 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top: mutants run on 8a99242; slice: signoff-slice-4 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure) | signoff-slice-4 |
@@ -49,14 +51,27 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The top's detailed route had not finished when this state was recorded. The first (on
-  grt-top-5) left 30,434 markers after its first pass and ran too slowly to finish; with M2 to M4
-  held back in the global route (grt-top-6) the second came down to 23,807, 3,082, 1,562, 64
-  and 7 markers in its first five passes (route-top-2), and was still working on the last 7. GDS, the full `signoff run` in both modes, flat timing across
-  the hierarchy, scan shift and IR drop on the routed top, the power map and the keep-out's move
-  are open (`runs/top_backend.rst`).
-- The global route's hold sessions left -16.0 ps at SS and -37.6 ps at FF (an input port) on
-  grt-top-6, and the top's ECO stage does not repair hold yet.
+- The top is routed (route-top-3, no marker, no antenna violation) but misses timing before its
+  ECO: setup -60.1 ps at SS, hold -50.3 ps at SS and -49.8 ps at FF, each corner read alone.
+  The ECO repairs hold with both corners loaded and the control clock's paths left out (with all
+  paths the corners mix, -162 and -190 ps), repairs setup, and routes the whole top again,
+  globally and in detail, because the detailed router does not converge on its own routed wires
+  (446 markers left on the unchanged slice). That ECO was running when this state was recorded.
+- No sign-off run of the top has finished. On route-top-3 as routed, sign-off's own process grew
+  to 48.7 GB and was killed by the kernel on this 47 GB machine (top-pre); lock, size, design,
+  placement, equiv, bench, coverage and structure passed, crossings failed on the fault below, and
+  the layout, decks and timing checks did not run. A whole run of the top needs a larger machine
+  or runs of a few groups at a time.
+- Chain 1 of the top ended on a watermark synchronizer's first stage (`scan_out[1]` fed by
+  `u_wmsync.u_core_sync.meta[53]`), because the stitch did not pair bused synchronizer stages;
+  the stitch now pairs them and the ECO swaps the stage at the chain's end.
+- The slices' clocks reach their registers 44 ps before to 41 ps after the top's own on average
+  (flat timing on route-top-3), and flat hold at FF misses by 31.9 ps into `u_slice3`; the slices'
+  branch has not been trimmed. Flat timing leaves out one side's wire on the 767 nets that cross
+  a slice's edge (the timer does not join the two extractions).
+- GDS of the routed top exists only for route-top-3 without its ECO; IR drop, the power map and
+  the keep-out's move, stage margins and the RC check at the top are open
+  (`runs/top_backend.rst`).
 - The top's tree and global route took 10,198 hold buffers (18,479 after the tree alone in the
   fourth pass); the chains are now ordered by clock gate in runs of 64 flops.
 - `make rc-check` fails on the slice's slack bar (12 of the 200 worst endpoints beyond 20 ps on
