@@ -927,6 +927,26 @@ The first routed runs of both levels estimated with the platform's table. The fi
 committed with its generator, and the technology set-up names it from the next full run on, so
 the correlation above has not yet been judged on a run that estimated with the fitted table.
 
+Routed ECO
+----------
+
+The ECO stage (``flow/eco.tcl``) repairs what the extraction of the routed layout shows: hold,
+then setup, and the nets at the detailed router's last markers. The slice repairs with both
+corners and routes the touched nets again. The top differs in three ways, each from a run of
+``runs/top_backend.rst``:
+
+* Its control clock, generated at a gate deep in the tree, mixes the corners when both are
+  loaded, and reads false hold misses of up to 230 ps on the paths to and from it. Those paths are
+  left out of the ECO's hold repair only; they were repaired one corner a session after the tree
+  and the global route, and are judged one corner a session (``flow/corner.tcl``) and by sign-off.
+* The detailed router does not take up a routed layout where it left it: on the unchanged slice it
+  ran a whole pass and left 446 spacing markers. The top's ECO removes every signal wire ahead of
+  the repair, so that the repair estimates changed nets from placement and keeps the extraction
+  of the others, and then routes the whole top again, globally and in detail. That costs about as
+  much as the first route (about two hours at 12 to 14 threads).
+* A chain that ends on a synchronizer's first stage has that stage swapped with its second
+  (``flow/chain_end.tcl``), which keeps each chain's length and inversions.
+
 Verification
 ------------
 
