@@ -617,3 +617,48 @@ slice with the slice's own from its port, so 767 such nets carry one side's wire
 script counts them and prints a note. The core clock reaches the slices' registers, on average,
 2.1 ps after the top's own (``u_slice0``), 44.1 ps before (``u_slice1``), 17.6 and 40.6 ps after
 (``u_slice2``, ``u_slice3``): 85 ps between slices, which the slices' branch has not trimmed.
+
+Sign-off's timing group on route-top-3 as routed (``--only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``, 33 minutes, at most 9 GB
+in its memory group) passed corners, parasitics, exceptions, constrained and sdc, and failed:
+
+::
+
+   FAIL  slack        28 of 33 items passed, 697 s
+           fail setup/func/SS: -0.033952 ns (at least 0), u_tplgen/phase[1]$_SDFFE_PP0P_/QN to clone_1_u_tplgen/g_prior[2].u_stream/clock_gate_1/ENA; 32 of 26153 endpoints miss, by 0.5668 ns in all
+           fail hold/func/FF: -0.018582 ns (at least 0), u_regs/win_wdata[45]$_DFF_P_/QN to u_gauss/u_ram/u_ram/wd_in[45]; 230 of 26022 endpoints miss, by 1.771 ns in all
+           fail hold/shift/FF: -0.010917 ns (at least 0), u_regs/aborted[6]$_SDFFE_PN0P_/QN to u_tplgen/g_luma[0].u_stream/buffer[74]$_DFF_P_/SI; 56 of 24890 endpoints miss, by 0.1759 ns in all
+   FAIL  electrical   7 of 13 items passed, 692 s
+           fail slew/func/SS: 183 pins over; worst place11263/Y 0.4445 ns (at most 0.32), place11266/Y 0.4267 ns (at most 0.32)
+   FAIL  clocks       11 of 16 items passed, 1952 s
+           fail port_skew/func/SS/clk_core: 0.096549 ns (at most 0.05), u_tplgen/g_prior[0].u_stream/buffer[98]$_DFF_P_/CLK at 0.7347, mean 0.6381; 215 of 624 port registers over
+           fail slew/func/TT: 276.58 ps (at most 60), u_tplgen/grain_last[1]$_DFF_P_/CLK; 190 of 12123 pins over
+
+Hold at TT misses by 1.3 ps on two endpoints in both modes. Sign-off's setup at SS equals flat
+timing's (-34.0 ps); its hold at FF (-18.6 ps) is 31 ps better than the top's own one-corner
+reading (-49.8 ps); both time the slices by their views, and sign-off sets its own port budgets. The ECO
+repairs neither slew nor the clock's slew and port skew: the 183 slow data pins at SS lie on
+repeaters of the global route's repairs, and the clock pins over 60 ps at TT on leaf nets of
+``u_tplgen``'s gated branches; both need repair before the next route.
+
+Sign-off's layout checks on route-top-3 as routed (``--only macros,grid,routing,power,ir``, in a
+memory group of 14 GB beside the ECO's route):
+
+* grid passes (7 of 7).
+* macros fails one item: ``lef/fgp_slice: 308 differences from the LEF that the layout was made
+  with``. The top was placed (place-top-5) on route-slice-3's abstract, whose M5 pins run from the
+  slice's edge to 2.7 um; route-slice-4's end at 2.52 um, below the VSS stripes' feet. The top's
+  database keeps the older abstract, so the top has to be floorplanned again on route-slice-4's
+  abstract before it can pass; its wires reach the pins from the band, below 2.52 um, which LVS
+  would confirm.
+* routing did not finish: its rules check was killed (``openroad exited with -9``) by the 14 GB
+  limit of the memory group, not by the check itself. It has to run alone.
+* power passes: the top's own cells and SRAMs with each slice at its own run's 34 mW.
+
+Power map of route-top-3 (``scripts/power_map.tcl`` on that run's per-instance power, 20 um bins;
+the slices carry no instance power there, so the map shows the top's own cells and SRAMs): the
+hottest bins of the south half lie over the west column's SRAMs (0.98 mW at 20 to 40 by 20 to 40
+um), where the keep-out cannot go. The hottest bin of top-level area is 140 to 160 by 40 to 60 um,
+0.374 mW, in the band under the first slice, where the keep-out is now under the third (309.3 to
+349.3 um). Moving it needs the top floorplanned again, as the abstract above does; its global
+route there (R5) has not run.

@@ -40,12 +40,12 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | slice utilization | 54% | 54.1% routed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | signoff-slice-4 |
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
-| keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); its move to the power map's hottest place waits for the first routed top | place-top-3 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top not run | signoff-slice-4 |
+| keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); the power map of route-top-3 puts the hottest top-level bin of the south half at 140 to 160 by 40 to 60 um, under the first slice; the move needs the top floorplanned again | place-top-3, top-pre |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 3.06% on VSS and 2.63% on VDD with bumps every 50 um (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure) | signoff-slice-4, top-pre |
 | DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3); the deck has not run on the top | signoff-slice-4, route-top-3 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top: mutants run on 8a99242; slice: signoff-slice-4 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
-| power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure) | signoff-slice-4 |
+| power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 189.7 mW with each slice at 34 mW (route-top-3 before its ECO) | signoff-slice-4, top-pre |
 | RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic); top not routed | rc-check on route-slice-4 |
 | stage margins | no stage over the routed slack | slice passes (cts -3.0 ps, grt -0.3 ps less their margins, against +22.2 ps routed) | route-slice-4 |
 
@@ -69,9 +69,16 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   (flat timing on route-top-3), and flat hold at FF misses by 31.9 ps into `u_slice3`; the slices'
   branch has not been trimmed. Flat timing leaves out one side's wire on the 767 nets that cross
   a slice's edge (the timer does not join the two extractions).
-- GDS of the routed top exists only for route-top-3 without its ECO; IR drop, the power map and
-  the keep-out's move, stage margins and the RC check at the top are open
-  (`runs/top_backend.rst`).
+- Parts of sign-off on route-top-3 before its ECO (top-pre, `runs/top_backend.rst`): timing fails
+  on setup at SS (-34.0 ps), hold at FF (-18.6 ps, 230 endpoints) and at TT (-1.3 ps), data
+  slew at SS (183 pins over 0.32 ns), clock slew (190 clock pins over 60 ps at TT) and the port
+  registers' clock skew (96.5 ps against 50); IR drop fails (3.06% on VSS, 2.63% on VDD,
+  against 2.5%); macros fails because the top was placed on route-slice-3's abstract, whose pins
+  run 0.18 um further than the final slice's; routing was stopped by the memory limit put on
+  it. The decks (DRC, LVS) have not run on the top.
+- The top has to be floorplanned again on route-slice-4's abstract, with the keep-out moved
+  towards the power map's hottest top-level place (140 to 160 by 40 to 60 um), and its data and
+  clock slew repaired before the next route. Stage margins and the RC check at the top are open.
 - The top's tree and global route took 10,198 hold buffers (18,479 after the tree alone in the
   fourth pass); the chains are now ordered by clock gate in runs of 64 flops.
 - `make rc-check` fails on the slice's slack bar (12 of the 200 worst endpoints beyond 20 ps on
