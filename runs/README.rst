@@ -265,13 +265,13 @@ Commits name the RTL and flow that the run used.
      - on grt-top-6, 14 threads; hold one corner a session
    * - top-pre
      - goldeye_fgp
-     - sign-off of route-top-3 without ECO
+     - sign-off of route-top-3 without ECO, in parts
+     - -34.0
+     - -567
+     - -18.6 (FF), -1.3 (TT)
      - \-
      - \-
-     - \-
-     - \-
-     - \-
-     - stopped: equivalence (net and buffer names), then killed at 48.7 GB (see top_backend.rst)
+     - whole run stopped on net names, then killed at 48.7 GB; parts: IR 3.06% VSS, 189.7 mW
    * - bench-1
      - goldeye_fgp
      - bench
