@@ -271,7 +271,7 @@ Commits name the RTL and flow that the run used.
      - -18.6 (FF), -1.3 (TT)
      - \-
      - \-
-     - whole run stopped on net names, then killed at 48.7 GB; parts: IR 3.06% VSS, 189.7 mW
+     - whole run stopped on net names, then killed at 48.7 GB; parts: IR 1.72% VSS with 16 um pads, 189.7 mW
    * - bench-1
      - goldeye_fgp
      - bench

@@ -662,3 +662,15 @@ um), where the keep-out cannot go. The hottest bin of top-level area is 140 to 1
 0.374 mW, in the band under the first slice, where the keep-out is now under the third (309.3 to
 349.3 um). Moving it needs the top floorplanned again, as the abstract above does; its global
 route there (R5) has not run.
+
+IR drop of route-top-3 (``--only power,ir``): with each bump one point on its rail's nearest M9
+strap, as ``scripts/bumps.tcl`` wrote them, VSS dropped 3.06% (21.4 mV at a clock buffer in the
+west column) and VDD 2.63%, over the top's 2.5%; the drop was spread evenly, 17 to 21 mV over
+most of the die. The integration notes assume a 16 um pad for each bump; fed at points 2 um
+apart along the straps under each pad, the same layout drops 1.72% on VSS and 1.41% on VDD, the
+worst in ``u_slice3``, and ir passes:
+
+::
+
+   PASS  ir           2 of 2 items passed, 961 s
+           note: static, with ideal supplies: VSS at the 486 points of power.sources; VDD at the 492 points of power.sources

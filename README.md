@@ -41,7 +41,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | in the band under the third slice (309.3 to 349.3 um); the power map of route-top-3 puts the hottest top-level bin of the south half at 140 to 160 by 40 to 60 um, under the first slice; the move needs the top floorplanned again | place-top-3, top-pre |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 3.06% on VSS and 2.63% on VDD with bumps every 50 um (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure) | signoff-slice-4, top-pre |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-pre |
 | DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3); the deck has not run on the top | signoff-slice-4, route-top-3 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top: mutants run on 8a99242; slice: signoff-slice-4 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
@@ -72,8 +72,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 - Parts of sign-off on route-top-3 before its ECO (top-pre, `runs/top_backend.rst`): timing fails
   on setup at SS (-34.0 ps), hold at FF (-18.6 ps, 230 endpoints) and at TT (-1.3 ps), data
   slew at SS (183 pins over 0.32 ns), clock slew (190 clock pins over 60 ps at TT) and the port
-  registers' clock skew (96.5 ps against 50); IR drop fails (3.06% on VSS, 2.63% on VDD,
-  against 2.5%); macros fails because the top was placed on route-slice-3's abstract, whose pins
+  registers' clock skew (96.5 ps against 50); IR drop passes (1.72% on VSS, 1.41% on VDD) with
+  each bump fed as the 16 um pad that the integration notes assume; macros fails because the top was placed on route-slice-3's abstract, whose pins
   run 0.18 um further than the final slice's; routing was stopped by the memory limit put on
   it. The decks (DRC, LVS) have not run on the top.
 - The top has to be floorplanned again on route-slice-4's abstract, with the keep-out moved
