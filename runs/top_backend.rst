@@ -674,3 +674,21 @@ worst in ``u_slice3``, and ir passes:
 
    PASS  ir           2 of 2 items passed, 961 s
            note: static, with ideal supplies: VSS at the 486 points of power.sources; VDD at the 492 points of power.sources
+
+The ECO's run that finished (eco-top, on route-top-3 with the flow of 7b2575b and the chain-end
+swap ahead of the timer): ``scan_out[1]`` now ends on ``u_core_sync.q[53]``; 258 hold buffers and
+setup repair as above; global route cleared after 32 extra iterations; the detailed route took
+1 h 50 min and left no marker. Its extraction, one corner a session, is far worse than the route
+it started from:
+
+::
+
+   8_eco ss alone: setup wns -142.1 ps  tns -57246.1 ps  hold wns -118.4 ps  tns -36316.3 ps
+   8_eco ff alone: setup wns 228.2 ps  tns 0.0 ps  hold wns -150.5 ps  tns -64242.1 ps
+
+The clock tree's wires came out about twice as long: ``clknet_3_1_0_clk_core`` carries 27.4 fF
+against 12.8 fF on route-top-3, ``clknet_2_0_0_clk_core`` 30.5 against 14.0, and the worst hold
+path at FF gets 84, 66, 44 and 62 ps on four clock stages that took about 20 each. Removing
+every wire ahead of the repair threw away the clock routing that the first route had made; the
+clock nets need to keep their wires through the ECO, and the top's ECO remains open.
+route-top-3, without ECO, stays the top's best layout, and the sign-off parts below are run on it.
