@@ -943,7 +943,9 @@ corners and routes the touched nets again. The top differs in three ways, each f
   ran a whole pass and left 446 spacing markers. The top's ECO removes every signal wire ahead of
   the repair, so that the repair estimates changed nets from placement and keeps the extraction
   of the others, and then routes the whole top again, globally and in detail. That costs about as
-  much as the first route (about two hours at 12 to 14 threads).
+  much as the first route (about two hours at 12 to 14 threads). On route-top-3 the new route gave
+  the clock nets about twice their first capacitance and left timing worse than before the ECO,
+  so the clock nets must keep their wires; that part of the stage is not settled.
 * A chain that ends on a synchronizer's first stage has that stage swapped with its second
   (``flow/chain_end.tcl``), which keeps each chain's length and inversions.
 

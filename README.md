@@ -13,8 +13,10 @@ signoff-slice-4, on the slice rebuilt with a pin strip along its south edge). Th
 `goldeye_fgp`, is routed with no router marker (route-top-3), but its extraction misses setup by
 60.1 ps at SS and hold by about 50 ps at both corners before its ECO, and no sign-off run of it
 has finished: the first stopped on a netlist naming fault, the second was killed when sign-off's
-own process outgrew the machine's 47 GB memory (run top-pre, `runs/top_backend.rst`). The ECO
-that repairs hold and setup and routes the top again was running when this state was recorded.
+own process outgrew the machine's 47 GB memory (run top-pre, `runs/top_backend.rst`), and its
+checks have since run in parts on route-top-3. The ECO that repairs hold and setup and routes the
+whole top again made timing worse (setup -142.1 ps, hold -150.5 ps), because the clock nets lost
+their first routing; route-top-3 stays the top's best layout.
 `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -51,12 +53,14 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The top is routed (route-top-3, no marker, no antenna violation) but misses timing before its
-  ECO: setup -60.1 ps at SS, hold -50.3 ps at SS and -49.8 ps at FF, each corner read alone.
-  The ECO repairs hold with both corners loaded and the control clock's paths left out (with all
-  paths the corners mix, -162 and -190 ps), repairs setup, and routes the whole top again,
-  globally and in detail, because the detailed router does not converge on its own routed wires
-  (446 markers left on the unchanged slice). That ECO was running when this state was recorded.
+- The top is routed (route-top-3, no marker, no antenna violation) but misses timing: setup
+  -60.1 ps at SS, hold -50.3 ps at SS and -49.8 ps at FF, each corner read alone. The ECO repairs
+  hold with both corners loaded and the control clock's paths left out (with all paths the corners
+  mix, -162 and -190 ps), repairs setup, and routes the whole top again, because the detailed
+  router does not converge on its own routed wires (446 markers left on the unchanged slice). Its
+  run (eco-top) removed every wire, the clock nets' too, and their new routes carry about twice
+  the capacitance: setup -142.1 ps and hold -150.5 ps. The top's ECO has to keep the clock nets'
+  wires, and remains open.
 - No sign-off run of the top has finished. On route-top-3 as routed, sign-off's own process grew
   to 48.7 GB and was killed by the kernel on this 47 GB machine (top-pre); lock, size, design,
   placement, equiv, bench, coverage and structure passed, crossings failed on the fault below, and
