@@ -6,7 +6,7 @@ bit-exact to the AV1 specification for 10-bit 4:2:0. A top level, `goldeye_fgp`,
 frame's grain templates and broadcasts them to four hardened slices, `fgp_slice`, which each run one
 super-resolution lane and one film-grain lane at one sample a cycle. The block holds 22 SRAMs.
 
-<img src="runs/goldeye_fgp_4_placed.png" width="480" alt="placed top level: the top's cells in the west column beside its six SRAMs and in the south band, the slices' row above the band, the keep-out in the band under the third slice">
+<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-3 with fillers: the west column with its six SRAMs in two stacks above a 30 um corridor, the four slices in a row above the band, the keep-out in the band under the third slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge). The top,
