@@ -692,3 +692,17 @@ path at FF gets 84, 66, 44 and 62 ps on four clock stages that took about 20 eac
 every wire ahead of the repair threw away the clock routing that the first route had made; the
 clock nets need to keep their wires through the ECO, and the top's ECO remains open.
 route-top-3, without ECO, stays the top's best layout, and the sign-off parts below are run on it.
+
+The rest of sign-off's checks on route-top-3, in parts (memory groups of 20 GB for the function
+and logic part, 24 and then 38 GB for the decks):
+
+* gatesim passes (24 of 24 runs on the synthesized and the final netlist).
+* rtl fails: ``1 of 402 outputs differ from the RTL: axil_wready``, ``4824 of 12056 registers'
+  next states differ`` (most listed as unmatched in its points file, a few as differing), ``9 of
+  1686 macro inputs differ`` (``u_params.u_ram.u_ram`` address and enable). equiv passed on the
+  same netlist, so the difference lies between the frozen RTL and its synthesis; the RTL has not
+  changed since 5f84348. Not yet diagnosed.
+* routing, drc and lvs did not finish: sign-off's own process was killed by the memory group
+  twice, at 24 GB and at 39.5 GB (``Memory cgroup out of memory: Killed process ... (python3) ...
+  anon-rss:39470604kB``), while the DRC deck ran over the top's windows. With the whole run's
+  48.7 GB, the top's decks cannot run on this 47 GB machine.
