@@ -696,7 +696,9 @@ route-top-3, without ECO, stays the top's best layout, and the sign-off parts be
 The rest of sign-off's checks on route-top-3, in parts (memory groups of 20 GB for the function
 and logic part, 24 and then 38 GB for the decks):
 
-* gatesim passes (24 of 24 runs on the synthesized and the final netlist).
+* gatesim passes (24 of 24 runs on the synthesized and the final netlist), mutants passes (2 of
+  2 items, 39 minutes) and levels passes (the slice's whole run, signoff-slice-4). goals and
+  record gave errors in a part without the figures they read.
 * rtl fails: ``1 of 402 outputs differ from the RTL: axil_wready``, ``4824 of 12056 registers'
   next states differ`` (most listed as unmatched in its points file, a few as differing), ``9 of
   1686 macro inputs differ`` (``u_params.u_ram.u_ram`` address and enable). equiv passed on the

@@ -78,7 +78,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   slew at SS (183 pins over 0.32 ns), clock slew (190 clock pins over 60 ps at TT) and the port
   registers' clock skew (96.5 ps against 50); IR drop passes (1.72% on VSS, 1.41% on VDD) with
   each bump fed as the 16 um pad that the integration notes assume; macros fails because the top was placed on route-slice-3's abstract, whose pins
-  run 0.18 um further than the final slice's; gatesim passes; rtl fails (`axil_wready` and 4,824
+  run 0.18 um further than the final slice's; gatesim, mutants and levels pass; rtl fails (`axil_wready` and 4,824
   of 12,056 registers not matched to the frozen RTL, while equiv passes), not yet diagnosed.
   routing, DRC and LVS of the top have not finished: sign-off's process was killed at 24 and
   39.5 GB while the DRC deck ran.
