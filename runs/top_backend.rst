@@ -703,7 +703,13 @@ and logic part, 24 and then 38 GB for the decks):
   next states differ`` (most listed as unmatched in its points file, a few as differing), ``9 of
   1686 macro inputs differ`` (``u_params.u_ram.u_ram`` address and enable). equiv passed on the
   same netlist, so the difference lies between the frozen RTL and its synthesis; the RTL has not
-  changed since 5f84348. Not yet diagnosed.
+  changed since 5f84348. Its points file holds 4,324 unmatched registers, 500 that differ and 17
+  undecided, and 128 registers on one side only: the state machines of ``u_params``,
+  ``u_tplgen``, ``u_tplgen.u_block`` and ``u_regs`` are recoded (``u_tplgen.state`` has 4 bits in
+  the RTL and 10 in the netlist), which Yosys's ``synth`` does unless told ``-nofsm``. The
+  differing registers sit behind those machines (328 in ``u_regs``, 92 in ``u_tplgen``, 79 in
+  ``u_params``), so the first step is a synthesis that keeps the encodings; the slice, whose
+  rtl check passes, has no recoded machine.
 * routing, drc and lvs did not finish: sign-off's own process was killed by the memory group
   twice, at 24 GB and at 39.5 GB (``Memory cgroup out of memory: Killed process ... (python3) ...
   anon-rss:39470604kB``), while the DRC deck ran over the top's windows. With the whole run's

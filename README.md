@@ -79,7 +79,9 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   registers' clock skew (96.5 ps against 50); IR drop passes (1.72% on VSS, 1.41% on VDD) with
   each bump fed as the 16 um pad that the integration notes assume; macros fails because the top was placed on route-slice-3's abstract, whose pins
   run 0.18 um further than the final slice's; gatesim, mutants and levels pass; rtl fails (`axil_wready` and 4,824
-  of 12,056 registers not matched to the frozen RTL, while equiv passes), not yet diagnosed.
+  of 12,056 registers not matched to the frozen RTL, while equiv passes): synthesis recodes the
+  top's state machines (`u_tplgen.state` 4 bits in the RTL, 10 in the netlist), and the next
+  synthesis should keep their encodings.
   routing, DRC and LVS of the top have not finished: sign-off's process was killed at 24 and
   39.5 GB while the DRC deck ran.
 - The top has to be floorplanned again on route-slice-4's abstract, with the keep-out moved
