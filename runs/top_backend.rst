@@ -708,8 +708,7 @@ and logic part, 24 and then 38 GB for the decks):
   ``u_tplgen``, ``u_tplgen.u_block`` and ``u_regs`` are recoded (``u_tplgen.state`` has 4 bits in
   the RTL and 10 in the netlist), which Yosys's ``synth`` does unless told ``-nofsm``. The
   differing registers sit behind those machines (328 in ``u_regs``, 92 in ``u_tplgen``, 79 in
-  ``u_params``), so the first step is a synthesis that keeps the encodings; the slice, whose
-  rtl check passes, has no recoded machine.
+  ``u_params``), so the first step is a synthesis that keeps the encodings (not yet run).
 * routing, drc and lvs did not finish: sign-off's own process was killed by the memory group
   twice, at 24 GB and at 39.5 GB (``Memory cgroup out of memory: Killed process ... (python3) ...
   anon-rss:39470604kB``), while the DRC deck ran over the top's windows. With the whole run's
