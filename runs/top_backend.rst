@@ -482,7 +482,7 @@ half of them on M2:
 
 The slice's first pass leaves about as many for its size (8,436 for a third of the cells) and
 converges in four more, but the top's second pass ran at about 10% in ten minutes, which put the
-whole route past this session, and it was stopped at 20% (25,264 markers). The global route had
+whole route past the time the run had, and it was stopped at 20% (25,264 markers). The global route had
 used M5 to M7 for under 16% of their capacity, and M2 for 26%. The top now holds back M2 (0.5),
 M3 (0.4) and M4 (0.3) more than the upper layers (0.2) in its global route (``grt_adjustments``
 in ``flow/goldeye_fgp.cfg``). On the same tree (grt-top-6) the route needed 31 extra iterations
