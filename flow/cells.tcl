@@ -30,3 +30,65 @@ proc report_cells {block cap_pct} {
   }
   return $total
 }
+
+# Placement fences (config(fences), a list of {name pattern {x0 y0 x1 y1}} in um): each holds the
+# cells whose names match its pattern, and no other cell. Made before global placement.
+proc create_fences {block fences} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  foreach fence $fences {
+    lassign $fence name pattern box
+    set region [odb::dbRegion_create $block $name]
+    if {$region eq "NULL"} { error "fence $name exists already" }
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      }
+    }
+    if {!$count} { error "fence $name: no instance matches $pattern" }
+    set size [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
+    puts [format "fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name $count $area $size \
+      [expr {100.0 * $area / $size}]]
+  }
+}
+
+# Clock and repair buffers join no group when they are made. Before each legalization those that
+# stand inside a fence join its group, so that the legalizer keeps them there and every other cell
+# out; a cell outside stays outside.
+proc fence_join {block} {
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} continue
+    set group [lindex $groups 0]
+    set boxes [$region getBoundaries]
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set bbox [$inst getBBox]
+      set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    puts "fence [$region getName]: $joined new cells joined, [llength [$group getInsts]] in all"
+  }
+}
+
+# legalization with the fences' new cells joined first
+proc legalize {block args} {
+  fence_join $block
+  detailed_placement {*}$args
+}

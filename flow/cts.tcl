@@ -88,7 +88,7 @@ if {!$config(hold_session)} {
   apply_dont_use
 }
 
-detailed_placement {*}$config(legalize_args)
+legalize $block {*}$config(legalize_args)
 check_placement -verbose
 estimate_parasitics -placement
 

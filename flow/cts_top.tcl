@@ -228,7 +228,9 @@ proc move_loads {terms net} {
 # 24 delay buffers in front of it, which puts clk_ctrl about 600 ps behind clk_core. The chain is
 # removed, and since clk_ctrl's registers still sit a gate and a subtree behind the core leaf
 # that feeds the gate, the gate then moves up the core tree a level at a time while that brings
-# them closer to the core registers.
+# them closer to the core registers. It may climb to the root: at eight levels, the bound until
+# cts-top-8, the gate still stood below the builder's delay chain and left clk_ctrl's registers
+# 98.7 ps after clk_core's at SS.
 proc feed_control_gate {block} {
   set gate [$block findInst u_clkrst/u_ctrl_cg/u_icg]
   if {$gate eq "NULL"} { error "no control clock gate u_clkrst/u_ctrl_cg/u_icg" }
@@ -249,7 +251,7 @@ proc feed_control_gate {block} {
   set offset [control_clock_offset]
   set start $offset
   set levels 0
-  while {$levels < 8} {
+  while {$levels < 64} {
     set net [$clock_pin getNet]
     set driver [clock_driver $net]
     if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break

@@ -42,7 +42,7 @@ if {[info exists ::env(HOLD_MARGIN)]} {
 set_max_fanout $config(max_fanout) [current_design]
 repair_design {*}$config(repair_design_args)
 global_route -start_incremental
-detailed_placement {*}$config(legalize_args)
+legalize $block {*}$config(legalize_args)
 global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -53,7 +53,7 @@ if {!$config(hold_session)} {
   apply_dont_use
 }
 global_route -start_incremental
-detailed_placement {*}$config(legalize_args)
+legalize $block {*}$config(legalize_args)
 global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_timing.rpt
 
 check_placement -verbose

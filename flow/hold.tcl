@@ -48,7 +48,7 @@ if {$stage eq "grt"} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30 {*}$config(repair_args)
 apply_dont_use
-detailed_placement {*}$config(legalize_args)
+legalize $block {*}$config(legalize_args)
 check_placement -verbose
 if {$stage eq "grt"} {
   global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_hold_$corner.rpt

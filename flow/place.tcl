@@ -22,6 +22,11 @@ if {[regexp {STA-0366|STA-0367|STA-0368|STA-0369|not found} $sdc_log]} {
   error "constraints/$design.func.sdc names objects that do not exist"
 }
 
+# fences before the first placement (config(fences))
+if {[info exists config(fences)]} {
+  create_fences $block $config(fences)
+}
+
 # first placement for the chain order
 global_placement -skip_io -density $config(density)
 set scan_window [expr {[info exists config(scan_window)] ? $config(scan_window) : 0}]
@@ -73,7 +78,7 @@ repair_timing -setup -setup_margin 0 {*}$config(repair_args)
 write_db $out_dir/4_2_repaired.odb
 
 # legal placement, blocks too: inside the core, on the manufacturing grid and clear of each other
-detailed_placement {*}$config(legalize_args)
+legalize $block {*}$config(legalize_args)
 optimize_mirroring
 check_placement -verbose
 set grid [[$block getTech] getManufacturingGrid]

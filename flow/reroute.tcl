@@ -91,7 +91,7 @@ proc eco_legalize {block legalize_args} {
       lappend locked $inst
     }
   }
-  detailed_placement {*}$legalize_args
+  legalize $block {*}$legalize_args
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -3,9 +3,13 @@
 # the list file gives each chain's ports, length and inversions (every SDFH QN inverts)
 #
 # With a window of n flops, each run of n flops along a chain is ordered by the number of clock gates
-# ahead of each flop, most first, keeping the location order within a class. The tree clocks gated
-# registers later than free ones, so inside a window the chain steps only from a later to an
-# earlier clock, which needs no hold delay; only the step into the next window does.
+# ahead of each flop, most first, and within a class by the gate that clocks the flop, gates in the
+# order in which their first flop comes along the strip, keeping the location order within a gate.
+# The tree clocks gated registers later than free ones, so inside a window the chain steps from a
+# later to an earlier clock, which needs no hold delay. Branches of different gates of one class
+# lie up to 200 ps apart at SS (cts-top-8, where their scan inputs took most of 14,102 hold
+# buffers while flops of a class stood in location order, gates interleaved); grouped by gate, a
+# window steps between them once for each gate, not once for each change along the strip.
 proc stitch_scan_chains {block chains buffer list_file {window 0}} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
 
@@ -28,7 +32,8 @@ proc stitch_scan_chains {block chains buffer list_file {window 0}} {
       lappend members [dict get $names "$path/q$bit\$_DFF_P_"]
     }
     lassign [$inst getLocation] x y
-    lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members [clock_gate_depth $inst]]
+    lassign [clock_gate_of $inst] depth gate
+    lappend items [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members $depth $gate]
   }
   set total [dict size $names]
   if {$total < $chains} { error "only $total scan flops for $chains chains" }
@@ -58,7 +63,17 @@ proc stitch_scan_chains {block chains buffer list_file {window 0}} {
     if {$window > 0} {
       set windows {}
       for {set start 0} {$start < [llength $order]} {incr start $window} {
-        lappend windows {*}[lsort -integer -decreasing -index 3 [lrange $order $start [expr {$start + $window - 1}]]]
+        set run [lrange $order $start [expr {$start + $window - 1}]]
+        set rank {}
+        set keyed {}
+        foreach item $run {
+          set gate [lindex $item 4]
+          if {![dict exists $rank $gate]} { dict set rank $gate [dict size $rank] }
+          lappend keyed [list [lindex $item 3] [dict get $rank $gate] $item]
+        }
+        # lsort is stable: location order within a gate, gates in order of first appearance
+        set keyed [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]]
+        lappend windows {*}[lmap entry $keyed {lindex $entry 2}]
       }
       set order $windows
     }
@@ -131,7 +146,13 @@ proc stitch_scan_chains {block chains buffer list_file {window 0}} {
 
 # clock gates between a flop's clock pin and the clock port, through buffers and inverters
 proc clock_gate_depth {inst} {
+  return [lindex [clock_gate_of $inst] 0]
+}
+
+# that count, and the name of the gate nearest the flop (empty for a free flop)
+proc clock_gate_of {inst} {
   set depth 0
+  set nearest {}
   set net [[$inst findITerm CLK] getNet]
   for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
     set driver NULL
@@ -141,6 +162,7 @@ proc clock_gate_depth {inst} {
     if {$driver eq "NULL"} break
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
+      if {!$depth} { set nearest [$driver getName] }
       incr depth
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
@@ -149,5 +171,5 @@ proc clock_gate_depth {inst} {
       break
     }
   }
-  return $depth
+  return [list $depth $nearest]
 }

@@ -320,12 +320,12 @@ Commits name the RTL and flow that the run used.
    * - top-4
      - goldeye_fgp
      - sign-off of route-top-4 without ECO, in parts
+     - -95.2
+     - -2,461
+     - -14.4 (FF), -3.3 (TT)
      - \-
      - \-
-     - \-
-     - \-
-     - \-
-     - structure, equiv, crossings, macros, grid, placement, power pass (190.5 mW); rtl fails on 10 registers
+     - structure, equiv, crossings, macros, grid, placement, power pass (190.5 mW); rtl fails on 10 registers; slack fails (setup -95.2 ps SS, hold -14.4 ps FF), clocks (port skew 97.2 ps, 6 pins over 60 ps), electrical (37 pins over 0.32 ns)
    * - bench-1
      - goldeye_fgp
      - bench
