@@ -27,6 +27,16 @@ foreach inst [$block getInsts] {
   lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
 }
+# at the top, their clock gates leave it too (flow/cts_top.tcl, hang_sram_gates)
+set sram_gates {}
+if {$design eq "goldeye_fgp"} {
+  foreach {pin net} $sram_clocks {
+    set gate [[lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} { error "[[$pin getInst] getName] is clocked by [$gate getName], not a clock gate" }
+    lappend sram_gates $gate [$pin getInst]
+    [$gate findITerm CLK] disconnect
+  }
+}
 
 # the top feeds the slices' clock pins itself once the tree is built
 if {$design eq "goldeye_fgp"} {
@@ -64,6 +74,11 @@ foreach {pin net} $sram_clocks {
   $buffer setPlacementStatus PLACED
 }
 global_connect
+if {$design eq "goldeye_fgp"} {
+  hang_sram_gates $block $sram_gates
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $config(clock_wire_length)
+}
 estimate_parasitics -placement
 
 # port budgets follow the tree

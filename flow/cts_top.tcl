@@ -248,7 +248,16 @@ proc feed_control_gate {block} {
     incr removed
   }
 
-  set offset [control_clock_offset]
+  lassign [climb_gate $clock_pin control_clock_offset] levels start offset
+  puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before)" \
+    $removed $levels $offset $start]
+}
+
+# moves a gate's clock pin up the tree a level at a time while that brings the offset that the
+# command prefix measure returns (ps) closer to zero; returns the levels climbed and the offsets
+# before and after
+proc climb_gate {clock_pin measure} {
+  set offset [{*}$measure]
   set start $offset
   set levels 0
   while {$levels < 64} {
@@ -257,7 +266,7 @@ proc feed_control_gate {block} {
     if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
     $clock_pin disconnect
     $clock_pin connect [[[$driver getInst] findITerm A] getNet]
-    set next [control_clock_offset]
+    set next [{*}$measure]
     if {abs($next) >= abs($offset)} {
       $clock_pin disconnect
       $clock_pin connect $net
@@ -266,8 +275,48 @@ proc feed_control_gate {block} {
     set offset $next
     incr levels
   }
-  puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before)" \
-    $removed $levels $offset $start]
+  return [list $levels $start $offset]
+}
+
+# The SRAM wrappers' clock gates leave the tree for its build, with their SRAMs. Left on it,
+# the builder hung the two column SRAMs' gates of place-top-7 on a leaf in the band, 250 um away,
+# behind 22 delay buffers, and clocked those SRAMs 590 ps after the registers at SS. Each gate
+# now hangs on the core tree's nearest ungated leaf and climbs while that brings its SRAM's clock
+# closer to the registers' mean.
+proc hang_sram_gates {block gates} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match clkbuf_leaf_*_clk_core [[$driver getInst] getName]]} continue
+    lappend leaves $net {*}[[$driver getInst] getLocation]
+  }
+  if {![llength $leaves]} { error "the core tree has no leaf buffer clkbuf_leaf_*_clk_core" }
+  foreach {gate sram} $gates {
+    lassign [$gate getLocation] gx gy
+    set best ""
+    foreach {net x y} $leaves {
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $net
+        set nearest $distance
+      }
+    }
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin connect $best
+    lassign [climb_gate $clock_pin [list sram_clock_offset $sram]] levels start offset
+    puts [format "SRAM clock gate %s: on leaf %s %.1f um away, %d levels up, %s clocked %+.1f ps from the registers' mean at ss (%+.1f on the leaf)" \
+      [$gate getName] [$best getName] [expr {$nearest / 1000.0}] $levels [$sram getName] $offset $start]
+  }
+}
+
+# an SRAM's clock arrival less the mean of clk_core's registers, in ps at the slow corner
+proc sram_clock_offset {sram} {
+  estimate_parasitics -placement
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+  set times [lmap {pin arrival} $registers {dict get $arrival ss}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [sta::time_sta_ui [expr {[driver_arrival [$sram findITerm clk] ss] - $mean}]]
 }
 
 proc clock_driver {net} {
