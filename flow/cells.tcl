@@ -31,12 +31,12 @@ proc report_cells {block cap_pct} {
   return $total
 }
 
-# Placement fences (config(fences), a list of {name pattern {x0 y0 x1 y1}} in um): each holds the
-# cells whose names match its pattern, and no other cell. Made before global placement.
+# Placement fences (config(fences), a list of {name patterns {x0 y0 x1 y1}} in um): each holds the
+# cells whose names match one of its patterns, and no other cell. Made before global placement.
 proc create_fences {block fences} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
   foreach fence $fences {
-    lassign $fence name pattern box
+    lassign $fence name patterns box
     set region [odb::dbRegion_create $block $name]
     if {$region eq "NULL"} { error "fence $name exists already" }
     $region setRegionType EXCLUSIVE
@@ -46,14 +46,15 @@ proc create_fences {block fences} {
     set count 0
     set area 0.0
     foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
+      set name_of_inst [$inst getName]
+      if {[lsearch -exact [lmap pattern $patterns {string match $pattern $name_of_inst}] 1] >= 0} {
         $group addInst $inst
         incr count
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
       }
     }
-    if {!$count} { error "fence $name: no instance matches $pattern" }
+    if {!$count} { error "fence $name: no instance matches $patterns" }
     set size [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
     puts [format "fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name $count $area $size \
       [expr {100.0 * $area / $size}]]

@@ -35,6 +35,9 @@ report_stage grt_routed 0
 # repairs against the routed estimate; setup keeps a margin for the detailed route. A level whose
 # extracted hold comes out below this estimate can ask for a larger hold margin (HOLD_MARGIN, ps).
 set setup_margin 10
+if {[info exists config(grt_setup_margin)]} {
+  set setup_margin $config(grt_setup_margin)
+}
 set hold_margin 10
 if {[info exists ::env(HOLD_MARGIN)]} {
   set hold_margin $::env(HOLD_MARGIN)

@@ -7,6 +7,12 @@ set stages {}
 set routed ""
 foreach name {5_cts 6_grt 7_route 8_eco} {
   set path $log_dir/$name.log
+  # a level that repairs hold in sessions of their own logs the tree and the global route in
+  # 5_1_cts.log and 6_1_grt.log
+  set session $log_dir/[string map {5_cts 5_1_cts 6_grt 6_1_grt} $name].log
+  if {![file readable $path] && $session ne $path && [file readable $session]} {
+    set path $session
+  }
   if {![file readable $path]} {
     if {$name eq "8_eco"} continue
     puts "stage margins: cannot read $path"
