@@ -88,6 +88,30 @@ proc fence_join {block} {
   }
 }
 
+# Global placement with fences. The placer takes every placement blockage as taken inside each
+# fence, wherever the blockage lies (the keep-out's 1,210 um2 gave a 44 by 27 um fence a negative
+# target density, GPL-0307). Where a level has fences, its blockages leave the database for the
+# placement and come back after it; the rows are already cut where a blockage stands, and the
+# placer keeps cells off sites without a row.
+proc place_globally {block args} {
+  if {![llength [$block getRegions]]} {
+    global_placement {*}$args
+    return
+  }
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL" || [$blockage isSoft]} { error "place_globally keeps only hard blockages of no instance" }
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+  set failed [catch {global_placement {*}$args} message options]
+  foreach box $boxes {
+    odb::dbBlockage_create $block {*}$box
+  }
+  if {$failed} { return -options $options $message }
+}
+
 # legalization with the fences' new cells joined first
 proc legalize {block args} {
   fence_join $block

@@ -231,9 +231,16 @@ proc move_loads {terms net} {
 # them closer to the core registers. It may climb to the root: at eight levels, the bound until
 # cts-top-8, the gate still stood below the builder's delay chain and left clk_ctrl's registers
 # 98.7 ps after clk_core's at SS.
+#
+# The builder may clone the gate for its clusters (place-top-9: clone_1_u_clkrst/u_ctrl_cg/u_icg).
+# clk_ctrl is generated at the gate's own output, so a clone's registers would be timed on
+# clk_core, 600 ps apart from the rest of clk_ctrl; a clone's loads go back to the gate's output
+# and the clone is removed.
 proc feed_control_gate {block} {
   set gate [$block findInst u_clkrst/u_ctrl_cg/u_icg]
   if {$gate eq "NULL"} { error "no control clock gate u_clkrst/u_ctrl_cg/u_icg" }
+  set merged [merge_gate_clones $block $gate]
+  if {$merged} { puts "control clock gate: $merged clones merged back into the gate" }
   set clock_pin [$gate findITerm CLK]
   set removed 0
   while {1} {
@@ -251,6 +258,26 @@ proc feed_control_gate {block} {
   lassign [climb_gate $clock_pin control_clock_offset] levels start offset
   puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before)" \
     $removed $levels $offset $start]
+}
+
+# the builder's clones of a gate (clone_N_NAME): their loads go back to the gate's output and the
+# clones are removed; returns how many
+proc merge_gate_clones {block gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  set merged 0
+  foreach clone [$block getInsts] {
+    if {![string match "clone_*_[$gate getName]" [$clone getName]]} continue
+    set clone_net [[$clone findITerm GCLK] getNet]
+    foreach term [$clone_net getITerms] {
+      if {[$term getInst] eq $clone} continue
+      $term disconnect
+      $term connect $output
+    }
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+    incr merged
+  }
+  return $merged
 }
 
 # moves a gate's clock pin up the tree a level at a time while that brings the offset that the
@@ -281,17 +308,22 @@ proc climb_gate {clock_pin measure} {
 # The SRAM wrappers' clock gates leave the tree for its build, with their SRAMs. Left on it,
 # the builder hung the two column SRAMs' gates of place-top-7 on a leaf in the band, 250 um away,
 # behind 22 delay buffers, and clocked those SRAMs 590 ps after the registers at SS. Each gate
-# now hangs on the core tree's nearest ungated leaf and climbs while that brings its SRAM's clock
-# closer to the registers' mean.
+# now hangs on the core tree's nearest ungated register leaf and climbs while that brings its
+# SRAM's clock closer to the registers' mean. Where the builder splits the tree, the register
+# tree (clk_core_regs) hangs below the gates' tree; on the gates' leaves the SRAMs of place-top-9
+# came 300 to 314 ps before the registers at SS, so the register tree's leaves serve.
 proc hang_sram_gates {block gates} {
   set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match clkbuf_leaf_*_clk_core [[$driver getInst] getName]]} continue
-    lappend leaves $net {*}[[$driver getInst] getLocation]
+  foreach pattern {clkbuf_leaf_*_clk_core_regs clkbuf_leaf_*_clk_core} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![string match $pattern [[$driver getInst] getName]]} continue
+      lappend leaves $net {*}[[$driver getInst] getLocation]
+    }
+    if {[llength $leaves]} break
   }
-  if {![llength $leaves]} { error "the core tree has no leaf buffer clkbuf_leaf_*_clk_core" }
+  if {![llength $leaves]} { error "the core tree has no leaf buffer clkbuf_leaf_*_clk_core(_regs)" }
   foreach {gate sram} $gates {
     lassign [$gate getLocation] gx gy
     set best ""

@@ -18,6 +18,10 @@ set_global_routing_layer_adjustment $signal_min-$signal_max 0.25
 foreach {layer adjustment} [expr {[info exists config(grt_adjustments)] ? $config(grt_adjustments) : {}}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# and may hold back less in some regions, {x0 y0 x1 y1 layer adjustment ...} in um
+foreach {x0 y0 x1 y1 layer adjustment} [expr {[info exists config(grt_region_adjustments)] ? $config(grt_region_adjustments) : {}}] {
+  set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+}
 
 # the clock nets are known to the router only through the constraints
 read_stage_constraints $design

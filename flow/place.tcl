@@ -28,7 +28,7 @@ if {[info exists config(fences)]} {
 }
 
 # first placement for the chain order
-global_placement -skip_io -density $config(density)
+place_globally $block -skip_io -density $config(density)
 set scan_window [expr {[info exists config(scan_window)] ? $config(scan_window) : 0}]
 stitch_scan_chains $block $config(scan_chains) $tech(buffer) $out_dir/scan_chains.txt $scan_window
 
@@ -43,7 +43,7 @@ if {[regexp {unconstrained|missing set_|no clock|not clocked|unclocked|combinati
 
 # pins from the first placement, then the timing-driven placement
 source flow/pins_$design.tcl
-global_placement -timing_driven -routability_driven -density $config(density)
+place_globally $block -timing_driven -routability_driven -density $config(density)
 write_db $out_dir/4_1_global.odb
 
 # a buffer at every port. buffer_ports leaves out clocks, inouts and inputs under case analysis,
