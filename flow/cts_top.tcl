@@ -255,9 +255,43 @@ proc feed_control_gate {block} {
     incr removed
   }
 
-  lassign [climb_gate $clock_pin control_clock_offset] levels start offset
-  puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before)" \
-    $removed $levels $offset $start]
+  lassign [climb_gate $clock_pin control_clock_offset [list gate_enable_slack $gate]] levels start offset
+  puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before), enables' setup slack %.1f ps" \
+    $removed $levels $offset $start [gate_enable_slack $gate]]
+}
+
+# The gate's own enable comes from a port and its branch's gates' enables from clk_core's
+# registers: the higher the gate climbs, the earlier its clock and the less time they have. At
+# the root (place-top-9, 21 levels) the port's enable missed by 231.5 ps and a u_regs gate's by
+# 288.8 ps at SS. The worst setup slack at SS, in ps, of the enables of the gate and of every
+# gate on its branch.
+proc gate_enable_slack {gate} {
+  set pins [list [$gate getName]/ENA]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set load [$term getInst]
+      set master [[$load getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend pins [$load getName]/ENA
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set next [[$load findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      }
+    }
+  }
+  set worst ""
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {$pin eq ""} { error "no pin $name" }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { error "no enable of [$gate getName]'s branch is timed" }
+  return $worst
 }
 
 # the builder's clones of a gate (clone_N_NAME): their loads go back to the gate's output and the
@@ -283,9 +317,14 @@ proc merge_gate_clones {block gate} {
 # moves a gate's clock pin up the tree a level at a time while that brings the offset that the
 # command prefix measure returns (ps) closer to zero; returns the levels climbed and the offsets
 # before and after
-proc climb_gate {clock_pin measure} {
+# A guard, when given, is a command prefix whose figure (a slack) may not fall below the lower of
+# its starting value and zero.
+proc climb_gate {clock_pin measure {guard {}}} {
   set offset [{*}$measure]
   set start $offset
+  if {[llength $guard]} {
+    set floor [expr {min([{*}$guard], 0.0)}]
+  }
   set levels 0
   while {$levels < 64} {
     set net [$clock_pin getNet]
@@ -294,7 +333,7 @@ proc climb_gate {clock_pin measure} {
     $clock_pin disconnect
     $clock_pin connect [[[$driver getInst] findITerm A] getNet]
     set next [{*}$measure]
-    if {abs($next) >= abs($offset)} {
+    if {abs($next) >= abs($offset) || ([llength $guard] && [{*}$guard] < $floor)} {
       $clock_pin disconnect
       $clock_pin connect $net
       break

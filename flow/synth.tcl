@@ -45,7 +45,20 @@ opt -purge
 
 # register enables become clock gates before the flops are mapped; the scan step
 # moves the gates' SE from the tie to scan_en
-clockgate -pos $tech(clock_gate) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# At the top, the stream routers' port registers and the lanes' entries keep their enables as
+# multiplexers: the port's enable is computed from the port's own outputs through the router's
+# gate logic, and the lanes' from the router's send decision, and a clock gate's enable check
+# loses the gate's own subtree (about 110 ps at SS) and its 70 ps setup. On route-top-4 those
+# were the five worst setup paths (-95.2 ps at the port's gate, -66.9 to -71.4 ps at the lanes').
+set ungated {}
+if {$design eq "goldeye_fgp"} {
+  set ungated {fgp_dist_skid$* fgp_dist_lane$*}
+}
+if {[llength $ungated]} {
+  clockgate -pos $tech(clock_gate) ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * {*}$ungated {*}[lrepeat [expr {[llength $ungated] - 1}] %u] %d
+} else {
+  clockgate -pos $tech(clock_gate) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+}
 yosys rename -enumerate -pattern clock_gate_% t:$tech(clock_gate)
 
 # registers keep the names of the signals they hold
