@@ -228,9 +228,7 @@ proc move_loads {terms net} {
 # 24 delay buffers in front of it, which puts clk_ctrl about 600 ps behind clk_core. The chain is
 # removed, and since clk_ctrl's registers still sit a gate and a subtree behind the core leaf
 # that feeds the gate, the gate then moves up the core tree a level at a time while that brings
-# them closer to the core registers. It may climb to the root: at eight levels, the bound until
-# cts-top-8, the gate still stood below the builder's delay chain and left clk_ctrl's registers
-# 98.7 ps after clk_core's at SS.
+# them closer to the core registers, eight levels at most (see gate_enable_slack).
 #
 # The builder may clone the gate for its clusters (place-top-9: clone_1_u_clkrst/u_ctrl_cg/u_icg).
 # clk_ctrl is generated at the gate's own output, so a clone's registers would be timed on
@@ -255,7 +253,7 @@ proc feed_control_gate {block} {
     incr removed
   }
 
-  lassign [climb_gate $clock_pin control_clock_offset [list gate_enable_slack $gate]] levels start offset
+  lassign [climb_gate $clock_pin control_clock_offset {} 8] levels start offset
   puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before), enables' setup slack %.1f ps" \
     $removed $levels $offset $start [gate_enable_slack $gate]]
 }
@@ -263,8 +261,11 @@ proc feed_control_gate {block} {
 # The gate's own enable comes from a port and its branch's gates' enables from clk_core's
 # registers: the higher the gate climbs, the earlier its clock and the less time they have. At
 # the root (place-top-9, 21 levels) the port's enable missed by 231.5 ps and a u_regs gate's by
-# 288.8 ps at SS. The worst setup slack at SS, in ps, of the enables of the gate and of every
-# gate on its branch.
+# 288.8 ps at SS. A guard that stopped the climb before these got worse than at its start left
+# the gate where the builder had put it on place-top-10, clk_ctrl's registers 181.5 ps after
+# clk_core's, with the enables already at -271.7 ps there; the climb is bounded at eight levels
+# again, as up to cts-top-8, and this figure is reported. The worst setup slack at SS, in ps, of
+# the enables of the gate and of every gate on its branch.
 proc gate_enable_slack {gate} {
   set pins [list [$gate getName]/ENA]
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -319,14 +320,14 @@ proc merge_gate_clones {block gate} {
 # before and after
 # A guard, when given, is a command prefix whose figure (a slack) may not fall below the lower of
 # its starting value and zero.
-proc climb_gate {clock_pin measure {guard {}}} {
+proc climb_gate {clock_pin measure {guard {}} {most 64}} {
   set offset [{*}$measure]
   set start $offset
   if {[llength $guard]} {
     set floor [expr {min([{*}$guard], 0.0)}]
   }
   set levels 0
-  while {$levels < 64} {
+  while {$levels < $most} {
     set net [$clock_pin getNet]
     set driver [clock_driver $net]
     if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break

@@ -326,6 +326,105 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - structure, equiv, crossings, macros, grid, placement, power pass (190.5 mW); rtl fails on 10 registers; slack fails (setup -95.2 ps SS, hold -14.4 ps FF), clocks (port skew 97.2 ps, 6 pins over 60 ps), electrical (37 pins over 0.32 ns)
+   * - place-top-7
+     - goldeye_fgp
+     - placement, fence east of the keep-out
+     - -37.8
+     - -308
+     - -15.2
+     - \-
+     - \-
+     - flow of 4d03324; scan windows by gate: 1,839 gate changes along the chains (6,973 before)
+   * - cts-top-9
+     - goldeye_fgp
+     - tree, repairs, hold sessions
+     - -22.7
+     - -114
+     - +9.4 (FF, after 2,579 + 4,649 buffers)
+     - \-
+     - \-
+     - flow of 4df7607 (SRAM gates on core leaves); first tree -265.7 ps with SRAMs 590 ps late
+   * - grt-top-8
+     - goldeye_fgp
+     - global route of cts-top-9, stopped
+     - \-
+     - \-
+     - \-
+     - not cleared after 50 extra iterations and 6 of a second round
+     - \-
+     - first-pass probe: 18,000 of 39,000 overflow around the keep-out
+   * - place-top-8
+     - goldeye_fgp
+     - placement, fence west of the keep-out and below its upper edge
+     - +1.1
+     - 0
+     - -14.6
+     - \-
+     - \-
+     - flow of e078a6b; first-pass probe 40,010 overflow, 12,300 at the keep-out; 1,591 nets across x = 150 um
+   * - cts-top-10
+     - goldeye_fgp
+     - tree, repairs, hold sessions
+     - -134.0
+     - -1,544
+     - +9.8 (FF, after 2,955 + 5,618 buffers)
+     - \-
+     - \-
+     - worst at the template generator's engine gate; control gate 31 levels up
+   * - grt-top-9
+     - goldeye_fgp
+     - global route of cts-top-10, stopped
+     - \-
+     - \-
+     - \-
+     - not cleared after 50 extra iterations; again with less held back around the keep-out, not after 48
+     - \-
+     - 
+   * - place-top-9
+     - goldeye_fgp
+     - placement, fence west of the keep-out above its upper edge
+     - +0.6
+     - 0
+     - -18.6
+     - \-
+     - \-
+     - flow of b49d5c9 (placement without the keep-out's blockage); first-pass probe 31,168 overflow; 1,680 nets across x = 150 um
+   * - cts-top-11
+     - goldeye_fgp
+     - tree, repairs
+     - -288.8
+     - -115,990
+     - \-
+     - \-
+     - \-
+     - control gate at the root (21 levels): its port enable -231.5 ps; the first tree had a clone of the control gate (-593.9 ps)
+   * - grt-top-10
+     - goldeye_fgp
+     - global route of cts-top-11's rerun, stopped
+     - \-
+     - \-
+     - \-
+     - not cleared after 23 extra iterations in 33 minutes
+     - \-
+     - stopped for place-top-10
+   * - place-top-10
+     - goldeye_fgp
+     - placement, no fence, routers' ports and lanes without clock gates
+     - -0.1
+     - -0.1
+     - -16.3
+     - \-
+     - \-
+     - flow of d273bbe; 64,062 cells; 1,377 nets across x = 150 um; picture goldeye_fgp_place-top-10.png
+   * - cts-top-12
+     - goldeye_fgp
+     - tree, repairs, hold sessions
+     - -153.9
+     - -625
+     - +5.7 (FF, after 3,367 + 5,301 buffers)
+     - \-
+     - \-
+     - control gate held by the enable guard: clk_ctrl 181.5 ps after clk_core; FF setup -91.8 ps
    * - bench-1
      - goldeye_fgp
      - bench
@@ -393,7 +492,8 @@ same check caught 30 of 30 and 20 of 20 (17.8 minutes at 4 jobs beside a detaile
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst`` and ``workload_broadcast.rst``. The placed layouts are
-``fgp_slice_4_placed.png`` and ``goldeye_fgp_4_placed.png``.
+``fgp_slice_4_placed.png`` and ``goldeye_fgp_4_placed.png`` (place-top-4), and
+``goldeye_fgp_place-top-10.png`` (eighth pass, made by ``flow/def.tcl`` and ``flow/picture.py``).
 
 Project checks
 --------------

@@ -14,8 +14,9 @@ signoff-slice-4, on the slice rebuilt with a pin strip along its south edge). Th
 route-top-4, has the keep-out at its final place, route-slice-4's abstract, trimmed slice clock
 branches and repaired clock and data slew (`runs/top_backend.rst`, seventh pass); its extraction
 misses setup by 95.2 ps at SS on one clock-gate loop in `u_dist` and hold by 16.7 ps at FF. No
-whole sign-off run of the top has finished, because sign-off's own process outgrows this
-machine's 47 GB while the DRC deck runs; its other checks run in parts.
+whole sign-off run of the top has finished: its DRC deck takes about 8 hours on the top at one
+job, and two jobs outgrow this machine's 47 GB; its other checks run in parts (routing and LVS
+pass on route-top-4).
 `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -43,7 +44,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 130.0 to 170.0 um against the south edge, under route-top-3's hottest top-level bin of the south half (140 to 160 by 40 to 60 um); global route there clears after 27 extra iterations (R5) | place-top-6, grt-top-7 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-pre |
-| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4); the deck has not run on the top | signoff-slice-4, route-top-3 |
+| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4), sign-off's routing check and LVS pass on route-top-4; the DRC deck has not finished on the top (about 8 hours at one job) | signoff-slice-4, route-top-3, top-4 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top: mutants run on 8a99242; slice: signoff-slice-4 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 190.5 mW with each slice at 34 mW (route-top-4), 189.7 mW on route-top-3 | signoff-slice-4, top-4, top-pre |
@@ -52,21 +53,24 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The top's timing. route-top-4 (seventh pass) is routed with no marker; its extraction misses
-  setup by 95.2 ps at SS (TNS -2,832 ps) and hold by 16.7 ps at FF (+14.3 ps at SS). Its global
-  route had already stopped at -52.4 ps, below the -25 ps floor for detailed routing, and the
-  route was started by hand for the layout checks: the loop from `u_dist.u_fin_route.u_port`'s
-  registers through the route logic back to the port's own clock gate crosses 200 um twice,
-  because the placer puts the port in the band and the route logic in the west column. The port
-  and its control must be placed together (a region or a group); the long wires then fall on
-  the bus to the lanes, which has a whole cycle.
+- The top's timing. route-top-4 (seventh pass) is the latest routed top, with no marker; its
+  extraction misses setup by 95.2 ps at SS (TNS -2,832 ps) and hold by 16.7 ps at FF (+14.3 ps at
+  SS). Its worst paths form one loop: `u_dist.u_fin_route.u_port`'s registers feed the router's
+  gate logic, which decides the port's own clock-gate enable and the lanes' write enables, and
+  place-top-6 put the port in the band and the logic in the west column. The eighth pass
+  (`runs/top_backend.rst`) tried placement fences, which closed the loop at placement but pushed
+  other units across the keep-out, and no global route with a fence cleared (the band's 40 um
+  above the keep-out is the only way past it). The flow now leaves the ports and lanes out of
+  clock gating instead; its first tree and global route on that netlist are recorded there.
+  No top has been routed on the flow of this pass.
 - The top's ECO. The first routed ECO (eco-top) removed the clock nets' wires and their new routes
   carried twice the capacitance (setup -142.1 ps, hold -150.5 ps). The ECO's new route now keeps
   each clock net's guides from the first route; that has not run on a routed top yet.
-- No sign-off run of the top has finished. Sign-off's own process grows past this 47 GB machine
-  while its DRC deck runs over the top (killed at 48.7 GB in a whole run, and at 24, 30, 36 and
-  39.5 GB in memory groups, version 1.6d included), so routing, DRC and LVS of the top have not
-  run, and the other checks run in parts (pending row `signoff-top`).
+- No sign-off run of the top has finished. On route-top-4, sign-off's routing check (67 minutes)
+  and LVS (15 minutes) pass, run alone in a 30 GB memory group with a swap file on the machine;
+  its DRC deck checks the top in 288 windows, one KLayout process of up to 22 GB at a time, about
+  8 hours in all, and two at once do not fit the machine's 47 GB (killed at 24 to 48.7 GB in
+  earlier runs). The other checks run in parts (pending row `signoff-top`).
 - Sign-off parts on route-top-3 (top-pre, `runs/top_backend.rst`): timing fails on setup at SS
   (-34.0 ps, a cloned clock gate's enable), hold at FF (-18.6 ps, 230 endpoints) and at TT
   (-1.3 ps), data slew (183 pins over 0.32 ns at SS), clock slew (190 clock pins over 60 ps at
@@ -76,15 +80,23 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   power pass, and rtl differs from the frozen RTL on 10 of 12,147 registers only, all through
   `u_tplgen.luma_base[0]`, a register that always holds 1 and that synthesis ties off. Listing it
   under `[[retimed]]` stops sign-off, because its random cycles never start the luma streams.
+  Its timing part fails on setup (-95.2 ps at SS, 125 endpoints), hold (-14.4 ps at FF, 154
+  endpoints; -3.3 ps at TT), data slew (37 pins over 0.32 ns at SS), clock slew (6 clock pins
+  over 60 ps at TT, worst 89.9 ps) and port registers' skew (97.2 ps at SS against 50).
 - Hold buffers: the seventh pass's tree took 14,102 in its two sessions, nearly all on scan
   inputs between registers of differently gated branches, which the tree builder leaves up to
-  200 ps apart at SS. `clk_ctrl`'s registers sit 98.7 ps after `clk_core`'s there.
-- Flat timing runs in both modes on routed data: on route-top-3, hold at FF misses by 31.9 ps
-  into `u_slice3` in func and shift mode (pending row `flat-timing`). It leaves out one side's
-  wire on the 767 nets that cross a slice's edge (the timer does not join the two extractions).
-- `make rc-check` fails on the slice's slack bar (12 of the 200 worst endpoints beyond 20 ps on
-  route-slice-4, largest 30.4 ps, the global-route estimate pessimistic; every layer within 5%).
-  Stage margins and the RC check at the top wait for an ECO result.
+  200 ps apart at SS. Scan windows ordered by clock gate took that to 7,228 and 8,573 on the
+  eighth pass's trees.
+- Flat timing on route-top-4: setup -123.1 ps at SS (the top's own sign-off reads -95.2 ps) and
+  hold -31.6 ps at FF, from `u_bcast` into `u_slice0`, whose registers come 20 ps after the top's
+  mean (pending row `flat-timing`). It leaves out one side's wire on the nets that cross a
+  slice's edge (the timer does not join the two extractions).
+- `make rc-check` fails at both levels. Slice: 12 of the 200 worst endpoints beyond 20 ps on
+  route-slice-4 (largest 30.4 ps, the global-route estimate pessimistic; every layer within 5%).
+  Top, route-top-4: capacitance of M3 to M7 off by +6.6 to -22.4% and 181 of the 200 worst
+  endpoints beyond 20 ps (mean +36.5 ps, the estimate optimistic); the top's global route now
+  keeps 45 ps of setup for it. Stage margins at the top wait for a global route that ends
+  without an error.
 - The slice's hold at FF is +5.3 ps, just above the 5 ps it keeps for the top.
 - Two always-odd window position bits of the slice (`luma_cur_pos[0]`, `luma_up_pos[0]`) are
   tied off by synthesis and listed under `[[retimed]]` in the slice's sign-off configuration;
