@@ -425,6 +425,24 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - control gate held by the enable guard: clk_ctrl 181.5 ps after clk_core; FF setup -91.8 ps
+   * - cts-top-13
+     - goldeye_fgp
+     - tree, repairs, hold sessions
+     - -13.5
+     - -23.8
+     - +5.7 (FF, after 1,736 + 5,391 buffers)
+     - \-
+     - \-
+     - flow of 60094b7 (control gate eight levels up, clk_ctrl -3.8 ps); FF setup +143.3 ps; 75,386 cells
+   * - grt-top-11, grt-top-12
+     - goldeye_fgp
+     - global routes of cts-top-12 and cts-top-13
+     - \-
+     - \-
+     - \-
+     - not cleared after 39 and 24 extra iterations when recorded; still running
+     - \-
+     - first-pass probe on place-top-10: 34,486 overflow, about 6,200 around the keep-out
    * - bench-1
      - goldeye_fgp
      - bench
@@ -477,6 +495,10 @@ the stripes at frozen positions (b8e7c56), and signoff-slice-4 its whole ``signo
 minutes at 8 threads. place-top-5, cts-top-6 and grt-top-5 are the top on the flow of b8e7c56
 with route-slice-3's views (``top_backend.rst``, fifth pass); the two slices' pins and
 outlines are the same.
+
+place-top-7 to place-top-10 and their trees and global routes are the eighth pass
+(``top_backend.rst``): placement fences for the stream routers, then the routers' ports and lanes
+left out of clock gating; the probes there ran at 4 threads and are not runs of the flow.
 
 place-top-6 is the top rebuilt from synthesis (state machines kept) on route-slice-4's abstract and
 views, with the keep-out at 130 to 170 um, on the flow of cac0d50; cts-top-7 is its first tree and

@@ -30,7 +30,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -95.2 ps on its own extraction without ECO, a clock gate's enable in `u_dist.u_fin_route` (route-top-4); -60.1 ps into a slice's input (route-top-3), and -34.0 ps flat with the slices' extraction (a clock gate's enable); +10.5 ps on grt-top-6's estimate | signoff-slice-4, b8e7c56; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -95.2 ps on its own extraction without ECO, a clock gate's enable in `u_dist.u_fin_route` (route-top-4); -60.1 ps into a slice's input (route-top-3), and -34.0 ps flat with the slices' extraction (a clock gate's enable); +10.5 ps on grt-top-6's estimate; -13.5 ps after the tree on the eighth pass's netlist (cts-top-13, estimate) | signoff-slice-4, b8e7c56; route-top-4, f8d592a; route-top-3, top-pre, fbe937f; cts-top-13, 60094b7 |
 | hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -16.7 ps at FF and +14.3 ps at SS on its own extraction, one corner a session, without ECO (route-top-4); -49.8 ps and -50.3 ps on route-top-3; flat -31.9 ps at FF, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
@@ -61,8 +61,11 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   (`runs/top_backend.rst`) tried placement fences, which closed the loop at placement but pushed
   other units across the keep-out, and no global route with a fence cleared (the band's 40 um
   above the keep-out is the only way past it). The flow now leaves the ports and lanes out of
-  clock gating instead; its first tree and global route on that netlist are recorded there.
-  No top has been routed on the flow of this pass.
+  clock gating instead: on that netlist the tree (cts-top-13) reads -13.5 ps of setup at SS on
+  the estimate, the best of the top so far, but its global route (grt-top-12) had not cleared its
+  overflow after 24 extra iterations when this was written: about 6,200 of the first pass's
+  34,486 lies around the keep-out, where logic on both sides of it near the south edge shares
+  nets. No top has been routed on the flow of this pass.
 - The top's ECO. The first routed ECO (eco-top) removed the clock nets' wires and their new routes
   carried twice the capacitance (setup -142.1 ps, hold -150.5 ps). The ECO's new route now keeps
   each clock net's guides from the first route; that has not run on a routed top yet.
@@ -85,8 +88,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   over 60 ps at TT, worst 89.9 ps) and port registers' skew (97.2 ps at SS against 50).
 - Hold buffers: the seventh pass's tree took 14,102 in its two sessions, nearly all on scan
   inputs between registers of differently gated branches, which the tree builder leaves up to
-  200 ps apart at SS. Scan windows ordered by clock gate took that to 7,228 and 8,573 on the
-  eighth pass's trees.
+  200 ps apart at SS. Scan windows ordered by clock gate took that to 7,127 to 8,668 on the
+  eighth pass's four trees.
 - Flat timing on route-top-4: setup -123.1 ps at SS (the top's own sign-off reads -95.2 ps) and
   hold -31.6 ps at FF, from `u_bcast` into `u_slice0`, whose registers come 20 ps after the top's
   mean (pending row `flat-timing`). It leaves out one side's wire on the nets that cross a
