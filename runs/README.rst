@@ -325,7 +325,7 @@ Commits name the RTL and flow that the run used.
      - -14.4 (FF), -3.3 (TT)
      - \-
      - \-
-     - structure, equiv, crossings, macros, grid, placement, power pass (190.5 mW); rtl fails on 10 registers; slack fails (setup -95.2 ps SS, hold -14.4 ps FF), clocks (port skew 97.2 ps, 6 pins over 60 ps), electrical (37 pins over 0.32 ns)
+     - structure, equiv, crossings, macros, grid, placement, power pass (190.5 mW); rtl fails on 10 registers; slack fails (setup -95.2 ps SS, hold -14.4 ps FF), clocks (port skew 97.2 ps, 6 pins over 60 ps), electrical (37 pins over 0.32 ns); routing, drc (5 h 51 min at one job) and lvs pass
    * - place-top-7
      - goldeye_fgp
      - placement, fence east of the keep-out

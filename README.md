@@ -13,10 +13,10 @@ signoff-slice-4, on the slice rebuilt with a pin strip along its south edge). Th
 `goldeye_fgp`, has been routed twice with no router marker and no antenna violation. The latest,
 route-top-4, has the keep-out at its final place, route-slice-4's abstract, trimmed slice clock
 branches and repaired clock and data slew (`runs/top_backend.rst`, seventh pass); its extraction
-misses setup by 95.2 ps at SS on one clock-gate loop in `u_dist` and hold by 16.7 ps at FF. No
-whole sign-off run of the top has finished: its DRC deck takes about 8 hours on the top at one
-job, and two jobs outgrow this machine's 47 GB; its other checks run in parts (routing and LVS
-pass on route-top-4).
+misses setup by 95.2 ps at SS on one clock-gate loop in `u_dist` and hold by 16.7 ps at FF. Sign-off's
+routing check, DRC deck and LVS pass on route-top-4, run alone at one job (the DRC deck took
+5 h 51 min); no whole sign-off run of the top has finished, since at one job it takes over seven
+hours and at two it outgrows this machine's 47 GB, so its checks run in parts.
 `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -44,7 +44,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 130.0 to 170.0 um against the south edge, under route-top-3's hottest top-level bin of the south half (140 to 160 by 40 to 60 um); global route there clears after 27 extra iterations (R5) | place-top-6, grt-top-7 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-pre |
-| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4), sign-off's routing check and LVS pass on route-top-4; the DRC deck has not finished on the top (about 8 hours at one job) | signoff-slice-4, route-top-3, top-4 |
+| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4), sign-off's routing check, DRC deck and LVS pass on route-top-4 (one job; DRC 5 h 51 min) | signoff-slice-4, route-top-3, top-4 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | top: mutants run on 8a99242; slice: signoff-slice-4 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 190.5 mW with each slice at 34 mW (route-top-4), 189.7 mW on route-top-3 | signoff-slice-4, top-4, top-pre |
@@ -69,11 +69,11 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 - The top's ECO. The first routed ECO (eco-top) removed the clock nets' wires and their new routes
   carried twice the capacitance (setup -142.1 ps, hold -150.5 ps). The ECO's new route now keeps
   each clock net's guides from the first route; that has not run on a routed top yet.
-- No sign-off run of the top has finished. On route-top-4, sign-off's routing check (67 minutes)
-  and LVS (15 minutes) pass, run alone in a 30 GB memory group with a swap file on the machine;
-  its DRC deck checks the top in 288 windows, one KLayout process of up to 22 GB at a time, about
-  8 hours in all, and two at once do not fit the machine's 47 GB (killed at 24 to 48.7 GB in
-  earlier runs). The other checks run in parts (pending row `signoff-top`).
+- No whole sign-off run of the top has finished. On route-top-4, sign-off's routing check
+  (67 minutes), DRC deck (5 h 51 min) and LVS (15 minutes) pass, run alone at one job in a 30 GB
+  memory group with a swap file on the machine; the DRC deck checks 288 windows, one KLayout
+  process of up to 22 GB at a time, and two at once do not fit the machine's 47 GB (killed at 24
+  to 48.7 GB in earlier runs). The other checks run in parts (pending row `signoff-top`).
 - Sign-off parts on route-top-3 (top-pre, `runs/top_backend.rst`): timing fails on setup at SS
   (-34.0 ps, a cloned clock gate's enable), hold at FF (-18.6 ps, 230 endpoints) and at TT
   (-1.3 ps), data slew (183 pins over 0.32 ns at SS), clock slew (190 clock pins over 60 ps at
