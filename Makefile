@@ -80,7 +80,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_scan.odb flow/floorplan_top.tcl flow/pins_golde
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl
 	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/pdn_top.tcl > $(TOP)/3_pdn.log 2>&1 || (tail -20 $(TOP)/3_pdn.log; false)
 
-$(TOP)/4_placed.odb: $(TOP)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/goldeye_fgp.cfg constraints/goldeye_fgp.func.sdc
+$(TOP)/4_placed.odb: $(TOP)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/goldeye_fgp.cfg constraints/goldeye_fgp.func.sdc flow/tech/rc_table_goldeye_fgp.tcl
 	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1 || (tail -20 $(TOP)/4_place.log; false)
 
 # what CI holds the flow to: the slice placed, sign-off's early checks and the floorplan check

@@ -10,17 +10,22 @@ RC_LEVELS ?= fgp_slice goldeye_fgp
 # the ECO stage writes its own extraction only when it changed the layout
 routed_db = $(if $(wildcard $(1)/8_eco.spef),$(1)/8_eco.odb,$(1)/7_route.odb)
 
-# the slice alone, or both levels once the top is routed
+# one table a level, each fitted on that level's routed database alone: the slice's
+# flow/tech/rc_table.tcl, which the technology set-up names for every level, and the top's
+# flow/tech/rc_table_goldeye_fgp.tcl, which flow/goldeye_fgp.cfg names in its place. Fitted on the
+# slice, the table read the top's routed capacitance 6.6% high to 22.4% low on M3 to M7 and its
+# estimate 36.5 ps optimistic on the 200 worst endpoints (route-top-4). RC_LEVELS picks the levels.
+
 rc-table: $(TECH_DIR)/asap7.tcl
 	mkdir -p $(RC_DIR)
-	LEVEL=fgp_slice DATABASE=$(call routed_db,$(SLICE_ROUTE)) RC_DIR=$(RC_DIR) \
-	  $(OPENROAD) flow/tech/rc_fit.tcl > $(RC_DIR)/rc_fit_fgp_slice.log 2>&1 || (tail -5 $(RC_DIR)/rc_fit_fgp_slice.log; false)
-	if [ -f $(call routed_db,$(TOP_ROUTE)) ]; then \
-	  LEVEL=goldeye_fgp DATABASE=$(call routed_db,$(TOP_ROUTE)) RC_DIR=$(RC_DIR) \
-	    MEASUREMENTS="$(RC_DIR)/fgp_slice.layers $(RC_DIR)/goldeye_fgp.layers" \
-	    $(OPENROAD) flow/tech/rc_fit.tcl > $(RC_DIR)/rc_fit_goldeye_fgp.log 2>&1 || (tail -5 $(RC_DIR)/rc_fit_goldeye_fgp.log; false); \
-	fi
-	head -1 flow/tech/rc_table.tcl
+	for level in $(RC_LEVELS); do \
+	  dir=$$([ $$level = fgp_slice ] && echo $(SLICE_ROUTE) || echo $(TOP_ROUTE)); \
+	  database=$$([ -f $$dir/8_eco.spef ] && echo $$dir/8_eco.odb || echo $$dir/7_route.odb); \
+	  table=$$([ $$level = fgp_slice ] && echo flow/tech/rc_table.tcl || echo flow/tech/rc_table_$$level.tcl); \
+	  LEVEL=$$level DATABASE=$$database RC_DIR=$(RC_DIR) TABLE=$$table SLICE_DIR=$(SLICE_ROUTE) \
+	    $(OPENROAD) flow/tech/rc_fit.tcl > $(RC_DIR)/rc_fit_$$level.log 2>&1 || { tail -5 $(RC_DIR)/rc_fit_$$level.log; exit 1; }; \
+	  head -1 $$table; \
+	done
 
 # the damaged table must fail first, then every level is judged, and a level without a routed
 # database fails
