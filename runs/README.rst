@@ -506,6 +506,24 @@ Commits name the RTL and flow that the run used.
      - 0 after 29 extra iterations
      - \-
      - flow of 68e8552 (no region adjustments); FF setup +162.0 ps; 78,506 cells; 4 clock pins over 60 ps (117.9 ps)
+   * - route-top-5
+     - goldeye_fgp
+     - detailed route of grt-top-14, extracted, GDS without ECO
+     - -68.5 (one corner a session; -151.7 with both loaded)
+     - -849
+     - -6.5 (FF), +13.0 (SS)
+     - 0
+     - 25,355 to 0 in seven passes, 3 h 16 min
+     - flow of 68e8552, 12 threads; no antenna violation; 78,506 cells, 11,432.6 um2, 1.6% SLVT
+   * - top-5
+     - goldeye_fgp
+     - sign-off of route-top-5 without ECO, in parts
+     - -68.5
+     - -825
+     - -6.5 (FF), TT passes
+     - \-
+     - \-
+     - structure, equiv, crossings, placement, power (192.5 mW), grid, macros, corners, parasitics pass; slack fails (37 endpoints at SS, 11 at FF), electrical (2 pins over 0.32 ns at SS, one over its capacitance limit); routing, drc and lvs not run
    * - bench-1
      - goldeye_fgp
      - bench
@@ -612,10 +630,19 @@ Project checks
      - pass: 36 chains, the top's 4 of 3,030 and 3,031 flops and each slice's 8 of 551 and 552,
        64 bits through each (Icarus, about 25 minutes); the slice's 8 chains alone pass. The
        routed top after its ECO, whose chain 1 ends on its other synchronizer stage, has not run
+   * - scan shift simulation (``scripts/scan_shift.tcl``)
+     - route-top-5 without ECO (``flow/finish.tcl``'s netlist) with route-slice-5's netlist
+     - pass: 36 chains, 64 bits through each
    * - stage margins (``scripts/stage_margins.tcl``)
      - route-slice-4
      - pass: cts 17.0 less 20.0 ps and grt 9.7 less 10.0 ps, both below the routed +22.2 ps; the
        top has no routed database
+   * - stage margins (``scripts/stage_margins.tcl``)
+     - route-top-5 (cts-top-14, grt-top-14)
+     - fail: the script reads the flow's extraction with both corners loaded (-151.7 ps, the
+       control clock mixing the corners) and fails both lines, cts -50.5 less 20.0 ps and grt
+       +2.2 less 45.0 ps; against sign-off's -68.5 ps at SS, one corner a session, the global
+       route's line overruns and the tree's does not
    * - RC correlation (``scripts/rc_check.tcl``)
      - route-slice-4, the first slice whose flow estimated with the table (fitted on route-slice-1)
      - fail: every layer meets 5%, but 12 of the 200 worst endpoints lie more than 20 ps from
@@ -623,6 +650,14 @@ Project checks
        estimated, 22.2 ps extracted); on route-slice-3, 17 of 200 (largest 39.4 ps); on
        route-slice-2, before the flow used the table, 10 of 200 (35.3 ps); the top has no routed
        database
+   * - RC correlation (``scripts/rc_check.tcl``)
+     - route-top-5, with the slice's table (the flow's until 05620be) and with the top's own table
+       fitted on route-top-5
+     - fail with the slice's table: M3 to M7 capacitance +9.4 to -23.6%, 149 of the 200 worst
+       endpoints beyond 20 ps (largest 77.1 ps, mean 29.3 ps, the estimate optimistic; worst slack
+       -65.6 ps estimated, -68.5 ps extracted). With the top's table every layer meets (same
+       database) and 37 of 200 lie beyond 20 ps (largest 52.2 ps, mean 8.9 ps; worst slack -73.2
+       ps estimated)
    * - flat timing (``scripts/flat_timing.tcl``)
      - top-pre (route-top-3 without ECO) with signoff-slice-4's netlist and extraction for each
        slice, func mode
@@ -631,6 +666,15 @@ Project checks
        comes 41 ps after the top's mean). Slices' clocks against the top's registers' mean: +2.1,
        -44.1, +17.6, +40.6 ps at SS and +7.9, -32.6, +21.0, +41.3 ps at FF. 767 nets across a
        slice's edge carry one side's extraction only. Not run on the ECO's result or in shift
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - top-5 (route-top-5 without ECO, sign-off's netlist and extraction) with signoff-slice-5's
+       netlist and extraction for each slice, func and shift
+     - fail: func setup -113.5 ps at SS (the core reset's synchronizer into ``u_slice3``'s
+       ``u_fetch.u_plan``, against -26.3 ps at the slice's pin in the top's own timing), hold
+       +13.0 ps at SS; setup +176.5 ps and hold -24.5 ps at FF (``u_bcast`` into ``u_slice0``).
+       Shift: setup +419.3 ps and hold +13.0 ps at SS, hold -24.5 ps at FF. Slices' clocks
+       against the top's registers' mean: +55.1, +8.1, -23.1, -1.7 ps at SS and +37.0, +1.7,
+       -17.7, -2.2 ps at FF. 937 nets across a slice's edge carry one side's extraction only
    * - sign-off early checks
      - place-slice-3 database, top synthesized netlist
      - SIGNOFF PARTIAL at both levels, the best an early run gives

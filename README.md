@@ -6,18 +6,19 @@ bit-exact to the AV1 specification for 10-bit 4:2:0. A top level, `goldeye_fgp`,
 frame's grain templates and broadcasts them to four hardened slices, `fgp_slice`, which each run one
 super-resolution lane and one film-grain lane at one sample a cycle. The block holds 22 SRAMs.
 
-<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-4 with fillers: the west column with its six SRAMs in two stacks above a 30 um corridor, the four slices in a row above the band, the keep-out against the south edge under the first slice">
+<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-5 with fillers: the west column with its six SRAMs in two stacks above a 30 um corridor, the four slices in a row above the band, the keep-out against the south edge under the first slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge, and again as
 signoff-slice-5 after a rebuild from a clean checkout on a new machine). The top,
-`goldeye_fgp`, has been routed twice with no router marker and no antenna violation. The latest,
-route-top-4, has the keep-out at its final place, route-slice-4's abstract, trimmed slice clock
-branches and repaired clock and data slew (`runs/top_backend.rst`, seventh pass); its extraction
-misses setup by 95.2 ps at SS on one clock-gate loop in `u_dist` and hold by 16.7 ps at FF. Sign-off's
-routing check, DRC deck and LVS pass on route-top-4, run alone at one job (the DRC deck took
-5 h 51 min); no whole sign-off run of the top has finished, since at one job it takes over seven
-hours and at two it outgrows this machine's 47 GB, so its checks run in parts.
+`goldeye_fgp`, has been routed three times with no router marker and no antenna violation. The
+latest, route-top-5 (ninth pass: keep-out clearance, no region adjustments), misses setup by
+68.5 ps at SS on 37 endpoints and hold by 6.5 ps at FF on 11, in sign-off's timing check of its
+layout without ECO (top-5); its structure, equivalence, crossings, placement, power, grid and
+macros checks pass. Sign-off's routing check, DRC deck and LVS passed on route-top-4, run alone at
+one job (the DRC deck took 5 h 51 min); no whole sign-off run of the top has finished, since at
+one job it takes over seven hours and at two it outgrows this machine's 47 GB, so its checks run
+in parts.
 `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -31,46 +32,51 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -95.2 ps on its own extraction without ECO, a clock gate's enable in `u_dist.u_fin_route` (route-top-4); -60.1 ps into a slice's input (route-top-3), and -34.0 ps flat with the slices' extraction (a clock gate's enable); +10.5 ps on grt-top-6's estimate; -13.5 ps after the tree on the eighth pass's netlist (cts-top-13, estimate); -50.5 ps after the tree and +2.2 ps after the global route's repairs on the ninth pass (cts-top-14, grt-top-14, estimates) | signoff-slice-4, b8e7c56; route-top-4, f8d592a; route-top-3, top-pre, fbe937f; cts-top-13, 60094b7; grt-top-14, 68e8552 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -16.7 ps at FF and +14.3 ps at SS on its own extraction, one corner a session, without ECO (route-top-4); -49.8 ps and -50.3 ps on route-top-3; flat -31.9 ps at FF, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-4; route-top-3, top-pre |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; top-5 on route-top-5, 68e8552; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; top-5; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
 | cells, slice | estimate 20,000 | 21,399 at synthesis | signoff-slice-4 |
-| cells, top's own logic | estimate 18,000 | 58,414 at synthesis (58,358 before the encodings were kept), 77,487 after the tree, its hold sessions and the global route's repairs, 78,669 with the global route's hold buffers | place-top-3, grt-top-5 |
-| SLVT share | <= 25% a level | slice 0.7% (signoff-slice-2), top 1.5% after global route | signoff-slice-2, grt-top-5 |
+| cells, top's own logic | estimate 18,000 | 58,414 at synthesis (58,358 before the encodings were kept), 77,487 after the tree, its hold sessions and the global route's repairs, 78,669 with the global route's hold buffers (grt-top-5); 78,506 routed on the ninth pass | place-top-3, grt-top-5, route-top-5 |
+| SLVT share | <= 25% a level | slice 0.7% (signoff-slice-2), top 1.6% routed (1,253 of 78,506 cells) | signoff-slice-2, route-top-5 |
 | scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through the 8 chains of the routed slice (route-slice-4), and through all 36 on the routed top without ECO (route-top-3, route-top-4) | route-slice-4, route-top-3, route-top-4 |
 | slice utilization | 54% | 54.1% routed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | signoff-slice-4 |
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 130.0 to 170.0 um against the south edge, under route-top-3's hottest top-level bin of the south half (140 to 160 by 40 to 60 um); global route there clears after 27 extra iterations (R5); no cell within 30 um of its sides or 10 um above it, first-pass overflow there 1,137 (place-top-11) against about 6,200 without (place-top-10) | place-top-6, grt-top-7; place-top-11, 5fe6dd4 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-pre |
-| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4), sign-off's routing check, DRC deck and LVS pass on route-top-4 (one job; DRC 5 h 51 min) | signoff-slice-4, route-top-3, top-4 |
+| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4, route-top-5), sign-off's routing check, DRC deck and LVS pass on route-top-4 (one job; DRC 5 h 51 min), not run on route-top-5 | signoff-slice-4, route-top-3, top-4, route-top-5 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | top: mutants run on 8a99242; slice: signoff-slice-5 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
-| power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 190.5 mW with each slice at 34 mW (route-top-4), 189.7 mW on route-top-3 | signoff-slice-4, top-4, top-pre |
-| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic); top not routed | rc-check on route-slice-4 |
+| power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 192.5 mW with each slice at 34 mW (route-top-5), 190.5 mW on route-top-4 | signoff-slice-4, top-5, top-4 |
+| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | slice: fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic). Top: with the slice's table, route-top-5 misses on M3 to M7 (+9.4 to -23.6% of capacitance) and 149 of 200 endpoints (mean 29.3 ps optimistic); the top's own table, fitted on route-top-5 (05620be), meets every layer there by construction and leaves 37 of 200 beyond 20 ps (mean 8.9 ps); not yet used by a top run | rc-check on route-slice-4 and route-top-5 |
 | stage margins | no stage over the routed slack | slice passes (cts -3.0 ps, grt -0.3 ps less their margins, against +22.2 ps routed) | route-slice-4 |
 
 ## What is open
 
-- The top's timing. route-top-4 (seventh pass) is the latest routed top, with no marker; its
-  extraction misses setup by 95.2 ps at SS (TNS -2,832 ps) and hold by 16.7 ps at FF (+14.3 ps at
-  SS), on a loop through `u_dist.u_fin_route`'s port clock gate, which the eighth pass opened by
-  leaving the routers' ports and lanes out of clock gating. The eighth pass's global routes never
-  cleared. The ninth pass (`runs/top_backend.rst`) found two causes: cells on both sides of the
-  keep-out near the south edge (the rows now end 30 um short of its sides and 10 um above it),
-  and the region adjustments around the keep-out, which in this OpenROAD gave the vertical layers
-  two to four times their tracks (now dropped). Its global route (grt-top-14, on place-top-11 and
-  cts-top-14) cleared after 29 extra iterations. It read -251.1 ps of setup at SS before its
-  repairs (`u_tplgen`'s broadcast source select into `u_bcast`'s 128 data registers) and +2.2 ps
-  after them, short of the 45 ps that route-top-4's rc check asks the estimate to keep; hold
-  after its two sessions is +9.2 ps at FF. After the tree (cts-top-14) the worst path was the
-  core reset's branch to `u_slice3` (-50.5 ps), whose synchronizer stands at the north end of
-  the west column. No top has been routed on the flow of the eighth or ninth pass.
+- The top's timing. route-top-5 (ninth pass, `runs/top_backend.rst`) is the latest routed top,
+  with no marker and no antenna violation. Sign-off's timing check of it without ECO (top-5)
+  misses setup by 68.5 ps at SS on 37 endpoints (TNS -825 ps) and hold by 6.5 ps at FF on 11;
+  hold at TT passes, and 2 pins exceed the data slew limit at SS. The worst groups:
+  `u_params.slot_committed` into `u_params`' command state (23 endpoints; the worst path runs
+  through ten hold buffers, 304 ps, put in by the hold sessions on a setup margin read from the
+  optimistic estimate), the parameter SRAM's address, the core reset's branches to `u_slice2`
+  and `u_slice3`, and a clock gate's enable in `u_merge.u_wm`. The top's estimates now take an
+  RC table fitted on route-top-5 (05620be), which brings the rc check's 200 worst endpoints from
+  29.3 to 8.9 ps of mean error on that database; no top run has used it yet. The flow's own
+  extraction with both corners loaded reads -151.7 ps, on paths into `clk_ctrl`, whose latency
+  mixes the corners; figures are read one corner a session (`flow/corner.tcl`).
+- Flat timing on top-5 is 45 ps worse than the top's own: -113.5 ps at SS on the core reset into
+  `u_slice3`, whose timing view gives its reset pin 136 ps of setup where the path inside the
+  slice (two hold buffers, an input buffer and two repeaters before the logic) takes more, and
+  -24.5 ps of hold at FF from `u_bcast` into `u_slice0`, whose registers come 37 ps after the
+  top's mean at FF (55 ps at SS). The slice clock branches need trimming on extracted data.
 - The top's ECO. The first routed ECO (eco-top) removed the clock nets' wires and their new routes
   carried twice the capacitance (setup -142.1 ps, hold -150.5 ps). The ECO's new route now keeps
-  each clock net's guides from the first route; that has not run on a routed top yet.
+  each clock net's guides from the first route; its first run, on route-top-5, had not finished
+  when recorded. It repairs with both corners loaded, so its setup repair also works on the
+  control clock's mixed-corner paths (it stopped at -114.0 ps on them).
 - No whole sign-off run of the top has finished. On route-top-4, sign-off's routing check
   (67 minutes), DRC deck (5 h 51 min) and LVS (15 minutes) pass, run alone at one job in a 30 GB
   memory group with a swap file on the machine; the DRC deck checks 288 windows, one KLayout
@@ -92,16 +98,16 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   inputs between registers of differently gated branches, which the tree builder leaves up to
   200 ps apart at SS. Scan windows ordered by clock gate took that to 7,127 to 8,668 on the
   eighth pass's four trees.
-- Flat timing on route-top-4: setup -123.1 ps at SS (the top's own sign-off reads -95.2 ps) and
-  hold -31.6 ps at FF, from `u_bcast` into `u_slice0`, whose registers come 20 ps after the top's
-  mean (pending row `flat-timing`). It leaves out one side's wire on the nets that cross a
-  slice's edge (the timer does not join the two extractions).
 - `make rc-check` fails at both levels. Slice: 12 of the 200 worst endpoints beyond 20 ps on
   route-slice-4 (largest 30.4 ps, the global-route estimate pessimistic; every layer within 5%).
-  Top, route-top-4: capacitance of M3 to M7 off by +6.6 to -22.4% and 181 of the 200 worst
-  endpoints beyond 20 ps (mean +36.5 ps, the estimate optimistic); the top's global route now
-  keeps 45 ps of setup for it. Stage margins at the top wait for a global route that ends
-  without an error.
+  Top, route-top-5: with the slice's table, capacitance of M3 to M7 off by +9.4 to -23.6% and 149
+  of the 200 worst endpoints beyond 20 ps (mean +29.3 ps, optimistic); with the top's own table,
+  fitted on that database, 37 of 200 (mean 8.9 ps). `make stage-margins` at the top reads the
+  routed slack from the flow's extraction with both corners loaded (-151.7 ps); against
+  sign-off's -68.5 ps the global route's line (+2.2 ps less its 45 ps margin) overruns.
+- Sign-off's mutation check failed once in CI when the command could not start one of its own
+  bench scripts ("Text file busy"), a race inside the `signoff` command; CI passed on the
+  commits after it.
 - The slice's hold at FF is +5.3 ps, just above the 5 ps it keeps for the top.
 - Two always-odd window position bits of the slice (`luma_cur_pos[0]`, `luma_up_pos[0]`) are
   tied off by synthesis and listed under `[[retimed]]` in the slice's sign-off configuration;
