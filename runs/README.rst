@@ -523,7 +523,7 @@ Commits name the RTL and flow that the run used.
      - -6.5 (FF), TT passes
      - \-
      - \-
-     - structure, equiv, crossings, placement, power (192.5 mW), grid, macros, corners, parasitics pass; slack fails (37 endpoints at SS, 11 at FF), electrical (2 pins over 0.32 ns at SS, one over its capacitance limit); routing, drc and lvs not run
+     - structure, equiv, crossings, placement, power (192.5 mW), grid, macros, corners, parasitics, exceptions, constrained, sdc and ir (1.73%) pass; slack fails (37 endpoints at SS, 11 at FF), clocks (port skew 124.7 ps at SS, 3 clock pins over 60 ps at TT, worst 84.5 ps), electrical (2 pins over 0.32 ns at SS, one over its capacitance limit), rtl (the 10 registers behind luma_base[0]); routing, drc, lvs, gatesim, mutants and levels not run
    * - bench-1
      - goldeye_fgp
      - bench

@@ -45,7 +45,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 130.0 to 170.0 um against the south edge, under route-top-3's hottest top-level bin of the south half (140 to 160 by 40 to 60 um); global route there clears after 27 extra iterations (R5); no cell within 30 um of its sides or 10 um above it, first-pass overflow there 1,137 (place-top-11) against about 6,200 without (place-top-10) | place-top-6, grt-top-7; place-top-11, 5fe6dd4 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-pre |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.73% (12.1 mV) on route-top-5 without ECO (top-5); 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-5, top-pre |
 | DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4, route-top-5), sign-off's routing check, DRC deck and LVS pass on route-top-4 (one job; DRC 5 h 51 min), not run on route-top-5 | signoff-slice-4, route-top-3, top-4, route-top-5 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | top: mutants run on 8a99242; slice: signoff-slice-5 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
@@ -58,7 +58,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 - The top's timing. route-top-5 (ninth pass, `runs/top_backend.rst`) is the latest routed top,
   with no marker and no antenna violation. Sign-off's timing check of it without ECO (top-5)
   misses setup by 68.5 ps at SS on 37 endpoints (TNS -825 ps) and hold by 6.5 ps at FF on 11;
-  hold at TT passes, and 2 pins exceed the data slew limit at SS. The worst groups:
+  hold at TT passes, 2 pins exceed the data slew limit at SS, 3 clock pins the clock slew limit
+  at TT (84.5 ps), and port registers' skew is 124.7 ps at SS against 50. The worst groups:
   `u_params.slot_committed` into `u_params`' command state (23 endpoints; the worst path runs
   through ten hold buffers, 304 ps, put in by the hold sessions on a setup margin read from the
   optimistic estimate), the parameter SRAM's address, the core reset's branches to `u_slice2`
