@@ -5,7 +5,7 @@ TOP_ROUTE ?= $(TOP)
 RC_DIR := $(BUILD)/rc
 RC_LEVELS ?= fgp_slice goldeye_fgp
 
-.PHONY: rc-table rc-check stage-margins
+.PHONY: rc-table rc-check stage-margins route-corners
 
 # the ECO stage writes its own extraction only when it changed the layout
 routed_db = $(if $(wildcard $(1)/8_eco.spef),$(1)/8_eco.odb,$(1)/7_route.odb)
@@ -50,9 +50,25 @@ stage-margins:
 	LEVEL=fgp_slice OUT_DIR=tests/cases/margins_bad tclsh scripts/stage_margins.tcl > $(RC_DIR)/stage_margins_bad.log 2>&1; \
 	  grep -q "^stage margins: 1 of 4 stages overrun" $(RC_DIR)/stage_margins_bad.log \
 	  || (cat $(RC_DIR)/stage_margins_bad.log; echo "the overrun stage passed"; false)
+	LEVEL=fgp_slice OUT_DIR=tests/cases/margins_bad_corner tclsh scripts/stage_margins.tcl > $(RC_DIR)/stage_margins_bad_corner.log 2>&1; \
+	  grep -q "^stage margins: 3 of 4 stages overrun" $(RC_DIR)/stage_margins_bad_corner.log \
+	  || (cat $(RC_DIR)/stage_margins_bad_corner.log; echo "the slack read one corner a session was not taken"; false)
 	status=0; \
 	for level in $(RC_LEVELS); do \
 	  dir=$$([ $$level = fgp_slice ] && echo $(SLICE_ROUTE) || echo $(TOP_ROUTE)); \
 	  LEVEL=$$level OUT_DIR=$$dir tclsh scripts/stage_margins.tcl || status=1; \
 	done; \
 	exit $$status
+
+# routed timing of the top one corner a session (flow/corner.tcl) on its latest routed stage: its
+# control clock mixes the corners when both are loaded, so the stage's own extraction report
+# misreads paths into clk_ctrl (-151.7 ps on route-top-5 against -68.5 ps at SS alone).
+# scripts/stage_margins.tcl takes the SS figure from these logs.
+route-corners: $(TECH_DIR)/asap7.tcl
+	stage=$$([ -f $(TOP_ROUTE)/8_eco.spef ] && echo 8_eco || echo 7_route); \
+	for corner in ss ff; do \
+	  log=$(TOP_ROUTE)/$${stage}_corner_$$corner.log; \
+	  DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) STAGE=$$stage CORNER=$$corner \
+	    $(OPENROAD) flow/corner.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep " alone: " $$log || { echo "no figure in $$log"; exit 1; }; \
+	done

@@ -639,10 +639,11 @@ Project checks
        top has no routed database
    * - stage margins (``scripts/stage_margins.tcl``)
      - route-top-5 (cts-top-14, grt-top-14)
-     - fail: the script reads the flow's extraction with both corners loaded (-151.7 ps, the
-       control clock mixing the corners) and fails both lines, cts -50.5 less 20.0 ps and grt
-       +2.2 less 45.0 ps; against sign-off's -68.5 ps at SS, one corner a session, the global
-       route's line overruns and the tree's does not
+     - fail: grt +2.2 less 45.0 ps overruns the routed -68.5 ps read at SS alone (``make
+       route-corners``), cts -50.5 less 20.0 ps does not. Before the script read the one-corner
+       log it took the flow's extraction with both corners loaded (-151.7 ps, the control clock
+       mixing the corners) and failed both lines; ``tests/cases/margins_bad_corner`` fails 3 of 4
+       lines only when the one-corner figure is taken
    * - RC correlation (``scripts/rc_check.tcl``)
      - route-slice-4, the first slice whose flow estimated with the table (fitted on route-slice-1)
      - fail: every layer meets 5%, but 12 of the 200 worst endpoints lie more than 20 ps from

@@ -44,6 +44,22 @@ if {$routed eq "" || ![llength $stages]} {
   exit 1
 }
 
+# A level whose control clock mixes the corners when both are loaded (the top) reads its routed
+# slack one corner a session (flow/corner.tcl, make route-corners): where the routed stage has
+# such a log at SS, its figure replaces the stage's own.
+set corner_log $log_dir/[dict get {route 7_route eco_before 7_route eco 8_eco} $routed_stage]_corner_ss.log
+if {[file readable $corner_log]} {
+  set channel [open $corner_log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\S+ ss alone: setup wns (\S+) ps} $text -> slack]} {
+    puts "stage margins: $corner_log has no setup line"
+    exit 1
+  }
+  set routed $slack
+  set routed_stage "$routed_stage, SS alone"
+}
+
 set failures 0
 foreach entry $stages {
   lassign $entry stage slack margin less

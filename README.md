@@ -51,7 +51,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 192.5 mW with each slice at 34 mW (route-top-5), 190.5 mW on route-top-4 | signoff-slice-4, top-5, top-4 |
 | RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | slice: fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic). Top: with the slice's table, route-top-5 misses on M3 to M7 (+9.4 to -23.6% of capacitance) and 149 of 200 endpoints (mean 29.3 ps optimistic); the top's own table, fitted on route-top-5 (05620be), meets every layer there by construction and leaves 37 of 200 beyond 20 ps (mean 8.9 ps); not yet used by a top run | rc-check on route-slice-4 and route-top-5 |
-| stage margins | no stage over the routed slack | slice passes (cts -3.0 ps, grt -0.3 ps less their margins, against +22.2 ps routed) | route-slice-4 |
+| stage margins | no stage over the routed slack | slice passes (cts -3.0 ps, grt -0.3 ps less their margins, against +22.2 ps routed); top fails on the global route's line (-42.8 ps less its margin against -68.5 ps routed at SS alone), the tree's passes (-70.5 ps) | route-slice-4, route-top-5 |
 
 ## What is open
 
@@ -67,7 +67,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   RC table fitted on route-top-5 (05620be), which brings the rc check's 200 worst endpoints from
   29.3 to 8.9 ps of mean error on that database; no top run has used it yet. The flow's own
   extraction with both corners loaded reads -151.7 ps, on paths into `clk_ctrl`, whose latency
-  mixes the corners; figures are read one corner a session (`flow/corner.tcl`).
+  mixes the corners; figures are read one corner a session (`flow/corner.tcl`, `make
+  route-corners`).
 - Flat timing on top-5 is 45 ps worse than the top's own: -113.5 ps at SS on the core reset into
   `u_slice3`, whose timing view gives its reset pin 136 ps of setup where the path inside the
   slice (two hold buffers, an input buffer and two repeaters before the logic) takes more, and
@@ -103,9 +104,9 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   route-slice-4 (largest 30.4 ps, the global-route estimate pessimistic; every layer within 5%).
   Top, route-top-5: with the slice's table, capacitance of M3 to M7 off by +9.4 to -23.6% and 149
   of the 200 worst endpoints beyond 20 ps (mean +29.3 ps, optimistic); with the top's own table,
-  fitted on that database, 37 of 200 (mean 8.9 ps). `make stage-margins` at the top reads the
-  routed slack from the flow's extraction with both corners loaded (-151.7 ps); against
-  sign-off's -68.5 ps the global route's line (+2.2 ps less its 45 ps margin) overruns.
+  fitted on that database, 37 of 200 (mean 8.9 ps). `make stage-margins` at the top now reads the
+  routed slack at SS alone (`make route-corners`, -68.5 ps on route-top-5), against which the
+  global route's line (+2.2 ps less its 45 ps margin) overruns; the tree's does not.
 - Sign-off's mutation check failed once in CI when the command could not start one of its own
   bench scripts ("Text file busy"), a race inside the `signoff` command; CI passed on the
   commits after it.
