@@ -126,7 +126,7 @@ pictures: $(TECH_DIR)/asap7.tcl
 SIGNOFF_JOBS ?= 6
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_spef_drop.py
 
 bench:
 	tb/run.sh

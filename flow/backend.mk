@@ -58,6 +58,17 @@ $(TOP_ROUTE)/6_grt.odb: $(TOP_ROUTE)/6_1_grt.odb flow/hold.tcl
 
 $(eval $(call route_stages,goldeye_fgp,$(TOP_ROUTE),SLICE_DIR=$(SLICE_ROUTE)))
 
+# The top's ECO repairs timing in sessions of one corner each, SS, FF, SS and FF again
+# (flow/eco_session.tcl), and flow/eco.tcl then routes their result again.
+$(TOP_ROUTE)/8_4_eco.odb: $(TOP_ROUTE)/7_route.odb flow/eco_session.tcl flow/spef_drop.py flow/reroute.tcl flow/chain_end.tcl
+	for step in 1:ss 2:ff 3:ss 4:ff; do \
+	  DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) ECO_STEP=$${step%:*} CORNER=$${step#*:} \
+	    $(OPENROAD) flow/eco_session.tcl > $(TOP_ROUTE)/8_eco_$${step%:*}.log 2>&1 \
+	    || (tail -20 $(TOP_ROUTE)/8_eco_$${step%:*}.log; false) || exit 1; \
+	done
+
+$(TOP_ROUTE)/8_eco.odb: $(TOP_ROUTE)/8_4_eco.odb
+
 cts-slice: $(SLICE_ROUTE)/5_cts.odb
 grt-slice: $(SLICE_ROUTE)/6_grt.odb
 route-slice: $(SLICE_ROUTE)/8_eco.odb
