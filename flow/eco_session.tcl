@@ -236,15 +236,7 @@ switch -- $step {
     # then missed setup by 68.5 ps at SS (route-top-5). The FF session cannot see SS, so the nets
     # that the SS session before it left under 50 ps of setup slack take no buffer, and the repair
     # has to delay the hold path where it leaves the setup-critical one.
-    set channel [open $out_dir/8_[expr {$step - 1}]_eco_critical.txt]
-    set critical [split [string trim [read $channel]] \n]
-    close $channel
-    foreach name $critical {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "no net $name from the session before" }
-      $net setDoNotTouch 1
-    }
-    puts "eco session $step: [llength $critical] nets under 50 ps of setup slack at SS take no hold buffer"
+    set critical [hold_off_nets $block $out_dir/8_[expr {$step - 1}]_eco_critical.txt]
     # At FF, setup at the slow corner cannot be seen: a path with no setup slack at SS keeps about
     # 350 ps at FF, so buffers stay off paths with less than 250 ps (flow/hold.tcl).
     unset_dont_use [get_lib_cells $tech(hold_cells)]
@@ -263,36 +255,13 @@ switch -- $step {
   }
 }
 if {$step in {2 4}} {
-  foreach name $critical {
-    [$block findNet $name] setDoNotTouch 0
-  }
+  release_nets $critical
 }
 eco_legalize $block $config(legalize_args)
 check_placement -verbose
-# nets whose driver has less than 50 ps of setup slack at SS, for the FF session after
+# nets under 50 ps of setup slack at SS, for the FF session after
 if {$step in {1 3}} {
-  set critical {}
-  set unnamed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq ""} {
-        incr unnamed
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < 50.0} {
-        lappend critical [$net getName]
-      }
-    }
-  }
-  set channel [open $out_dir/${output}_critical.txt w]
-  puts $channel [join [lsort -unique $critical] \n]
-  close $channel
-  puts "eco session $step: [llength [lsort -unique $critical]] nets under 50 ps of setup slack at SS ($unnamed drivers not found by name)"
-  if {$unnamed > 100} { error "$unnamed drivers could not be timed by name" }
+  write_setup_critical_nets $block $out_dir/${output}_critical.txt 50.0
 }
 puts "eco session $step $corners after: [figures $scene]"
 report_checks -path_delay max -format full_clock_expanded -digits 1

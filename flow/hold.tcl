@@ -42,12 +42,22 @@ if {$stage eq "grt" && [info exists config(hold_margin_grt)]} {
   set hold_margin [dict get $config(hold_margin_grt) $corner]
 }
 set setup_margin [expr {$corner eq "ff" ? 250 : ($stage eq "cts" ? 20 : 10)}]
+# The FF session cannot see setup at SS either where a path to a late register shares its start
+# with a setup-critical one: route-top-5's sessions put ten hold buffers (304 ps at SS) on
+# u_params.slot_committed[7]'s output for its path to a clk_ctrl register 226 ps behind it at FF,
+# and its path to cmd_error_toggle then missed setup by 68.5 ps at SS. The nets that the SS session
+# leaves under 50 ps of setup slack take no hold buffer at FF.
+set held {}
+if {$corner eq "ff"} {
+  set held [hold_off_nets $block $out_dir/${input}_critical.txt]
+}
 unset_dont_use [get_lib_cells $tech(hold_cells)]
 if {$stage eq "grt"} {
   global_route -start_incremental
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30 {*}$config(repair_args)
 apply_dont_use
+release_nets $held
 legalize $block {*}$config(legalize_args)
 check_placement -verbose
 if {$stage eq "grt"} {
@@ -63,4 +73,7 @@ report_checks -path_delay min -format full_clock_expanded -digits 1
 report_cells $block $tech(slvt_cap_pct)
 report_design_area
 puts [format "%s_hold %s: hold wns %.1f ps before, %.1f ps after, tns %.1f ps" $stage $corner $before $after $tns]
+if {$corner eq "ss"} {
+  write_setup_critical_nets $block $out_dir/${output}_critical.txt 50.0
+}
 write_db $out_dir/$output.odb

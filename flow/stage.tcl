@@ -57,3 +57,57 @@ proc report_clock_slew {limit_ps} {
   puts [format "clock slew (%s): %d of %d register clock pins over %.0f ps, worst %.1f ps at %s" \
     [join $::corners /] $over $total $limit_ps $worst $worst_pin]
 }
+
+# Nets whose driver has less than threshold ps of setup slack on the loaded corner, written one
+# name a line for the fast-corner hold session after (flow/hold.tcl, flow/eco_session.tcl), which
+# cannot see setup at the slow corner. Returns how many.
+proc write_setup_critical_nets {block file threshold} {
+  set critical {}
+  set unnamed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        incr unnamed
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $threshold} {
+        lappend critical [$net getName]
+      }
+    }
+  }
+  if {$unnamed > 100} { error "$unnamed drivers could not be timed by name" }
+  set critical [lsort -unique $critical]
+  set channel [open $file w]
+  puts $channel [join $critical \n]
+  close $channel
+  puts [format "%d nets under %.0f ps of setup slack (%d drivers not found by name)" [llength $critical] \
+    $threshold $unnamed]
+  return [llength $critical]
+}
+
+# The hold repair puts no buffer on the nets named in file (write_setup_critical_nets), so that it
+# delays a hold path where it leaves a setup-critical one. Returns the nets, for release_nets.
+proc hold_off_nets {block file} {
+  set channel [open $file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set nets {}
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no net $name from $file" }
+    $net setDoNotTouch 1
+    lappend nets $net
+  }
+  puts "[llength $nets] setup-critical nets take no hold buffer"
+  return $nets
+}
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}

@@ -137,9 +137,10 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and the test of the ECO's SPEF filter, sign-off's
-function checks at both levels (lock, design, bench, mutants) and the flow through placement of
-`fgp_slice` with sign-off's early checks on both levels and the floorplan and scan check.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and the test
+of the ECO's SPEF filter, sign-off's function checks at both levels (lock, design, bench, mutants)
+and the flow through placement of `fgp_slice` with sign-off's early checks on both levels and the
+floorplan and scan check.
 `make bench` runs the benches alone and `make place` builds both levels through placement.
 
 Tools the project needs, used where they are installed: Yosys with `read_slang`, OpenROAD and
