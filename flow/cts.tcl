@@ -76,6 +76,7 @@ foreach {pin net} $sram_clocks {
 global_connect
 if {$design eq "goldeye_fgp"} {
   hang_sram_gates $block $sram_gates
+  feed_reset_sync $block
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $config(clock_wire_length)
 }

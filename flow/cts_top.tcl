@@ -382,6 +382,36 @@ proc hang_sram_gates {block gates} {
   }
 }
 
+# The core reset's synchronizer stands at the north end of the west column, and its output
+# register's leaf comes late: at the tenth pass's global route (grt-top-15) its clock arrived at
+# 813.1 ps at SS, 183 ps after the registers' mean on route-top-5, and its path through
+# u_params' command logic to the enable of u_params.clock_gate_6 missed setup by 185.7 ps, the
+# worst of that stage; the ninth pass's extraction read its branches into u_slice2 and u_slice3
+# at -21.6 and -26.3 ps. That register's clock pin goes up the tree a level at a time while that
+# brings its arrival closer to the registers' mean, eight levels at most. Only the synchronizer's
+# first stage feeds it, by a wire, whose setup the earlier capture shortens by as much.
+proc feed_reset_sync {block} {
+  set found [lmap inst [$block getInsts] {
+    expr {[string match {u_clkrst/u_core_rst_sync/q$*} [$inst getName]] ? $inst : [continue]}
+  }]
+  if {[llength $found] != 1} { error "no single register u_clkrst/u_core_rst_sync/q (found [llength $found])" }
+  set register [lindex $found 0]
+  lassign [climb_gate [$register findITerm CLK] [list register_clock_offset $register] {} 8] levels start offset
+  puts [format "core reset synchronizer: %d levels up, its clock %+.1f ps from the registers' mean at ss (%+.1f before)" \
+    $levels $offset $start]
+}
+
+# a register's clock arrival less the mean of clk_core's registers, in ps at the slow corner
+proc register_clock_offset {register} {
+  estimate_parasitics -placement
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+  set times [lmap {pin arrival} $registers {dict get $arrival ss}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set pin [get_pins [$register getName]/CLK]
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk_core ss] - $mean}]]
+}
+
 # an SRAM's clock arrival less the mean of clk_core's registers, in ps at the slow corner
 proc sram_clock_offset {sram} {
   estimate_parasitics -placement
