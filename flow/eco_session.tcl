@@ -164,15 +164,20 @@ proc worst_input_slack {inst} {
 }
 proc clock_advance {block margin limit} {
   set removed {}
+  # The paths' start points and slacks are read before any other query: a query that brings the
+  # timing up to date frees the paths, and reading one after that stopped the session (signal 11).
+  sta::worst_slack_cmd max
+  set starts {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
       -slack_max $margin -sort_by_slack] {
+    lappend starts [get_property $path startpoint] [get_property $path slack]
+  }
+  foreach {start path_slack} $starts {
     if {[llength $removed] >= $limit} break
-    set start [get_property $path startpoint]
     set inst [$block findInst [get_full_name [get_cells -of_objects $start]]]
     if {$inst eq "NULL"} continue
     set clock_pin [clock_pin_of $inst]
     if {$clock_pin eq ""} continue
-    set path_slack [get_property $path slack]
     # delay buffers up the register's clock path, nearest first
     set candidates {}
     set net [$clock_pin getNet]
@@ -221,9 +226,10 @@ proc clock_advance {block margin limit} {
   return [llength $removed]
 }
 
-# The new route moves every wire; 5 ps of setup are kept for it at SS, and hold keeps 5 ps at FF
-# for the difference to sign-off's extraction.
-set setup_margin 5
+# The new route moves every wire, and with it the delay of long repeater stages: route-top-5's
+# ECO (eco-top-5) read +5.4 ps at SS before its new route and -109.2 ps after it, on the
+# parameter SRAM's address through a repeater stage of 144.9 ps. Setup keeps 20 ps at SS for it, and hold keeps 5 ps at FF for the difference to sign-off's extraction.
+set setup_margin 20
 set hold_margin 5
 switch -- $step {
   1 {
@@ -244,10 +250,17 @@ switch -- $step {
     apply_dont_use
   }
   3 {
+    # The core reset's synchronizer comes late on its leaf (flow/cts_top.tcl, feed_reset_sync):
+    # the second ECO's sessions on eco-top-5 read its path into u_slice2's reset at -62.5 ps.
+    # Its output register climbs the routed tree as the tree stage has it climb; the climb
+    # estimates every net from placement, so the route's extraction is read again after it.
+    source flow/cts_top.tcl
+    feed_reset_sync $block
+    load_parasitics $block $output
     if {[clock_advance $block $setup_margin 8]} {
       load_parasitics $block $output
-      puts "eco session 3 ss after the clock advance: [figures $scene]"
     }
+    puts "eco session 3 ss after the clock changes: [figures $scene]"
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$config(repair_args)
     unset_dont_use [get_lib_cells $tech(hold_cells)]
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30 {*}$config(repair_args)

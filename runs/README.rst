@@ -524,6 +524,42 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - structure, equiv, crossings, placement, power (192.5 mW), grid, macros, corners, parasitics, exceptions, constrained, sdc and ir (1.73%) pass; slack fails (37 endpoints at SS, 11 at FF), clocks (port skew 124.7 ps at SS, 3 clock pins over 60 ps at TT, worst 84.5 ps), electrical (2 pins over 0.32 ns at SS, one over its capacitance limit), rtl (the 10 registers behind luma_base[0]); routing, drc, lvs, gatesim, mutants and levels not run
+   * - eco-top-5
+     - goldeye_fgp
+     - ECO of route-top-5: four one-corner repair sessions, whole top routed again, GDS
+     - -109.2 (one corner a session; +5.4 read by the sessions before the route)
+     - -940
+     - -10.2 (FF), +2.4 (SS)
+     - 0 after 11 extra iterations
+     - 24,725 to 0 in five passes, 2 h 40 min
+     - flow of f896d4f, 12 threads, up to 28.0 GB; no antenna violation; 78,611 cells, 11,438.8 um2, 1.6% SLVT; sign-off not run
+   * - place-top-12
+     - goldeye_fgp
+     - placement, top's own RC table
+     - -37.7
+     - -130.7
+     - -21.5
+     - \-
+     - \-
+     - flow of bb7d39b, 4 threads; place-top-11's synthesis and scan; 63,797 cells
+   * - cts-top-15
+     - goldeye_fgp
+     - tree, repairs, hold sessions with setup-critical nets held off
+     - -102.4
+     - -398.5
+     - +5.0 (FF, after 1,986 + 4,641 buffers)
+     - \-
+     - \-
+     - place-top-12; clk_ctrl +79.6 ps; 1,939 nets held off at FF
+   * - grt-top-15
+     - goldeye_fgp
+     - global route of cts-top-15, repairs; stopped by the stage's guard
+     - -185.7 (-230.2 before repair)
+     - -1,472 (-8,339 before repair)
+     - -240.4 (FF, before the hold sessions)
+     - 0 after 28 extra iterations
+     - \-
+     - worst path the core reset's synchronizer, clocked 183 ps late, into u_params.clock_gate_6
    * - bench-1
      - goldeye_fgp
      - bench
@@ -582,6 +618,11 @@ machine, and place-top-11, cts-top-14 and grt-top-13 and -14 the top on the flow
 pass (``top_backend.rst``), started by hand from the placed database so that make's dates did not
 rebuild the routed slice; the probes there ran at 6 threads on the placed slice's views and are
 not runs of the flow.
+
+eco-top-5 is the ECO of route-top-5 in four repair sessions of one corner each on the flow of
+f896d4f, started by hand from route-top-5's routed database; place-top-12, cts-top-15 and
+grt-top-15 are the tenth pass, placed again from the ninth pass's scan netlist on the flow of
+bb7d39b with the top's own RC table (``top_backend.rst``).
 
 place-top-7 to place-top-10 and their trees and global routes are the eighth pass
 (``top_backend.rst``): placement fences for the stream routers, then the routers' ports and lanes

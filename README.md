@@ -11,11 +11,12 @@ super-resolution lane and one film-grain lane at one sample a cycle. The block h
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge, and again as
 signoff-slice-5 after a rebuild from a clean checkout on a new machine). The top,
-`goldeye_fgp`, has been routed three times with no router marker and no antenna violation. The
-latest, route-top-5 (ninth pass: keep-out clearance, no region adjustments), misses setup by
+`goldeye_fgp`, has been routed four times with no router marker and no antenna violation. The
+best, route-top-5 (ninth pass: keep-out clearance, no region adjustments), misses setup by
 68.5 ps at SS on 37 endpoints and hold by 6.5 ps at FF on 11, in sign-off's timing check of its
 layout without ECO (top-5); its structure, equivalence, crossings, placement, power, grid and
-macros checks pass. Sign-off's routing check, DRC deck and LVS passed on route-top-4, run alone at
+macros checks pass. Its ECO in one-corner repair sessions (eco-top-5) read +5.4 ps at SS before
+it routed the whole top again, and -109.2 ps at SS and -10.2 ps at FF after. Sign-off's routing check, DRC deck and LVS passed on route-top-4, run alone at
 one job (the DRC deck took 5 h 51 min); no whole sign-off run of the top has finished, since at
 one job it takes over seven hours and at two it outgrows this machine's 47 GB, so its checks run
 in parts.
@@ -32,8 +33,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; top-5 on route-top-5, 68e8552; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; top-5; route-top-4; route-top-3, top-pre |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; top-5 on route-top-5, 68e8552; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
@@ -46,16 +47,16 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 130.0 to 170.0 um against the south edge, under route-top-3's hottest top-level bin of the south half (140 to 160 by 40 to 60 um); global route there clears after 27 extra iterations (R5); no cell within 30 um of its sides or 10 um above it, first-pass overflow there 1,137 (place-top-11) against about 6,200 without (place-top-10) | place-top-6, grt-top-7; place-top-11, 5fe6dd4 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.73% (12.1 mV) on route-top-5 without ECO (top-5); 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-5, top-pre |
-| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4, route-top-5), sign-off's routing check, DRC deck and LVS pass on route-top-4 (one job; DRC 5 h 51 min), not run on route-top-5 | signoff-slice-4, route-top-3, top-4, route-top-5 |
+| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4, route-top-5, eco-top-5), sign-off's routing check, DRC deck and LVS pass on route-top-4 (one job; DRC 5 h 51 min), not run on route-top-5 | signoff-slice-4, route-top-3, top-4, route-top-5 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | top: mutants run on 8a99242; slice: signoff-slice-5 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 192.5 mW with each slice at 34 mW (route-top-5), 190.5 mW on route-top-4 | signoff-slice-4, top-5, top-4 |
-| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | slice: fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic). Top: with the slice's table, route-top-5 misses on M3 to M7 (+9.4 to -23.6% of capacitance) and 149 of 200 endpoints (mean 29.3 ps optimistic); the top's own table, fitted on route-top-5 (05620be), meets every layer there by construction and leaves 37 of 200 beyond 20 ps (mean 8.9 ps); not yet used by a top run | rc-check on route-slice-4 and route-top-5 |
+| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | slice: fitted on route-slice-1, used by the flow from 4a9198f; on route-slice-4 every layer within 5%, 12 of 200 endpoints beyond 20 ps (largest 30.4 ps, the estimate pessimistic). Top: with the slice's table, route-top-5 misses on M3 to M7 (+9.4 to -23.6% of capacitance) and 149 of 200 endpoints (mean 29.3 ps optimistic); the top's own table, fitted on route-top-5 (05620be), meets every layer there by construction and leaves 37 of 200 beyond 20 ps (mean 8.9 ps); used by the tenth pass (place-top-12 to grt-top-15), which is not routed | rc-check on route-slice-4 and route-top-5 |
 | stage margins | no stage over the routed slack | slice passes (cts -3.0 ps, grt -0.3 ps less their margins, against +22.2 ps routed); top fails on the global route's line (-42.8 ps less its margin against -68.5 ps routed at SS alone), the tree's passes (-70.5 ps) | route-slice-4, route-top-5 |
 
 ## What is open
 
-- The top's timing. route-top-5 (ninth pass, `runs/top_backend.rst`) is the latest routed top,
+- The top's timing. route-top-5 (ninth pass, `runs/top_backend.rst`) is the best routed top,
   with no marker and no antenna violation. Sign-off's timing check of it without ECO (top-5)
   misses setup by 68.5 ps at SS on 37 endpoints (TNS -825 ps) and hold by 6.5 ps at FF on 11;
   hold at TT passes, 2 pins exceed the data slew limit at SS, 3 clock pins the clock slew limit
@@ -65,7 +66,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   optimistic estimate), the parameter SRAM's address, the core reset's branches to `u_slice2`
   and `u_slice3`, and a clock gate's enable in `u_merge.u_wm`. The top's estimates now take an
   RC table fitted on route-top-5 (05620be), which brings the rc check's 200 worst endpoints from
-  29.3 to 8.9 ps of mean error on that database; no top run has used it yet. The flow's own
+  29.3 to 8.9 ps of mean error on that database; the tenth pass uses it and has not been routed.
+  The flow's own
   extraction with both corners loaded reads -151.7 ps, on paths into `clk_ctrl`, whose latency
   mixes the corners; figures are read one corner a session (`flow/corner.tcl`, `make
   route-corners`).
@@ -74,11 +76,23 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   slice (two hold buffers, an input buffer and two repeaters before the logic) takes more, and
   -24.5 ps of hold at FF from `u_bcast` into `u_slice0`, whose registers come 37 ps after the
   top's mean at FF (55 ps at SS). The slice clock branches need trimming on extracted data.
-- The top's ECO. The first routed ECO (eco-top) removed the clock nets' wires and their new routes
-  carried twice the capacitance (setup -142.1 ps, hold -150.5 ps). The ECO's new route now keeps
-  each clock net's guides from the first route; its first run, on route-top-5, had not finished
-  when recorded. It repairs with both corners loaded, so its setup repair also works on the
-  control clock's mixed-corner paths (it stopped at -114.0 ps on them).
+- The top's ECO. The first routed ECO (eco-top, route-top-3) removed the clock nets' wires and
+  their new routes carried twice the capacitance (setup -142.1 ps, hold -150.5 ps); the ECO now
+  keeps each clock net's guides. It repairs in four sessions of one corner each (SS setup, FF
+  hold, SS setup, FF hold; `flow/eco_session.tcl`), the FF sessions putting no hold buffer on
+  nets under 50 ps of setup slack at SS, and then routes the whole top again. On route-top-5
+  (eco-top-5) the sessions read +5.4 ps at SS and -0.1 ps at FF, and the new route, clean of
+  markers, -109.2 ps at SS (TNS -940 ps, all on the parameter SRAM's address from
+  `u_regs.win_gauss`, through a repeater stage of 144.9 ps) and -10.2 ps at FF: routing the whole
+  top again moves long nets by far more than the 5 ps that the sessions kept. A second ECO on
+  eco-top-5, with 20 ps kept at SS, was running when this was recorded. The detailed router does
+  not converge on its own wires (route-slice-4), so the ECO cannot yet keep the unchanged nets'
+  routes. Sign-off's parts were not run on eco-top-5.
+- The tenth pass (place-top-12, cts-top-15, grt-top-15, flow of bb7d39b with the top's own RC
+  table) stopped at its global route's guard: -185.7 ps at SS, the core reset's synchronizer,
+  clocked 183 ps after the registers' mean, into `u_params.clock_gate_6`'s enable. Its tree now
+  takes that register up the clock tree (b444fb4: from +129.9 to -7.9 ps on cts-top-15's tree);
+  cts-top-16 was running when this was recorded.
 - No whole sign-off run of the top has finished. On route-top-4, sign-off's routing check
   (67 minutes), DRC deck (5 h 51 min) and LVS (15 minutes) pass, run alone at one job in a 30 GB
   memory group with a swap file on the machine; the DRC deck checks 288 windows, one KLayout
