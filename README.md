@@ -41,7 +41,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | cells, slice | estimate 20,000 | 21,399 at synthesis | signoff-slice-4 |
 | cells, top's own logic | estimate 18,000 | 58,414 at synthesis (58,358 before the encodings were kept), 77,487 after the tree, its hold sessions and the global route's repairs, 78,669 with the global route's hold buffers (grt-top-5); 78,506 routed on the ninth pass | place-top-3, grt-top-5, route-top-5 |
 | SLVT share | <= 25% a level | slice 0.7% (signoff-slice-2), top 1.6% routed (1,253 of 78,506 cells) | signoff-slice-2, route-top-5 |
-| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through the 8 chains of the routed slice (route-slice-4), and through all 36 on the routed top without ECO (route-top-3, route-top-4) | route-slice-4, route-top-3, route-top-4 |
+| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,030 to 3,031; shift simulation passes through the 8 chains of the routed slice (route-slice-4), and through all 36 on the routed top without ECO (route-top-3, route-top-4, route-top-5) and after the ECO (eco-top-5) | route-slice-4, route-top-3, route-top-4, route-top-5, eco-top-5 |
 | slice utilization | 54% | 54.1% routed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | signoff-slice-4 |
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 478.710 x 297.270 um, 142,306 um2, 1.61:1 | place-top-3 |
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
@@ -85,7 +85,9 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   markers, -109.2 ps at SS (TNS -940 ps, all on the parameter SRAM's address from
   `u_regs.win_gauss`, through a repeater stage of 144.9 ps) and -10.2 ps at FF: routing the whole
   top again moves long nets by far more than the 5 ps that the sessions kept. A second ECO on
-  eco-top-5, with 20 ps kept at SS, was running when this was recorded. The detailed router does
+  eco-top-5 (eco-top-6), with 20 ps kept at SS and the core reset's synchronizer taken up the
+  routed tree, read -15.2 ps at SS and -8.9 ps at FF before its route, which was running when
+  this was recorded. The detailed router does
   not converge on its own wires (route-slice-4), so the ECO cannot yet keep the unchanged nets'
   routes. Sign-off's parts were not run on eco-top-5.
 - The tenth pass (place-top-12, cts-top-15, grt-top-15, flow of bb7d39b with the top's own RC
