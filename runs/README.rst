@@ -560,6 +560,15 @@ Commits name the RTL and flow that the run used.
      - 0 after 28 extra iterations
      - \-
      - worst path the core reset's synchronizer, clocked 183 ps late, into u_params.clock_gate_6
+   * - cts-top-16
+     - goldeye_fgp
+     - tree with the reset synchronizer climbed, repairs, hold sessions
+     - -3.7
+     - -13.6
+     - +7.0 (FF, after 1,836 + 4,730 buffers)
+     - \-
+     - \-
+     - place-top-12, flow of b444fb4; synchronizer +109.1 to +1.9 ps from the registers' mean; 75,066 cells
    * - bench-1
      - goldeye_fgp
      - bench
@@ -622,7 +631,8 @@ not runs of the flow.
 eco-top-5 is the ECO of route-top-5 in four repair sessions of one corner each on the flow of
 f896d4f, started by hand from route-top-5's routed database; place-top-12, cts-top-15 and
 grt-top-15 are the tenth pass, placed again from the ninth pass's scan netlist on the flow of
-bb7d39b with the top's own RC table (``top_backend.rst``).
+bb7d39b with the top's own RC table, and cts-top-16 its tree again on the flow of b444fb4
+(``top_backend.rst``).
 
 place-top-7 to place-top-10 and their trees and global routes are the eighth pass
 (``top_backend.rst``): placement fences for the stream routers, then the routers' ports and lanes

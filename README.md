@@ -94,7 +94,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   table) stopped at its global route's guard: -185.7 ps at SS, the core reset's synchronizer,
   clocked 183 ps after the registers' mean, into `u_params.clock_gate_6`'s enable. Its tree now
   takes that register up the clock tree (b444fb4: from +129.9 to -7.9 ps on cts-top-15's tree);
-  cts-top-16 was running when this was recorded.
+  its new tree, cts-top-16, reads -3.7 ps at SS after its repairs (cts-top-15: -102.4 ps), and
+  its global route was running when this was recorded.
 - No whole sign-off run of the top has finished. On route-top-4, sign-off's routing check
   (67 minutes), DRC deck (5 h 51 min) and LVS (15 minutes) pass, run alone at one job in a 30 GB
   memory group with a swap file on the machine; the DRC deck checks 288 windows, one KLayout
