@@ -569,6 +569,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - place-top-12, flow of b444fb4; synchronizer +109.1 to +1.9 ps from the registers' mean; 75,066 cells
+   * - grt-top-16
+     - goldeye_fgp
+     - global route of cts-top-16, repairs; stopped by the stage's guard; hold sessions by hand
+     - -40.3 (-198.7 before repair)
+     - -40.3 (-4,075 before repair)
+     - +2.6 (FF, after 338 + 281 buffers)
+     - 0 after 14 extra iterations
+     - \-
+     - one endpoint under the guard's -25 ps: u_regs.win_gauss into u_params.clock_gate_6; 76,442 cells; 5 clock pins over 60 ps (163.6 ps)
    * - bench-1
      - goldeye_fgp
      - bench
@@ -631,8 +640,8 @@ not runs of the flow.
 eco-top-5 is the ECO of route-top-5 in four repair sessions of one corner each on the flow of
 f896d4f, started by hand from route-top-5's routed database; place-top-12, cts-top-15 and
 grt-top-15 are the tenth pass, placed again from the ninth pass's scan netlist on the flow of
-bb7d39b with the top's own RC table, and cts-top-16 its tree again on the flow of b444fb4
-(``top_backend.rst``).
+bb7d39b with the top's own RC table, and cts-top-16 and grt-top-16 its tree and global route
+again on the flow of b444fb4 (``top_backend.rst``).
 
 place-top-7 to place-top-10 and their trees and global routes are the eighth pass
 (``top_backend.rst``): placement fences for the stream routers, then the routers' ports and lanes

@@ -95,7 +95,9 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   clocked 183 ps after the registers' mean, into `u_params.clock_gate_6`'s enable. Its tree now
   takes that register up the clock tree (b444fb4: from +129.9 to -7.9 ps on cts-top-15's tree);
   its new tree, cts-top-16, reads -3.7 ps at SS after its repairs (cts-top-15: -102.4 ps), and
-  its global route was running when this was recorded.
+  its global route, grt-top-16, -40.3 ps on a single endpoint (`u_regs.win_gauss` into
+  `u_params.clock_gate_6`) and +2.6 ps of hold at FF after its hold sessions; its stage's guard
+  (-25 ps) stopped it, and its detailed route has not been started.
 - No whole sign-off run of the top has finished. On route-top-4, sign-off's routing check
   (67 minutes), DRC deck (5 h 51 min) and LVS (15 minutes) pass, run alone at one job in a 30 GB
   memory group with a swap file on the machine; the DRC deck checks 288 windows, one KLayout
