@@ -37,7 +37,8 @@ $(eval $(call tree_stages,fgp_slice,$(SLICE_ROUTE),HOLD_MARGIN=20))
 $(eval $(call route_stages,fgp_slice,$(SLICE_ROUTE),HOLD_MARGIN=20))
 
 # The top repairs hold in sessions of one corner each (flow/hold.tcl), first SS and then FF,
-# after the tree and after global route.
+# after the tree and after global route; after the global route a second round repairs setup at
+# SS and hold at FF again.
 $(TOP_ROUTE)/5_1_cts.odb: $(TOP_ROUTE)/4_placed.odb flow/cts.tcl flow/cts_top.tcl flow/stage.tcl constraints/goldeye_fgp.func.sdc $(SLICE_ROUTE)/fgp_slice_ff.lib
 	DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) $(OPENROAD) flow/cts.tcl > $(TOP_ROUTE)/5_1_cts.log 2>&1 || (tail -20 $(TOP_ROUTE)/5_1_cts.log; false)
 
@@ -51,9 +52,10 @@ $(TOP_ROUTE)/6_1_grt.odb: $(TOP_ROUTE)/5_cts.odb flow/grt.tcl
 	DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) $(OPENROAD) flow/grt.tcl > $(TOP_ROUTE)/6_1_grt.log 2>&1 || (tail -20 $(TOP_ROUTE)/6_1_grt.log; false)
 
 $(TOP_ROUTE)/6_grt.odb: $(TOP_ROUTE)/6_1_grt.odb flow/hold.tcl
-	for corner in ss ff; do \
-	  DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) STAGE=grt CORNER=$$corner $(OPENROAD) flow/hold.tcl \
-	    > $(TOP_ROUTE)/6_hold_$$corner.log 2>&1 || (tail -20 $(TOP_ROUTE)/6_hold_$$corner.log; false) || exit 1; \
+	for step in grt:ss grt:ff grt2:ss grt2:ff; do \
+	  log=$(TOP_ROUTE)/6_hold_$${step%:*}_$${step#*:}.log; \
+	  DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) STAGE=$${step%:*} CORNER=$${step#*:} $(OPENROAD) flow/hold.tcl \
+	    > $$log 2>&1 || (tail -20 $$log; false) || exit 1; \
 	done
 
 $(eval $(call route_stages,goldeye_fgp,$(TOP_ROUTE),SLICE_DIR=$(SLICE_ROUTE)))

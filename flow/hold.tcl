@@ -13,9 +13,14 @@ switch -- $stage/$corner {
   cts/ss { set input 5_1_cts; set output 5_2_cts }
   cts/ff { set input 5_2_cts; set output 5_cts }
   grt/ss { set input 6_1_grt; set output 6_2_grt }
-  grt/ff { set input 6_2_grt; set output 6_grt }
-  default { error "STAGE must be cts or grt, not $stage" }
+  grt/ff { set input 6_2_grt; set output 6_3_grt }
+  grt2/ss { set input 6_3_grt; set output 6_4_grt }
+  grt2/ff { set input 6_4_grt; set output 6_grt }
+  default { error "STAGE must be cts, grt or grt2, not $stage" }
 }
+# grt2 is a second round after the global route's: setup at SS, then hold at FF again
+set round2 [expr {$stage eq "grt2"}]
+if {$round2} { set stage grt }
 read_db $out_dir/$input.odb
 apply_dont_use
 set block [ord::get_db_block]
@@ -51,10 +56,21 @@ set held {}
 if {$corner eq "ff"} {
   set held [hold_off_nets $block $out_dir/${input}_critical.txt]
 }
-unset_dont_use [get_lib_cells $tech(hold_cells)]
 if {$stage eq "grt"} {
   global_route -start_incremental
 }
+# The FF session may spend a path's setup slack at SS down to that session's list, 50 ps: on
+# grt-top-17 it put 16 hold buffers (about 500 ps at SS) on u_merge.u_wm's path from pick_valid to
+# lookup_height[6], which then read -132.3 ps at SS alone. The second round repairs setup at SS
+# first, where buffers that the hold repair put in may go again, and hold at FF after it keeps off
+# the nets that this round leaves under 50 ps.
+if {$round2 && $corner eq "ss"} {
+  set setup_before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  repair_timing -setup -setup_margin $setup_margin {*}$config(repair_args)
+  puts [format "grt2 ss: setup wns %.1f ps before, %.1f ps after the setup repair" $setup_before \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+}
+unset_dont_use [get_lib_cells $tech(hold_cells)]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30 {*}$config(repair_args)
 apply_dont_use
 release_nets $held
