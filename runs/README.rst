@@ -614,6 +614,60 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - place-top-12; registers within 30 ps of the mean 9,411 to 10,934 of 11,658; 183 delay stages
+   * - route-slice-6
+     - fgp_slice
+     - detailed route, extracted, GDS, sign-off
+     - +22.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - the slice rebuilt by make from a clean checkout of 33736b2 on a new machine, 8 threads; detailed route 27.6 min, 0 markers; SIGNOFF PASS (signoff-slice-6, 28 checks, 3 jobs, 17 min), figures as signoff-slice-5
+   * - place-top-13
+     - goldeye_fgp
+     - placement
+     - -65.5
+     - -629
+     - -11.4
+     - \-
+     - \-
+     - make from a clean checkout of 33736b2 (RTL of 2406f85), 4 threads, beside the slice's route, so on the placed slice's views; 63,632 cells, 9,474.6 um2; worst path inside u_merge.u_wm
+   * - cts-top-18
+     - goldeye_fgp
+     - tree with leaf balance, repairs, hold sessions
+     - -50.2
+     - -277
+     - -1.3 (FF, after 2,647 + 5,451 buffers)
+     - \-
+     - \-
+     - place-top-13, flow of 33736b2, 4 threads, route-slice-6's views; registers within 30 ps of the mean 9,940 to 11,194; 75 gate climbs and 238 delay stages kept; 59 register clock pins over 60 ps (128.6 ps)
+   * - cts-top-19
+     - goldeye_fgp
+     - as cts-top-18, leaves balanced and repairs timed with the RC table's clock pair
+     - -48.8
+     - -1,150
+     - +7.6 (FF, after 4,312 + 8,123 buffers)
+     - GRT-0116
+     - \-
+     - place-top-13; a trial, not committed; 16 gate climbs and 437 stages kept; its global route ended congested after repair_design (80,805 cells)
+   * - grt-top-17
+     - goldeye_fgp
+     - global route of cts-top-18, repairs, hold sessions; stopped by the stage's guard
+     - -132.3 (SS alone; -90.0 with both corners, -164.2 before repair)
+     - -2,172 (SS alone)
+     - -56.4 (FF alone, after 1,240 + 2,769 buffers)
+     - 0 after 18 extra iterations
+     - \-
+     - worst path u_merge.u_wm's pick_valid to lookup_height[6] through 16 hold buffers; 81,451 cells; 1,093,079 um
+   * - grt-top-17, second round
+     - goldeye_fgp
+     - grt-top-17's database, setup at SS and hold at FF again (flow of baedaf5)
+     - -65.2 (SS alone)
+     - -336 (SS alone)
+     - -44.4 (FF alone)
+     - \-
+     - \-
+     - 18 buffers removed by the setup repair; worst path the parameter SRAM's address from u_regs.win_req (clk_ctrl)
    * - bench-1
      - goldeye_fgp
      - bench
@@ -672,6 +726,16 @@ machine, and place-top-11, cts-top-14 and grt-top-13 and -14 the top on the flow
 pass (``top_backend.rst``), started by hand from the placed database so that make's dates did not
 rebuild the routed slice; the probes there ran at 6 threads on the placed slice's views and are
 not runs of the flow.
+
+route-slice-6 and signoff-slice-6 are the slice rebuilt by make from a clean checkout of 33736b2
+on another new machine, which held none of the earlier builds. place-top-13 is the top placed by
+make from the same checkout beside the slice's route, so on the placed slice's views; cts-top-18
+and grt-top-17 are its tree and global route on the flow of 33736b2 with route-slice-6's views,
+run by hand stage by stage as the flow's make rules run them, grt-top-17's hold sessions past the
+stage's guard; its second round is the flow of baedaf5 on grt-top-17's database. cts-top-19 is a
+trial on place-top-13 that was not committed (``top_backend.rst``, twelfth pass). eco-top-7, the
+route that was running when the eleventh pass was recorded, went with the earlier machine and
+was not recorded.
 
 eco-top-5 is the ECO of route-top-5 in four repair sessions of one corner each on the flow of
 f896d4f, started by hand from route-top-5's routed database, and eco-top-6 the same again on

@@ -10,7 +10,8 @@ super-resolution lane and one film-grain lane at one sample a cycle. The block h
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge, and again as
-signoff-slice-5 after a rebuild from a clean checkout on a new machine). The top,
+signoff-slice-5 and signoff-slice-6 after rebuilds from clean checkouts on new machines, with the
+same figures). The top,
 `goldeye_fgp`, has been routed four times with no router marker and no antenna violation. The
 best, route-top-5 (ninth pass: keep-out clearance, no region adjustments), misses setup by
 68.5 ps at SS on 37 endpoints and hold by 6.5 ps at FF on 11, in sign-off's timing check of its
@@ -33,7 +34,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; top-5 on route-top-5, 68e8552; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (twelfth pass, rebuilt on a new machine: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round now in the flow, not routed); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
 | hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
@@ -56,6 +57,22 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
+- The twelfth pass (`runs/top_backend.rst`): on a new machine, make rebuilt the slice from a
+  clean checkout (route-slice-6, SIGNOFF PASS as signoff-slice-6 with signoff-slice-5's
+  figures) and placed the top again (place-top-13, -65.5 ps). Its tree (cts-top-18) reads
+  -50.2 ps at SS, and its global route (grt-top-17) -132.3 ps at SS and -56.4 ps of hold at FF,
+  one corner a session, after its hold sessions; the FF session had put 16 hold buffers on the
+  worst path. The global-route stage now ends with a second round, setup at SS and hold at FF
+  (baedaf5), which on grt-top-17 reads -65.2 ps and -44.4 ps; the stage's guard (-25 ps) still
+  stops it, and no detailed route of this pass was started. The global route's estimate puts
+  u_tplgen's registers 23.6 ps and u_bcast's 84.8 ps later against the registers' mean than the
+  tree's estimate does, and u_dist's 17.6 ps earlier, as route-top-5's extraction did: the tree
+  balances its leaves on an estimate that the route does not keep. A balance of the leaves on
+  the global route's estimate brought the registers within 30 ps of the mean from 5,405 to
+  10,889 of 11,658, but the repairs after it in the same session stopped on EST-0104
+  (inconsistent parasitics state), and in a session of its own its incremental route stopped on
+  GRT-0183 (heap underflow); it is not in the flow. eco-top-7, the route that was running at
+  the eleventh pass's record, went with the earlier machine and was not recorded.
 - The top's timing. route-top-5 (ninth pass, `runs/top_backend.rst`) is the best routed top,
   with no marker and no antenna violation. Sign-off's timing check of it without ECO (top-5)
   misses setup by 68.5 ps at SS on 37 endpoints (TNS -825 ps) and hold by 6.5 ps at FF on 11;
