@@ -71,7 +71,9 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   the global route's estimate brought the registers within 30 ps of the mean from 5,405 to
   10,889 of 11,658, but the repairs after it in the same session stopped on EST-0104
   (inconsistent parasitics state), and in a session of its own its incremental route stopped on
-  GRT-0183 (heap underflow); it is not in the flow. eco-top-7, the route that was running at
+  GRT-0183 (heap underflow); with the repairs in a session of their own, they reached -86.7 ps
+  with both corners loaded and their incremental route ended congested (GRT-0116). It is not in
+  the flow. eco-top-7, the route that was running at
   the eleventh pass's record, went with the earlier machine and was not recorded.
 - The top's timing. route-top-5 (ninth pass, `runs/top_backend.rst`) is the best routed top,
   with no marker and no antenna violation. Sign-off's timing check of it without ECO (top-5)
