@@ -93,6 +93,16 @@ set setup_margin 20
 set_max_fanout $config(max_fanout) [current_design]
 repair_design {*}$config(repair_design_args)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$config(repair_args)
+# at the top, the control clock gate climbs again once the port budgets follow the tree and the
+# repair has served its enable's path from the port (flow/cts_top.tcl, climb_control_gate).
+# Climbed after the leaf balance but before the repairs, the gate stopped at 7 levels with
+# clk_ctrl's registers 213 ps after clk_core's, its enable's wire not yet buffered (+9.5 ps).
+if {$design eq "goldeye_fgp"} {
+  climb_control_gate $block
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $config(clock_wire_length)
+  estimate_parasitics -placement
+}
 
 # hold at the fast corner with 10 ps to spare, half of it kept inside the slice and half for
 # the difference between this estimate and extraction; the delay cells serve hold alone

@@ -228,7 +228,10 @@ proc move_loads {terms net} {
 # 24 delay buffers in front of it, which puts clk_ctrl about 600 ps behind clk_core. The chain is
 # removed, and since clk_ctrl's registers still sit a gate and a subtree behind the core leaf
 # that feeds the gate, the gate then moves up the core tree a level at a time while that brings
-# them closer to the core registers, eight levels at most (see gate_enable_slack).
+# them closer to the core registers, eight levels at most. After the tree's setup repair, with
+# the port budgets on the tree, it climbs again, eight levels at most and while its own enable
+# keeps its setup slack (climb_control_gate; see gate_enable_slack, control_clock_offset and
+# control_enable_slack).
 #
 # The builder may clone the gate for its clusters (place-top-9: clone_1_u_clkrst/u_ctrl_cg/u_icg).
 # clk_ctrl is generated at the gate's own output, so a clone's registers would be timed on
@@ -254,8 +257,117 @@ proc feed_control_gate {block} {
   }
 
   lassign [climb_gate $clock_pin control_clock_offset {} 8] levels start offset
-  puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss (%+.1f before), enables' setup slack %.1f ps" \
-    $removed $levels $offset $start [gate_enable_slack $gate]]
+  puts [format "control clock gate: %d delay buffers removed ahead of it, %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss by late arrivals (%+.1f before)" \
+    $removed $levels $offset $start]
+}
+
+# the control clock gate's second climb, eight levels at most while its own enable keeps a
+# non-negative setup slack, and its branches' delays; once the port budgets follow the tree and
+# the setup repair has served the enable's path from its port
+proc climb_control_gate {block} {
+  set gate [$block findInst u_clkrst/u_ctrl_cg/u_icg]
+  set clock_pin [$gate findITerm CLK]
+  lassign [climb_gate $clock_pin control_clock_offset [list control_enable_slack $gate] 8] levels start offset
+  puts [format "control clock gate: %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss by late arrivals (%+.1f before), its enable's setup slack %.1f ps, its branch's enables' %.1f ps" \
+    $levels $offset $start [control_enable_slack $gate] [gate_enable_slack $gate]]
+  trim_control_delays $block
+}
+
+# The builder also balances clk_ctrl's own branches against each other with chains of delay
+# buffers below the gate (delaybuf_N_clk_ctrl): on cts-top-18 six of them, 154 ps at SS, stood
+# between the gate and the register branch that clocks u_regs' ungated registers, such as
+# win_req, which then launched the parameter SRAM's address 160 ps after clk_core's mean at the
+# global route. Each chain loses its buffers from its head one at a time while that brings the
+# registers below it closer to clk_core's mean at SS, by late arrivals (see
+# control_clock_offset); a removal that does not is undone.
+proc trim_control_delays {block} {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_*_clk_ctrl [$inst getName]]} continue
+    set driver [clock_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [string match delaybuf_*_clk_ctrl [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    while {1} {
+      set out [[lindex $chain end] findITerm Y]
+      set loads [lmap term [[$out getNet] getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}]
+      if {[llength $loads] != 1 || ![string match delaybuf_*_clk_ctrl [[lindex $loads 0] getName]]} break
+      lappend chain [lindex $loads 0]
+    }
+    lappend chains $chain
+  }
+  set removed 0
+  foreach chain $chains {
+    set registers [clock_registers [[[lindex $chain end] findITerm Y] getNet]]
+    if {![dict size $registers]} continue
+    set head [[lindex $chain 0] getName]
+    set offset [branch_clock_offset $registers]
+    set start $offset
+    set taken 0
+    foreach buffer $chain {
+      set in [[$buffer findITerm A] getNet]
+      set out [[$buffer findITerm Y] getNet]
+      set loads [lmap term [$out getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+      move_loads $loads $in
+      set next [branch_clock_offset $registers]
+      if {abs($next) >= abs($offset)} {
+        move_loads $loads $out
+        break
+      }
+      set offset $next
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr taken
+    }
+    incr removed $taken
+    puts [format "control clock delays: %d of %d buffers taken from the chain at %s, %d registers below it %+.1f ps from clk_core's at ss by late arrivals (%+.1f before)" \
+      $taken [llength $chain] $head [dict size $registers] $offset $start]
+  }
+  return $removed
+}
+
+# the registers below a clock net, through clock buffers, inverters and gates: a dict of names
+proc clock_registers {net} {
+  set names {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      } elseif {[string match ICG* $master]} {
+        set next [[$inst findITerm GCLK] getNet]
+        if {[[$term getMTerm] getName] eq "CLK" && $next ne "NULL"} { lappend nets $next }
+      } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  return $names
+}
+
+# mean late arrival at SS at the given registers (a dict of names, clk_ctrl) less that at
+# clk_core's registers, ps
+proc branch_clock_offset {registers} {
+  estimate_parasitics -placement
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  foreach clock {clk_core clk_ctrl} {
+    set times {}
+    foreach pin [dict keys [dict get $all $clock]] {
+      if {$clock eq "clk_ctrl" && ![dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+      set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+      set key [list $clock ss rise]
+      if {![dict exists $late $key]} { error "no late arrival of $clock at SS at [get_full_name $pin]" }
+      lappend times [dict get $late $key]
+    }
+    if {![llength $times]} { error "no $clock register of the branch is timed" }
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [sta::time_sta_ui [expr {[lindex $means 1] - [lindex $means 0]}]]
 }
 
 # The gate's own enable comes from a port and its branch's gates' enables from clk_core's
@@ -264,8 +376,14 @@ proc feed_control_gate {block} {
 # 288.8 ps at SS. A guard that stopped the climb before these got worse than at its start left
 # the gate where the builder had put it on place-top-10, clk_ctrl's registers 181.5 ps after
 # clk_core's, with the enables already at -271.7 ps there; the climb is bounded at eight levels
-# again, as up to cts-top-8, and this figure is reported. The worst setup slack at SS, in ps, of
-# the enables of the gate and of every gate on its branch.
+# again, as up to cts-top-8, and this figure is reported. These readings had both corners loaded,
+# which times clk_ctrl's captures at the u_regs gates from the fast corner's early arrival at SS
+# (see control_clock_offset); on cts-top-18 the offset so read stopped the gate at eight levels
+# with clk_ctrl's registers 104 ps after clk_core's at SS alone, and the parameter SRAM's address
+# from u_regs.win_req held grt-top-17's worst path. Both climbs are now judged by late arrivals,
+# and the second, after the setup repair, is guarded by the gate's own enable alone (a clk_core
+# path, control_enable_slack). The worst setup slack at SS, in ps, of the enables of the gate and
+# of every gate on its branch, which the log reports.
 proc gate_enable_slack {gate} {
   set pins [list [$gate getName]/ENA]
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -425,16 +543,39 @@ proc clock_driver {net} {
   return [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
 }
 
-# mean arrival at clk_ctrl's registers less that at clk_core's, in ps at the slow corner
+# mean arrival at clk_ctrl's registers less that at clk_core's, in ps at the slow corner, from
+# the late arrivals. With both corners loaded, the timer gives the generated clock clk_ctrl the
+# fast corner's early arrival at its gate in the slow corner too: on cts-top-18's tree the gate's
+# output read 277.4 ps early at SS against 455.7 ps with SS alone, so the midway arrival at
+# clk_ctrl's registers read 89 ps early (+14.6 ps from clk_core's mean against +103.7 ps with SS
+# alone). The late arrivals are the same in both sessions, and the two offsets meet at zero.
 proc control_clock_offset {} {
   estimate_parasitics -placement
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   set means {}
   foreach clock {clk_core clk_ctrl} {
-    set times [lmap {pin arrival} [dict get $all $clock] {dict get $arrival ss}]
+    set times {}
+    foreach pin [dict keys [dict get $all $clock]] {
+      set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+      set key [list $clock ss rise]
+      if {![dict exists $late $key]} { error "no late arrival of $clock at SS at [get_full_name $pin]" }
+      lappend times [dict get $late $key]
+    }
     lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   return [sta::time_sta_ui [expr {[lindex $means 1] - [lindex $means 0]}]]
+}
+
+# setup slack at SS, in ps, of the control clock gate's own enable, a clk_core path, which the
+# mixed corners leave alone. It is read once the port budgets follow the tree: before, the
+# enable's port delay counts from the ideal clock edge, and at 14 levels on cts-top-18's
+# placement the timer read +526.5 ps there against -63.5 ps with the budgets on the tree.
+proc control_enable_slack {gate} {
+  set pin [get_pins [$gate getName]/ENA]
+  if {$pin eq ""} { error "no pin [$gate getName]/ENA" }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} { error "[$gate getName]/ENA is not timed" }
+  return $slack
 }
 
 # clock arrival at the slices' registers and the SRAMs against the top's registers, midway

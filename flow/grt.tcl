@@ -12,6 +12,20 @@ set_grt_layers $design
 # the clock nets are known to the router only through the constraints
 read_stage_constraints $design
 
+# An incremental route after a repair can end congested where the whole route had cleared its
+# overflow in extra iterations: on cts-top-20's tree the route after repair_design's 1,126
+# buffers stopped on GRT-0116, and grt-top-17's, after 1,103, did not. The repaired design is
+# then routed whole again, with the extra iterations, and only an overflow there stops the flow.
+proc end_incremental_route {report} {
+  if {![catch {global_route -end_incremental -congestion_report_file $report} message]} return
+  if {![string match *GRT-0116* $message]} { error $message }
+  puts "global route: the incremental route ended congested ($message); the whole design is routed again"
+  if {[catch {global_route -congestion_report_file $report -verbose} message]} {
+    write_db $::out_dir/6_grt_failed.odb
+    error "global route overflow: $message"
+  }
+}
+
 # first route; an overflow stops the flow here, with the congestion map beside the failed database
 pin_access
 if {[catch {global_route -congestion_report_file $out_dir/6_grt_congestion.rpt -verbose} message]} {
@@ -36,7 +50,7 @@ set_max_fanout $config(max_fanout) [current_design]
 repair_design {*}$config(repair_design_args)
 global_route -start_incremental
 legalize $block {*}$config(legalize_args)
-global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_design.rpt
+end_incremental_route $out_dir/6_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$config(repair_args)
@@ -47,7 +61,7 @@ if {!$config(hold_session)} {
 }
 global_route -start_incremental
 legalize $block {*}$config(legalize_args)
-global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_timing.rpt
+end_incremental_route $out_dir/6_grt_congestion_timing.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing
