@@ -668,6 +668,42 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - 18 buffers removed by the setup repair; worst path the parameter SRAM's address from u_regs.win_req (clk_ctrl)
+   * - route-top-7
+     - goldeye_fgp
+     - detailed route of grt-top-17 after its second round, extracted, GDS without ECO
+     - -96.1 (SS alone)
+     - -545 (SS alone)
+     - -73.4 (FF alone)
+     - \-
+     - 0
+     - flow of baedaf5, 12 threads, started past the global route's guard; detailed route 1 h 10 min, 26.2 GB; 81,445 cells, 11,874.4 um2; worst path the parameter SRAM's address from u_regs.win_req (clk_ctrl); scan shift passes through all 36 chains
+   * - sign-off of route-top-7, timing, layout and logic parts
+     - goldeye_fgp
+     - ``--only timing``, ``--only layout``, ``--only logic``, ``--only gatesim,project``, one job each
+     - -96.1
+     - -1,228
+     - -73.4 (FF), -37.4 (TT)
+     - \-
+     - \-
+     - timing 28 min: port skew 130.3 ps at SS, 9 data pins over the slew limit, 14 clock pins over 60 ps at TT (91.1 ps); layout 42 min: power 193.52 mW, ir, routing, grid, placement pass, macros fails (the slice's LEF as placed, SLVT obstructions); logic 4 min: size fails (56,726 cells against 54,000), equiv, rtl, structure, crossings pass
+   * - cts-top-20
+     - goldeye_fgp
+     - tree with leaf balance, the control clock's second climb and delay trim, repairs, hold sessions
+     - -51.4
+     - -274
+     - -1.3 (FF, after 2,117 + 3,005 buffers)
+     - \-
+     - \-
+     - place-top-13, flow of 89b76ca, 10 threads, route-slice-6's views; gate 8 + 1 levels, 11 of 11 delay buffers below it taken; at SS alone clk_ctrl's registers +48.6 ps from clk_core's mean (cts-top-18 +103.7)
+   * - grt-top-18
+     - goldeye_fgp
+     - global route of cts-top-20, repairs, hold sessions, second round
+     - -24.5 (SS alone; -69.1 with both corners)
+     - -31 (SS alone)
+     - +1.4 (FF alone, after 885 + 2,173 buffers)
+     - 0, routed whole again after GRT-0116 in the incremental route
+     - \-
+     - 80,881 cells, 11,901.2 um2; worst path the parameter SRAM's address from u_tplgen.u_block.state[2]; the control gate's enable -4.5 ps
    * - bench-1
      - goldeye_fgp
      - bench

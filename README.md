@@ -6,7 +6,7 @@ bit-exact to the AV1 specification for 10-bit 4:2:0. A top level, `goldeye_fgp`,
 frame's grain templates and broadcasts them to four hardened slices, `fgp_slice`, which each run one
 super-resolution lane and one film-grain lane at one sample a cycle. The block holds 22 SRAMs.
 
-<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-5 with fillers: the west column with its six SRAMs in two stacks above a 30 um corridor, the four slices in a row above the band, the keep-out against the south edge under the first slice">
+<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-7 with fillers: the west column with its six SRAMs in two stacks above a 30 um corridor, the four slices in a row above the band, the keep-out against the south edge under the first slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge, and again as
@@ -20,7 +20,12 @@ macros checks pass. Its ECO in one-corner repair sessions (eco-top-5) read +5.4 
 it routed the whole top again, and -109.2 ps at SS and -10.2 ps at FF after. Sign-off's routing check, DRC deck and LVS passed on route-top-4, run alone at
 one job (the DRC deck took 5 h 51 min); no whole sign-off run of the top has finished, since at
 one job it takes over seven hours and at two it outgrows this machine's 47 GB, so its checks run
-in parts.
+in parts. On the thirteenth pass, on this machine, route-top-7 (no marker, no antenna violation)
+was finished to GDS without ECO and read by sign-off's timing, layout and logic parts: setup
+-96.1 ps at SS and hold -73.4 ps at FF, its worst path the parameter SRAM's address from a
+`clk_ctrl` register that came late. The flow now reads the control clock one corner's way
+(89b76ca), and its global route (grt-top-18) reads -24.5 ps at SS and +1.4 ps of hold at FF, one
+corner a session.
 `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -34,8 +39,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (twelfth pass, rebuilt on a new machine: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round now in the flow, not routed); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (thirteenth pass: route-top-7, routed from grt-top-17's second round, -96.1 ps at SS in sign-off's timing part without ECO, 74 endpoints; with the control clock read one corner's way, grt-top-18 -24.5 ps at SS alone, TNS -31.0 ps, not yet extracted at this record; twelfth pass: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; route-top-7, baedaf5; grt-top-18, 89b76ca; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -73.4 ps at FF on 24 endpoints in sign-off's timing part of route-top-7 without ECO (a scan input of `u_params`), +1.4 ps at FF alone at grt-top-18's global route; -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-7; grt-top-18; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
@@ -57,24 +62,29 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The twelfth pass (`runs/top_backend.rst`): on a new machine, make rebuilt the slice from a
-  clean checkout (route-slice-6, SIGNOFF PASS as signoff-slice-6 with signoff-slice-5's
-  figures) and placed the top again (place-top-13, -65.5 ps). Its tree (cts-top-18) reads
-  -50.2 ps at SS, and its global route (grt-top-17) -132.3 ps at SS and -56.4 ps of hold at FF,
-  one corner a session, after its hold sessions; the FF session had put 16 hold buffers on the
-  worst path. The global-route stage now ends with a second round, setup at SS and hold at FF
-  (baedaf5), which on grt-top-17 reads -65.2 ps and -44.4 ps; the stage's guard (-25 ps) still
-  stops it, and no detailed route of this pass was started. The global route's estimate puts
-  u_tplgen's registers 23.6 ps and u_bcast's 84.8 ps later against the registers' mean than the
-  tree's estimate does, and u_dist's 17.6 ps earlier, as route-top-5's extraction did: the tree
-  balances its leaves on an estimate that the route does not keep. A balance of the leaves on
-  the global route's estimate brought the registers within 30 ps of the mean from 5,405 to
-  10,889 of 11,658, but the repairs after it in the same session stopped on EST-0104
-  (inconsistent parasitics state), and in a session of its own its incremental route stopped on
-  GRT-0183 (heap underflow); with the repairs in a session of their own, they reached -86.7 ps
-  with both corners loaded and their incremental route ended congested (GRT-0116). It is not in
-  the flow. eco-top-7, the route that was running at
-  the eleventh pass's record, went with the earlier machine and was not recorded.
+- The thirteenth pass (`runs/top_backend.rst`). route-top-7, the detailed route of the twelfth
+  pass's global route (grt-top-17 after its second round), left no marker; finished to GDS
+  without ECO, it misses setup by 96.1 ps at SS (74 endpoints) and hold by 73.4 ps at FF (24) in
+  sign-off's timing part, with port skew 130.3 ps at SS, 9 data pins and 14 clock pins over their
+  slew limits. Its layout part fails macros only (the slice's LEF differs in its SLVT
+  obstructions from the one that place-top-13 read, the placed slice's), and its logic part fails
+  size only (56,726 cells against 54,000). Its ECO stage was not run. The cause of its worst path
+  was read with one corner loaded: `clk_ctrl`'s registers came 104 ps after `clk_core`'s mean at
+  SS on the tree and 134 ps at the global route, where the tree's climb of the control gate, with
+  both corners loaded, had read +47 ps, because the timer then gives the generated clock the fast
+  corner's early arrival at its gate. The flow now reads that offset from late arrivals, climbs
+  the gate again after the tree's setup repair while its own enable keeps its slack, and takes
+  out the builder's delay chains below the gate (89b76ca). The new tree and global route
+  (cts-top-20, grt-top-18) read -24.5 ps at SS alone (TNS -31.0 ps) and +1.4 ps of hold at FF,
+  against -65.2 and -44.4 ps; the gate climbed only one level more, its enable at its margin, so
+  `clk_ctrl` still comes 49 ps after `clk_core` at the tree. The stage's guard, which reads both
+  corners loaded, still stops the global route.
+- The twelfth pass: the global route's estimate moves the registers' clock away from the tree's
+  (u_tplgen 23.6 ps and u_bcast 84.8 ps later against the mean, u_dist 17.6 ps earlier), as
+  route-top-5's extraction did; a balance of the leaves on the global route's estimate stopped
+  on OpenROAD errors (EST-0104, GRT-0183) and congestion (GRT-0116) and is not in the flow.
+  eco-top-7, the route that was running at the eleventh pass's record, went with an earlier
+  machine and was not recorded.
 - The top's timing. route-top-5 (ninth pass, `runs/top_backend.rst`) is the best routed top,
   with no marker and no antenna violation. Sign-off's timing check of it without ECO (top-5)
   misses setup by 68.5 ps at SS on 37 endpoints (TNS -825 ps) and hold by 6.5 ps at FF on 11;
