@@ -679,7 +679,7 @@ Commits name the RTL and flow that the run used.
      - flow of baedaf5, 12 threads, started past the global route's guard; detailed route 1 h 10 min, 26.2 GB; 81,445 cells, 11,874.4 um2; worst path the parameter SRAM's address from u_regs.win_req (clk_ctrl); scan shift passes through all 36 chains
    * - sign-off of route-top-7, timing, layout and logic parts
      - goldeye_fgp
-     - ``--only timing``, ``--only layout``, ``--only logic``, ``--only gatesim,project``, one job each
+     - ``--only timing``, ``--only layout``, ``--only logic``, one job each (a run of gatesim and the project checks had not ended at this record and is not recorded)
      - -96.1
      - -1,228
      - -73.4 (FF), -37.4 (TT)
@@ -704,6 +704,15 @@ Commits name the RTL and flow that the run used.
      - 0, routed whole again after GRT-0116 in the incremental route
      - \-
      - 80,881 cells, 11,901.2 um2; worst path the parameter SRAM's address from u_tplgen.u_block.state[2]; the control gate's enable -4.5 ps
+   * - route-top-8
+     - goldeye_fgp
+     - detailed route of grt-top-18, extracted
+     - -52.0 (SS alone)
+     - -129 (SS alone)
+     - -24.7 (FF alone)
+     - \-
+     - 0
+     - flow of 89b76ca, 12 threads, started past the global route's guard; detailed route 1 h 3 min, 25.7 GB; worst path the parameter SRAM's address from u_regs.win_gauss (clk_ctrl, gated branch); no ECO, no sign-off part yet
    * - bench-1
      - goldeye_fgp
      - bench

@@ -24,8 +24,8 @@ in parts. On the thirteenth pass, on this machine, route-top-7 (no marker, no an
 was finished to GDS without ECO and read by sign-off's timing, layout and logic parts: setup
 -96.1 ps at SS and hold -73.4 ps at FF, its worst path the parameter SRAM's address from a
 `clk_ctrl` register that came late. The flow now reads the control clock one corner's way
-(89b76ca), and its global route (grt-top-18) reads -24.5 ps at SS and +1.4 ps of hold at FF, one
-corner a session.
+(89b76ca): its global route (grt-top-18) reads -24.5 ps at SS and +1.4 ps of hold at FF, and its
+detailed route (route-top-8, no marker) -52.0 ps and -24.7 ps, one corner a session, without ECO.
 `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -39,8 +39,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (thirteenth pass: route-top-7, routed from grt-top-17's second round, -96.1 ps at SS in sign-off's timing part without ECO, 74 endpoints; with the control clock read one corner's way, grt-top-18 -24.5 ps at SS alone, TNS -31.0 ps, not yet extracted at this record; twelfth pass: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; route-top-7, baedaf5; grt-top-18, 89b76ca; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -73.4 ps at FF on 24 endpoints in sign-off's timing part of route-top-7 without ECO (a scan input of `u_params`), +1.4 ps at FF alone at grt-top-18's global route; -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-7; grt-top-18; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (thirteenth pass: route-top-7, routed from grt-top-17's second round, -96.1 ps at SS in sign-off's timing part without ECO, 74 endpoints; with the control clock read one corner's way, grt-top-18 -24.5 ps at SS alone, TNS -31.0 ps, and its detailed route route-top-8 -52.0 ps at SS alone, TNS -129.1 ps, the flow's extraction without ECO; twelfth pass: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; route-top-7, baedaf5; grt-top-18, route-top-8, 89b76ca; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -73.4 ps at FF on 24 endpoints in sign-off's timing part of route-top-7 without ECO (a scan input of `u_params`), +1.4 ps at FF alone at grt-top-18's global route and -24.7 ps after its detailed route (route-top-8, the flow's extraction); -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-7; grt-top-18, route-top-8; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
@@ -78,7 +78,10 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   (cts-top-20, grt-top-18) read -24.5 ps at SS alone (TNS -31.0 ps) and +1.4 ps of hold at FF,
   against -65.2 and -44.4 ps; the gate climbed only one level more, its enable at its margin, so
   `clk_ctrl` still comes 49 ps after `clk_core` at the tree. The stage's guard, which reads both
-  corners loaded, still stops the global route.
+  corners loaded, still stops the global route. Its detailed route (route-top-8, no marker)
+  reads -52.0 ps at SS and -24.7 ps of hold at FF, one corner a session, without ECO; its worst
+  path is the parameter SRAM's address from `u_regs.win_gauss`, a register of `clk_ctrl`'s gated
+  branches, which kept their lateness. Neither its ECO stage nor sign-off has run on it.
 - The twelfth pass: the global route's estimate moves the registers' clock away from the tree's
   (u_tplgen 23.6 ps and u_bcast 84.8 ps later against the mean, u_dist 17.6 ps earlier), as
   route-top-5's extraction did; a balance of the leaves on the global route's estimate stopped
