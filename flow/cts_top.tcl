@@ -271,6 +271,123 @@ proc climb_control_gate {block} {
   puts [format "control clock gate: %d levels up, clk_ctrl registers %+.1f ps from clk_core's at ss by late arrivals (%+.1f before), its enable's setup slack %.1f ps, its branch's enables' %.1f ps" \
     $levels $offset $start [control_enable_slack $gate] [gate_enable_slack $gate]]
   trim_control_delays $block
+  balance_control_gates $block $::config(skew_limit)
+}
+
+# The gated branches of clk_ctrl (u_regs' clock_gate_N) stay where the builder hung them, behind
+# its delay buffers. On route-top-8 at SS alone their registers came 68.6 to 175.9 ps after
+# clk_core's mean (u_regs/clock_gate_0 +119.1 ps, behind u_regs/delaybuf_1_clk_ctrl), against
+# +27.3 ps for the gate's ungated registers, and the worst path of that route (-52.0 ps) started
+# at u_regs.win_gauss on clock_gate_0 and ended at the parameter SRAM's address. Their paths had
+# room for an earlier clock: at least 122.9 ps of setup slack into their registers and 262.2 ps
+# on their gates' enables. In rounds, each gate whose registers' mean lies more than the limit
+# after clk_core's moves its clock pin one level up the tree (through buffers), and the step is
+# kept while it brings that mean closer to zero, by late arrivals at SS (control_clock_offset).
+# No slack guards the step: with both corners loaded the timer reads these gates' enables and
+# their registers' inputs against clk_ctrl's mixed capture (flow/hold.tcl), and the limit leaves
+# them about as late as the ungated registers. Buffers that a climb leaves without a load go.
+proc control_register_offsets {} {
+  estimate_parasitics -placement
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times {}
+  foreach pin [dict keys [dict get $all clk_core]] {
+    set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    set key [list clk_core ss rise]
+    if {![dict exists $late $key]} { error "no late arrival of clk_core at SS at [get_full_name $pin]" }
+    lappend times [dict get $late $key]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set offsets {}
+  foreach pin [dict keys [dict get $all clk_ctrl]] {
+    set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    set key [list clk_ctrl ss rise]
+    if {![dict exists $late $key]} { error "no late arrival of clk_ctrl at SS at [get_full_name $pin]" }
+    dict set offsets [[sta::sta_to_db_inst [$pin instance]] getName] [list clk_ctrl [sta::time_sta_ui [expr {[dict get $late $key] - $mean}]]]
+  }
+  return $offsets
+}
+
+proc balance_control_gates {block limit {rounds 8}} {
+  set offsets [control_register_offsets]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkrst/* [$inst getName]]} continue
+    set registers [lmap name [gate_registers $inst] {expr {[dict exists $offsets $name] ? $name : [continue]}}]
+    if {[llength $registers]} { dict set gates [$inst getName] $registers }
+  }
+  if {![dict size $gates]} { error "no clock gate on clk_ctrl's tree" }
+  set start $offsets
+  set done {}
+  set passed {}
+  set climbs {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set steps {}
+    dict for {name group} $gates {
+      if {[dict exists $done $name] || [group_offset $offsets $group] <= $limit} continue
+      set gate [$block findInst $name]
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { dict set done $name 1; continue }
+      # not onto the control gate's own output: on cts-top-20's tree a climb there loaded the
+      # ICGx1 with the root's siblings and put every clk_ctrl register 300 ps later
+      set up [[[$driver getInst] findITerm A] getNet]
+      set up_driver [clock_driver $up]
+      if {$up_driver eq "" || ![string match BUF* [[[$up_driver getInst] getMaster] getName]]} { dict set done $name 1; continue }
+      $clock_pin disconnect
+      $clock_pin connect $up
+      lappend steps [list $name $group $clock_pin $net [[$driver getInst] getName]]
+    }
+    if {![llength $steps]} break
+    set next [control_register_offsets]
+    set undone 0
+    foreach step $steps {
+      lassign $step name group clock_pin net buffer
+      if {abs([group_offset $next $group]) < abs([group_offset $offsets $group])} {
+        dict incr climbs $name
+        lappend passed $buffer
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+      dict set done $name 1
+      incr undone
+    }
+    # a step taken back changes the load, and so the arrivals, of the others
+    if {$undone} {
+      set next [control_register_offsets]
+    }
+    set offsets $next
+  }
+  # buffers left without a load, and then the buffers that fed only those
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [lsort -unique $passed] {
+      set buffer [$block findInst $name]
+      if {$buffer eq "NULL"} continue
+      set out [[$buffer findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [lmap term [$out getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]]} continue
+      set in [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      if {$out ne "NULL"} { odb::dbNet_destroy $out }
+      incr removed
+      set changed 1
+      if {$in eq "NULL"} continue
+      set upstream [clock_driver $in]
+      if {$upstream ne "" && [string match BUF* [[[$upstream getInst] getMaster] getName]]} {
+        lappend passed [[$upstream getInst] getName]
+      }
+    }
+  }
+  set offsets [control_register_offsets]
+  dict for {name group} $gates {
+    puts [format "control clock branch %s: %d registers, %d levels up, %+.1f ps from clk_core's mean at ss by late arrivals (%+.1f before)" \
+      $name [llength $group] [expr {[dict exists $climbs $name] ? [dict get $climbs $name] : 0}] \
+      [group_offset $offsets $group] [group_offset $start $group]]
+  }
+  puts "control clock branches: $removed buffers left without a load removed"
 }
 
 # The builder also balances clk_ctrl's own branches against each other with chains of delay

@@ -64,9 +64,13 @@ if {$stage eq "grt"} {
 # lookup_height[6], which then read -132.3 ps at SS alone. The second round repairs setup at SS
 # first, where buffers that the hold repair put in may go again, and hold at FF after it keeps off
 # the nets that this round leaves under 50 ps.
+# Detailed routing took about 30 ps of setup at SS from the global route's estimate: grt-top-17's
+# second round read -65.2 ps and route-top-7 -96.1 ps, grt-top-18 -24.5 ps and route-top-8 -52.0
+# ps, each one corner a session. This repair therefore keeps 30 ps; the hold repair after it
+# keeps the stage's 10 ps of setup.
 if {$round2 && $corner eq "ss"} {
   set setup_before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-  repair_timing -setup -setup_margin $setup_margin {*}$config(repair_args)
+  repair_timing -setup -setup_margin 30 {*}$config(repair_args)
   puts [format "grt2 ss: setup wns %.1f ps before, %.1f ps after the setup repair" $setup_before \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
 }
