@@ -307,6 +307,15 @@ proc control_register_offsets {} {
   return $offsets
 }
 
+# the gated registers' summed distance from clk_core's mean, ps
+proc gated_error {offsets gates} {
+  set sum 0.0
+  dict for {name group} $gates {
+    set sum [expr {$sum + [llength $group] * abs([group_offset $offsets $group])}]
+  }
+  return $sum
+}
+
 proc balance_control_gates {block limit {rounds 8}} {
   set offsets [control_register_offsets]
   set gates {}
@@ -320,8 +329,9 @@ proc balance_control_gates {block limit {rounds 8}} {
   set done {}
   set passed {}
   set climbs {}
+  set error [gated_error $offsets $gates]
   for {set round 0} {$round < $rounds} {incr round} {
-    set steps {}
+    set moved 0
     dict for {name group} $gates {
       if {[dict exists $done $name] || [group_offset $offsets $group] <= $limit} continue
       set gate [$block findInst $name]
@@ -336,28 +346,25 @@ proc balance_control_gates {block limit {rounds 8}} {
       if {$up_driver eq "" || ![string match BUF* [[[$up_driver getInst] getMaster] getName]]} { dict set done $name 1; continue }
       $clock_pin disconnect
       $clock_pin connect $up
-      lappend steps [list $name $group $clock_pin $net [[$driver getInst] getName]]
-    }
-    if {![llength $steps]} break
-    set next [control_register_offsets]
-    set undone 0
-    foreach step $steps {
-      lassign $step name group clock_pin net buffer
-      if {abs([group_offset $next $group]) < abs([group_offset $offsets $group])} {
+      # One gate at a time, kept only when its own registers come closer to the mean and the gated
+      # registers as a whole do too: a gate's pin on a net far from it lengthens that net's wire
+      # and delays the other gates there. Taken in one round together, steps that each helped
+      # their own branch left cts-top-21's u_regs/clock_gate_0 at +143.1 ps (+132.5 before).
+      set next [control_register_offsets]
+      set next_error [gated_error $next $gates]
+      if {abs([group_offset $next $group]) < abs([group_offset $offsets $group]) && $next_error < $error} {
         dict incr climbs $name
-        lappend passed $buffer
+        lappend passed [[$driver getInst] getName]
+        set offsets $next
+        set error $next_error
+        incr moved
         continue
       }
       $clock_pin disconnect
       $clock_pin connect $net
       dict set done $name 1
-      incr undone
     }
-    # a step taken back changes the load, and so the arrivals, of the others
-    if {$undone} {
-      set next [control_register_offsets]
-    }
-    set offsets $next
+    if {!$moved} break
   }
   # buffers left without a load, and then the buffers that fed only those
   set removed 0
