@@ -8,7 +8,6 @@ if {[llength $corners] != 1} { error "set CORNER to one corner" }
 set stage $::env(STAGE)
 read_db $out_dir/$stage.odb
 source $tech(rc)
-read_stage_constraints $design
 # a database from before plain_clone_names (flow/cells.tcl) names its cloned gates' nets with a
 # "/" that read_spef does not find: those nets take the placement estimate, and the log says so
 set unplain [llength [lsearch -all [lmap net [[ord::get_db_block] getNets] {$net getName}] "clone*/*"]]
@@ -17,6 +16,7 @@ if {$unplain} {
   estimate_parasitics -placement
 }
 read_spef $out_dir/$stage.spef
+read_stage_constraints $design
 
 set scene [sta::find_scene $corners]
 report_checks -path_delay max -format full_clock_expanded -digits 1

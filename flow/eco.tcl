@@ -16,6 +16,7 @@ if {$sessions} {
   set_routing_layers -signal [dict get $layers signal_min]-[dict get $layers signal_max] \
     -clock [dict get $layers clock_min]-[dict get $layers clock_max]
   source $tech(rc)
+  estimate_parasitics -placement
   read_stage_constraints $design
   set setup_margin 0
   set marked {}
@@ -60,7 +61,6 @@ if {$sessions} {
 
   # routed timing from the route stage's extraction
   source $tech(rc)
-  read_stage_constraints $design
   # A level that routes everything again (config(eco_reroute_all)) repairs without the incremental
   # global route, whose setup repair stopped on route-top-3 with RSZ-0074 (no tree from the global
   # route for a net that the hold repair had not touched): nets that the repair changes are
@@ -73,6 +73,7 @@ if {$sessions} {
   foreach corner $corners {
     read_spef -corner $corner $out_dir/7_route.spef
   }
+  read_stage_constraints $design
   set setup_margin 0
   report_stage eco_before $setup_margin
 

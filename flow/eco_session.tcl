@@ -59,7 +59,6 @@ set layers [dict create {*}$tech(layers,$design)]
 set_routing_layers -signal [dict get $layers signal_min]-[dict get $layers signal_max] \
   -clock [dict get $layers clock_min]-[dict get $layers clock_max]
 source $tech(rc)
-read_stage_constraints $design
 
 # nets whose pins differ from the route's. A net whose driver was only resized or moved keeps its
 # extraction, which still fits its wires. Estimated from placement, such nets read up to 43 ps
@@ -94,6 +93,7 @@ proc load_parasitics {block output} {
   file delete $out_dir/${output}_in.spef
 }
 load_parasitics $block $output
+read_stage_constraints $design
 
 set scene [sta::find_scene $corners]
 proc figures {scene} {

@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 # layers; M8 and M9 carry supply only
 source $tech(rc)
 set_grt_layers $design
-# the clock nets are known to the router only through the constraints
+# the clock nets are known to the router only through the constraints, which are read on the
+# tree's own estimate (read_stage_constraints)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 read_stage_constraints $design
 
 # An incremental route after a repair can end congested where the whole route had cleared its

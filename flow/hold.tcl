@@ -29,13 +29,13 @@ source $tech(rc)
 set layers [dict create {*}$tech(layers,$design)]
 set_routing_layers -signal [dict get $layers signal_min]-[dict get $layers signal_max] \
   -clock [dict get $layers clock_min]-[dict get $layers clock_max]
-read_stage_constraints $design
 if {$stage eq "cts"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
 }
+read_stage_constraints $design
 set scene [sta::find_scene $corner]
 set before [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
 

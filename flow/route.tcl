@@ -54,10 +54,6 @@ write_db $out_dir/7_route.odb
 # routed timing by extraction, after the database is written because extraction drops the
 # router's patches; the parasitics serve the ECO stage (the constraints are read once a session:
 # a second read would set the ports' delays against a reference pin again, which the timer refuses)
-if {![info exists constraints_read]} {
-  source $tech(rc)
-  read_stage_constraints $design
-}
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
 write_spef $out_dir/7_route.spef
@@ -65,6 +61,10 @@ write_spef $out_dir/7_route.spef
 # one set of extraction rules serves both corners; read for each, so that neither is left unannotated
 foreach corner $corners {
   read_spef -corner $corner $out_dir/7_route.spef
+}
+if {![info exists constraints_read]} {
+  source $tech(rc)
+  read_stage_constraints $design
 }
 set setup_margin 0
 report_stage route $setup_margin

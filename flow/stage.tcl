@@ -1,6 +1,13 @@
 # functional constraints on a built tree; port budgets then count from the mean register arrival.
 # scan_en and scan_mode stay free so that shift paths are repaired too. A name that matches
 # nothing stops the stage.
+# The port budgets count from the register nearest the clock's mean arrival, which the SDC picks
+# when it is read (at_mean_arrival), from the parasitics loaded at that moment; sign-off reads the
+# SDC after its extraction. Each stage therefore loads its parasitics first. Read before them, on
+# grt-top-19's result at SS, the constraints took as the reference a register that the estimate
+# then put 166 ps after clk_core's mean (892.6 against 726.2 ps): an input path read -78.8 ps of
+# setup, and the worst hold +25.4 ps. Read after the estimate: setup -11.3 ps, hold -80.4 ps, on
+# input paths that the hold sessions had judged against the late reference.
 proc read_stage_constraints {design} {
   set ::flow_scan_free 1
   set ::clock_tree_built 1
