@@ -15,20 +15,6 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_stage_constraints $design
 
-# An incremental route after a repair can end congested where the whole route had cleared its
-# overflow in extra iterations: on cts-top-20's tree the route after repair_design's 1,126
-# buffers stopped on GRT-0116, and grt-top-17's, after 1,103, did not. The repaired design is
-# then routed whole again, with the extra iterations, and only an overflow there stops the flow.
-proc end_incremental_route {report} {
-  if {![catch {global_route -end_incremental -congestion_report_file $report} message]} return
-  if {![string match *GRT-0116* $message]} { error $message }
-  puts "global route: the incremental route ended congested ($message); the whole design is routed again"
-  if {[catch {global_route -congestion_report_file $report -verbose} message]} {
-    write_db $::out_dir/6_grt_failed.odb
-    error "global route overflow: $message"
-  }
-}
-
 # first route; an overflow stops the flow here, with the congestion map beside the failed database
 pin_access
 if {[catch {global_route -congestion_report_file $out_dir/6_grt_congestion.rpt -verbose} message]} {

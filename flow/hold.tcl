@@ -73,6 +73,12 @@ if {$round2 && $corner eq "ss"} {
   repair_timing -setup -setup_margin 30 {*}$config(repair_args)
   puts [format "grt2 ss: setup wns %.1f ps before, %.1f ps after the setup repair" $setup_before \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  # the setup repair's changes are routed before the hold repair opens an incremental route of
+  # its own (end_incremental_route, flow/stage.tcl)
+  legalize $block {*}$config(legalize_args)
+  end_incremental_route $out_dir/6_grt_congestion_setup_$corner.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
 }
 unset_dont_use [get_lib_cells $tech(hold_cells)]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30 {*}$config(repair_args)
@@ -81,7 +87,7 @@ release_nets $held
 legalize $block {*}$config(legalize_args)
 check_placement -verbose
 if {$stage eq "grt"} {
-  global_route -end_incremental -congestion_report_file $out_dir/6_grt_congestion_hold_$corner.rpt
+  end_incremental_route $out_dir/6_grt_congestion_hold_$corner.rpt
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -1,6 +1,25 @@
 # functional constraints on a built tree; port budgets then count from the mean register arrival.
 # scan_en and scan_mode stay free so that shift paths are repaired too. A name that matches
 # nothing stops the stage.
+# An incremental route after a repair can end congested where the whole route had cleared its
+# overflow in extra iterations: on cts-top-20's tree the route after repair_design's 1,126
+# buffers stopped on GRT-0116, and grt-top-17's, after 1,103, did not. It can also stop on the
+# router's own count: on grt-top-20's second round, after the setup repair at SS, GRT-0304 (a net's
+# segments not restored from its guides) and then GRT-0228 (an edge usage of 65535). The repaired
+# design is then routed whole again, with the extra iterations, and only an overflow there stops
+# the flow.
+proc end_incremental_route {report} {
+  if {![catch {global_route -end_incremental -congestion_report_file $report} message]} return
+  if {![regexp {GRT-0116|GRT-0228} $message]} { error $message }
+  puts "global route: the incremental route stopped ($message); the whole design is routed again"
+  set_grt_layers $::design
+  pin_access
+  if {[catch {global_route -congestion_report_file $report -verbose} message]} {
+    write_db $::out_dir/6_grt_failed.odb
+    error "global route overflow: $message"
+  }
+}
+
 # The port budgets count from the register nearest the clock's mean arrival, which the SDC picks
 # when it is read (at_mean_arrival), from the parasitics loaded at that moment; sign-off reads the
 # SDC after its extraction. Each stage therefore loads its parasitics first. Read before them, on
