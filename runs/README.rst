@@ -713,6 +713,105 @@ Commits name the RTL and flow that the run used.
      - \-
      - 0
      - flow of 89b76ca, 12 threads, started past the global route's guard; detailed route 1 h 3 min, 25.7 GB; worst path the parameter SRAM's address from u_regs.win_gauss (clk_ctrl, gated branch); no ECO, no sign-off part yet
+   * - route-top-8, read again
+     - goldeye_fgp
+     - route-top-8's extraction, one corner a session, the SDC read after the parasitics (flow of c6acfaa)
+     - -52.0 (SS alone)
+     - -118 (SS alone)
+     - -24.7 (FF alone)
+     - \-
+     - \-
+     - the worst hold path at FF is a scan input in u_merge (u_fg.out_data[80] into u_up.land_beat[118]), not the clk_ctrl path that the earlier record named
+   * - sign-off of route-top-7, drc and lvs parts
+     - goldeye_fgp
+     - ``--only drc`` at 3 jobs, then ``--only lvs`` at one job (signoff 1.6d)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - drc passes, 4,873 s, 288 of 1,440 windows, each KLayout process about 0.44 GB, 242,826 markers in 21 rules that stock blocks break too not judged; lvs passes, 516 s (metal traced to the cells' pins, fgp_slice traced to its pins)
+   * - place-top-14
+     - goldeye_fgp
+     - placement after the routed slice's views, make's own order
+     - -2.1
+     - -2.4
+     - -18.3
+     - \-
+     - \-
+     - flow of 89b76ca (placement unchanged since), 4 threads, 13 min; 63,731 cells, 9,511.4 um2
+   * - cts-top-21
+     - goldeye_fgp
+     - tree with the gated branches of clk_ctrl climbed in rounds, repairs, hold sessions
+     - -120.1 (both corners; a clk_ctrl capture)
+     - -784
+     - -8.9 (FF, after 2,915 + 5,298 buffers)
+     - \-
+     - \-
+     - place-top-14, flow of 4fca23f, 12 threads; u_regs' gated branches +52 to +250 ps from clk_core's mean, some later than before the climbs
+   * - grt-top-19
+     - goldeye_fgp
+     - global route of cts-top-21, repairs, hold sessions, second round with setup kept at 30 ps
+     - -78.8 (SS alone, SDC before the estimate); -11.3 (SDC after it)
+     - -1,571; -24
+     - +25.4 (SS, SDC before); -80.4 (SS, SDC after)
+     - 0
+     - \-
+     - 85,069 cells, 12,212.0 um2; hold sessions 3,052 + 4,060 buffers, second round 1 + 22; the figures after the estimate show the inputs' hold that the sessions had read against a reference 166 ps late
+   * - route-top-9
+     - goldeye_fgp
+     - detailed route of grt-top-19, extracted, GDS without ECO
+     - -75.9 (SS alone)
+     - -839 (SS alone)
+     - -49.3 (FF alone), -52.0 (SS alone)
+     - \-
+     - 0
+     - flow of 4fca23f, 12 threads beside other runs, detailed route 1 h 23 min; 85,091 cells, 12,213.6 um2; worst setup u_params.cmd_done into u_regs.write_state[1], worst hold scan and AXI4-Lite inputs; sign-off's macros check passes (``--only macros``, 214 s); scan shift passes through all 36 chains
+   * - sign-off of route-top-9, whole run
+     - goldeye_fgp
+     - ``signoff run`` at 2 jobs in an 18 GiB memory group beside route-top-10's detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lock, design, structure, crossings, equiv and placement pass, size fails (56,726 cells against 54,000); sign-off's own process was then killed by the group at 14.8 GB resident, 17.5 min in
+   * - cts-top-22
+     - goldeye_fgp
+     - tree with the gated branches of clk_ctrl climbed one at a time, repairs, hold sessions
+     - -116.0 (both corners; a clk_ctrl capture)
+     - -743
+     - -8.9 (FF, after 2,936 + 5,358 buffers, flow of c6acfaa)
+     - \-
+     - \-
+     - place-top-14, flow of 5c274b2, 4 threads; u_regs' gated branches +44.2 to +106.2 ps from clk_core's mean (two gates of 5 and 3 registers +128 ps); hold sessions on c6acfaa
+   * - grt-top-20
+     - goldeye_fgp
+     - global route of cts-top-22, repairs, hold sessions, second round (flow of c6acfaa and the incremental route's fallback)
+     - -75.9 (SS alone)
+     - -991 (SS alone)
+     - -4.7 (FF alone)
+     - 0, routed whole again after GRT-0228 in the second round's incremental route
+     - \-
+     - 8 threads; 81,431 cells, 11,853.0 um2; the second round's setup repair read -63.0 to +32.1 ps at SS before the whole route; worst path after it u_params.cmd_done into u_regs.write_state[2] through twelve hold buffers
+   * - sign-off of route-top-9, timing part
+     - goldeye_fgp
+     - ``--only timing``, one job, 18 GiB memory group
+     - -75.9
+     - -839
+     - -52.0 (SS), -44.6 (TT), -45.2 (FF)
+     - \-
+     - \-
+     - 26 min; equal to the flow's readings one corner a session (setup -75.9, hold -52.0 at SS); port skew 144.8 ps (clk_core, 384 of 625 registers over 50 ps) and 153.5 ps (clk_ctrl) at SS; 11 clock pins over 60 ps at TT (105.8 ps); 7 data pins over the slew limit at SS
+   * - route-top-10
+     - goldeye_fgp
+     - detailed route of grt-top-20, extracted, GDS without ECO
+     - -69.8 (SS alone)
+     - -1,354 (SS alone)
+     - -17.2 (FF alone), -21.3 (SS alone)
+     - \-
+     - 0
+     - flow of c270a39, 12 threads, detailed route 1 h 0 min, 26.1 GB; 23,217 markers to 0 in 7 passes; worst setup u_params.prm_done into u_regs.axil_rdata[6] (clk_core to clk_ctrl), then u_tplgen.broadcast_source[1] into u_bcast.bc_data[21] (-59.4); worst hold a scan input in u_merge.u_up; the inputs' hold passes (axil_araddr[4] +14.9 ps at SS)
    * - bench-1
      - goldeye_fgp
      - bench
@@ -781,6 +880,14 @@ stage's guard; its second round is the flow of baedaf5 on grt-top-17's database.
 trial on place-top-13 that was not committed (``top_backend.rst``, twelfth pass). eco-top-7, the
 route that was running when the eleventh pass was recorded, went with the earlier machine and
 was not recorded.
+
+place-top-14 is the top placed by ``make place-top`` after the routed slice's views, on the
+machine of the twelfth and thirteenth passes (route-slice-6's builds kept). cts-top-21, grt-top-19
+and route-top-9 ran from it by hand, stage by stage as the make rules run them, on the flow of
+4fca23f in a worktree; cts-top-22 on 5c274b2, and its hold sessions and global route (grt-top-20)
+on c6acfaa with the incremental route's fallback of the commit after it. The runs of a corner at
+a time on route-top-8, route-top-9 and grt-top-20 read the SDC after the parasitics
+(``top_backend.rst``, fourteenth pass).
 
 eco-top-5 is the ECO of route-top-5 in four repair sessions of one corner each on the flow of
 f896d4f, started by hand from route-top-5's routed database, and eco-top-6 the same again on

@@ -6,26 +6,31 @@ bit-exact to the AV1 specification for 10-bit 4:2:0. A top level, `goldeye_fgp`,
 frame's grain templates and broadcasts them to four hardened slices, `fgp_slice`, which each run one
 super-resolution lane and one film-grain lane at one sample a cycle. The block holds 22 SRAMs.
 
-<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-7 with fillers: the west column with its six SRAMs in two stacks above a 30 um corridor, the four slices in a row above the band, the keep-out against the south edge under the first slice">
+<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-10: the west column with its six SRAMs in two stacks above a 30 um corridor, the four slices in a row above the band, the keep-out against the south edge under the first slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off (SIGNOFF PASS, run
 signoff-slice-4, on the slice rebuilt with a pin strip along its south edge, and again as
 signoff-slice-5 and signoff-slice-6 after rebuilds from clean checkouts on new machines, with the
 same figures). The top,
-`goldeye_fgp`, has been routed four times with no router marker and no antenna violation. The
-best, route-top-5 (ninth pass: keep-out clearance, no region adjustments), misses setup by
+`goldeye_fgp`, has been routed to the end eight times, route-top-3 to route-top-10, each with no
+router marker and no antenna violation. On an earlier machine the best, route-top-5 (ninth pass: keep-out clearance, no region adjustments), misses setup by
 68.5 ps at SS on 37 endpoints and hold by 6.5 ps at FF on 11, in sign-off's timing check of its
 layout without ECO (top-5); its structure, equivalence, crossings, placement, power, grid and
 macros checks pass. Its ECO in one-corner repair sessions (eco-top-5) read +5.4 ps at SS before
 it routed the whole top again, and -109.2 ps at SS and -10.2 ps at FF after. Sign-off's routing check, DRC deck and LVS passed on route-top-4, run alone at
-one job (the DRC deck took 5 h 51 min); no whole sign-off run of the top has finished, since at
-one job it takes over seven hours and at two it outgrows this machine's 47 GB, so its checks run
-in parts. On the thirteenth pass, on this machine, route-top-7 (no marker, no antenna violation)
-was finished to GDS without ECO and read by sign-off's timing, layout and logic parts: setup
--96.1 ps at SS and hold -73.4 ps at FF, its worst path the parameter SRAM's address from a
-`clk_ctrl` register that came late. The flow now reads the control clock one corner's way
-(89b76ca): its global route (grt-top-18) reads -24.5 ps at SS and +1.4 ps of hold at FF, and its
-detailed route (route-top-8, no marker) -52.0 ps and -24.7 ps, one corner a session, without ECO.
+one job (the DRC deck took 5 h 51 min). No whole sign-off run of the top has finished: the last
+try, beside a detailed route, lost sign-off's own process at 14.8 GB to its 18 GiB memory group,
+so the checks run in parts. On the thirteenth pass, on this machine, route-top-7 (no marker, no antenna violation) was
+finished to GDS without ECO and read by sign-off's timing, layout and logic parts: setup -96.1 ps
+at SS and hold -73.4 ps at FF. Its DRC deck (81 minutes at 3 jobs) and LVS (9 minutes) pass under
+the current sign-off command. The fourteenth pass placed the top on the routed slice's views
+(place-top-14), on which sign-off's macros check passes (route-top-9), climbed `clk_ctrl`'s gated
+branches toward `clk_core`'s mean, and found that the flow's stages picked the port budgets'
+reference register before loading any parasitics: on grt-top-19 the reference came 166 ps after
+the registers' mean, and the hold sessions left the inputs' hold 80 ps short. Every stage now
+reads its constraints after its parasitics (c6acfaa). The pass's last route, route-top-10 (no
+marker), reads -69.8 ps at SS and -17.2 ps of hold at FF one corner a session, without ECO; the
+best setup so far on this machine remains route-top-8's -52.0 ps (-24.7 ps of hold at FF).
 `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL is frozen at commit 5f84348 (the watermark and core-reset fixes of the second review).
@@ -39,8 +44,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (thirteenth pass: route-top-7, routed from grt-top-17's second round, -96.1 ps at SS in sign-off's timing part without ECO, 74 endpoints; with the control clock read one corner's way, grt-top-18 -24.5 ps at SS alone, TNS -31.0 ps, and its detailed route route-top-8 -52.0 ps at SS alone, TNS -129.1 ps, the flow's extraction without ECO; twelfth pass: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; route-top-7, baedaf5; grt-top-18, route-top-8, 89b76ca; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -73.4 ps at FF on 24 endpoints in sign-off's timing part of route-top-7 without ECO (a scan input of `u_params`), +1.4 ps at FF alone at grt-top-18's global route and -24.7 ps after its detailed route (route-top-8, the flow's extraction); -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-7; grt-top-18, route-top-8; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (fourteenth pass: route-top-10 -69.8 ps at SS alone, TNS -1,353.8 ps, the flow's extraction without ECO; route-top-9 -75.9 ps in sign-off's timing part, equal to the flow's reading; thirteenth pass: route-top-7, routed from grt-top-17's second round, -96.1 ps at SS in sign-off's timing part without ECO, 74 endpoints; with the control clock read one corner's way, grt-top-18 -24.5 ps at SS alone, TNS -31.0 ps, and its detailed route route-top-8 -52.0 ps at SS alone, TNS -129.1 ps, the flow's extraction without ECO; twelfth pass: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; route-top-10, c270a39; route-top-9, 4fca23f; route-top-7, baedaf5; grt-top-18, route-top-8, 89b76ca; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -17.2 ps at FF alone on route-top-10 (a scan input of `u_merge.u_up`; the inputs pass), -45.2 ps at FF in sign-off's timing part of route-top-9 (scan inputs, judged by its hold sessions against a late reference); -73.4 ps at FF on 24 endpoints in sign-off's timing part of route-top-7 without ECO (a scan input of `u_params`), +1.4 ps at FF alone at grt-top-18's global route and -24.7 ps after its detailed route (route-top-8, the flow's extraction); -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-10; route-top-9; route-top-7; grt-top-18, route-top-8; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
@@ -53,7 +58,7 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 | channels between slices | <= 12 um | 11.988 um | place-top-3 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 130.0 to 170.0 um against the south edge, under route-top-3's hottest top-level bin of the south half (140 to 160 by 40 to 60 um); global route there clears after 27 extra iterations (R5); no cell within 30 um of its sides or 10 um above it, first-pass overflow there 1,137 (place-top-11) against about 6,200 without (place-top-10) | place-top-6, grt-top-7; place-top-11, 5fe6dd4 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.17%; top 1.73% (12.1 mV) on route-top-5 without ECO (top-5); 1.72% on VSS and 1.41% on VDD with each bump a 16 um pad on its straps (route-top-3 before its ECO, an estimate: the SRAMs' power is their stated figure); 3.06% and 2.63% with each bump one point | signoff-slice-4, top-5, top-pre |
-| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4, route-top-5, eco-top-5), sign-off's routing check, DRC deck and LVS pass on route-top-4 (one job; DRC 5 h 51 min), not run on route-top-5 | signoff-slice-4, route-top-3, top-4, route-top-5 |
+| DRC, LVS | clean | slice clean; top: router 0 markers, no antenna violation (route-top-3, route-top-4, route-top-5, eco-top-5), sign-off's DRC deck (81 min at 3 jobs, 288 of 1,440 windows) and LVS (9 min) pass on route-top-7 (thirteenth pass), routing check, DRC deck and LVS on route-top-4 (one job; DRC 5 h 51 min); route-top-7 to route-top-9 routed with no marker | signoff-slice-4, route-top-3, top-4, route-top-5; route-top-7 drc and lvs parts |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | top: mutants run on 8a99242; slice: signoff-slice-5 |
 | coverage | 90% of lines and branches | top 99.4% and 98.0%, slice 99.6% and 99.2% | CI function run, a87d923 |
 | power | reported | slice 34.0 mW (25.3 mW of it the SRAM figure); top 192.5 mW with each slice at 34 mW (route-top-5), 190.5 mW on route-top-4 | signoff-slice-4, top-5, top-4 |
@@ -62,26 +67,28 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 ## What is open
 
-- The thirteenth pass (`runs/top_backend.rst`). route-top-7, the detailed route of the twelfth
-  pass's global route (grt-top-17 after its second round), left no marker; finished to GDS
-  without ECO, it misses setup by 96.1 ps at SS (74 endpoints) and hold by 73.4 ps at FF (24) in
-  sign-off's timing part, with port skew 130.3 ps at SS, 9 data pins and 14 clock pins over their
-  slew limits. Its layout part fails macros only (the slice's LEF differs in its SLVT
-  obstructions from the one that place-top-13 read, the placed slice's), and its logic part fails
-  size only (56,726 cells against 54,000). Its ECO stage was not run. The cause of its worst path
-  was read with one corner loaded: `clk_ctrl`'s registers came 104 ps after `clk_core`'s mean at
-  SS on the tree and 134 ps at the global route, where the tree's climb of the control gate, with
-  both corners loaded, had read +47 ps, because the timer then gives the generated clock the fast
-  corner's early arrival at its gate. The flow now reads that offset from late arrivals, climbs
-  the gate again after the tree's setup repair while its own enable keeps its slack, and takes
-  out the builder's delay chains below the gate (89b76ca). The new tree and global route
-  (cts-top-20, grt-top-18) read -24.5 ps at SS alone (TNS -31.0 ps) and +1.4 ps of hold at FF,
-  against -65.2 and -44.4 ps; the gate climbed only one level more, its enable at its margin, so
-  `clk_ctrl` still comes 49 ps after `clk_core` at the tree. The stage's guard, which reads both
-  corners loaded, still stops the global route. Its detailed route (route-top-8, no marker)
-  reads -52.0 ps at SS and -24.7 ps of hold at FF, one corner a session, without ECO; its worst
-  path is the parameter SRAM's address from `u_regs.win_gauss`, a register of `clk_ctrl`'s gated
-  branches, which kept their lateness. Neither its ECO stage nor sign-off has run on it.
+- The fourteenth pass (`runs/top_backend.rst`). route-top-10, its last route, left no marker and
+  reads -69.8 ps at SS (TNS -1,353.8 ps; `u_params.prm_done` into `u_regs.axil_rdata[6]`, a
+  `clk_core` path into `clk_ctrl`) and -17.2 ps of hold at FF (a scan input in `u_merge.u_up`),
+  one corner a session, without ECO; the inputs' hold passes. Neither its ECO stage nor a whole
+  sign-off run has run on it. The gated branches of `clk_ctrl`
+  (`u_regs`' clock gates) now climb `clk_ctrl`'s tree one gate at a time (5c274b2): on
+  place-top-14's tree they came +44 to +106 ps from `clk_core`'s mean (+82 to +220 ps before);
+  `u_regs/clock_gate_9` and a clone stayed at +128 ps, and the branches below the control gate's
+  trimmed delay chains read +77 to +129 ps on the tree, since the gate's own enable, from the port
+  `ctrl_clk_en`, holds the gate at its margin. The stages now read their constraints after their parasitics (c6acfaa);
+  before, the hold sessions had judged the inputs against a reference register 166 ps late, and
+  route-top-9 (the first route of this pass) misses hold by 52.0 ps at SS and 49.3 ps at FF on
+  inputs, setup by 75.9 ps at SS. An incremental global route that stops on GRT-0228 is followed
+  by a whole route (c270a39); on grt-top-20 that whole route undid the second round's setup repair
+  (+32.1 ps before it, -75.9 ps after, `u_params.cmd_done` into `u_regs.write_state[2]` through
+  twelve hold buffers), and no round repaired setup after it. No ECO stage ran on this pass.
+- The thirteenth pass: route-top-7, finished to GDS without ECO, misses setup by 96.1 ps at SS
+  (74 endpoints) and hold by 73.4 ps at FF (24) in sign-off's timing part, with port skew
+  130.3 ps at SS, 9 data pins and 14 clock pins over their slew limits; its logic part fails size
+  only (56,726 cells against 54,000). With the control clock read one corner's way (89b76ca), its
+  successor route-top-8 reads -52.0 ps at SS and -24.7 ps of hold at FF (a scan input in
+  `u_merge`) one corner a session, without ECO, the best routed top so far on this machine.
 - The twelfth pass: the global route's estimate moves the registers' clock away from the tree's
   (u_tplgen 23.6 ps and u_bcast 84.8 ps later against the mean, u_dist 17.6 ps earlier), as
   route-top-5's extraction did; a balance of the leaves on the global route's estimate stopped
@@ -136,11 +143,12 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
   its global route, grt-top-16, -40.3 ps on a single endpoint (`u_regs.win_gauss` into
   `u_params.clock_gate_6`) and +2.6 ps of hold at FF after its hold sessions; its stage's guard
   (-25 ps) stopped it, and its detailed route has not been started.
-- No whole sign-off run of the top has finished. On route-top-4, sign-off's routing check
-  (67 minutes), DRC deck (5 h 51 min) and LVS (15 minutes) pass, run alone at one job in a 30 GB
-  memory group with a swap file on the machine; the DRC deck checks 288 windows, one KLayout
-  process of up to 22 GB at a time, and two at once do not fit the machine's 47 GB (killed at 24
-  to 48.7 GB in earlier runs). The other checks run in parts (pending row `signoff-top`).
+- No whole sign-off run of the top has finished (pending row `signoff-top`, a 'tool:' row). Tried
+  again on route-top-9 at 2 jobs in an 18 GiB memory group beside a detailed route, it passed
+  lock, design, structure, crossings, equiv and placement and failed size before the group killed
+  sign-off's own process at 14.8 GB resident. The DRC deck, which at one job took 5 h 51 min on
+  route-top-4 with KLayout processes of up to 22 GB, now passes on route-top-7 in 81 minutes at 3
+  jobs, about 0.44 GB a window, and LVS in 9 minutes; the other checks run in parts.
 - Sign-off parts on route-top-3 (top-pre, `runs/top_backend.rst`): timing fails on setup at SS
   (-34.0 ps, a cloned clock gate's enable), hold at FF (-18.6 ps, 230 endpoints) and at TT
   (-1.3 ps), data slew (183 pins over 0.32 ns at SS), clock slew (190 clock pins over 60 ps at
