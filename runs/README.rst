@@ -812,6 +812,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - 0
      - flow of c270a39, 12 threads, detailed route 1 h 0 min, 26.1 GB; 23,217 markers to 0 in 7 passes; worst setup u_params.prm_done into u_regs.axil_rdata[6] (clk_core to clk_ctrl), then u_tplgen.broadcast_source[1] into u_bcast.bc_data[21] (-59.4); worst hold a scan input in u_merge.u_up; the inputs' hold passes (axil_araddr[4] +14.9 ps at SS)
+   * - sign-off of route-top-10, timing part
+     - goldeye_fgp
+     - ``--only timing``, one job, 18 GiB memory group
+     - -69.8
+     - -1,354
+     - -21.3 (SS), -16.5 (TT), -17.2 (FF)
+     - \-
+     - \-
+     - 25 min; equal to the flow's readings one corner a session; 59 endpoints miss setup at SS, 6 hold at FF (scan inputs); port skew 98.2 ps for clk_core at SS with 3 of 625 registers over 50 ps (route-top-9: 384), clk_ctrl's passes; 3 clock pins over 60 ps at TT (63.5 ps); 22 data pins over the slew limit and one over its capacitance limit at SS; scan shift passes through all 36 chains
    * - bench-1
      - goldeye_fgp
      - bench

@@ -44,8 +44,8 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (fourteenth pass: route-top-10 -69.8 ps at SS alone, TNS -1,353.8 ps, the flow's extraction without ECO; route-top-9 -75.9 ps in sign-off's timing part, equal to the flow's reading; thirteenth pass: route-top-7, routed from grt-top-17's second round, -96.1 ps at SS in sign-off's timing part without ECO, 74 endpoints; with the control clock read one corner's way, grt-top-18 -24.5 ps at SS alone, TNS -31.0 ps, and its detailed route route-top-8 -52.0 ps at SS alone, TNS -129.1 ps, the flow's extraction without ECO; twelfth pass: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; route-top-10, c270a39; route-top-9, 4fca23f; route-top-7, baedaf5; grt-top-18, route-top-8, 89b76ca; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -17.2 ps at FF alone on route-top-10 (a scan input of `u_merge.u_up`; the inputs pass), -45.2 ps at FF in sign-off's timing part of route-top-9 (scan inputs, judged by its hold sessions against a late reference); -73.4 ps at FF on 24 endpoints in sign-off's timing part of route-top-7 without ECO (a scan input of `u_params`), +1.4 ps at FF alone at grt-top-18's global route and -24.7 ps after its detailed route (route-top-8, the flow's extraction); -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-10; route-top-9; route-top-7; grt-top-18, route-top-8; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +22.2 ps (signed off); top (fourteenth pass: route-top-10 -69.8 ps at SS on 59 endpoints, TNS -1,354 ps, in sign-off's timing part without ECO, equal to the flow's reading; route-top-9 -75.9 ps in sign-off's timing part, equal to the flow's reading; thirteenth pass: route-top-7, routed from grt-top-17's second round, -96.1 ps at SS in sign-off's timing part without ECO, 74 endpoints; with the control clock read one corner's way, grt-top-18 -24.5 ps at SS alone, TNS -31.0 ps, and its detailed route route-top-8 -52.0 ps at SS alone, TNS -129.1 ps, the flow's extraction without ECO; twelfth pass: grt-top-17 -132.3 ps at SS alone after its hold sessions, -65.2 ps after the second round); -68.5 ps on 37 endpoints in sign-off's timing check of route-top-5 without ECO, `u_params.slot_committed` through ten hold buffers (top-5); -109.2 ps after its ECO (eco-top-5, the flow's extraction one corner a session, on the parameter SRAM's address); earlier -95.2 ps (route-top-4, its own extraction), -60.1 ps (route-top-3) and -34.0 ps flat with the slices' extraction (route-top-3); the ninth pass's estimates -50.5 ps after the tree and +2.2 ps after the global route's repairs (cts-top-14, grt-top-14) | signoff-slice-4, b8e7c56; route-top-10, c270a39; route-top-9, 4fca23f; route-top-7, baedaf5; grt-top-18, route-top-8, 89b76ca; top-5 on route-top-5, 68e8552; grt-top-17, 33736b2 and baedaf5; eco-top-5, f896d4f; route-top-4, f8d592a; route-top-3, top-pre, fbe937f |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +5.3 ps in both modes; top -17.2 ps at FF on 6 endpoints in sign-off's timing part of route-top-10 (scan inputs of `u_merge.u_up`; the inputs pass), -45.2 ps at FF in sign-off's timing part of route-top-9 (scan inputs, judged by its hold sessions against a late reference); -73.4 ps at FF on 24 endpoints in sign-off's timing part of route-top-7 without ECO (a scan input of `u_params`), +1.4 ps at FF alone at grt-top-18's global route and -24.7 ps after its detailed route (route-top-8, the flow's extraction); -6.5 ps at FF on 11 endpoints (scan inputs of `u_params` between clock gates), TT passes, in both modes (top-5, without ECO); -10.2 ps after the ECO (eco-top-5); earlier -16.7 ps (route-top-4) and -49.8 ps (route-top-3); flat -31.9 ps at FF on route-top-3, into `u_slice3`, whose clock comes 41 ps late | signoff-slice-4; route-top-10; route-top-9; route-top-7; grt-top-18, route-top-8; top-5; eco-top-5; route-top-4; route-top-3, top-pre |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run, a87d923 |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run, a87d923 |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
@@ -70,8 +70,10 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 - The fourteenth pass (`runs/top_backend.rst`). route-top-10, its last route, left no marker and
   reads -69.8 ps at SS (TNS -1,353.8 ps; `u_params.prm_done` into `u_regs.axil_rdata[6]`, a
   `clk_core` path into `clk_ctrl`) and -17.2 ps of hold at FF (a scan input in `u_merge.u_up`),
-  one corner a session, without ECO; the inputs' hold passes. Neither its ECO stage nor a whole
-  sign-off run has run on it. The gated branches of `clk_ctrl`
+  one corner a session, without ECO; the inputs' hold passes. Sign-off's timing part reads the
+  same figures, port skew 98.2 ps at SS (3 of 625 port registers over 50 ps, against 384 on
+  route-top-9), 3 clock pins over 60 ps at TT (63.5 ps) and 22 data pins over the slew limit.
+  Neither its ECO stage nor a whole sign-off run has run on it. The gated branches of `clk_ctrl`
   (`u_regs`' clock gates) now climb `clk_ctrl`'s tree one gate at a time (5c274b2): on
   place-top-14's tree they came +44 to +106 ps from `clk_core`'s mean (+82 to +220 ps before);
   `u_regs/clock_gate_9` and a clone stayed at +128 ps, and the branches below the control gate's
