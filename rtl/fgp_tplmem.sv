@@ -148,18 +148,21 @@ module fgp_tplmem
 
   // frame state
   logic loaded;
+  logic held_next;
   logic finish;
 
+  // a frame in which the slice has no band is held for one cycle and never opens fg_in
   assign load_done = bcq_valid & bcq_last;
   assign finish = loaded & (!has_band | frame_done);
-  assign loaded_next = load_done | (loaded & !finish);
+  assign held_next = load_done | (loaded & !finish);
+  assign loaded_next = held_next & has_band;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
       bc_req <= 1'b1;
     end else begin
-      loaded <= loaded_next;
+      loaded <= held_next;
       if (load_done) begin
         bc_req <= 1'b0;
       end else if (finish) begin
