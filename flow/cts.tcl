@@ -44,7 +44,7 @@ if {$design eq "goldeye_fgp"} {
   block_slice_row $block
   set slice_pins [detach_slice_clocks $block]
 }
-clock_tree_synthesis -root_buf $tech(clock_root) -buf_list BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) \
   -sink_clustering_enable -repair_clock_nets {*}$config(cts_args)
 if {$design eq "goldeye_fgp"} {
   set_propagated_clock [all_clocks]
@@ -66,7 +66,7 @@ set db [ord::get_db]
 foreach {pin net} $sram_clocks {
   set path [file dirname [[$pin getInst] getName]]
   set gate [[lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $path/ram_clock_buffer]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $tech(clock_buffers) 0]] $path/ram_clock_buffer]
   set leaf [odb::dbNet_create $block $path/ram_clock]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -81,6 +81,18 @@ if {$design eq "goldeye_fgp"} {
   feed_reset_sync $block
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $config(clock_wire_length)
+}
+
+# the tree draws only on the technology's clock buffers
+set tree_cells [concat $tech(clock_buffers) $tech(clock_root)]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)} $master] || $master in $tree_cells} continue
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      error "[$inst getName] drives a clock net with $master, which is not in the technology's clock-buffer list"
+    }
+  }
 }
 estimate_parasitics -placement
 

@@ -896,7 +896,7 @@ proc group_error {offsets names} {
 }
 
 proc balance_clock_leaves {block limit {rounds 4}} {
-  global config
+  global config tech
   set db [ord::get_db]
   set names [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]]
   set names [lmap pin $names {[sta::sta_to_db_inst [$pin instance]] getName}]
@@ -938,7 +938,7 @@ proc balance_clock_leaves {block limit {rounds 4}} {
       set net [$block findNet $net_name]
       set driver [clock_driver $net]
       if {$driver eq ""} { dict set done $net_name 1; continue }
-      set stage [odb::dbInst_create $block [$db findMaster $config(skew_buffer)] skew_stage_[incr index]]
+      set stage [odb::dbInst_create $block [$db findMaster [lindex $tech(clock_buffers) 0]] skew_stage_[incr index]]
       set out [odb::dbNet_create $block skew_stage_${index}_y]
       $out setSigType CLOCK
       foreach name $group {

@@ -77,7 +77,7 @@ opt
 # logic, for delay against the core period
 set constraints $out_dir/abc.constr
 set channel [open $constraints w]
-puts $channel "set_driving_cell [lindex $tech(clock_buffers) 0]"
+puts $channel "set_driving_cell $tech(input_driver)"
 puts $channel "set_load 4.0"
 close $channel
 set liberty {}

@@ -119,8 +119,9 @@ foreach vt $vts {
 }
 
 # cells for the tree, hold repair, buffers and ties
-set clock_buffers [kit_cells {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}]
+set clock_buffers [kit_cells BUFx12]
 set clock_root [kit_cells BUFx24]
+set input_driver [kit_cells BUFx4]
 set clock_gate ICGx1_ASAP7_75t_R
 if {$clock_gate ni $cells} { fail "no $clock_gate" }
 
@@ -180,6 +181,7 @@ puts $output "set tech(dont_use) [list $dont_use]"
 puts $output "set tech(scan_twins) [list $scan_twins]"
 puts $output "set tech(clock_buffers) [list $clock_buffers]"
 puts $output "set tech(clock_root) [list $clock_root]"
+puts $output "set tech(input_driver) [list $input_driver]"
 puts $output "set tech(clock_gate) [list $clock_gate]"
 puts $output "set tech(hold_cells) [list $hold_cells]"
 puts $output "set tech(buffer) [list $buffer]"
