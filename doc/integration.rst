@@ -25,7 +25,9 @@ Resets
 
 ``rst_core_n`` and ``rst_ctrl_n`` may be asserted and released independently, at any time, and are
 synchronized inside. Both must be asserted together at power-on, because only then are the
-outgoing watermarks cleared. A control reset alone leaves the core domain running.
+outgoing watermarks cleared. A control reset alone leaves the core domain running. When both
+resets are asserted, the producers on ``cdef_`` and ``fin_`` are reset with the unit and offer no
+beat of a row begun before the reset.
 
 A core reset alone aborts the frames in flight, reports them in the ABORTED register and by
 ``irq``, and leaves every slot free. Recovery needs no control reset and goes as follows:

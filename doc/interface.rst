@@ -42,7 +42,8 @@ synchronized resets are held inactive.
      - cleared; every slot becomes free and must be committed again
      - unchanged; the core domain finishes the committed frames
    * - AXI4-Lite
-     - keeps working; parameter and Gaussian window accesses and slot commands return SLVERR
+     - keeps working; parameter and Gaussian window accesses and every write to a command
+       register return SLVERR
      - every ``axil_*ready`` and ``axil_*valid`` output and ``irq`` low; registers return to
        their reset values, except ``CTRL.gauss_ready``, which clears only while both resets are
        asserted so that template generation keeps going
@@ -224,6 +225,9 @@ N behind it, and the stream would deadlock. A producer that interleaves the four
 rate of four samples a cycle. A producer that sends whole bands in turn is served at one slice's
 rate, one sample a cycle. Frame N+1 may follow frame N directly.
 
+Every CDEF row of a frame that uses super-resolution, and every final row of each showing of a
+frame, is sent exactly once.
+
 Each slice keeps its rows in the order they came, and the outputs merge the four slices' beats
 round robin, whole rows not being kept together. Upscaled and grained beats therefore leave
 interleaved by slice, each beat with its tag, and the rows of one slice in order. Grained rows of
@@ -348,7 +352,8 @@ Addresses are byte addresses. Every register is 32 bits and must be accessed as 
    * - 0x0004
      - CTRL
      - RW
-     - bit 0 ``gauss_ready``: the Gaussian table is loaded. Template generation waits for it.
+     - bit 0 ``gauss_ready``: the Gaussian table is loaded. Template generation starts only while
+       it is set; a generation that has started finishes.
    * - 0x0008
      - STATUS
      - RO
@@ -357,7 +362,7 @@ Addresses are byte addresses. Every register is 32 bits and must be accessed as 
    * - 0x000C
      - IRQ_STATUS
      - RW1C
-     - bit 0 a core reset aborted frames; bit 1 a slot became upscaled; bit 2 a slot became
+     - bit 0 a core reset occurred (ABORTED may be 0); bit 1 a slot became upscaled; bit 2 a slot became
        displayed; bit 3 a slot command was refused
    * - 0x0010
      - IRQ_ENABLE
@@ -438,8 +443,10 @@ upscaled, displayed and aborted bits. Rows of the slot are then accepted as thei
 
 The template generator takes the head of the display queue, builds the frame's grain templates and
 scaling slopes, and the broadcast unit loads them into each slice as soon as that slice has finished
-its last band of the frame before. A frame's upscaled bit sets when its last upscaled row has left,
-and its displayed bit when every slice has finished its bands.
+its last band of the frame before. A frame's upscaled bit sets when every upscaled row of the frame
+has left ``up_``, and its displayed bit when every slice has finished its bands. Each of these
+bits, and its IRQ_STATUS bit, sets within 200 core cycles of its event. A slice without a band in
+a frame finishes it as soon as it is loaded with it.
 
 Software releases a slot when it no longer needs it, normally once the upscaled bit (if the frame
 uses super-resolution) and the displayed bit are set. The unit never releases a slot itself. A
