@@ -83,17 +83,7 @@ if {$design eq "goldeye_fgp"} {
   repair_clock_nets -max_wire_length $config(clock_wire_length)
 }
 
-# the tree draws only on the technology's clock buffers
-set tree_cells [concat $tech(clock_buffers) $tech(clock_root)]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(BUF|INV)} $master] || $master in $tree_cells} continue
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-      error "[$inst getName] drives a clock net with $master, which is not in the technology's clock-buffer list"
-    }
-  }
-}
+check_tree_cells $block
 estimate_parasitics -placement
 
 # port budgets follow the tree

@@ -157,3 +157,18 @@ proc set_grt_layers {design} {
     set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
   }
 }
+
+# the clock tree draws only on the technology's clock buffers and its root cell
+proc check_tree_cells {block} {
+  global tech
+  set tree_cells [concat $tech(clock_buffers) $tech(clock_root)]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master] || $master in $tree_cells} continue
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        error "[$inst getName] drives a clock net with $master, which is not in the technology's clock-buffer list"
+      }
+    }
+  }
+}
