@@ -45,11 +45,25 @@ Watermarks
 
 Each core provides two free-running 16-bit gray counts of its luma rows, ``wm_core_gray`` for rows
 that have passed CDEF and ``wm_final_gray`` for rows that are final after loop restoration. Each
-changes by at most one count per decoder clock cycle and is never reset while the unit runs. Each
-bit must come from a flop on the decoder clock, with no logic between flop and pin, and the skew
-of each bus at the block's pins must be below one core period (1.0 ns). The block returns
-``wm_up_gray`` under the same rules. A count of ``wm_up_gray`` for core ``k`` promises that those
-rows have left ``up_``. The write path behind ``up_`` must make an upscaled row visible to the cores
+changes by at most one count per decoder clock cycle (1.25 ns) and is never reset while the unit
+runs. Each bit must come from a flop on the decoder clock, with no logic between flop and pin. The
+skew of a bus is split between the SoC and the block, so that their sum stays below the time
+between two changes:
+
+============================= ================================ ==============================
+bus                           SoC, between its flops and pins   block, between pins and flops
+============================= ================================ ==============================
+``wm_core_gray``,             below 0.65 ns                     below 0.35 ns
+``wm_final_gray``
+``wm_up_gray``                below 0.65 ns, to its             below 0.35 ns
+                              synchronizer's first flops
+============================= ================================ ==============================
+
+The block holds its part by constraints: every path between a watermark pin and its flop within
+0.3 ns, and those flops within 50 ps of each other in clock arrival. The block returns
+``wm_up_gray`` from flops with no logic between flop and pin, and it changes at most once every
+two core cycles (2.0 ns). A count of ``wm_up_gray`` for core ``k`` promises that those rows have
+left ``up_``. The write path behind ``up_`` must make an upscaled row visible to the cores
 before ``wm_up_gray`` counts it, either by ordering or by delaying the watermark by the write path's
 depth.
 
@@ -96,8 +110,8 @@ What the SoC must provide
 
 - ``clk_core`` at 1.0 GHz and ``ctrl_clk_en`` as described above.
 - An AXI4-Lite master on the control clock, 16-bit address, 32-bit data.
-- Two watermark counts per core from flops on the decoder clock, with bus skew under 1.0 ns at
-  the pins.
+- Two watermark counts per core from flops on the decoder clock, with bus skew under 0.65 ns at
+  the pins, and under 0.65 ns from the ``wm_up_gray`` pins to the SoC's synchronizer.
 - Producers that interleave rows of four slices beat by beat on both input streams, offer a row
   only after its core has completed it, and drain the beats of aborted frames after a core reset.
 - A write path behind ``up_`` that keeps ``wm_up_gray`` behind the visible rows.

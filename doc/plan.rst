@@ -390,7 +390,9 @@ control domain are levels or toggles.
 
 The decoder clock (800 MHz) never enters the block. The two input counts of each core cross as
 16-bit gray codes through two-flop synchronizers, the upscaled count leaves from gray output
-registers, and each path is bounded to one core period.
+registers, and each path is bounded to one core period. The watermark paths are bounded to 0.3 ns
+between pin and flop as well, which with the flops' 50 ps of port skew holds the block's 0.35 ns
+share of the bus skew (integration notes, Watermarks).
 
 ``rst_core_n`` and ``rst_ctrl_n`` are synchronized in two stages to their clocks, and the
 synchronized resets are held inactive in scan mode. Registers use synchronous reset, because the
@@ -459,8 +461,8 @@ leaves a flop. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 5 f
      - south
    * - ``wm_core_gray``, ``wm_final_gray``, ``wm_up_gray``
      - none
-     - max delay 1.0 ns
-     - max delay 1.0 ns
+     - max delay 1.0 ns, 0.3 ns to the flop
+     - max delay 1.0 ns, 0.3 ns from the flop
      - north
    * - ``rst_core_n``, ``rst_ctrl_n``
      - none
