@@ -48,7 +48,8 @@
       "+case=slice_last_band +reset",
       "+case=slice_no_chroma +reset +stall=20 +seed=3",
       "+case=slice_sweep",
-      "+case=slice_sweep +stall=30 +seed=4"
+      "+case=slice_sweep +stall=30 +seed=4",
+      "+case=slice_no_band"
     ]
   },
   "spec": "doc/interface.rst",

@@ -367,7 +367,7 @@ def write_slice_case(name, out_dir, slice_id, loaded, sr_frames, chosen_rows=Non
         result = FrameResults(frame, upscale=False)
         bc.extend(ports.broadcast_transfers(frame, result.grains))
         rows = chosen_rows(frame) if chosen_rows else band_rows(slice_id, frame)
-        assert rows == sorted(set(rows)) and rows[-1] == band_rows(slice_id, frame)[-1]
+        assert rows == sorted(set(rows)) and rows[-1:] == band_rows(slice_id, frame)[-1:]
         for row in rows:
             user = ports.fin_user(row, frame.slot)
             fg_in.extend(ports.slice_transfers([user], ports.final_row(frame.final, row, frame.upscaled_width)))
@@ -597,6 +597,18 @@ def slice_cases():
             return [32 * band + i for band in bands for i in (0, 1)] + band_rows(slice_id, frame)[-1:]
 
         return slice_id, [loaded], [], rows
+
+    @case
+    def slice_no_band(stimulus):
+        # slice 2 has no band in the first and third frames, whose loads come while fg_in already
+        # offers the header of the next frame's first row
+        slice_id = 2
+        loaded = [make_frame(stimulus, 1, 0, 31, 41, 16, grain_params(stimulus)),
+                  make_frame(stimulus, 4, 0, 35, 102, 16, grain_params(stimulus, overlap_flag=1)),
+                  make_frame(stimulus, 5, 1, 48, 64, 16, grain_params(stimulus)),
+                  make_frame(stimulus, 3, 2, 65, 106, 16, grain_params(stimulus, overlap_flag=0))]
+        assert [bool(ports.slice_bands(slice_id, frame.height)) for frame in loaded] == [False, True, False, True]
+        return slice_id, loaded, []
 
     return cases
 

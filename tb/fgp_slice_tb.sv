@@ -121,6 +121,7 @@ module fgp_slice_tb;
   int last_load_cycle = -1;
   int load_rows_left = 0;
   int frame_rows [MAX_LOADS];
+  int bandless_loads = 0;
   int rows_taken = 0;
   int last_progress = 0;
   int deadline = 0;
@@ -262,6 +263,10 @@ module fgp_slice_tb;
     split_frames();
   endtask
 
+  function automatic int slot_of_load(input int load);
+    return int'(bc_mem[load * LOAD_LENGTH][2:0]);
+  endfunction
+
   // final rows of each load: the slot of a row header against the slot of each load's parameter block
   function automatic void split_frames();
     int load;
@@ -273,8 +278,8 @@ module fgp_slice_tb;
       word = fg_in_mem[i];
       if (word[33]) begin
         slot = int'(word[2:0]);
-        while (load < loads - 1 && slot != int'(bc_mem[load * LOAD_LENGTH][2:0])) load++;
-        if (slot != int'(bc_mem[load * LOAD_LENGTH][2:0])) fatal($sformatf("case %s: a final row of slot %0d follows no load of that slot", case_name, slot));
+        while (load < loads - 1 && slot != slot_of_load(load)) load++;
+        if (slot != slot_of_load(load)) fatal($sformatf("case %s: a final row of slot %0d follows no load of that slot", case_name, slot));
         frame_rows[load]++;
       end
     end
@@ -340,6 +345,7 @@ module fgp_slice_tb;
         last_load_cycle = cycle;
         request_seen_low = 1'b0;
         load_rows_left = frame_rows[load_done - 1];
+        if (frame_rows[load_done - 1] == 0) bandless_loads++;
       end
     end
   endfunction
@@ -359,8 +365,20 @@ module fgp_slice_tb;
     if (in_fire[SR_IN] || in_fire[FG_IN]) last_progress = cycle;
     if (!fg_out_ready) stall_cycle = cycle;
 
+    // fg_in stays closed from reset, through each load and through a frame in which the slice has no band
+    if (fg_in_ready && load_done == 0)
+      fail("fg_in_ready is high before the first load ended");
+    else if (fg_in_ready && load_active)
+      fail($sformatf("fg_in_ready is high during load %0d", load_done + 1));
+    else if (fg_in_ready && frame_rows[load_done - 1] == 0)
+      fail($sformatf("fg_in_ready is high %0d cycles after load %0d ended, a frame in which slice %0d has no band",
+                     cycle - last_load_cycle, load_done, slice_id));
+
     // final rows taken, for the grain latency and the end of each frame
     if (in_fire[FG_IN]) begin
+      if (fg_in_head && load_done > 0 && int'(fg_in_data[2:0]) != slot_of_load(load_done - 1))
+        fail($sformatf("fg_in took the header of row %0d of slot %0d while the frame of slot %0d is loaded",
+                       fg_in_data[15:3], fg_in_data[2:0], slot_of_load(load_done - 1)));
       if (!fg_in_head) taken_cycle.push_back(cycle);
       if (fg_in_head) begin
         rows_taken++;
@@ -373,6 +391,14 @@ module fgp_slice_tb;
     if (!bc_req) request_seen_low = 1'b1;
     if (last_load_cycle >= 0 && int'(cycle) >= last_load_cycle + 2 && frame_rows[load_done - 1] != 0 && (load_rows_left > 0 || int'(cycle) <= last_load_cycle + 2) && bc_req)
       fail($sformatf("bc_req is high %0d cycles after load %0d ended, with %0d of its final rows not yet taken", cycle - last_load_cycle, load_done, load_rows_left));
+
+    // a slice with no band in the frame asks for the next one right after the load
+    if (last_load_cycle >= 0 && frame_rows[load_done - 1] == 0) begin
+      if (int'(cycle) == last_load_cycle + 2 && bc_req)
+        fail($sformatf("bc_req did not fall after load %0d ended", load_done));
+      if (int'(cycle) == last_load_cycle + 3 && !bc_req)
+        fail($sformatf("bc_req is low 3 cycles after load %0d ended, a frame in which slice %0d has no band", load_done, slice_id));
+    end
 
     // super-resolution output
     if (sr_out_valid && sr_out_ready) begin
@@ -546,8 +572,8 @@ module fgp_slice_tb;
     if (load_done != loads) fail($sformatf("only %0d of %0d loads were asked for", load_done, loads));
     if (!bc_req) fail("bc_req is low after the slice finished its last band");
     if (count[FG_OUT] != 0 && latency < 0) fail("no sample gave a grain latency with fg_out_ready high");
-    $display("sr_out %0d and fg_out %0d transfers checked, grain latency %0d cycles over %0d samples, %0d rows admitted in band order",
-             received[0], received[1], latency, clean_samples, prompt_rows);
+    $display("sr_out %0d and fg_out %0d transfers checked, grain latency %0d cycles over %0d samples, %0d rows admitted in band order, %0d loads without a band",
+             received[0], received[1], latency, clean_samples, prompt_rows, bandless_loads);
     finish_run();
   end
 
