@@ -68,17 +68,24 @@ if {$stage eq "grt"} {
 # second round read -65.2 ps and route-top-7 -96.1 ps, grt-top-18 -24.5 ps and route-top-8 -52.0
 # ps, each one corner a session. This repair therefore keeps 30 ps; the hold repair after it
 # keeps the stage's 10 ps of setup.
+# The setup repair's changes are routed before the hold repair opens an incremental route of its
+# own. Where that route stops and the whole top is routed again (end_incremental_route,
+# flow/stage.tcl), the new routes move the estimate: on grt-top-20 from +32.1 ps after the repair
+# to -75.9 ps. The repair then runs again on the new routes, up to three rounds.
 if {$round2 && $corner eq "ss"} {
-  set setup_before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-  repair_timing -setup -setup_margin 30 {*}$config(repair_args)
-  puts [format "grt2 ss: setup wns %.1f ps before, %.1f ps after the setup repair" $setup_before \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-  # the setup repair's changes are routed before the hold repair opens an incremental route of
-  # its own (end_incremental_route, flow/stage.tcl)
-  legalize $block {*}$config(legalize_args)
-  end_incremental_route $out_dir/6_grt_congestion_setup_$corner.rpt
-  estimate_parasitics -global_routing
-  global_route -start_incremental
+  for {set round 1} {$round <= 3} {incr round} {
+    set setup_before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    repair_timing -setup -setup_margin 30 {*}$config(repair_args)
+    set setup_repaired [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    legalize $block {*}$config(legalize_args)
+    set rerouted [end_incremental_route $out_dir/6_grt_congestion_setup_$corner.rpt]
+    estimate_parasitics -global_routing
+    set setup_routed [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    puts [format "grt2 ss round %d: setup wns %.1f ps before, %.1f ps after the setup repair, %.1f ps routed%s" \
+      $round $setup_before $setup_repaired $setup_routed [expr {$rerouted ? " (whole route)" : ""}]]
+    global_route -start_incremental
+    if {!$rerouted || $setup_routed >= 0} break
+  }
 }
 unset_dont_use [get_lib_cells $tech(hold_cells)]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30 {*}$config(repair_args)

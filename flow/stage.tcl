@@ -9,7 +9,7 @@
 # design is then routed whole again, with the extra iterations, and only an overflow there stops
 # the flow.
 proc end_incremental_route {report} {
-  if {![catch {global_route -end_incremental -congestion_report_file $report} message]} return
+  if {![catch {global_route -end_incremental -congestion_report_file $report} message]} { return 0 }
   if {![regexp {GRT-0116|GRT-0228} $message]} { error $message }
   puts "global route: the incremental route stopped ($message); the whole design is routed again"
   set_grt_layers $::design
@@ -18,6 +18,7 @@ proc end_incremental_route {report} {
     write_db $::out_dir/6_grt_failed.odb
     error "global route overflow: $message"
   }
+  return 1
 }
 
 # The port budgets count from the register nearest the clock's mean arrival, which the SDC picks
