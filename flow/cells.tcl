@@ -31,6 +31,49 @@ proc report_cells {block cap_pct} {
   return $total
 }
 
+# Each flop that a port of the given patterns meets directly or through buffers and inverters is
+# moved, with those cells, next to its pin one row pair inside the core; returns the cells moved.
+proc place_pin_flops {block patterns} {
+  set core [$block getCoreArea]
+  set inset [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set moved {}
+  foreach port [$block getBTerms] {
+    if {[lsearch -exact [lmap pattern $patterns {string match $pattern [$port getName]}] 1] < 0} continue
+    set output [expr {[$port getIoType] eq "OUTPUT"}]
+    set cells {}
+    set flops 0
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} continue
+        foreach term [$net getITerms] {
+          if {$output ? ![$term isOutputSignal] : ![$term isInputSignal]} continue
+          set inst [$term getInst]
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend cells $inst
+            incr flops
+          } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend cells $inst
+            lappend next [[$inst findITerm [expr {$output ? "A" : "Y"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {!$flops} { error "no flop meets port [$port getName]" }
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+    foreach inst $cells {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend moved $inst
+    }
+  }
+  return $moved
+}
+
 # Placement fences (config(fences), a list of {name patterns {x0 y0 x1 y1}} in um): each holds the
 # cells whose names match one of its patterns, and no other cell. Made before global placement.
 proc create_fences {block fences} {

@@ -43,7 +43,14 @@ if {[regexp {unconstrained|missing set_|no clock|not clocked|unclocked|combinati
 
 # pins from the first placement, then the timing-driven placement
 source flow/pins_$design.tcl
+set pinned {}
+if {[info exists config(pin_flops)]} {
+  set pinned [place_pin_flops $block $config(pin_flops)]
+  foreach inst $pinned { $inst setPlacementStatus LOCKED }
+  puts "place: [llength $pinned] cells next to their pins"
+}
 place_globally $block -timing_driven -routability_driven -density $config(density)
+foreach inst $pinned { $inst setPlacementStatus PLACED }
 write_db $out_dir/4_1_global.odb
 
 # a buffer at every port. buffer_ports leaves out clocks, inouts and inputs under case analysis,
