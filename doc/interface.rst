@@ -439,7 +439,8 @@ upscaled, displayed and aborted bits. Rows of the slot are then accepted as thei
 The template generator takes the head of the display queue, builds the frame's grain templates and
 scaling slopes, and the broadcast unit loads them into each slice as soon as that slice has finished
 its last band of the frame before. A frame's upscaled bit sets when its last upscaled row has left,
-and its displayed bit when every slice has finished its bands.
+and its displayed bit when every slice has finished its bands. Each showing of a frame pushed more
+than once is counted on its own, and the displayed bit sets when every slice has finished the first.
 
 Software releases a slot when it no longer needs it, normally once the upscaled bit (if the frame
 uses super-resolution) and the displayed bit are set. The unit never releases a slot itself. A

@@ -29,7 +29,9 @@ module fgp_bcast
   logic [3:0][2:0]  held_slot;
   logic [3:0]       has_set;
   logic [3:0]       finished;
-  logic [7:0][3:0]  done_mask;
+  logic [3:0]       showing;
+  logic [1:0][3:0]  done_mask;
+  logic [1:0]       all_done;
   logic             taken_sent;
 
   logic [3:0]       eligible;
@@ -94,22 +96,56 @@ module fgp_bcast
     end
   end
 
-  // display completion per slot
+  // display completion per showing. Every slice loads every showing in queue order, and N+2 is
+  // loaded only after all four slices hold N+1, so one bit a slice tells the two in flight apart.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      showing <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (mst_rd_en && read_last && read_mask[k]) begin
+          showing[k] <= ~showing[k];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [3:0] mask;
+      mask = done_mask[p];
+      for (int k = 0; k < 4; k++) begin
+        if (finished[k] && showing[k] == 1'(p)) begin
+          mask[k] = 1'b1;
+        end
+      end
+      all_done[p] = mask == 4'hF;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       done_mask <= '0;
       slot_displayed_set <= 8'd0;
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        logic [3:0] mask;
-        mask = done_mask[s];
+      for (int p = 0; p < 2; p++) begin
         for (int k = 0; k < 4; k++) begin
-          if (finished[k] && held_slot[k] == 3'(s)) begin
-            mask[k] = 1'b1;
+          if (all_done[p]) begin
+            done_mask[p][k] <= 1'b0;
+          end else if (finished[k] && showing[k] == 1'(p)) begin
+            done_mask[p][k] <= 1'b1;
           end
         end
-        slot_displayed_set[s] <= mask == 4'hF;
-        done_mask[s] <= mask == 4'hF ? 4'd0 : mask;
+      end
+      for (int s = 0; s < 8; s++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (finished[k] && held_slot[k] == 3'(s) && all_done[showing[k]]) begin
+            hit = 1'b1;
+          end
+        end
+        slot_displayed_set[s] <= hit;
       end
     end
   end
