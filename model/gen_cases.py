@@ -527,6 +527,17 @@ def top_cases():
         return [cut, other], [2], "serial", "serial"
 
     @case
+    def shown_twice(stimulus):
+        # the testbench pushes slot 0 twice, then releases it for the frame of reused_slot
+        frame = make_frame(stimulus, 0, 0, 68, 65, 10, grain_params(stimulus, overlap_flag=1))
+        return [frame], [0], "serial", "serial"
+
+    @case
+    def reused_slot(stimulus):
+        frame = make_frame(stimulus, 0, 0, 23, 89, 12, grain_params(stimulus, overlap_flag=0))
+        return [frame], [0], "serial", "serial"
+
+    @case
     def serial_rows(stimulus):
         # rows of the workload's width and ratio for row-serial CDEF traffic, never shown
         frame = make_frame(stimulus, 0, 0, 512, 32, 16, grain_params(stimulus))

@@ -2281,6 +2281,99 @@ module goldeye_fgp_tb;
     finish_case();
   endtask
 
+  // a slot shown twice with overlapping showings, then released and committed with another frame
+
+  // final rows of the bands of some slices, each grained row expected once more
+  function automatic void send_bands(input int slot, input bit [3:0] slices);
+    for (int r = 0; r < row_count[FIN]; r++)
+      if (row_slot[FIN][r] == slot && slices[row_slice[FIN][r]]) queue_row(FIN, r);
+    for (int r = 0; r < row_count[FG]; r++) begin
+      if (row_slot[FG][r] == slot && slices[row_slice[FG][r]] && row_progress[FG][r] == row_beats[FG][r]) begin
+        row_progress[FG][r] = 0;
+        expect_fg[row_tag[FG][r]].push_back(r);
+      end
+    end
+    plan_shown();
+  endfunction
+
+  task automatic bands_out(input int slot, input bit [3:0] slices, input string what);
+    bit done;
+    do begin
+      core_cycles(1);
+      done = 1'b1;
+      for (int r = 0; r < row_count[FG]; r++)
+        if (row_slot[FG][r] == slot && slices[row_slice[FG][r]] && row_progress[FG][r] != row_beats[FG][r]) done = 1'b0;
+    end while (!done);
+    core_cycles(64);
+    $display("%s out at cycle %0d", what, cycle);
+  endtask
+
+  task automatic displayed_is(input bit expected, input string what);
+    logic [31:0] state;
+    logic [31:0] status;
+    read_value(REG_SLOT_STATE, state);
+    read_value(REG_IRQ_STATUS, status);
+    if (state[24] != expected || status[2] != expected)
+      fail($sformatf("%s: slot 0 displayed bit %0d and IRQ_STATUS bit 2 %0d, expected %0d", what, state[24], status[2], expected));
+  endtask
+
+  task automatic shown_twice_test();
+    int core;
+
+    begin_directed("shown_twice");
+    core = slot_core[0];
+    deadline += 2 * TEMPLATE_CYCLES;
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    write_table();
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+    command(REG_DISP_PUSH, 0);
+    command(REG_DISP_PUSH, 0);
+    writes_done = cycle;
+    open_slots(8'h01, 1'b1);
+    wm_target[FINAL_COUNT][core] = core_final[FINAL_COUNT][core];
+    send_bands(0, 4'b1100);
+    begin_traffic();
+
+    // slices 2 and 3 finish both showings while slices 0 and 1 hold the first
+    bands_out(0, 4'b1100, "first showing, slices 2 and 3");
+    send_bands(0, 4'b1100);
+    bands_out(0, 4'b1100, "second showing, slices 2 and 3");
+    displayed_is(1'b0, "slices 0 and 1 hold the first showing");
+    send_bands(0, 4'b0011);
+    bands_out(0, 4'b0011, "first showing, slices 0 and 1");
+    displayed_is(1'b1, "first showing finished by every slice");
+    send_bands(0, 4'b0011);
+    bands_out(0, 4'b0011, "second showing, slices 0 and 1");
+    write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+    write_step(REG_SLOT_RELEASE, 0, 4'hF, OKAY, "release");
+    read_step(REG_SLOT_STATE, 32'h0, 32'hFFFF_FFFF, OKAY, "slot states after release");
+    run_steps();
+
+    // the next frame on slot 0, finished first by slices 2 and 3
+    prepare_case("reused_slot");
+    deadline += TEMPLATE_CYCLES;
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+    command(REG_DISP_PUSH, 0);
+    clear_lanes(1'b0);
+    open_slots(8'h01, 1'b1);
+    wm_target[FINAL_COUNT][core] = core_final[FINAL_COUNT][core];
+    send_bands(0, 4'b1100);
+    begin_traffic();
+    bands_out(0, 4'b1100, "next frame, slices 2 and 3");
+    displayed_is(1'b0, "slices 0 and 1 have not started the next frame");
+    send_bands(0, 4'b0011);
+    bands_out(0, 4'b0011, "next frame, slices 0 and 1");
+    displayed_is(1'b1, "next frame finished by every slice");
+    case_busy = 1'b0;
+    write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+    write_step(REG_SLOT_RELEASE, 0, 4'hF, OKAY, "release");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "no command error");
+    run_steps();
+  endtask
+
   // test selection
 
   function automatic void split_list(input string list, ref string items [$]);
@@ -2329,7 +2422,7 @@ module goldeye_fgp_tb;
     split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
     foreach (directed[i])
-      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line"}))
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice"}))
         fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
@@ -2376,6 +2469,7 @@ module goldeye_fgp_tb;
         "two_counts": two_counts_test();
         "cdef_serial": cdef_serial_test();
         "abort_drain": abort_drain_test();
+        "shown_twice": shown_twice_test();
         default: head_of_line_test();
       endcase
     end
