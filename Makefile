@@ -83,10 +83,12 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl
 $(TOP)/4_placed.odb: $(TOP)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/goldeye_fgp.cfg constraints/goldeye_fgp.func.sdc flow/tech/rc_table_goldeye_fgp.tcl
 	DESIGN=goldeye_fgp OUT_DIR=$(TOP) SLICE_DIR=$(SLICE) $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1 || (tail -20 $(TOP)/4_place.log; false)
 
-# what CI holds the flow to: the slice placed, sign-off's early checks and the floorplan check
-flow-check: early check-floorplan
+# what CI holds the flow to: the slice placed and the top built to its power grid, sign-off's early
+# checks and the floorplan check
+flow-check: $(SLICE)/4_placed.odb $(TOP)/3_pdn.odb
+	$(MAKE) early check-floorplan TOP_CHECK_STAGE=floorplan
 
-# sign-off's constraint and tap checks before routing, and the floorplan and scan targets
+# sign-off's constraint and tap checks before routing
 early: early-slice early-top
 
 early-slice: $(SLICE)/4_placed.odb
@@ -95,22 +97,40 @@ early-slice: $(SLICE)/4_placed.odb
 early-top: $(TOP)/synth.v
 	signoff run signoff/goldeye_fgp.toml --early $(TOP)/synth.v
 
-# the damaged copy must fail, so that a check that cannot judge never passes
-check-floorplan: $(SLICE)/4_placed.odb
-	LEVEL=fgp_slice DATABASE=$(SLICE)/4_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_floorplan.log 2>&1 || (grep -v INFO $(SLICE)/check_floorplan.log; false)
-	grep -E "^(pass|FAIL|info)" $(SLICE)/check_floorplan.log
-	LEVEL=fgp_slice DATABASE=$(SLICE)/4_placed.odb DAMAGE=tests/cases/floorplan_bad/damage.tcl \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/check_floorplan_bad.log 2>&1; \
-	  grep -q "^floorplan check: [1-9]" $(SLICE)/check_floorplan_bad.log || (echo "the damaged floorplan passed"; false)
-	if [ -f $(TOP)/4_placed.odb ]; then \
-	  LEVEL=goldeye_fgp DATABASE=$(TOP)/4_placed.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 \
-	    || { grep -v INFO $(TOP)/check_floorplan.log; exit 1; }; \
-	  grep -E "^(pass|FAIL|info)" $(TOP)/check_floorplan.log; \
-	  LEVEL=goldeye_fgp DATABASE=$(TOP)/4_placed.odb DAMAGE=tests/cases/floorplan_bad_top/damage.tcl \
-	    $(OPENROAD) scripts/check_floorplan.tcl > $(TOP)/check_floorplan_bad.log 2>&1; \
-	  grep -q "^FAIL  keep-out in the south half, off centre" $(TOP)/check_floorplan_bad.log \
-	    || { echo "the centred keep-out passed"; exit 1; }; \
-	fi
+# The floorplan and scan check of the placed slice and of the top at TOP_CHECK_STAGE: placed, or
+# floorplan (its power grid, which CI builds), where the items that need placement are listed as
+# not judged. A missing database fails. The damaged copies run first and must fail.
+TOP_CHECK_STAGE ?= placed
+top_check_db = $(TOP_ROUTE)/$(if $(filter floorplan,$(TOP_CHECK_STAGE)),3_pdn,4_placed).odb
+
+check-floorplan: $(TECH_DIR)/asap7.tcl
+	LEVEL=fgp_slice STAGE=placed DATABASE=$(SLICE_ROUTE)/4_placed.odb DAMAGE=tests/cases/floorplan_bad/damage.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_slice_bad.log 2>&1; \
+	  grep -q "^FAIL  pins on their edges" $(BUILD)/check_floorplan_slice_bad.log \
+	  && grep -q "^FAIL  .* against the west edge, mirrored" $(BUILD)/check_floorplan_slice_bad.log \
+	  && grep -q "^FAIL  no supply shape above M6" $(BUILD)/check_floorplan_slice_bad.log \
+	  || (grep -v INFO $(BUILD)/check_floorplan_slice_bad.log; echo "the damaged slice was not failed"; false)
+	LEVEL=goldeye_fgp STAGE=$(TOP_CHECK_STAGE) DATABASE=$(top_check_db) DAMAGE=tests/cases/floorplan_bad_top/damage.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_top_bad.log 2>&1; \
+	  grep -q "^FAIL  keep-out in the south half, off centre" $(BUILD)/check_floorplan_top_bad.log \
+	  && grep -q "^FAIL  no row in the keep-out" $(BUILD)/check_floorplan_top_bad.log \
+	  || (grep -v INFO $(BUILD)/check_floorplan_top_bad.log; echo "the centred keep-out was not failed"; false)
+	LEVEL=goldeye_fgp STAGE=$(TOP_CHECK_STAGE) DATABASE=$(top_check_db) DAMAGE=tests/cases/floorplan_bad_top/turned.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_top_turned.log 2>&1; \
+	  grep -q "^FAIL  u_slice1 R0" $(BUILD)/check_floorplan_top_turned.log \
+	  && grep -q "^FAIL  pins on their edges .*fg_" $(BUILD)/check_floorplan_top_turned.log \
+	  && grep -q "^FAIL  no signal pin above M7" $(BUILD)/check_floorplan_top_turned.log \
+	  && grep -q "^FAIL  ports of 4 chains" $(BUILD)/check_floorplan_top_turned.log \
+	  || (grep -v INFO $(BUILD)/check_floorplan_top_turned.log; echo "the turned slice and moved pins were not failed"; false)
+	status=0; \
+	for level in fgp_slice goldeye_fgp; do \
+	  if [ $$level = fgp_slice ]; then stage=placed; database=$(SLICE_ROUTE)/4_placed.odb; \
+	  else stage=$(TOP_CHECK_STAGE); database=$(top_check_db); fi; \
+	  log=$(BUILD)/check_floorplan_$$level.log; \
+	  LEVEL=$$level STAGE=$$stage DATABASE=$$database $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(pass|FAIL|skip|info|floorplan check)" $$log || tail -5 $$log; \
+	done; \
+	exit $$status
 
 # layout pictures for the run records
 PICTURE_STAGE ?= 4_placed
@@ -151,7 +171,7 @@ ci-flow: flow-check
 # the project's own sign-off scripts; STAGE picks the netlists (final after routing, 4_placed before)
 STAGE ?= final
 
-own-checks: scan-shift reset-x flat-timing power-map
+own-checks: scan-shift reset-x flat-timing power-map check-floorplan
 
 scan-shift: $(TECH_DIR)/asap7.tcl
 	LEVEL=fgp_slice STAGE=$(STAGE) tclsh scripts/scan_shift.tcl

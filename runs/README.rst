@@ -946,6 +946,16 @@ Project checks
    * - floorplan and scan check (``scripts/check_floorplan.tcl``)
      - place-slice-3 and place-top-2
      - pass at both levels; the damaged copy fails with two findings
+   * - floorplan and scan check (``scripts/check_floorplan.tcl``)
+     - a fresh ``make ci-flow``: the placed slice and the top's floorplan after its power grid, on
+       the placed slice's abstract (10 min 19 s alone at 4 threads on a loaded machine, of which
+       the abstract, the top's floorplan and its power grid took 3 min 5 s); then the top placed
+       on it (13 min 34 s)
+     - pass. Slice: 28 items. Top's floorplan: 39 items pass and 6 are not judged (standard cells
+       in the keep-out, utilization, SLVT share, the chains' paths, flops on chains, balance).
+       Top placed: 47 items, chains of 3,023 and 3,024 flops, utilization 66.3%. The damaged
+       copies fail: the slice on 3 items, the centred keep-out on 6, the mirrored slice on 6 at the
+       floorplan and 7 placed. A missing database fails
    * - scan shift simulation (``scripts/scan_shift.tcl``)
      - routed top of route-top-3 (sign-off's netlist of top-pre) with route-slice-4's netlist;
        route-slice-4 alone
@@ -1000,4 +1010,9 @@ Project checks
        -17.7, -2.2 ps at FF. 937 nets across a slice's edge carry one side's extraction only
    * - sign-off early checks
      - place-slice-3 database, top synthesized netlist
+     - SIGNOFF PARTIAL at both levels, the best an early run gives
+   * - sign-off early checks
+     - a fresh ``make ci-flow``: the placed slice, and the top's synthesized netlist with the
+       placed slice's abstract and views, which CI now builds, so paths into and out of the
+       slices are timed (27,482 endpoints)
      - SIGNOFF PARTIAL at both levels, the best an early run gives

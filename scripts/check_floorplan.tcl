@@ -1,6 +1,22 @@
 set level $::env(LEVEL)
 set database $::env(DATABASE)
-source build/tech/asap7.tcl
+
+# Stage of the database: floorplan (after the power grid, cells unplaced and chains unstitched) or
+# placed. Items that the stage cannot show are listed as not judged, never passed.
+set stage placed
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+if {$stage ni {floorplan placed}} {
+  puts "floorplan check: unknown stage $stage (floorplan or placed)"
+  exit 1
+}
+set setup [file join $::env(TECH_DIR) asap7.tcl]
+if {![file readable $setup]} {
+  puts "floorplan check: no technology set-up $setup (make tech)"
+  exit 1
+}
+source $setup
 source flow/$level.cfg
 
 if {![file readable $database]} {
@@ -26,6 +42,12 @@ proc judge {ok message} {
     puts "FAIL  $message"
     incr failures
   }
+}
+set unjudged 0
+proc skip {message} {
+  global unjudged
+  puts "skip  $message"
+  incr unjudged
 }
 proc has_port {net name} {
   foreach bterm [$net getBTerms] {
@@ -60,6 +82,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {$high_pins == 0}] "no signal pin above $top_layer ($high_pins found)"
+regexp {top_supply_layer\s*=\s*"(M\d+)"} $limit_text -> top_supply_layer
+set supply_level [[$tech_db findLayer $top_supply_layer] getRoutingLevel]
+set high_supply 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $supply_level} { incr high_supply }
+    }
+  }
+}
+judge [expr {$high_supply == 0}] "no supply shape above $top_supply_layer ($high_supply found)"
 
 # pins on their edges
 proc pin_edge {bterm} {
@@ -125,8 +159,8 @@ if {$level eq "fgp_slice"} {
     judge [expr {[$inst getOrient] eq "R0"}] "[$inst getName] R0 ([$inst getOrient])"
     if {$previous ne ""} {
       set channel [um [expr {[$box xMin] - [$previous xMax]}]]
-      judge [expr {$channel <= 12.0 && [$box yMin] == [$previous yMin]}] \
-        [format "channel west of %s %.3f um, at most 12, slices in one row" [$inst getName] $channel]
+      judge [expr {$channel >= 0.0 && $channel <= 12.0 && [$box yMin] == [$previous yMin]}] \
+        [format "channel west of %s %.3f um, 0 to 12, slices in one row" [$inst getName] $channel]
     }
     set previous $box
   }
@@ -145,7 +179,7 @@ if {$level eq "fgp_slice"} {
   judge [expr {$ratio >= 1.45 && $ratio <= 1.8}] [format "outline %.1f x %.1f um, %.2f:1" [um [$die dx]] [um [$die dy]] $ratio]
 }
 
-# keep-out: off centre in the south half, no cells, no M1 to M7 wires or supply, clock pin clear.
+# keep-out: off centre in the south half, no rows, cells, M1 to M7 wires or supply, clock pin clear.
 # The keep-out is the blockage under an M1 obstruction; the others keep cells clear of it.
 if {$level eq "goldeye_fgp"} {
   set keepouts {}
@@ -168,14 +202,27 @@ if {$level eq "goldeye_fgp"} {
     set centre [expr {([$die xMin] + [$die xMax]) / 2}]
     judge [expr {[$box yMax] <= ([$die yMin] + [$die yMax]) / 2 && ([$box xMin] > $centre || [$box xMax] < $centre)}] \
       "keep-out in the south half, off centre"
+    set rows {}
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area xMax] > [$box xMin] && [$area xMin] < [$box xMax] && [$area yMax] > [$box yMin] && [$area yMin] < [$box yMax]} {
+        lappend rows [$row getName]
+      }
+    }
+    judge [expr {![llength $rows]}] "no row in the keep-out [lrange $rows 0 4]"
     set inside {}
     foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} continue
       set cell [$inst getBBox]
       if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
         lappend inside [$inst getName]
       }
     }
-    judge [expr {![llength $inside]}] "no cell in the keep-out [lrange $inside 0 4]"
+    if {$stage eq "placed"} {
+      judge [expr {![llength $inside]}] "no cell in the keep-out [lrange $inside 0 4]"
+    } else {
+      judge [expr {![llength $inside]}] "no block or tap in the keep-out [lrange $inside 0 4]"
+    }
     set covered {}
     foreach obstruction [$block getObstructions] {
       set shape [$obstruction getBBox]
@@ -205,31 +252,53 @@ if {$level eq "goldeye_fgp"} {
     set clock [[$block findBTerm clk_core] getBBox]
     judge [expr {[$clock xMax] < [$box xMin] || [$clock xMin] > [$box xMax]}] "clock entry clear of the keep-out"
   }
+  if {$stage ne "placed"} {
+    skip "no standard cell in the keep-out: the logic is placed later"
+  }
 }
 
 # utilization: cells, taps and macros over the core
 set area 0.0
 set slvt 0
 set cells 0
+set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   if {$type in {CORE_SPACER}} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  if {![$inst isPlaced]} { incr unplaced }
   if {[$master isBlock] || $type eq "CORE_WELLTAP"} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-if {$level eq "fgp_slice"} {
-  judge [expr {$utilization <= 56.0}] [format "utilization %.1f%%, at most 56 before the tree and routing" $utilization]
+if {$stage eq "placed"} {
+  judge [expr {$unplaced == 0}] "every cell placed ($unplaced not)"
+  if {$level eq "fgp_slice"} {
+    judge [expr {$utilization <= 56.0}] [format "utilization %.1f%%, at most 56 before the tree and routing" $utilization]
+  } else {
+    puts [format "info  utilization %.1f%%" $utilization]
+  }
+  set share [expr {$cells ? 100.0 * $slvt / $cells : 0}]
+  judge [expr {$share <= $tech(slvt_cap_pct)}] [format "SLVT %.1f%% of %d cells, at most %d%%" $share $cells $tech(slvt_cap_pct)]
 } else {
-  puts [format "info  utilization %.1f%%" $utilization]
+  skip "utilization: port buffers and repair are added at placement"
+  skip "SLVT share: repair swaps threshold voltages at placement"
 }
-set share [expr {$cells ? 100.0 * $slvt / $cells : 0}]
-judge [expr {$share <= $tech(slvt_cap_pct)}] [format "SLVT %.1f%% of %d cells, at most %d%%" $share $cells $tech(slvt_cap_pct)]
 
-# scan chains from scan_in[j] to scan_out[j], through the buffers that repair put on them
+# scan chains: their number and ports, then, once stitched, each from scan_in[j] to scan_out[j]
+set chains [dict get {fgp_slice 8 goldeye_fgp 4} $level]
+judge [expr {$config(scan_chains) == $chains}] "flow stitches $config(scan_chains) chains, target $chains"
+set missing {}
+for {set chain 0} {$chain < $config(scan_chains)} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {[$block findBTerm $port] eq "NULL"} { lappend missing $port }
+  }
+}
+judge [expr {![llength $missing]}] "ports of $config(scan_chains) chains (missing $missing)"
+
+# a chain's next flop, through the buffers that repair put on it
 proc follow_chain {net port} {
   set flops {}
   set ends 0
@@ -257,38 +326,41 @@ proc follow_chain {net port} {
   if {[llength $flops] != 1} { return [list "" $ends] }
   return [list [lindex $flops 0] $ends]
 }
-set in_chain {}
-set lengths {}
-for {set chain 0} {$chain < $config(scan_chains)} {incr chain} {
-  set input [$block findBTerm "scan_in\[$chain\]"]
-  set output [$block findBTerm "scan_out\[$chain\]"]
-  if {$input eq "NULL" || $output eq "NULL"} {
-    judge 0 "chain $chain has its ports"
-    continue
+if {$stage eq "placed"} {
+  set in_chain {}
+  set lengths {}
+  for {set chain 0} {$chain < $config(scan_chains)} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set net [$input getNet]
+    set length 0
+    set ends 0
+    while {$net ne "NULL"} {
+      lassign [follow_chain $net "scan_out\[$chain\]"] flop ends
+      if {$flop eq "" || [dict exists $in_chain [$flop getName]]} break
+      dict set in_chain [$flop getName] $chain
+      incr length
+      set net [[$flop findITerm QN] getNet]
+    }
+    judge [expr {$length > 0 && $ends}] "chain $chain reaches scan_out\[$chain\] through $length flops"
+    lappend lengths $length
   }
-  set net [$input getNet]
-  set length 0
-  set ends 0
-  while {$net ne "NULL"} {
-    lassign [follow_chain $net "scan_out\[$chain\]"] flop ends
-    if {$flop eq "" || [dict exists $in_chain [$flop getName]]} break
-    dict set in_chain [$flop getName] $chain
-    incr length
-    set net [[$flop findITerm QN] getNet]
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
   }
-  judge [expr {$length > 0 && $ends}] "chain $chain reaches scan_out\[$chain\] through $length flops"
-  lappend lengths $length
-}
-set flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
-}
-judge [expr {[dict size $in_chain] == $flops}] "every scan flop on a chain ([dict size $in_chain] of $flops)"
-if {[llength $lengths]} {
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  judge [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] "chains balanced within 10% ($shortest to $longest)"
+  judge [expr {[dict size $in_chain] == $flops}] "every scan flop on a chain ([dict size $in_chain] of $flops)"
+  if {[llength $lengths]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    judge [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] "chains balanced within 10% ($shortest to $longest)"
+  }
+} else {
+  foreach item {"chains from scan_in to scan_out" "every scan flop on a chain" "chains balanced within 10%"} {
+    skip "$item: the chains are stitched at placement"
+  }
 }
 
-puts "floorplan check: $failures failed"
+puts "floorplan check: $failures failed, $unjudged not judged at the $stage stage"
 exit [expr {$failures ? 1 : 0}]

@@ -1,4 +1,5 @@
-# a west-column SRAM turned with its pins to the edge, and one port moved to the north edge
+# a west-column SRAM turned with its pins to the edge, one port moved to the north edge, and a
+# supply strap on M7
 set sram ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
@@ -18,3 +19,8 @@ odb::dbBPin_destroy $pin
 set pin [odb::dbBPin_create $port]
 odb::dbBox_create $pin $layer 20000 [expr {[$die yMax] - 96}] 20024 [$die yMax]
 $pin setPlacementStatus PLACED
+
+# a supply strap on M7, above the slice's supply limit
+set supply [$block findNet VDD]
+set strap [odb::dbSWire_create $supply ROUTED]
+odb::dbSBox_create $strap [[$block getTech] findLayer M7] 2000 2000 40000 2400 STRIPE

@@ -209,9 +209,18 @@ the SRAMs' typical-only views (derated by 10%) are estimates.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and the test
 of the ECO's SPEF filter, sign-off's function checks at both levels (lock, design, bench, mutants)
-and the flow through placement of `fgp_slice` with sign-off's early checks on both levels and the
-floorplan and scan check.
+and, beside them, the flow: `fgp_slice` through placement and its abstract, `goldeye_fgp` through
+its power grid, sign-off's early checks on both levels and the floorplan and scan check.
 `make bench` runs the benches alone and `make place` builds both levels through placement.
+
+The floorplan and scan check (`scripts/check_floorplan.tcl`, `make check-floorplan`) judges the
+placed slice on every item. In CI it judges the top's floorplan on its routing layers, pin edges,
+the slices' and SRAMs' places and orientation, the channels, the outline, the keep-out (size,
+place, rows, obstructions, supply, clock entry) and the chains' number and ports. It lists as not
+judged what only placement shows: cells in the keep-out, utilization, the SLVT share and the
+chains themselves. `make signoff` runs it on both placed levels, where every item is judged. A
+missing database fails the check, and each run first sees it fail on the damaged copies in
+`tests/cases/floorplan_bad` and `tests/cases/floorplan_bad_top`.
 
 Tools the project needs, used where they are installed: Yosys with `read_slang`, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with
