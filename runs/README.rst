@@ -949,8 +949,9 @@ Project checks
    * - floorplan and scan check (``scripts/check_floorplan.tcl``)
      - a fresh ``make ci-flow``: the placed slice and the top's floorplan after its power grid, on
        the placed slice's abstract (10 min 19 s alone at 4 threads on a loaded machine, of which
-       the abstract, the top's floorplan and its power grid took 3 min 5 s); then the top placed
-       on it (13 min 34 s)
+       the abstract, the top's floorplan and its power grid took 3 min 5 s); CI's two halves
+       (``make -j 2 ci-function ci-flow``) together on a fresh folder in 10 min 51 s at 4 threads
+       beside other work; then the top placed on it (13 min 34 s)
      - pass. Slice: 28 items. Top's floorplan: 39 items pass and 6 are not judged (standard cells
        in the keep-out, utilization, SLVT share, the chains' paths, flops on chains, balance).
        Top placed: 47 items, chains of 3,023 and 3,024 flops, utilization 66.3%. The damaged
