@@ -527,6 +527,13 @@ def top_cases():
         return [cut, other], [2], "serial", "serial"
 
     @case
+    def size_rewrite(stimulus):
+        # the testbench writes words 0 and 1 of the committed slot again with a smaller size
+        frame = make_frame(stimulus, 3, 1, 41, 130, 13, grain_params(stimulus, overlap_flag=1))
+        assert frame.frame_width == 25
+        return [frame], [3], "serial", "serial"
+
+    @case
     def serial_rows(stimulus):
         # rows of the workload's width and ratio for row-serial CDEF traffic, never shown
         frame = make_frame(stimulus, 0, 0, 512, 32, 16, grain_params(stimulus))

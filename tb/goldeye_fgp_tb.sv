@@ -2281,6 +2281,32 @@ module goldeye_fgp_tb;
     finish_case();
   endtask
 
+  // size fields of a committed slot written again before its push
+  task automatic size_rewrite_test();
+    int slot;
+    logic [15:0] address;
+
+    begin_directed("size_rewrite");
+    serial_final = 1'b1;
+    slot = decode_order[0];
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    write_table();
+    write_set(slot);
+    command(REG_SLOT_COMMIT, slot);
+    address = PARAM_WINDOW + 16'(256 * slot);
+    write_expect(address, {16'd20, 16'd18}, 4'hF, OKAY, "UpscaledWidth and FrameWidth after commit");
+    write_expect(address + 16'h4, 32'd43, 4'hF, OKAY, "FrameHeight after commit");
+    write_expect(address + 16'h8, shadow_word(address + 16'h8), 4'hF, OKAY, "word 1 after commit");
+    write_expect(address + 16'hC, shadow_word(address + 16'hC), 4'hF, OKAY, "word 1 after commit");
+    read_expect(address, {16'd20, 16'd18}, 32'hFFFF_FFFF, OKAY, "word 0 as written after commit");
+    command(REG_DISP_PUSH, slot);
+    writes_done = cycle;
+    start_streams();
+    wait_outputs();
+    finish_case();
+  endtask
+
   // test selection
 
   function automatic void split_list(input string list, ref string items [$]);
@@ -2329,7 +2355,7 @@ module goldeye_fgp_tb;
     split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
     foreach (directed[i])
-      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line"}))
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "size_rewrite"}))
         fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
@@ -2376,6 +2402,7 @@ module goldeye_fgp_tb;
         "two_counts": two_counts_test();
         "cdef_serial": cdef_serial_test();
         "abort_drain": abort_drain_test();
+        "size_rewrite": size_rewrite_test();
         default: head_of_line_test();
       endcase
     end
