@@ -25,6 +25,9 @@ module fgp_tplgen
   output logic [2:0]    set_slot,
   input  logic          set_taken,
 
+  input  logic [7:0][12:0] slot_width,
+  input  logic [7:0][12:0] slot_height,
+
   input  logic          mst_rd_en,
   input  logic [1:0]    mst_rd_sel,
   input  logic [8:0]    mst_rd_addr,
@@ -223,7 +226,7 @@ module fgp_tplgen
   logic                        plane_cb_ce;
   logic                        plane_cr_ce;
 
-  // parameter reads: the set header, then the coefficients of each plane
+  // parameter reads: words 1 to 3 of the set, then the coefficients of each plane
   assign prm_idle = !prm_busy && !prm_tag_valid;
 
   always_comb begin
@@ -254,7 +257,7 @@ module fgp_tplgen
 
   always_ff @(posedge clk_core) begin
     if (state == S_IDLE) begin
-      prm_next <= 5'd0;
+      prm_next <= 5'd1;
       prm_last <= 5'd3;
     end else if (state == S_PLANE_START) begin
       prm_next <= {1'b1, plane, 2'd0};
@@ -273,10 +276,6 @@ module fgp_tplgen
   always_ff @(posedge clk_core) begin
     if (prm_tag_valid) begin
       case (prm_tag_word)
-        5'd0: begin
-          upscaled_width <= tg_prm_rdata[28:16];
-          frame_height <= tg_prm_rdata[44:32];
-        end
         5'd1: begin
           apply_grain <= tg_prm_rdata[FLAG_APPLY_GRAIN];
           overlap_flag <= tg_prm_rdata[FLAG_OVERLAP];
@@ -435,9 +434,12 @@ module fgp_tplgen
     end
   end
 
+  // the size comes from the slot table because word 0 may have been written after commit
   always_ff @(posedge clk_core) begin
     if (state == S_IDLE) begin
       slot_q <= dq_slot;
+      upscaled_width <= slot_width[dq_slot];
+      frame_height <= slot_height[dq_slot];
     end
   end
 

@@ -310,6 +310,8 @@ module goldeye_fgp (
     .set_valid    (set_valid),
     .set_slot     (set_slot),
     .set_taken    (set_taken),
+    .slot_width   (slot_upscaled_width),
+    .slot_height  (slot_frame_height),
     .mst_rd_en    (mst_rd_en),
     .mst_rd_sel   (mst_rd_sel),
     .mst_rd_addr  (mst_rd_addr),
