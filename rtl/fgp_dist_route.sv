@@ -59,7 +59,10 @@ module fgp_dist_route #(
   logic               credit_ok;
   logic               send_header;
   logic               send_data;
+  logic [7:0]         committed_seen;
+  logic [7:0]         released;
   logic [7:0]         discard_slot;
+  logic [7:0]         discard_row_slot;
   logic               discard;
 
   // port register, samples only (upper container bits are zero by definition)
@@ -111,12 +114,26 @@ module fgp_dist_route #(
     open <= seen_committed & (seen_covered | (!distance[15] & (distance > threshold)));
   end
 
-  // leftovers of slots cut by a core reset are taken and dropped, head beat or not
+  // leftovers of slots cut by a core reset are taken and dropped, head beat or not. On the CDEF
+  // stream a released slot drops every row whose header has not gone to a slice, until the slot is
+  // committed again. A row whose header went out before the release reaches the gate still goes
+  // whole, because the slice is not reset and waits for the rest of it.
   always_ff @(posedge clk) begin
-    discard_slot <= slot_aborted & ~slot_committed;
+    if (!rst_n) begin
+      committed_seen <= '0;
+      released <= '0;
+    end else begin
+      committed_seen <= slot_committed;
+      released <= (released | (committed_seen & ~slot_committed)) & ~slot_committed;
+    end
   end
 
-  assign discard = gate_valid & discard_slot[gate_slot];
+  always_ff @(posedge clk) begin
+    discard_slot <= slot_aborted & ~slot_committed;
+    discard_row_slot <= CDEF ? (released | committed_seen) & ~slot_committed : '0;
+  end
+
+  assign discard = gate_valid & (discard_slot[gate_slot] | (discard_row_slot[gate_slot] & gate_head & ~header_sent));
 
   // open and the header are valid from the third cycle of a beat at the gate
   always_ff @(posedge clk) begin

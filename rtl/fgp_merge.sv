@@ -27,6 +27,8 @@ module fgp_merge (
   output logic [15:0]      fg_user,
   output logic             fg_last,
 
+  input  logic [7:0]       slot_committed,
+  input  logic [7:0]       slot_superres,
   input  logic [7:0][1:0]  slot_wm_core,
   input  logic [7:0][15:0] slot_wm_base,
   input  logic [7:0][12:0] slot_frame_height,
@@ -77,6 +79,8 @@ module fgp_merge (
     .wm_rst_n          (wm_rst_n),
     .row_done          (up_valid & up_ready & up_last),
     .row_user          (up_user),
+    .slot_committed    (slot_committed),
+    .slot_superres     (slot_superres),
     .slot_wm_core      (slot_wm_core),
     .slot_wm_base      (slot_wm_base),
     .slot_frame_height (slot_frame_height),

@@ -6,6 +6,8 @@ module fgp_merge_wm (
   input  logic             row_done,
   input  logic [17:0]      row_user,
 
+  input  logic [7:0]       slot_committed,
+  input  logic [7:0]       slot_superres,
   input  logic [7:0][1:0]  slot_wm_core,
   input  logic [7:0][15:0] slot_wm_base,
   input  logic [7:0][12:0] slot_frame_height,
@@ -21,25 +23,39 @@ module fgp_merge_wm (
 
   logic                   update_valid;
   logic [1:0]             update_core;
-  logic [2:0]             update_slot;
+  logic [3:0]             update_order;
   logic [1:0]             update_plane;
   logic [1:0]             update_slice;
   logic [11:0]            update_next;
 
+  // frames of a core in commit order, numbered modulo 16
+  logic [7:0]             committed_seen;
+  logic [7:0]             commit_event;
+  logic [7:0]             release_event;
+  logic [7:0]             slot_live;
+  logic [7:0][3:0]        slot_order;
+  logic [3:0][3:0]        commit_count;
+
   logic [3:0]             cur_valid;
   logic [3:0][2:0]        cur_slot;
+  logic [3:0][3:0]        cur_order;
   logic [3:0][1:0]        cur_epoch;
-  logic [3:0]             advance_request;
+  logic [3:0]             cur_begun;
+  logic [3:0]             cur_done;
+  logic [3:0]             cur_released;
+
+  logic [1:0]             visit_core;
+  logic [7:0]             visit_match;
+  logic [2:0]             visit_slot;
 
   // per core and slice, the frame the slice works on and its next unfinished row / 4 in each plane
   logic [3:0][3:0]        slice_valid;
-  logic [3:0][3:0][2:0]   slice_slot;
+  logic [3:0][3:0][3:0]   slice_order;
   logic [3:0][3:0][2:0]   plane_valid;
   logic [3:0][3:0][2:0][11:0] slice_next;
   logic [3:0][3:0][2:0]   next_write;
 
-  logic [3:0][3:0]        ahead;
-  logic [3:0][2:0]        ahead_slot;
+  logic [3:0]             scan_offset;
   logic [7:0]             upscaled_set;
 
   logic [1:0]             scan_core;
@@ -82,7 +98,6 @@ module fgp_merge_wm (
 
   logic [3:0]             close_wait;
   logic [3:0][2:0]        close_slot;
-  logic [1:0]             close_core;
   logic                   pick_valid;
   logic [1:0]             pick_core;
   logic [2:0]             pick_slot;
@@ -99,6 +114,7 @@ module fgp_merge_wm (
 
   logic [3:0][15:0]       target;
   logic [3:0]             step;
+  logic [3:0]             stepped;
 
   // rows leaving up_, then their core and slot fields
   always_ff @(posedge clk) begin
@@ -107,14 +123,14 @@ module fgp_merge_wm (
       update_valid <= 1'b0;
     end else begin
       event_valid <= row_done;
-      update_valid <= event_valid && event_user[17:16] != 2'd3;
+      update_valid <= event_valid && event_user[17:16] != 2'd3 && slot_live[event_user[2:0]];
     end
   end
 
   always_ff @(posedge clk) begin
     event_user <= row_user;
     update_core <= slot_wm_core[event_user[2:0]];
-    update_slot <= event_user[2:0];
+    update_order <= slot_order[event_user[2:0]];
     update_plane <= event_user[17:16];
     update_slice <= event_user[4:3];
     update_next <= {1'b0, event_user[15:5]} + 12'd1;
@@ -144,18 +160,56 @@ module fgp_merge_wm (
     end
   end
 
-  // a slice that reports a later frame of the same core has finished the current one
-  always_comb begin
-    for (int core = 0; core < 4; core++) begin
-      ahead_slot[core] = cur_slot[core];
-      for (int slice = 0; slice < 4; slice++) begin
-        ahead[core][slice] = slice_valid[core][slice] && slice_slot[core][slice] != cur_slot[core];
-      end
-      for (int slice = 3; slice >= 0; slice--) begin
-        if (ahead[core][slice]) begin
-          ahead_slot[core] = slice_slot[core][slice];
+  // commits and releases seen on the committed bits; only frames with super-resolution are counted
+  assign commit_event = slot_committed & ~committed_seen;
+  assign release_event = committed_seen & ~slot_committed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_seen <= '0;
+      slot_live <= '0;
+      commit_count <= '0;
+    end else begin
+      committed_seen <= slot_committed;
+      slot_live <= (slot_live | (commit_event & slot_superres)) & ~release_event;
+      for (int core = 0; core < 4; core++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          if (commit_event[slot] && slot_superres[slot] && slot_wm_core[slot] == 2'(core)) begin
+            commit_count[core] <= commit_count[core] + 4'd1;
+          end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (commit_event[slot]) begin
+        slot_order[slot] <= commit_count[slot_wm_core[slot]];
+      end
+    end
+  end
+
+  // a core without a current frame looks for the frame numbered cur_order, one core a cycle, and
+  // steps past numbers whose frame was released
+  always_comb begin
+    visit_slot = 3'd0;
+    for (int slot = 0; slot < 8; slot++) begin
+      visit_match[slot] = slot_live[slot] && !release_event[slot] && slot_wm_core[slot] == visit_core
+                          && slot_order[slot] == cur_order[visit_core];
+    end
+    for (int slot = 7; slot >= 0; slot--) begin
+      if (visit_match[slot]) begin
+        visit_slot = 3'(slot);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int core = 0; core < 4; core++) begin
+      cur_done[core] = apply_valid && apply_complete && apply_core == 2'(core) && cur_valid[core]
+                       && apply_epoch == cur_epoch[core];
+      cur_released[core] = cur_valid[core] && release_event[cur_slot[core]];
     end
   end
 
@@ -163,48 +217,52 @@ module fgp_merge_wm (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid <= '0;
+      cur_order <= '0;
       cur_epoch <= '0;
-      advance_request <= '0;
+      cur_begun <= '0;
       slice_valid <= '0;
       upscaled_set <= '0;
     end else begin
       upscaled_set <= '0;
 
-      if (apply_valid && apply_complete && cur_valid[apply_core] && apply_epoch == cur_epoch[apply_core]) begin
-        advance_request[apply_core] <= 1'b1;
+      for (int core = 0; core < 4; core++) begin
+        if (cur_done[core] || cur_released[core]) begin
+          cur_valid[core] <= 1'b0;
+          cur_order[core] <= cur_order[core] + 4'd1;
+          cur_begun[core] <= 1'b0;
+          if (cur_done[core]) begin
+            upscaled_set[cur_slot[core]] <= 1'b1;
+          end
+        end else if (!cur_valid[core] && visit_core == 2'(core)) begin
+          if (|visit_match) begin
+            cur_valid[core] <= 1'b1;
+            cur_slot[core] <= visit_slot;
+            cur_epoch[core] <= cur_epoch[core] + 2'd1;
+            // a slice still on an earlier frame has not started this one
+            for (int slice = 0; slice < 4; slice++) begin
+              if (slice_order[core][slice] - cur_order[core] > 4'd7) begin
+                slice_valid[core][slice] <= 1'b0;
+              end
+            end
+          end else if (cur_order[core] != commit_count[core]) begin
+            cur_order[core] <= cur_order[core] + 4'd1;
+          end
+        end
       end
 
-      // a row report wins the cycle and the frame change waits, which only delays the count
+      // a row report of a frame sets its slice on that frame
       for (int core = 0; core < 4; core++) begin
         if (update_valid && update_core == 2'(core)) begin
-          if (!cur_valid[core]) begin
-            cur_valid[core] <= 1'b1;
-            cur_slot[core] <= update_slot;
-            cur_epoch[core] <= cur_epoch[core] + 2'd1;
-            for (int slice = 0; slice < 4; slice++) begin
-              slice_valid[core][slice] <= update_slice == 2'(slice);
-            end
-          end else begin
-            slice_valid[core][update_slice] <= 1'b1;
+          if (update_order == cur_order[core] && cur_valid[core] && !cur_done[core] && !cur_released[core]) begin
+            cur_begun[core] <= 1'b1;
           end
-          slice_slot[core][update_slice] <= update_slot;
+          slice_valid[core][update_slice] <= 1'b1;
+          slice_order[core][update_slice] <= update_order;
           for (int plane = 0; plane < 3; plane++) begin
             if (update_plane == 2'(plane)) begin
               plane_valid[core][update_slice][plane] <= 1'b1;
-            end else if (!cur_valid[core] || !slice_valid[core][update_slice]
-                         || slice_slot[core][update_slice] != update_slot) begin
+            end else if (!slice_valid[core][update_slice] || slice_order[core][update_slice] != update_order) begin
               plane_valid[core][update_slice][plane] <= 1'b0;
-            end
-          end
-        end else if (advance_request[core]) begin
-          advance_request[core] <= 1'b0;
-          upscaled_set[cur_slot[core]] <= 1'b1;
-          cur_valid[core] <= |ahead[core];
-          cur_slot[core] <= ahead_slot[core];
-          cur_epoch[core] <= cur_epoch[core] + 2'd1;
-          for (int slice = 0; slice < 4; slice++) begin
-            if (!ahead[core][slice]) begin
-              slice_valid[core][slice] <= 1'b0;
             end
           end
         end
@@ -230,14 +288,17 @@ module fgp_merge_wm (
   assign scan_slice = scan_item[1:0];
   assign scan_plane = scan_item[3:2];
 
-  // a slice not started counts its first row, a slice gone ahead counts as finished
+  // a slice on a later frame of the core has sent every row of this one, because each slice
+  // takes a core's frames in order; a slice not started counts its first row
+  assign scan_offset = slice_order[scan_core][scan_slice] - cur_order[scan_core];
+
   always_comb begin
     scan_row = {slice_next[scan_core][scan_slice][scan_plane], scan_slice};
     if (!slice_valid[scan_core][scan_slice]) begin
       scan_row = {12'd0, scan_slice};
-    end else if (slice_slot[scan_core][scan_slice] != cur_slot[scan_core]) begin
+    end else if (scan_offset != 4'd0 && !scan_offset[3]) begin
       scan_row = FINISHED;
-    end else if (!plane_valid[scan_core][scan_slice][scan_plane]) begin
+    end else if (scan_offset != 4'd0 || !plane_valid[scan_core][scan_slice][scan_plane]) begin
       scan_row = {12'd0, scan_slice};
     end
     scan_value = (scan_plane == 2'd0) ? {1'b0, scan_row} : {scan_row, 1'b0};
@@ -270,7 +331,7 @@ module fgp_merge_wm (
       sum_last <= 1'b0;
     end else begin
       sum_last <= scan_item == 4'd11;
-      clip_valid <= sum_last;
+      clip_valid <= sum_last && !pick_valid;
       result_valid <= clip_valid;
       apply_valid <= result_valid;
     end
@@ -298,11 +359,12 @@ module fgp_merge_wm (
   // a target is taken only ahead of the previous one, so the count never turns back
   assign advance = result_target - target[result_core];
 
-  // a core reset closes each core's current frame: cur_valid and cur_slot still hold in its first
-  // cycle, and the slot table is not reset, so the frame's end is looked up during the reset
+  // a core reset or a release closes a core's current frame once a row of it has left. In the
+  // first cycle of a reset cur_valid and cur_slot still hold, and the slot table is never reset,
+  // so the frame's end is looked up during the reset.
   always_ff @(posedge clk) begin
     for (int core = 0; core < 4; core++) begin
-      if (!rst_n && cur_valid[core]) begin
+      if ((!rst_n && cur_valid[core]) || cur_released[core]) begin
         close_slot[core] <= cur_slot[core];
       end
     end
@@ -312,34 +374,33 @@ module fgp_merge_wm (
   always_ff @(posedge clk) begin
     if (!wm_rst_n) begin
       close_wait <= '0;
-      close_core <= 2'd0;
+      visit_core <= 2'd0;
       pick_valid <= 1'b0;
       frame_valid <= 1'b0;
       end_valid <= 1'b0;
       close_apply <= 1'b0;
     end else begin
-      close_core <= close_core + 2'd1;
+      visit_core <= visit_core + 2'd1;
       for (int core = 0; core < 4; core++) begin
-        if (!rst_n && cur_valid[core]) begin
+        if (((!rst_n && cur_valid[core]) || cur_released[core]) && cur_begun[core]) begin
           close_wait[core] <= 1'b1;
-        end else if (close_core == 2'(core)) begin
+        end else if (visit_core == 2'(core)) begin
           close_wait[core] <= 1'b0;
         end
       end
-      pick_valid <= close_wait[close_core];
+      pick_valid <= close_wait[visit_core];
       frame_valid <= pick_valid;
       end_valid <= frame_valid;
       close_apply <= end_valid && close_advance != 16'd0 && !close_advance[15];
     end
   end
 
-  // the close borrows the scan's slot lookup. It runs in the first eight cycles of a reset, and
-  // no scan result is applied until a row of a new frame has left, so the two never meet.
+  // the close borrows the scan's slot lookup, and the scan result of that cycle is dropped
   assign lookup_slot = pick_valid ? pick_slot : cur_slot[sum_core];
 
   always_ff @(posedge clk) begin
-    pick_core <= close_core;
-    pick_slot <= close_slot[close_core];
+    pick_core <= visit_core;
+    pick_slot <= close_slot[visit_core];
     frame_core <= pick_core;
     end_core <= frame_core;
     frame_end <= lookup_base + {3'd0, lookup_height};
@@ -363,18 +424,21 @@ module fgp_merge_wm (
     end
   end
 
-  // the outgoing count steps by one toward the target so that one gray bit changes at a time,
-  // holds through a core reset and is cleared only while both resets are asserted
+  // the outgoing count steps by one toward the target, at most every second cycle, so that one
+  // gray bit changes at a time and no faster than the decoder clock. It holds through a core reset
+  // and is cleared only while both resets are asserted.
   always_comb begin
     for (int core = 0; core < 4; core++) begin
-      step[core] = rst_n && wm_up_bin[core] != target[core];
+      step[core] = rst_n && !stepped[core] && wm_up_bin[core] != target[core];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!wm_rst_n) begin
       wm_up_bin <= '0;
+      stepped <= '0;
     end else begin
+      stepped <= step;
       for (int core = 0; core < 4; core++) begin
         if (step[core]) begin
           wm_up_bin[core] <= wm_up_bin[core] + 16'd1;

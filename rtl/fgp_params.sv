@@ -47,6 +47,7 @@ module fgp_params
   output logic [7:0][12:0]      slot_frame_width,
   output logic [7:0][12:0]      slot_upscaled_width,
   output logic [7:0][12:0]      slot_frame_height,
+  output logic [7:0]            slot_superres,
   output logic [7:0][1:0]       slot_wm_core,
   output logic [7:0][15:0]      slot_wm_base,
   output logic [7:0][15:0]      slot_wm_final_base,
@@ -91,6 +92,7 @@ module fgp_params
   logic [12:0] frame_width_q;
   logic [12:0] upscaled_width_q;
   logic [12:0] frame_height_q;
+  logic superres_q;
   logic [1:0] wm_core_q;
   logic [15:0] wm_base_q;
   logic [15:0] wm_final_base_q;
@@ -363,6 +365,7 @@ module fgp_params
       frame_height_q <= ram_rdata[44:32];
     end
     if (read_valid_q && read_word_q == 2'd1) begin
+      superres_q <= ram_rdata[1];
       wm_core_q <= ram_rdata[9:8];
       wm_base_q <= ram_rdata[31:16];
     end
@@ -430,6 +433,7 @@ module fgp_params
         slot_frame_width[slot] <= frame_width_q;
         slot_upscaled_width[slot] <= upscaled_width_q;
         slot_frame_height[slot] <= frame_height_q;
+        slot_superres[slot] <= superres_q;
         slot_wm_core[slot] <= wm_core_q;
         slot_wm_base[slot] <= wm_base_q;
         slot_wm_final_base[slot] <= wm_final_base_q;

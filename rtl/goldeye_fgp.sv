@@ -95,6 +95,7 @@ module goldeye_fgp (
   logic [7:0][12:0]    slot_frame_width;
   logic [7:0][12:0]    slot_upscaled_width;
   logic [7:0][12:0]    slot_frame_height;
+  logic [7:0]          slot_superres;
   logic [7:0][1:0]     slot_wm_core;
   logic [7:0][15:0]    slot_wm_base;
   logic [7:0][15:0]    slot_wm_final_base;
@@ -260,6 +261,7 @@ module goldeye_fgp (
     .slot_frame_width    (slot_frame_width),
     .slot_upscaled_width (slot_upscaled_width),
     .slot_frame_height   (slot_frame_height),
+    .slot_superres       (slot_superres),
     .slot_wm_core        (slot_wm_core),
     .slot_wm_base        (slot_wm_base),
     .slot_wm_final_base  (slot_wm_final_base),
@@ -400,6 +402,8 @@ module goldeye_fgp (
     .fg_data           (fg_data),
     .fg_user           (fg_user),
     .fg_last           (fg_last),
+    .slot_committed    (slot_committed),
+    .slot_superres     (slot_superres),
     .slot_wm_core      (slot_wm_core),
     .slot_wm_base      (slot_wm_base),
     .slot_frame_height (slot_frame_height),
