@@ -79,8 +79,8 @@
       "+test=edge +case=csfl_odd +directed=lead",
       "+test=late +case=grain_lag3_overlap",
       "+test=core_reset +case=back_to_back +directed=abort_drain",
-      "+test=ctrl_reset +case=two_cores_rows",
-      "+test=axi +case=grain_border"
+      "+test=ctrl_reset +case=two_cores_rows +directed=wm_order",
+      "+test=axi +case=grain_border +directed=release_gate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -284,32 +284,39 @@ def beat_word(beat):
 
 # top cases
 
-def assign_watermarks(frames):
+def assign_watermarks(frames, given_bases=None):
     bases = {}
     final_bases = {}
     for frame in frames:
         frame.wm_base = bases.get(frame.core, CORE_FIRST_BASE[frame.core])
+        if given_bases:
+            frame.wm_base = given_bases[frame.slot]
         frame.wm_final_base = final_bases.get(frame.core, CORE_FIRST_FINAL_BASE[frame.core])
         bases[frame.core] = (frame.wm_base + frame.height) & 0xFFFF
         final_bases[frame.core] = (frame.wm_final_base + frame.height) & 0xFFFF
     initial = [0] * NUM_CORES
     release = [0] * NUM_CORES
+    upscaled = [0] * NUM_CORES
     for core in range(NUM_CORES):
         mine = [f for f in frames if f.core == core]
         if mine:
             initial[core] = mine[0].wm_base
             release[core] = bases[core]
+            # frames without super-resolution take no part in the upscaled count
+            for frame in mine:
+                if frame.use_superres:
+                    upscaled[core] = (frame.wm_base + frame.height) & 0xFFFF
             for frame in mine:
                 distance = ports.watermark_distance(release[core], frame.wm_base)
                 assert ports.slot_decoded(distance, frame.height)
                 distance = ports.watermark_distance(final_bases[core], frame.wm_final_base)
                 assert ports.slot_restored(distance, frame.height)
-    return initial, release
+    return initial, release, upscaled
 
 
-def write_top_case(name, frames, display, cdef_mode, fin_mode, out_dir):
+def write_top_case(name, frames, display, cdef_mode, fin_mode, out_dir, given_bases=None):
     assert len({f.slot for f in frames}) == len(frames)
-    initial, release = assign_watermarks(frames)
+    initial, release, final_up = assign_watermarks(frames, given_bases)
     results = {f.slot: FrameResults(f) for f in frames}
 
     writes = ports.gaussian_writes(GAUSSIAN_TABLE)
@@ -337,7 +344,6 @@ def write_top_case(name, frames, display, cdef_mode, fin_mode, out_dir):
     up_exp = [b for user, samples in sorted(up_rows) for b in ports.row_beats(samples, user)]
     fg_exp = [b for user, samples in sorted(fg_rows) for b in ports.row_beats(samples, user)]
 
-    final_up = [release[core] for core in range(NUM_CORES)]
     meta = [len(writes), len(cdef), len(fin), len(up_exp), len(fg_exp), len(frames)]
     meta += release + initial + final_up
 
@@ -527,6 +533,23 @@ def top_cases():
         return [cut, other], [2], "serial", "serial"
 
     @case
+    def wm_order(stimulus):
+        # three frames of core 0 with a gap between the first two bases; the testbench holds
+        # back slice 2's rows while the other slices send theirs
+        first = make_frame(stimulus, 5, 0, 48, 26, 16, grain_params(stimulus))
+        second = make_frame(stimulus, 2, 0, 40, 37, 13, grain_params(stimulus))
+        third = make_frame(stimulus, 7, 0, 44, 29, 11, grain_params(stimulus))
+        return [first, second, third], [], "serial", "serial", {5: 195, 2: 232, 7: 269}
+
+    @case
+    def release_gate(stimulus):
+        # slot 0 is released with rows at the gate, then slot 1 of another core runs
+        released = make_frame(stimulus, 0, 2, 132, 36, 11, grain_params(stimulus))
+        assert released.frame_width == 96
+        other = make_frame(stimulus, 1, 3, 84, 31, 13, grain_params(stimulus))
+        return [released, other], [], "serial", "serial"
+
+    @case
     def serial_rows(stimulus):
         # rows of the workload's width and ratio for row-serial CDEF traffic, never shown
         frame = make_frame(stimulus, 0, 0, 512, 32, 16, grain_params(stimulus))
@@ -620,8 +643,8 @@ def main():
     for name in names:
         stimulus = Stimulus(case_seed(name))
         if name in tops:
-            frames, display, cdef_mode, fin_mode = tops[name](stimulus)
-            meta = write_top_case(name, frames, display, cdef_mode, fin_mode, args.out)
+            frames, display, cdef_mode, fin_mode, *given_bases = tops[name](stimulus)
+            meta = write_top_case(name, frames, display, cdef_mode, fin_mode, args.out, *given_bases)
         elif name in slices:
             meta = write_slice_case(name, args.out, *slices[name](stimulus))
         else:

@@ -208,6 +208,7 @@ module goldeye_fgp_tb;
   bit slot_used [8];
   bit slot_has_cdef [8];
   bit slot_has_fin [8];
+  bit slot_superres [8];
   int slot_frame_width [8];
   int slot_width [8];
   int slot_height [8];
@@ -266,8 +267,11 @@ module goldeye_fgp_tb;
   int allowed [4];
   int wm_count [4];
   logic [15:0] wm_seen [4];
+  int wm_changed_at [4];
+  bit wm_rate_failed [4];
   bit wm_fresh = 1'b0;
   bit wm_hold = 1'b1;
+  bit up_hold = 1'b0;
 
   // monitors
   bit monitor_on = 1'b0;
@@ -512,6 +516,7 @@ module goldeye_fgp_tb;
         slot_frame_width[slot] = shadow_u16(slot, PS_FRAME_WIDTH);
         slot_width[slot] = shadow_u16(slot, PS_UPSCALED_WIDTH);
         slot_height[slot] = shadow_u16(slot, PS_FRAME_HEIGHT);
+        slot_superres[slot] = shadow[slot][PS_FLAGS][1];
         slot_core[slot] = int'(shadow[slot][PS_WM_CORE][1:0]);
         slot_base[CDEF_COUNT][slot] = shadow_u16(slot, PS_WM_BASE);
         slot_base[FINAL_COUNT][slot] = shadow_u16(slot, PS_WM_FINAL_BASE);
@@ -696,7 +701,7 @@ module goldeye_fgp_tb;
     value = core_used[core] ? core_start[CDEF_COUNT][core] : 0;
     foreach (decode_order[i]) begin
       slot = decode_order[i];
-      if (slot_core[slot] == core) begin
+      if (slot_core[slot] == core && slot_superres[slot]) begin
         prefix = frame_prefix(slot);
         value = slot_base[CDEF_COUNT][slot] + prefix;
         if (prefix < slot_height[slot]) break;
@@ -988,7 +993,7 @@ module goldeye_fgp_tb;
     #(period_ns * 0.2);
     drive_stream(CDEF);
     drive_stream(FIN);
-    up_ready = output_ready(0);
+    up_ready = output_ready(0) && !up_hold;
     fg_ready = output_ready(256);
     #(period_ns * 0.7);
     sample_ports();
@@ -1083,7 +1088,16 @@ module goldeye_fgp_tb;
       if (wm_fresh) begin
         if (value != 16'd0) fail($sformatf("wm_up_gray of core %0d is %0d after both resets, expected 0", k, value));
         wm_count[k] = 0;
+        wm_changed_at[k] = int'(cycle) - 2;
       end else begin
+        // a decoder cycle is 1.25 core cycles, so changes must be two core cycles apart
+        if (gray != to_gray(wm_seen[k])) begin
+          if (int'(cycle) - wm_changed_at[k] < 2 && !wm_rate_failed[k]) begin
+            fail($sformatf("wm_up_gray of core %0d changed at core edges %0d and %0d, less than two core cycles apart", k, wm_changed_at[k], cycle));
+            wm_rate_failed[k] = 1'b1;
+          end
+          wm_changed_at[k] = cycle;
+        end
         step = int'(value - wm_seen[k]);
         if ($countones(gray ^ to_gray(wm_seen[k])) > 1)
           fail($sformatf("wm_up_gray of core %0d changed %0d bits in one cycle (%h to %h)", k, $countones(gray ^ to_gray(wm_seen[k])), to_gray(wm_seen[k]), gray));
@@ -1443,7 +1457,7 @@ module goldeye_fgp_tb;
     waited = 0;
     for (int k = 0; k < 4; k++) begin
       if (!core_used[k]) continue;
-      while (wm_count[k] != allowed[k] && waited < allowed[k] - wm_count[k] + 500) begin
+      while (wm_count[k] != allowed[k] && waited < 2 * (allowed[k] - wm_count[k]) + 500) begin
         core_cycles(1);
         waited++;
       end
@@ -1454,7 +1468,7 @@ module goldeye_fgp_tb;
     upscaled = '0;
     displayed = '0;
     for (int s = 0; s < 8; s++) begin
-      upscaled[s] = slot_has_cdef[s];
+      upscaled[s] = slot_has_cdef[s] && slot_superres[s];
       displayed[s] = slot_has_fin[s];
     end
     poll_step(REG_SLOT_STATE, {displayed, upscaled, case_slots, case_slots}, {displayed, upscaled, 8'hFF, 8'hFF}, "slot states after the case");
@@ -1560,7 +1574,7 @@ module goldeye_fgp_tb;
         core_cycles(1);
         drained = 1'b1;
         for (int k = 0; k < 4; k++)
-          if (frame[k] >= 0 && slot_has_cdef[frame[k]] && allowed[k] < slot_base[CDEF_COUNT][frame[k]] + slot_height[frame[k]]) drained = 1'b0;
+          if (frame[k] >= 0 && slot_has_cdef[frame[k]] && slot_superres[frame[k]] && allowed[k] < slot_base[CDEF_COUNT][frame[k]] + slot_height[frame[k]]) drained = 1'b0;
       end while (!drained);
       watermarks_settled($sformatf("the end of frame %0d of each core", index + 1));
     end
@@ -1570,14 +1584,17 @@ module goldeye_fgp_tb;
   // with no row in flight, each core's wm_up_gray count settles on the rows that have left up_
   task automatic watermarks_settled(input string when);
     int waited;
+    int limit;
     bit settled;
     waited = 0;
+    limit = SETTLE_LIMIT;
+    for (int k = 0; k < 4; k++) if (core_used[k]) limit = high_water(limit, SETTLE_LIMIT + 2 * (allowed[k] - wm_count[k]));
     do begin
       settled = 1'b1;
       for (int k = 0; k < 4; k++) if (core_used[k] && wm_count[k] != allowed[k]) settled = 1'b0;
       if (!settled) core_cycles(1);
       waited++;
-    end while (!settled && waited < SETTLE_LIMIT);
+    end while (!settled && waited < limit);
     for (int k = 0; k < 4; k++)
       if (core_used[k] && wm_count[k] != allowed[k])
         fail($sformatf("at %s, wm_up_gray of core %0d stays at %0d while the rows that have left up_ give %0d", when, k, wm_count[k], allowed[k]));
@@ -1642,7 +1659,7 @@ module goldeye_fgp_tb;
       closed_end[k] = -1;
       foreach (decode_order[i]) begin
         slot = decode_order[i];
-        if (slot_core[slot] != k || frame_prefix(slot) >= slot_height[slot]) continue;
+        if (slot_core[slot] != k || !slot_superres[slot] || frame_prefix(slot) >= slot_height[slot]) continue;
         if (committed[slot] && frame_first[UP][slot] >= 0) begin
           allowed[k] = high_water(allowed[k], slot_base[CDEF_COUNT][slot] + slot_height[slot]);
           if (rows_out[slot] != 0) closed_end[k] = slot_base[CDEF_COUNT][slot] + slot_height[slot];
@@ -1656,7 +1673,7 @@ module goldeye_fgp_tb;
     int limit;
     for (int k = 0; k < 4; k++) begin
       if (closed_end[k] < 0) continue;
-      limit = int'(cycle) + closed_end[k] - wm_count[k] + SETTLE_LIMIT;
+      limit = int'(cycle) + 2 * (closed_end[k] - wm_count[k]) + SETTLE_LIMIT;
       while (wm_count[k] < closed_end[k] && int'(cycle) < limit) core_cycles(1);
       if (wm_count[k] != closed_end[k])
         fail($sformatf("wm_up_gray of core %0d is at %0d after the core reset, but the frame it followed ends at %0d", k, wm_count[k], closed_end[k]));
@@ -2281,6 +2298,129 @@ module goldeye_fgp_tb;
     finish_case();
   endtask
 
+  // a core's frames counted in their order while slice 2's rows come last: X and Y whole and the
+  // first half of Z from slices 0, 1 and 3, then slice 2's rows of X, then the rest
+  task automatic wm_order_test();
+    int core;
+    int ends [$];
+    int reached;
+    int held;
+    int slot;
+
+    begin_directed("wm_order");
+    core = slot_core[decode_order[0]];
+    foreach (decode_order[i]) ends.push_back(slot_base[CDEF_COUNT][decode_order[i]] + slot_height[decode_order[i]]);
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    replay_writes(1'b0);
+    writes_done = cycle;
+
+    for (int r = 0; r < row_count[CDEF]; r++) begin
+      slot = row_slot[CDEF][r];
+      if (row_slice[CDEF][r] != 2 && (slot != decode_order[2] || row_need[CDEF][r] < slot_height[slot] / 2)) queue_row(CDEF, r);
+    end
+    held = 0;
+    for (int r = 0; r < row_count[UP]; r++) begin
+      slot = row_slot[UP][r];
+      if (row_slice[UP][r] == 2 || (slot == decode_order[2] && row_need[UP][r] >= slot_height[slot] / 2)) held += row_beats[UP][r];
+    end
+    open_slots(8'hFF, 1'b1);
+    release_counts();
+    begin_traffic();
+    while (received[UP] < beat_count[UP] - held) core_cycles(1);
+    core_cycles(200);
+    $display("slices 0, 1 and 3 are done at cycle %0d, wm_up_gray of core %0d counts %0d", cycle, core, wm_count[core]);
+    for (int r = 0; r < row_count[CDEF]; r++) if (row_slice[CDEF][r] == 2 && row_slot[CDEF][r] == decode_order[0]) queue_row(CDEF, r);
+    while (!frame_out(UP, decode_order[0])) core_cycles(1);
+    core_cycles(200);
+    $display("slot %0d is out at cycle %0d, wm_up_gray of core %0d counts %0d", decode_order[0], cycle, core, wm_count[core]);
+    for (int r = 0; r < row_count[CDEF]; r++) begin
+      slot = row_slot[CDEF][r];
+      if (slot != decode_order[0] && (row_slice[CDEF][r] == 2 || (slot == decode_order[2] && row_need[CDEF][r] >= slot_height[slot] / 2)))
+        queue_row(CDEF, r);
+    end
+
+    // each frame's end is reached in turn, and only once every row of the frame has left up_
+    reached = 0;
+    while (received[UP] < beat_count[UP] || reached < ends.size()) begin
+      core_cycles(1);
+      if (reached < ends.size() && wm_count[core] >= ends[reached]) begin
+        if (!frame_out(UP, decode_order[reached]))
+          fail($sformatf("wm_up_gray of core %0d reached %0d, the end of slot %0d, before that frame had left up_", core, wm_count[core], decode_order[reached]));
+        reached++;
+      end
+      if (int'(cycle) > writes_done + 30000 + 2 * (ends[ends.size() - 1] - ends[0])) begin
+        fail($sformatf("wm_up_gray of core %0d stopped at %0d with %0d of %0d frame ends reached", core, wm_count[core], reached, ends.size()));
+        break;
+      end
+    end
+    wait_outputs();
+    finish_case();
+  endtask
+
+  // release of a slot whose head beat waits at the gate for room in a slice, then another core's frame
+  task automatic release_gate_test();
+    int first;
+    int second;
+    int core;
+    int seen;
+    int still;
+    bit head_waiting;
+
+    begin_directed("release_gate");
+    first = decode_order[0];
+    second = decode_order[1];
+    core = slot_core[first];
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    write_set(first);
+    write_set(second);
+    command(REG_SLOT_COMMIT, first);
+    writes_done = cycle;
+    queue_slot(CDEF, first);
+    open_slots(8'(1 << first), 1'b1);
+    release_counts();
+    begin_traffic();
+
+    // a few rows leave, then up_ stops until cdef_ has taken nothing for a while
+    while (rows_out[first] < 4) core_cycles(1);
+    up_hold = 1'b1;
+    seen = taken[CDEF];
+    still = 0;
+    while (still < 500) begin
+      core_cycles(1);
+      still = taken[CDEF] == seen ? still + 1 : 0;
+      seen = taken[CDEF];
+    end
+    head_waiting = stream_valid[CDEF] && lane_beat[stream_lane[CDEF]] == 0;
+    $display("cdef_ stopped at cycle %0d with %0d of %0d beats taken, a head beat offered: %0d", cycle, taken[CDEF], beat_count[CDEF], head_waiting);
+    if (!head_waiting) fatal("cdef_ did not stop at a head beat of the slot to be released");
+
+    // the release closes the frame: its core's count goes on to wm_base + H
+    command(REG_SLOT_RELEASE, first);
+    open_slots(8'(1 << first), 1'b0);
+    clear_lanes(1'b1);
+    closed_end[core] = slot_base[CDEF_COUNT][first] + slot_height[first];
+    allowed[core] = high_water(allowed[core], closed_end[core]);
+    up_hold = 1'b0;
+    write_expect(REG_SLOT_COMMIT, second, 4'hF, OKAY, "commit after the release");
+    queue_slot(CDEF, second);
+    slot_open[CDEF][second] = 1'b1;
+    while (!frame_out(UP, second)) begin
+      core_cycles(1);
+      if (int'(cycle) > writes_done + 40000)
+        fatal($sformatf("cdef_ stopped after the release: %0d of slot %0d's CDEF beats taken, %0d up_ beats out", taken_slot[CDEF][second], second, received[UP]));
+    end
+    closure_reached();
+    core_cycles(64);
+    if (!stream_empty(CDEF)) fail("beats of the released slot were not all taken");
+
+    // the released slot is out of the case from here on
+    case_slots[first] = 1'b0;
+    slot_has_cdef[first] = 1'b0;
+    finish_case();
+  endtask
+
   // test selection
 
   function automatic void split_list(input string list, ref string items [$]);
@@ -2320,6 +2460,7 @@ module goldeye_fgp_tb;
       allowed[k] = 0;
       wm_count[k] = 0;
       wm_seen[k] = '0;
+      wm_rate_failed[k] = 1'b0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("case=%s", case_list)) case_list = test_name == "workload" ? "workload" : "";
@@ -2329,7 +2470,7 @@ module goldeye_fgp_tb;
     split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
     foreach (directed[i])
-      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line"}))
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "wm_order", "release_gate"}))
         fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
@@ -2376,6 +2517,8 @@ module goldeye_fgp_tb;
         "two_counts": two_counts_test();
         "cdef_serial": cdef_serial_test();
         "abort_drain": abort_drain_test();
+        "wm_order": wm_order_test();
+        "release_gate": release_gate_test();
         default: head_of_line_test();
       endcase
     end
