@@ -297,25 +297,37 @@ final row once the final count covers it. The gate stays as the final check, and
 waits holds the stream behind it, including the rows bound for other slices.
 
 ``wm_up_gray`` of core ``k`` counts luma rows N such that every luma row below N and every chroma
-row below N/2 of that core's current frame has left ``up_``. A core's current frame begins when one
-of its frames has a row leave ``up_`` while the core has no current frame, and passes to the core's
-next frame when it is complete. For each slice and plane the unit keeps the next row that has not
-left, and the target is the frame's ``wm_base`` plus the smallest of these, chroma rows counted as
-2c, and at most H. The output register steps by one count a core cycle toward the target and never
-backwards, so exactly one bit of the gray code changes in a cycle in which it changes. A core's next
-frame counts only after its current frame is complete. A slice with no rows in a frame counts as
-finished with it.
+row below N/2 of that core's current frame has left ``up_``. The count follows the core's frames
+that use super-resolution in the order in which they are committed, so software commits each
+core's frames in decode order. A frame without super-resolution takes no part in it. CDEF rows sent
+for such a frame leave ``up_`` but are not counted, and its upscaled bit stays clear. The current
+frame is the first of the core's frames in that order that is not complete, whether or not a row of
+it has left ``up_``. A core without one keeps its count.
+
+For each slice and plane the unit keeps the next row that has not left. A slice that has sent a row
+of a later frame of the core has sent every row of the current one, because each slice takes a
+core's frames in order, and it counts as finished. A slice that has sent no row of the current
+frame counts from its first row. The target is the current frame's ``wm_base`` plus the smallest of
+these next rows, chroma rows counted as 2c, and at most H. The count therefore reaches a frame's
+end only when the frame is complete, and the core's next frame then becomes current. The output
+register steps by one count toward the target, never backwards and at most once every two core
+cycles. Exactly one bit of the gray code changes at a time, and two changes are at least 2.0 ns
+apart, longer than a decoder cycle (1.25 ns).
+
+Frames are told apart by their place in this order modulo 16. A core may therefore have at most
+seven frames committed after its current frame, counting those released since they were
+committed.
 
 Core reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset alone aborts every frame in flight. For each core that has a current frame when the
-reset begins, the target becomes that frame's ``wm_base + H``. The count does not move while the
-core domain is in reset, and afterwards it steps to the target one count a cycle, as usual. The
-core's next frame then counts from its own ``wm_base`` once its first row has left ``up_``. The cores
-must discard the aborted frames, and software must give a core's next frame a ``wm_base`` at or
-after the end (``wm_base + H``) of every aborted frame of that core. Recovery needs no control
-reset. A core with no current frame at the reset keeps its count.
+A core reset alone aborts every frame in flight. For each core whose current frame has had a row
+leave ``up_`` when the reset begins, the target becomes that frame's ``wm_base + H``. The count does
+not move while the core domain is in reset, and afterwards it steps to the target at the usual
+rate. The first frame of the core committed after the reset then becomes current and counts from
+its own ``wm_base``. The cores must discard the aborted frames, and software must give a core's next
+frame a ``wm_base`` at or after the end (``wm_base + H``) of every aborted frame of that core.
+Recovery needs no control reset. Any other core keeps its count.
 
 The reset also marks every slot that was committed when it began as aborted (SLOT_STATE2 bits
 15:8). A second core reset adds the slots committed at that moment. After the reset, every beat on
@@ -438,8 +450,8 @@ upscaled, displayed and aborted bits. Rows of the slot are then accepted as thei
 
 The template generator takes the head of the display queue, builds the frame's grain templates and
 scaling slopes, and the broadcast unit loads them into each slice as soon as that slice has finished
-its last band of the frame before. A frame's upscaled bit sets when its last upscaled row has left,
-and its displayed bit when every slice has finished its bands.
+its last band of the frame before. The upscaled bit of a frame with super-resolution sets when its
+last upscaled row has left, and the displayed bit when every slice has finished its bands.
 
 Software releases a slot when it no longer needs it, normally once the upscaled bit (if the frame
 uses super-resolution) and the displayed bit are set. The unit never releases a slot itself. A
@@ -556,7 +568,17 @@ Where requests meet
      - the read is served first
    * - slot command and a slot at work
      - commit of a committed slot and release of a queued slot are refused (table above); release
-       of a slot whose rows are still in flight is allowed and their output is undefined
+       of a slot whose rows are still in flight is allowed and their output is undefined (below)
+   * - release of a slot and its rows in flight
+     - on ``cdef_`` every row of the slot whose head beat has not gone to a slice, the one waiting
+       at the gate included, is taken and discarded whole until the slot is committed again, and a
+       row whose head beat went before the release goes on whole; if the frame is its core's
+       current frame it is closed as by a core reset, so once a row of it has left ``up_`` the count
+       steps to its ``wm_base + H``, and the core's next frame becomes current; a frame released
+       before it becomes current is left out of the count; on ``fin_`` the slot's beats still wait
+       for a commit, so a frame must not be released while its final rows are still to come;
+       software commits the slot again only after the producers have drained or cancelled its old
+       beats
    * - template load and a slice at work
      - a slice is loaded only after it has finished every row of its bands of the frame before,
        so no load overlaps grain work; every slice that asks when a load starts takes the same

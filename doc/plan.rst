@@ -160,7 +160,8 @@ are gated by the core's CDEF count against ``wm_base`` and final rows by its fin
 its core waits and its sticky decoded and restored bits stay clear. The gate compares in a
 pipeline of three registers (count and base, distance, decision) and holds a head beat for its
 first two cycles at the gate. Beats of a slot cut by a core reset and not yet committed again are
-taken and dropped at the gate, so that the rest of an interrupted row cannot block the stream. Each
+taken and dropped at the gate, so that the rest of an interrupted row cannot block the stream. On
+the CDEF stream the rows of a released slot are dropped the same way from their head beat on. Each
 slice FIFO holds two beats and sits in the south band under its slice's pins, where the beat is
 narrowed to one sample a transfer. A CDEF row is preceded by three header transfers that carry its
 tag, stepX, initialSubpelX, the output width and the input length, so that frames with different
@@ -168,14 +169,18 @@ denominators can be upscaled side by side. The release rules and the header layo
 interface specification.
 
 ``fgp_merge`` packs each slice's output transfers back into 8-sample beats and merges the four
-slices round robin into the ``up_`` and ``fg_`` output registers. For each core and each slice it
-keeps the next upscaled row that has not left, and from these it steps the core's upscaled
-watermark by one count a cycle toward its target. The watermark output registers and the row
-trackers are reset only while both resets are asserted. A core reset alone closes each core's
-current frame instead: in the reset's first cycle the trackers still name that frame's slot, and
-one shared lookup, visiting the cores in turn, sets each such target to the frame's ``wm_base``
-plus its height. The count climbs there one step a cycle after the reset, so the cores see the
-aborted frame end and the next frame counts from its own base.
+slices round robin into the ``up_`` and ``fg_`` output registers. It numbers each core's frames
+with super-resolution in commit order, modulo 16, from the committed bits, and the core's current
+frame is the one with the core's next number, whether or not a row of it has left. For each core
+and each slice it keeps the number of the frame the slice last reported and that frame's next
+upscaled row that has not left. A slice on a later frame counts as finished with the current one,
+and a slice on an earlier frame counts from its first row. From these it steps the core's upscaled
+watermark toward its target by one count at most every second cycle, which keeps two changes
+further apart than a decoder cycle. The watermark output registers and their targets are reset
+only while both resets are asserted. A core reset alone, or a release of the current frame, closes
+that frame instead: the trackers still name its slot, and one shared lookup, visiting the cores in
+turn, sets the target to the frame's ``wm_base`` plus its height once a row of it has left. The
+cores then see the aborted frame end, and the next frame counts from its own base.
 
 Slice
 -----
