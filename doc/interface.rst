@@ -54,7 +54,7 @@ synchronized resets are held inactive.
      - unchanged
    * - ``wm_up_gray`` and the upscaled row counts
      - held while the reset lasts. Afterwards the count of a core whose current frame was aborted
-       steps to that frame's end (see Watermarks).
+       after a row of it had left ``up_`` steps to that frame's end (see Watermarks).
      - unchanged
    * - parameter and Gaussian SRAM contents
      - kept
