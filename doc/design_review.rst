@@ -25,7 +25,7 @@ planned has not been written or run yet.
        capture as 3.
      - high
      - Per core and slice, track the next unfinished row. The watermark is the base plus the
-       smallest, and the output register steps one count a cycle.
+       smallest, and the output register steps one count at most every second core cycle.
      - The bench checks in all runs that ``wm_up_gray`` does not count ahead of the rows that have
        left ``up_`` and changes one bit at a time. Interleaved traffic in ``+test=workload``,
        ``+test=paced +case=workload`` and ``+test=cases +case=two_cores_rows`` and ``+test=cases +case=eight_slots``.
@@ -245,7 +245,7 @@ rules they rest on.
        the aborted frame end.
      - medium
      - A core reset alone sets the target of each core's current frame to its ``wm_base + H``,
-       reached one count a cycle after the reset. The next frame counts from its own base. The
+       reached one count at most every second core cycle after the reset. The next frame counts from its own base. The
        trackers still clear only with both resets.
      - ``+test=core_reset`` checks that ``wm_up_gray`` holds during the reset, changes one bit at
        a time after it, reaches the aborted frame's end and then counts the next frame (fails on
