@@ -44,6 +44,7 @@ if {$design eq "goldeye_fgp"} {
   block_slice_row $block
   set slice_pins [detach_slice_clocks $block]
 }
+clock_buffers_only 1
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) \
   -sink_clustering_enable -repair_clock_nets {*}$config(cts_args)
 if {$design eq "goldeye_fgp"} {
@@ -82,7 +83,7 @@ if {$design eq "goldeye_fgp"} {
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $config(clock_wire_length)
 }
-
+clock_buffers_only 0
 check_tree_cells $block
 estimate_parasitics -placement
 
@@ -102,7 +103,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$config(repa
 if {$design eq "goldeye_fgp"} {
   climb_control_gate $block
   estimate_parasitics -placement
+  clock_buffers_only 1
   repair_clock_nets -max_wire_length $config(clock_wire_length)
+  clock_buffers_only 0
+  check_tree_cells $block
   estimate_parasitics -placement
 }
 

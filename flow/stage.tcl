@@ -173,3 +173,21 @@ proc check_tree_cells {block} {
     }
   }
 }
+
+# The clock repairs (clock_tree_synthesis -repair_clock_nets, repair_clock_nets) take any buffer
+# of the library: on place-top-15's tree one put a BUFx12f_ASAP7_75t_SL on a clock net. While
+# the tree is built every other buffer and inverter is barred.
+proc clock_buffers_only {on} {
+  global tech
+  set tree_cells [concat $tech(clock_buffers) $tech(clock_root)]
+  set others {}
+  foreach cell [get_lib_cells -quiet {*/BUF* */INV*}] {
+    if {[get_name $cell] ni $tree_cells} { lappend others $cell }
+  }
+  if {$on} {
+    set_dont_use $others
+  } else {
+    unset_dont_use $others
+    apply_dont_use
+  }
+}
