@@ -78,8 +78,8 @@ set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_max_delay 1000 -ignore_clock_latency -to [get_ports wm_up_gray*]
 
 # the watermark buses' skew inside the block, 0.35 ns of the 1.25 ns between two decoder-clock
-# changes: each bit's path between pin and register within 0.3 ns, the registers within sign-off's
-# 50 ps port skew. The SoC keeps its own part below 0.65 ns.
+# changes: each bit's path between pin and register within 0.3 ns, which leaves 50 ps for the
+# registers' clock spread. The SoC keeps its own part below 0.65 ns.
 set_max_delay 300 -ignore_clock_latency -from [get_ports {wm_core_gray* wm_final_gray*}] -to [all_registers -data_pins]
 set_max_delay 300 -ignore_clock_latency -from [all_registers -clock_pins] -to [get_ports wm_up_gray*]
 

@@ -59,8 +59,8 @@ bus                           SoC, between its flops and pins   block, between p
                               synchronizer's first flops
 ============================= ================================ ==============================
 
-The block holds its part by constraints: every path between a watermark pin and its flop within
-0.3 ns, and those flops within 50 ps of each other in clock arrival. The block returns
+The block's part is 0.3 ns of path between a watermark pin and its flop, which its constraints
+bound, and 50 ps of clock spread between those flops. The block returns
 ``wm_up_gray`` from flops with no logic between flop and pin, and it changes at most once every
 two core cycles (2.0 ns). A count of ``wm_up_gray`` for core ``k`` promises that those rows have
 left ``up_``. The write path behind ``up_`` must make an upscaled row visible to the cores

@@ -396,8 +396,8 @@ control domain are levels or toggles.
 The decoder clock (800 MHz) never enters the block. The two input counts of each core cross as
 16-bit gray codes through two-flop synchronizers, the upscaled count leaves from gray output
 registers, and each path is bounded to one core period. The watermark paths are bounded to 0.3 ns
-between pin and flop as well, which with the flops' 50 ps of port skew holds the block's 0.35 ns
-share of the bus skew (integration notes, Watermarks).
+between pin and flop as well, which with 50 ps of clock spread between those flops makes the
+block's 0.35 ns share of the bus skew (integration notes, Watermarks).
 
 ``rst_core_n`` and ``rst_ctrl_n`` are synchronized in two stages to their clocks, and the
 synchronized resets are held inactive in scan mode. Registers use synchronous reset, because the
