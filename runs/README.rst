@@ -821,6 +821,60 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - 25 min; equal to the flow's readings one corner a session; 59 endpoints miss setup at SS, 6 hold at FF (scan inputs); port skew 98.2 ps for clk_core at SS with 3 of 625 registers over 50 ps (route-top-9: 384), clk_ctrl's passes; 3 clock pins over 60 ps at TT (63.5 ps); 22 data pins over the slew limit and one over its capacitance limit at SS; scan shift passes through all 36 chains
+   * - route-slice-7
+     - fgp_slice
+     - detailed route, extracted, GDS, sign-off
+     - +23.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - the slice rebuilt by make from synthesis on the RTL of 5e30329 and the flow of b3fadd2 on a new machine, 8 threads; detailed route 35 min, 0 markers; tree of 312 BUFx24, 367 BUFx12 and 69 clock gates, no other cell on a clock net; SIGNOFF PASS (signoff-slice-7, 28 checks, 3 jobs, 17 min); scan shift passes through its 8 chains
+   * - place-top-15
+     - goldeye_fgp
+     - placement
+     - -166.8
+     - -3,487
+     - -12.8
+     - \-
+     - \-
+     - ``make place-top`` on the RTL of 3246e52 and the flow of 95820ad, 8 threads, route-slice-7's views; the watermark flops locked at their pins (256 cells), the watermark paths +114 ps or more against their 0.3 ns; 64,844 cells, 9,601.6 um2; worst the synchronized counts' consumers (u_dist seen_count, u_params check1_watermark); the floorplan and scan check passes on it (4 chains of 3,052 flops, utilization 66.5%)
+   * - cts-top-23
+     - goldeye_fgp
+     - tree with leaf balance, repairs, hold sessions
+     - -228.5
+     - -3,235
+     - +0.9 (FF, after the SS and FF sessions)
+     - \-
+     - \-
+     - place-top-15, flow of 610c936, 8 threads, the tree stage run by hand and its hold sessions by make; 1,334 BUFx12, 1,473 BUFx24 and 352 clock gates on the clock nets, no other cell; built -507.1 ps; worst up_ready into u_merge/u_up/clock_gate_3's enable; 78,756 cells after the hold sessions
+   * - grt-top-21
+     - goldeye_fgp
+     - global route of cts-top-23, repairs, hold sessions, second round
+     - -208.8 (SS, estimate)
+     - -592 (after the stage's repair)
+     - +10.0 (FF alone)
+     - 0
+     - \-
+     - flow of 610c936, 8 threads, run by hand past the stage's guard (-193.3 ps after its repair); the second round's setup repair left up_ready into clock_gate_3 at -208.8 ps; 83,657 cells, 12,335.4 um2, SLVT 3.3%; 13 clock buffers swapped to their SLVT twins by the repair
+   * - route-top-11
+     - goldeye_fgp
+     - detailed route of grt-top-21, extracted, GDS without ECO
+     - -186.5 (SS alone)
+     - -956 (SS alone)
+     - -8.1 (FF alone), +9.7 (SS alone)
+     - \-
+     - 0
+     - 12 threads, detailed route 1 h 13 min, 26.4 GB; 25,453 markers to 0 in 7 passes, no antenna violation; 18 endpoints miss setup at SS (two clock gates' enables, the parameter SRAM's address, u_params' state, the gates' seen_count, the core reset into u_slice3), 25 hold at FF (scan inputs in u_tplgen); watermark paths 28.0 ps in, 191.4 ps out against 0.3 ns
+   * - sign-off of route-top-11, timing, lvs and drc parts
+     - goldeye_fgp
+     - ``--only timing`` (2 jobs), ``--only lvs`` (1 job), ``--only drc`` (8 jobs), side by side
+     - -186.5
+     - -956
+     - -8.1 (FF)
+     - \-
+     - \-
+     - timing equal to the flow's readings one corner a session (setup also -8.6 ps at TT on one endpoint; hold misses in both modes); port skew 134.0 ps for clk_core at SS (32 of 624 over 50 ps), 112.9 at TT, 99.9 at FF; one clock pin at 60.5 ps at TT; 23 data pins over the slew limit at SS; corners, parasitics, exceptions, constrained and sdc pass (21 minutes); lvs passes (402 s); drc passes (2,067 s at 8 jobs, 288 of 1,440 windows; 240,581 markers in 21 rules that stock blocks break too, not judged)
    * - bench-1
      - goldeye_fgp
      - bench
@@ -848,6 +902,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - grain 3,964, upscale 3,938, row-serial upscale 1,045 Msps
+
+route-slice-7 and signoff-slice-7 are the slice rebuilt from synthesis for the six interface
+faults' mends, on a new machine that held none of the earlier builds. place-top-15 is the top
+placed by ``make place-top`` on its views; cts-top-23 ran its tree stage by hand on the flow of
+610c936, because make's dates, moved by touching the unchanged slice, would have rebuilt the
+top from its scan netlist; grt-top-21 and route-top-11 ran by hand stage by stage as the make
+rules run them, past the global route's guard (``top_backend.rst``, fifteenth pass). A trial
+placement of the earlier RTL with the watermark bound, and one of place-top-15's netlist without
+the pins' lock, are not runs of the flow.
 
 place-slice-1 used the slice RTL of 63271fc, place-slice-2 the same database with setup repair
 added to the placement script, and place-slice-3 the RTL of 8e18ebe and later. place-top-1 ran
@@ -1009,6 +1072,16 @@ Project checks
        Shift: setup +419.3 ps and hold +13.0 ps at SS, hold -24.5 ps at FF. Slices' clocks
        against the top's registers' mean: +55.1, +8.1, -23.1, -1.7 ps at SS and +37.0, +1.7,
        -17.7, -2.2 ps at FF. 937 nets across a slice's edge carry one side's extraction only
+   * - floorplan and scan check (``scripts/check_floorplan.tcl``, ``make check-floorplan``)
+     - route-slice-7's placement and place-top-15
+     - pass at both levels, every item judged: the slice's 8 chains of 551 to 552 flops,
+       utilization 49.9%; the top's 4 chains of 3,052 flops, channels 11.610 um, outline 477.4 x
+       297.3 um, keep-out 40.0 x 30.0 um with no row and no cell, utilization 66.5%. The damaged
+       copies fail
+   * - scan shift simulation (``scripts/scan_shift.tcl``)
+     - route-slice-7's final netlist alone; route-top-11's with route-slice-7's
+     - pass: the slice's 8 chains of 551 and 552 flops alone, and all 36 chains of the routed top,
+       4 of 3,052 flops and each slice's 8, 64 bits through each (Icarus)
    * - sign-off early checks
      - place-slice-3 database, top synthesized netlist
      - SIGNOFF PARTIAL at both levels, the best an early run gives

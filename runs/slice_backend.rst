@@ -291,6 +291,33 @@ Sign-off reads hold at FF as +5.3 ps, 5 ps below the flow's estimate and just ab
 the slice keeps for the top. The pins of route-slice-4 lie where route-slice-3's did, so the top's
 fifth pass, built on route-slice-3's abstract, continues on route-slice-4's views.
 
+Fourth pass: a frame without a band
+-----------------------------------
+
+The slice was rebuilt from synthesis because a frame in which it has no band opened ``fg_in``
+for one cycle at the load and took the header of its next frame's row (5e30329). The flow is
+that of 5781766: the tree takes its buffers from the technology's clock-buffer list and stops on
+any other cell on a clock net, which on this tree found none (312 BUFx24, 367 BUFx12 and 69 clock
+gates). route-slice-7 was built by ``make final-slice`` at 8 threads on a new machine:
+
+=================== ========= =========
+stage               setup     hold
+=================== ========= =========
+global route (SS)   +12.0 ps  +19.0 ps
+routed, extracted   +23.8 ps  +8.9 ps
+=================== ========= =========
+
+The detailed route took 35 minutes and ended with no marker and no antenna violation, and the ECO
+stage found nothing to do. Its whole ``signoff run`` at 3 jobs (signoff-slice-7, 17 minutes) gave:
+
+::
+
+   figures: synth_cells=21366 die_area_um2=18903 core_area_um2=18111 cell_area_um2=4096.6 wire_length_um=1.7082e+05 power_mw=34.004 period_ns=1 setup_slack_ns=0.023792 hold_slack_ns=0.008858 timed_endpoints=18422 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS fgp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The mutant that survives is the one of earlier passes (``u_fetch.chroma_up_pass`` held at 0 at the
+left edge), 29 of 30 caught.
+
 Not checked
 -----------
 
