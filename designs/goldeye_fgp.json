@@ -80,7 +80,7 @@
       "+test=late +case=grain_lag3_overlap",
       "+test=core_reset +case=back_to_back +directed=abort_drain",
       "+test=ctrl_reset +case=two_cores_rows +directed=wm_order",
-      "+test=axi +case=grain_border +directed=release_gate,size_rewrite"
+      "+test=axi +case=grain_border +directed=release_gate,size_rewrite,release_final"
     ]
   },
   "spec": "doc/interface.rst",

@@ -568,6 +568,14 @@ def top_cases():
         return [released, other], [], "serial", "serial"
 
     @case
+    def release_final(stimulus):
+        # slot 0 is released with half of its final rows still to come, then slot 1 of another
+        # core is shown; neither uses super-resolution
+        released = make_frame(stimulus, 0, 3, 33, 71, 8, grain_params(stimulus, overlap_flag=1))
+        other = make_frame(stimulus, 1, 1, 40, 36, 8, grain_params(stimulus, overlap_flag=0))
+        return [released, other], [0, 1], "serial", "beats"
+
+    @case
     def serial_rows(stimulus):
         # rows of the workload's width and ratio for row-serial CDEF traffic, never shown
         frame = make_frame(stimulus, 0, 0, 512, 32, 16, grain_params(stimulus))

@@ -259,6 +259,7 @@ module goldeye_fgp_tb;
   int next_line [8][3];
   int rows_out [8];
   bit slot_discarding [8];
+  bit slot_undefined [8];
   int closed_end [4];
 
   // watermarks
@@ -698,7 +699,8 @@ module goldeye_fgp_tb;
     int value;
     int slot;
     int prefix;
-    value = core_used[core] ? core_start[CDEF_COUNT][core] : 0;
+    // a core without a frame that uses super-resolution keeps its count from the reset
+    value = 0;
     foreach (decode_order[i]) begin
       slot = decode_order[i];
       if (slot_core[slot] == core && slot_superres[slot]) begin
@@ -754,15 +756,16 @@ module goldeye_fgp_tb;
       if (band_first[row_slice[FG][row]] < 0) band_first[row_slice[FG][row]] = cycle;
       band_last[row_slice[FG][row]] = cycle;
     end
-    if (row_progress[table_id][row] == 0) begin
+    if (row_progress[table_id][row] == 0 && !slot_undefined[slot]) begin
       // a row is released when D of its own count covers it, or once D reaches the frame height (the sticky bit)
       depth = wm_current[count_of(table_id)][slot_core[slot]] - slot_base[count_of(table_id)][slot];
       if (depth <= row_need[table_id][row] && depth < slot_height[slot])
         fail($sformatf("%s%s left before the watermark released it (row count %0d, needs more than %0d)",
                        name, row_label(table_id, row), depth, row_need[table_id][row]));
     end
+    // rows of a released slot keep their tags and lengths, but their samples are undefined
     expected = row_beat(table_id, row, row_progress[table_id][row]);
-    if (expected[146:0] != got) begin
+    if (expected[127:0] != got[127:0] && !slot_undefined[slot]) begin
       for (int i = 0; i < 8; i++) begin
         if (expected[16*i +: 16] != got[16*i +: 16]) begin
           fail($sformatf("%s%s beat %0d: sample %0d is %0d, the model gives %0d (data %h, expected %h)", name, row_label(table_id, row),
@@ -771,9 +774,9 @@ module goldeye_fgp_tb;
           break;
         end
       end
-      if (expected[146] != got[146])
-        fail($sformatf("%s%s beat %0d: last is %0d, expected %0d", name, row_label(table_id, row), row_progress[table_id][row], got[146], expected[146]));
     end
+    if (expected[146] != got[146])
+      fail($sformatf("%s%s beat %0d: last is %0d, expected %0d", name, row_label(table_id, row), row_progress[table_id][row], got[146], expected[146]));
     row_progress[table_id][row]++;
     if (row_progress[table_id][row] == row_beats[table_id][row]) begin
       if (table_id == UP) begin
@@ -1335,6 +1338,7 @@ module goldeye_fgp_tb;
     leftover_gap = 0;
     for (int s = 0; s < 8; s++) begin
       slot_discarding[s] = 1'b0;
+      slot_undefined[s] = 1'b0;
       for (int st = CDEF; st <= FIN; st++) begin
         taken_slot[st][s] = 0;
         taken_at_leftover[st][s] = 0;
@@ -2540,6 +2544,73 @@ module goldeye_fgp_tb;
     finish_case();
   endtask
 
+  // release of a shown slot with half of its final rows still to come, then another core's frame
+  task automatic release_final_test();
+    int first;
+    int second;
+    int beats;
+    int seen;
+    int still;
+    int lane;
+
+    begin_directed("release_final");
+    first = row_slot[FIN][0];
+    second = decode_order[0] == first ? decode_order[1] : decode_order[0];
+    deadline += TEMPLATE_CYCLES;
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    replay_writes(1'b0);
+    writes_done = cycle;
+    queue_slot(FIN, first);
+    open_slots(8'(1 << first) | 8'(1 << second), 1'b1);
+    release_counts();
+    begin_traffic();
+
+    // the release once half of the first frame's final beats are in
+    beats = 0;
+    for (int r = 0; r < row_count[FIN]; r++) if (row_slot[FIN][r] == first) beats += row_beats[FIN][r];
+    while (taken_slot[FIN][first] < beats / 2) core_cycles(1);
+    $display("release of slot %0d at cycle %0d with %0d of its %0d final beats taken", first, cycle, taken_slot[FIN][first], beats);
+    slot_undefined[first] = 1'b1;
+    write_step(REG_SLOT_RELEASE, first, 4'hF, OKAY, "release with final rows to come");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "no command error for the release");
+    run_steps();
+
+    // the rest of the released frame goes on without a commit
+    seen = taken[FIN];
+    still = 0;
+    while (!slot_sent(FIN, first)) begin
+      core_cycles(1);
+      still = taken[FIN] == seen ? still + 1 : 0;
+      seen = taken[FIN];
+      if (still == HOLD_LIMIT) begin
+        lane = stream_lane[FIN];
+        fatal($sformatf("fin_ stopped after the release of slot %0d: %0d of its %0d final beats taken, fin_ready low for %0d cycles with %s beat %0d offered",
+                        first, taken_slot[FIN][first], beats, HOLD_LIMIT, row_label(FIN, lane_rows[lane][0]), lane_beat[lane]));
+      end
+    end
+    $display("the final beats of slot %0d are all taken at cycle %0d", first, cycle);
+
+    // then the other frame, displayed once every slice has finished both
+    queue_slot(FIN, second);
+    plan_shown();
+    while (!(frame_out(FG, first) && frame_out(FG, second))) begin
+      core_cycles(1);
+      if (int'(cycle) > writes_done + 2 * TEMPLATE_CYCLES + 20000)
+        fatal($sformatf("slot %0d was not all out of fg_ after the release of slot %0d: %0d of its final beats taken", second, first, taken_slot[FIN][second]));
+    end
+    $display("slots %0d and %0d are out of fg_ at cycle %0d", first, second, cycle);
+    poll_step(REG_SLOT_STATE, {8'(1 << second), 8'h00, 8'h00, 8'(1 << second)},
+              {8'(1 << first) | 8'(1 << second), 8'(1 << first), 8'(1 << first), 8'(1 << first) | 8'(1 << second)},
+              "released slot free and the other slot displayed");
+    run_steps();
+
+    // the released slot is out of the case from here on
+    case_slots[first] = 1'b0;
+    slot_has_fin[first] = 1'b0;
+    finish_case();
+  endtask
+
   // test selection
 
   function automatic void split_list(input string list, ref string items [$]);
@@ -2589,7 +2660,7 @@ module goldeye_fgp_tb;
     split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
     foreach (directed[i])
-      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "size_rewrite", "wm_order", "release_gate"}))
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "size_rewrite", "wm_order", "release_gate", "release_final"}))
         fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
@@ -2640,6 +2711,7 @@ module goldeye_fgp_tb;
         "size_rewrite": size_rewrite_test();
         "wm_order": wm_order_test();
         "release_gate": release_gate_test();
+        "release_final": release_final_test();
         default: head_of_line_test();
       endcase
     end
