@@ -579,15 +579,19 @@ Where requests meet
      - commit of a committed slot and release of a queued slot are refused (table above); release
        of a slot whose rows are still in flight is allowed and their output is undefined (below)
    * - release of a slot and its rows in flight
-     - on ``cdef_`` every row of the slot whose head beat has not gone to a slice, the one waiting
+     - On ``cdef_`` every row of the slot whose head beat has not gone to a slice, the one waiting
        at the gate included, is taken and discarded whole until the slot is committed again, and a
-       row whose head beat went before the release goes on whole; if the frame is its core's
-       current frame it is closed as by a core reset, so once a row of it has left ``up_`` the count
-       steps to its ``wm_base + H``, and the core's next frame becomes current; a frame released
-       before it becomes current is left out of the count; on ``fin_`` the slot's beats still wait
-       for a commit, so a frame must not be released while its final rows are still to come;
-       software commits the slot again only after the producers have drained or cancelled its old
-       beats
+       row whose head beat went before the release goes on whole. If the frame is its core's
+       current frame, it is closed as by a core reset, so once a row of it has left ``up_`` the
+       count steps to its ``wm_base + H`` and the core's next frame becomes current. A frame
+       released before it becomes current is left out of the count. On ``fin_`` every row of the
+       slot passes the gate without waiting for a commit or the final count, until the slot is
+       committed again. It goes on to its slice, and its grained row leaves ``fg_`` with the slot's
+       tag and undefined samples. The slices finish a showing only on its rows, so the producer
+       still sends every final row of the released frame's showings, which have all left the
+       display queue, and the frames behind them are displayed as usual. The displayed bit of
+       the released slot stays clear. Software commits the slot again only after the producers
+       have drained its old beats, or on ``cdef_`` cancelled them.
    * - template load and a slice at work
      - a slice is loaded only after it has finished every row of its bands of the frame before,
        so no load overlaps grain work; every slice that asks when a load starts takes the same
@@ -595,7 +599,8 @@ Where requests meet
    * - generation of frame N+2 and the slices' copies of N+1
      - generation of N+2 starts only after all four slices have loaded N+1
    * - watermark release and the row of a slot not committed
-     - the row waits, and the stream behind it waits, unless the slot is aborted (below)
+     - the row waits, and the stream behind it waits, unless the slot is aborted (below) or was
+       released after its last commit (above)
    * - beat of an aborted slot that is not committed
      - taken and discarded, head beat or not; the stream behind it moves on
    * - commit of an aborted slot and beats of that slot

@@ -161,7 +161,9 @@ its core waits and its sticky decoded and restored bits stay clear. The gate com
 pipeline of three registers (count and base, distance, decision) and holds a head beat for its
 first two cycles at the gate. Beats of a slot cut by a core reset and not yet committed again are
 taken and dropped at the gate, so that the rest of an interrupted row cannot block the stream. On
-the CDEF stream the rows of a released slot are dropped the same way from their head beat on. Each
+the CDEF stream the rows of a released slot are dropped the same way from their head beat on. On
+the final-row stream they pass the gate at once instead, because the slices hold the released
+frame's showings and finish them only on their rows. Each
 slice FIFO holds two beats and sits in the south band under its slice's pins, where the beat is
 narrowed to one sample a transfer. A CDEF row is preceded by three header transfers that carry its
 tag, stepX, initialSubpelX, the output width and the input length, so that frames with different

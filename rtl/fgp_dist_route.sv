@@ -48,6 +48,7 @@ module fgp_dist_route #(
   logic [15:0]        distance;
   logic               seen_committed;
   logic               seen_covered;
+  logic               seen_released;
   logic               open;
   logic [1:0]         age;
   logic [3:0]         expect_head;
@@ -62,7 +63,7 @@ module fgp_dist_route #(
   logic [7:0]         committed_seen;
   logic [7:0]         released;
   logic [7:0]         discard_slot;
-  logic [7:0]         discard_row_slot;
+  logic [7:0]         released_slot;
   logic               discard;
 
   // port register, samples only (upper container bits are zero by definition)
@@ -100,24 +101,26 @@ module fgp_dist_route #(
   endgenerate
 
   // watermark gate, refreshed every cycle while a head beat waits; a negative distance means the
-  // core has not reached the frame's base yet, so nothing opens
+  // core has not reached the frame's base yet, so nothing opens. A final row of a released slot
+  // opens at once, because the slices hold its showing and finish it only on its own rows.
   always_ff @(posedge clk) begin
     seen_count <= wm_count[slot_wm_core[gate_slot]];
     seen_base <= slot_base[gate_slot];
     seen_committed <= slot_committed[gate_slot];
     seen_covered <= slot_covered[gate_slot];
+    seen_released <= !CDEF && released_slot[gate_slot];
   end
 
   assign distance = seen_count - seen_base;
 
   always_ff @(posedge clk) begin
-    open <= seen_committed & (seen_covered | (!distance[15] & (distance > threshold)));
+    open <= seen_released | (seen_committed & (seen_covered | (!distance[15] & (distance > threshold))));
   end
 
-  // leftovers of slots cut by a core reset are taken and dropped, head beat or not. On the CDEF
-  // stream a released slot drops every row whose header has not gone to a slice, until the slot is
-  // committed again. A row whose header went out before the release reaches the gate still goes
-  // whole, because the slice is not reset and waits for the rest of it.
+  // leftovers of slots cut by a core reset are taken and dropped, head beat or not. A slot counts as
+  // released from its release until it is committed again. On the CDEF stream a released slot drops
+  // every row whose header has not gone to a slice. A row whose header went out before the release
+  // reaches the gate still goes whole, because the slice is not reset and waits for the rest of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed_seen <= '0;
@@ -130,10 +133,10 @@ module fgp_dist_route #(
 
   always_ff @(posedge clk) begin
     discard_slot <= slot_aborted & ~slot_committed;
-    discard_row_slot <= CDEF ? (released | committed_seen) & ~slot_committed : '0;
+    released_slot <= (released | committed_seen) & ~slot_committed;
   end
 
-  assign discard = gate_valid & (discard_slot[gate_slot] | (discard_row_slot[gate_slot] & gate_head & ~header_sent));
+  assign discard = gate_valid & (discard_slot[gate_slot] | (CDEF && released_slot[gate_slot] && gate_head && !header_sent));
 
   // open and the header are valid from the third cycle of a beat at the gate
   always_ff @(posedge clk) begin
