@@ -458,9 +458,10 @@ scaling slopes, and the broadcast unit loads them into each slice as soon as tha
 its last band of the frame before. The upscaled bit of a frame with super-resolution sets when every
 upscaled row of the frame has left ``up_``, and its displayed bit when every slice has finished its
 bands. Each showing of a frame pushed more than once is counted on its own, and the displayed bit
-sets when every slice has finished the first. Each of these bits, and its IRQ_STATUS bit, sets
-within 200 core cycles of its event. A slice without a band in a frame finishes it as soon as it is
-loaded with it.
+sets when every slice has finished the first. A showing that some slice has not finished when its
+slot is released sets no displayed bit, neither for its own frame nor for the next frame committed
+to the slot. Each of these bits, and its IRQ_STATUS bit, sets within 200 core cycles of its event.
+A slice without a band in a frame finishes it as soon as it is loaded with it.
 
 Software releases a slot when it no longer needs it, normally once the upscaled bit (if the frame
 uses super-resolution) and the displayed bit are set. The unit never releases a slot itself. A

@@ -7,6 +7,8 @@ module fgp_bcast
   input  logic          set_valid,
   input  logic [2:0]    set_slot,
   output logic          set_taken,
+  input  logic          dq_pop,
+  input  logic [7:0]    slot_cleared,
 
   output logic          mst_rd_en,
   output logic [1:0]    mst_rd_sel,
@@ -27,6 +29,8 @@ module fgp_bcast
   logic [3:0]       seen_low;
   logic [3:0]       holding;
   logic [3:0][2:0]  held_slot;
+  logic             set_stale;
+  logic [3:0]       held_stale;
   logic [3:0]       has_set;
   logic [3:0]       finished;
   logic [3:0]       showing;
@@ -96,6 +100,33 @@ module fgp_bcast
     end
   end
 
+  // a showing goes stale when its slot is released or committed again after the generator took
+  // the frame from the queue. Its finishes still close the showing's mask but set no displayed
+  // bit, because the slot may hold another frame by then.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      set_stale <= 1'b0;
+    end else if (dq_pop) begin
+      set_stale <= 1'b0;
+    end else if (slot_cleared[set_slot]) begin
+      set_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      held_stale <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (load_start && eligible[k]) begin
+          held_stale[k] <= set_stale | slot_cleared[set_slot];
+        end else if (slot_cleared[held_slot[k]]) begin
+          held_stale[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // display completion per showing. Every slice loads every showing in queue order, and N+2 is
   // loaded only after all four slices hold N+1, so one bit a slice tells the two in flight apart.
   always_ff @(posedge clk_core) begin
@@ -141,7 +172,7 @@ module fgp_bcast
         logic hit;
         hit = 1'b0;
         for (int k = 0; k < 4; k++) begin
-          if (finished[k] && held_slot[k] == 3'(s) && all_done[showing[k]]) begin
+          if (finished[k] && !held_stale[k] && held_slot[k] == 3'(s) && all_done[showing[k]]) begin
             hit = 1'b1;
           end
         end

@@ -41,6 +41,7 @@ module fgp_params
   output logic [7:0]            slot_aborted,
   output logic [7:0]            slot_upscaled,
   output logic [7:0]            slot_displayed,
+  output logic [7:0]            slot_cleared,
   output logic [3:0]            disp_count,
   output logic [2:0]            disp_head,
 
@@ -465,6 +466,15 @@ module fgp_params
       slot_restored <= (slot_restored | restored_set) & ~status_clear;
       slot_upscaled <= (slot_upscaled | (slot_upscaled_set & slot_committed)) & ~status_clear;
       slot_displayed <= (slot_displayed | (slot_displayed_set & slot_committed)) & ~status_clear;
+    end
+  end
+
+  // a release or commit ends the slot's earlier frame for the broadcast unit
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      slot_cleared <= '0;
+    end else begin
+      slot_cleared <= status_clear;
     end
   end
 

@@ -92,6 +92,7 @@ module goldeye_fgp (
   logic [2:0]          disp_head;
   logic [7:0]          slot_upscaled_set;
   logic [7:0]          slot_displayed_set;
+  logic [7:0]          slot_cleared;
   logic [7:0][12:0]    slot_frame_width;
   logic [7:0][12:0]    slot_upscaled_width;
   logic [7:0][12:0]    slot_frame_height;
@@ -256,6 +257,7 @@ module goldeye_fgp (
     .slot_aborted        (slot_aborted),
     .slot_upscaled       (slot_upscaled),
     .slot_displayed      (slot_displayed),
+    .slot_cleared        (slot_cleared),
     .disp_count          (disp_count),
     .disp_head           (disp_head),
     .slot_frame_width    (slot_frame_width),
@@ -326,6 +328,8 @@ module goldeye_fgp (
     .set_valid          (set_valid),
     .set_slot           (set_slot),
     .set_taken          (set_taken),
+    .dq_pop             (dq_pop),
+    .slot_cleared       (slot_cleared),
     .mst_rd_en          (mst_rd_en),
     .mst_rd_sel         (mst_rd_sel),
     .mst_rd_addr        (mst_rd_addr),
