@@ -544,6 +544,18 @@ def top_cases():
         return [frame], [0], "serial", "serial"
 
     @case
+    def held_showing(stimulus):
+        # the testbench holds fg_ while slot 0 is released and committed with held_showing_next
+        frame = make_frame(stimulus, 0, 3, 16, 113, 8, grain_params(stimulus, overlap_flag=1))
+        assert not frame.use_superres
+        return [frame], [0], "serial", "serial"
+
+    @case
+    def held_showing_next(stimulus):
+        frame = make_frame(stimulus, 0, 3, 16, 103, 8, grain_params(stimulus, overlap_flag=0))
+        return [frame], [0], "serial", "serial"
+
+    @case
     def size_rewrite(stimulus):
         # the testbench writes words 0 and 1 of the committed slot again with a smaller size
         frame = make_frame(stimulus, 3, 1, 41, 130, 13, grain_params(stimulus, overlap_flag=1))

@@ -272,6 +272,7 @@ module goldeye_fgp_tb;
   bit wm_fresh = 1'b0;
   bit wm_hold = 1'b1;
   bit up_hold = 1'b0;
+  bit fg_hold = 1'b0;
 
   // monitors
   bit monitor_on = 1'b0;
@@ -994,7 +995,7 @@ module goldeye_fgp_tb;
     drive_stream(CDEF);
     drive_stream(FIN);
     up_ready = output_ready(0) && !up_hold;
-    fg_ready = output_ready(256);
+    fg_ready = output_ready(256) && !fg_hold;
     #(period_ns * 0.7);
     sample_ports();
   end
@@ -2391,6 +2392,91 @@ module goldeye_fgp_tb;
     run_steps();
   endtask
 
+  // parameter set of a slot in another case, to be committed ahead of that case
+  logic [48:0] other_writes [0:MAX_WRITES-1];
+
+  function automatic void load_set(input string name, input int slot);
+    logic [15:0] address;
+    logic [31:0] data;
+    for (int i = 0; i < MAX_WRITES; i++) other_writes[i] = '1;
+    $readmemh({"tests/cases/", name, "/axil.hex"}, other_writes);
+    for (int b = 0; b < 256; b++) shadow[slot][b] = 8'h00;
+    for (int i = 0; i < MAX_WRITES && !other_writes[i][48]; i++) begin
+      address = other_writes[i][47:32];
+      data = other_writes[i][31:0];
+      if (parameter_address(address) && int'(address[10:8]) == slot)
+        for (int b = 0; b < 4; b++) shadow[slot][int'(address[7:0]) + b] = data[8*b +: 8];
+    end
+  endfunction
+
+  function automatic int rows_left(input int st);
+    int count;
+    count = 0;
+    for (int l = 4 * st; l < 4 * st + 4; l++) count += lane_rows[l].size();
+    return count;
+  endfunction
+
+  // slot 0 released and committed with the next frame while the slices still hold the end of its
+  // showing: fg_ stops before the last final row, and the slices take that row too
+  task automatic held_showing_test();
+    int core;
+    int waited;
+
+    begin_directed("held_showing");
+    core = slot_core[0];
+    deadline += 2 * TEMPLATE_CYCLES;
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    write_table();
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+    command(REG_DISP_PUSH, 0);
+    writes_done = cycle;
+    open_slots(8'h01, 1'b1);
+    wm_target[FINAL_COUNT][core] = core_final[FINAL_COUNT][core];
+    queue_slot(FIN, 0);
+    begin_traffic();
+
+    while (rows_left(FIN) > 1) core_cycles(1);
+    fg_hold = 1'b1;
+    waited = 0;
+    while (!stream_empty(FIN)) begin
+      core_cycles(1);
+      waited++;
+      if (waited > HOLD_LIMIT) fatal($sformatf("fin_ stopped while fg_ready was low, %0d of %0d final beats taken", taken_slot[FIN][0], beat_count[FIN]));
+    end
+    core_cycles(200);
+    $display("every final row taken at cycle %0d, %0d of %0d grained beats out", cycle, received[FG], beat_count[FG]);
+    if (frame_out(FG, 0)) fatal("every grained row left while fg_ready was low");
+    displayed_is(1'b0, "the slices hold the end of the showing");
+
+    // the next frame on slot 0, its final rows held back
+    command(REG_SLOT_RELEASE, 0);
+    load_set("held_showing_next", 0);
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+    command(REG_DISP_PUSH, 0);
+    fg_hold = 1'b0;
+    bands_out(0, 4'hF, "released frame");
+    core_cycles(200);
+    displayed_is(1'b0, "the slices finished the released frame, no final row of the next frame sent");
+
+    prepare_case("held_showing_next");
+    deadline += 2 * TEMPLATE_CYCLES;
+    clear_lanes(1'b0);
+    open_slots(8'h01, 1'b1);
+    wm_target[FINAL_COUNT][core] = high_water(wm_target[FINAL_COUNT][core], core_final[FINAL_COUNT][core]);
+    queue_slot(FIN, 0);
+    begin_traffic();
+    bands_out(0, 4'hF, "next frame");
+    displayed_is(1'b1, "next frame finished by every slice");
+    case_busy = 1'b0;
+    write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+    write_step(REG_SLOT_RELEASE, 0, 4'hF, OKAY, "release");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "no command error");
+    run_steps();
+  endtask
+
   // size fields of a committed slot written again before its push
   task automatic size_rewrite_test();
     int slot;
@@ -2589,7 +2675,7 @@ module goldeye_fgp_tb;
     split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
     foreach (directed[i])
-      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "size_rewrite", "wm_order", "release_gate"}))
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "held_showing", "size_rewrite", "wm_order", "release_gate"}))
         fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
@@ -2637,6 +2723,7 @@ module goldeye_fgp_tb;
         "cdef_serial": cdef_serial_test();
         "abort_drain": abort_drain_test();
         "shown_twice": shown_twice_test();
+        "held_showing": held_showing_test();
         "size_rewrite": size_rewrite_test();
         "wm_order": wm_order_test();
         "release_gate": release_gate_test();
