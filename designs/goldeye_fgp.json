@@ -72,7 +72,7 @@
       "+test=cases +case=eight_slots",
       "+test=workload +case=workload",
       "+test=paced +case=workload",
-      "+test=cases +case=back_to_back +directed=two_counts,shown_twice,held_showing",
+      "+test=cases +case=back_to_back +directed=two_counts,shown_twice,held_showing,released_load",
       "+test=cases +case=two_cores_rows +directed=head_of_line",
       "+test=serial +case=grain_lag0_clip +directed=cdef_serial",
       "+test=stalls +case=grain_lag3_overlap +seed=1",

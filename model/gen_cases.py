@@ -556,6 +556,14 @@ def top_cases():
         return [frame], [0], "serial", "serial"
 
     @case
+    def released_load(stimulus):
+        # slot 0 has bands in slices 0 and 1 only; the testbench releases it while slices 2 and 3
+        # still hold slot 1, and commits held_showing_next on it
+        before = make_frame(stimulus, 1, 3, 16, 100, 8, grain_params(stimulus))
+        frame = make_frame(stimulus, 0, 3, 16, 60, 8, grain_params(stimulus, overlap_flag=1))
+        return [before, frame], [1, 0], "serial", "serial"
+
+    @case
     def size_rewrite(stimulus):
         # the testbench writes words 0 and 1 of the committed slot again with a smaller size
         frame = make_frame(stimulus, 3, 1, 41, 130, 13, grain_params(stimulus, overlap_flag=1))

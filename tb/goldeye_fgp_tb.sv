@@ -2477,6 +2477,64 @@ module goldeye_fgp_tb;
     run_steps();
   endtask
 
+  // slot 0 released while slices 2 and 3, which have no band in it, still hold slot 1 and have not
+  // loaded slot 0, then committed with the next frame; their load of the released frame finishes it
+  task automatic released_load_test();
+    int core;
+    logic [31:0] state;
+
+    begin_directed("released_load");
+    core = slot_core[0];
+    deadline += 3 * TEMPLATE_CYCLES;
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    write_table();
+    write_set(1);
+    write_set(0);
+    command(REG_SLOT_COMMIT, 1);
+    command(REG_SLOT_COMMIT, 0);
+    command(REG_DISP_PUSH, 1);
+    command(REG_DISP_PUSH, 0);
+    writes_done = cycle;
+    open_slots(8'h03, 1'b1);
+    wm_target[FINAL_COUNT][core] = core_final[FINAL_COUNT][core];
+    send_bands(1, 4'b0011);
+    send_bands(0, 4'b0011);
+    begin_traffic();
+    bands_out(0, 4'b0011, "slot 0, slices 0 and 1");
+    core_cycles(200);
+    displayed_is(1'b0, "slices 2 and 3 have not loaded slot 0");
+
+    command(REG_SLOT_RELEASE, 0);
+    load_set("held_showing_next", 0);
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+    command(REG_DISP_PUSH, 0);
+    send_bands(1, 4'b1100);
+    bands_out(1, 4'b1100, "slot 1, slices 2 and 3");
+    core_cycles(2000);
+    read_value(REG_SLOT_STATE, state);
+    if (state[25:24] != 2'b10)
+      fail($sformatf("slices 2 and 3 finished slot 1 and loaded the released frame: displayed bits of slots 1 and 0 are %b, expected 10", state[25:24]));
+    write_expect(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+
+    prepare_case("held_showing_next");
+    deadline += 2 * TEMPLATE_CYCLES;
+    clear_lanes(1'b0);
+    open_slots(8'h01, 1'b1);
+    wm_target[FINAL_COUNT][core] = high_water(wm_target[FINAL_COUNT][core], core_final[FINAL_COUNT][core]);
+    queue_slot(FIN, 0);
+    begin_traffic();
+    bands_out(0, 4'hF, "next frame");
+    displayed_is(1'b1, "next frame finished by every slice");
+    case_busy = 1'b0;
+    write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+    write_step(REG_SLOT_RELEASE, 0, 4'hF, OKAY, "release");
+    write_step(REG_SLOT_RELEASE, 1, 4'hF, OKAY, "release");
+    read_step(REG_IRQ_STATUS, 32'h0, 32'h8, OKAY, "no command error");
+    run_steps();
+  endtask
+
   // size fields of a committed slot written again before its push
   task automatic size_rewrite_test();
     int slot;
@@ -2675,7 +2733,7 @@ module goldeye_fgp_tb;
     split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
     foreach (directed[i])
-      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "held_showing", "size_rewrite", "wm_order", "release_gate"}))
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "held_showing", "released_load", "size_rewrite", "wm_order", "release_gate"}))
         fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
@@ -2724,6 +2782,7 @@ module goldeye_fgp_tb;
         "abort_drain": abort_drain_test();
         "shown_twice": shown_twice_test();
         "held_showing": held_showing_test();
+        "released_load": released_load_test();
         "size_rewrite": size_rewrite_test();
         "wm_order": wm_order_test();
         "release_gate": release_gate_test();
