@@ -35,6 +35,9 @@ module fgp_dist (
   output logic [3:0]       sr_in_head,
   output logic [3:0]       sr_in_last,
   output logic [3:0][31:0] sr_in_data,
+  output logic             sr_row_start,
+  output logic [2:0]       sr_row_slot,
+  output logic [1:0]       sr_row_slice,
 
   output logic [3:0]       fg_in_valid,
   input  logic [3:0]       fg_in_ready,
@@ -128,6 +131,11 @@ module fgp_dist (
 
   assign cdef_header_payload = {cdef_out_width, cdef_in_length, cdef_step, cdef_subpel, cdef_gate_user};
   assign cdef_header_tail = cdef_in_length[2:0] - 3'd1;
+
+  // a cdef row is inside a slice from its header on, the point past which a release no longer drops it
+  assign sr_row_start = cdef_bus_valid & cdef_bus_head;
+  assign sr_row_slot = cdef_slot;
+  assign sr_row_slice = cdef_bus_dest;
 
   fgp_dist_fanout #(
     .HEADER_WORDS (3)

@@ -5,6 +5,9 @@ module fgp_merge_wm (
 
   input  logic             row_done,
   input  logic [17:0]      row_user,
+  input  logic             row_start,
+  input  logic [2:0]       row_start_slot,
+  input  logic [1:0]       row_start_slice,
 
   input  logic [7:0]       slot_committed,
   input  logic [7:0]       slot_superres,
@@ -20,6 +23,17 @@ module fgp_merge_wm (
 
   logic                   event_valid;
   logic [17:0]            event_user;
+  logic                   event_stale;
+
+  // rows of each slot inside each slice, and how many of the oldest belong to earlier commits
+  logic                   start_valid;
+  logic [2:0]             start_slot;
+  logic [1:0]             start_slice;
+  logic [7:0][3:0]        row_enter;
+  logic [7:0][3:0]        row_leave;
+  logic [7:0][3:0][3:0]   held_next;
+  logic [7:0][3:0][3:0]   held;
+  logic [7:0][3:0][3:0]   stale_rows;
 
   logic                   update_valid;
   logic [1:0]             update_core;
@@ -41,6 +55,7 @@ module fgp_merge_wm (
   logic [3:0][3:0]        cur_order;
   logic [3:0][1:0]        cur_epoch;
   logic [3:0]             cur_begun;
+  logic [3:0]             frame_begun;
   logic [3:0]             cur_done;
   logic [3:0]             cur_released;
 
@@ -113,6 +128,13 @@ module fgp_merge_wm (
   logic [15:0]            close_target;
 
   logic [3:0][15:0]       target;
+  logic [3:0]             target_current;
+  logic [3:0]             approach;
+  logic [3:0][15:0]       distance;
+  logic [3:0][15:0]       half_turn;
+  logic [3:0][14:0]       low_zero;
+  logic [3:0][14:0]       fill;
+  logic [3:0][15:0]       next_count;
   logic [3:0]             step;
   logic [3:0]             stepped;
 
@@ -123,7 +145,7 @@ module fgp_merge_wm (
       update_valid <= 1'b0;
     end else begin
       event_valid <= row_done;
-      update_valid <= event_valid && event_user[17:16] != 2'd3 && slot_live[event_user[2:0]];
+      update_valid <= event_valid && event_user[17:16] != 2'd3 && slot_live[event_user[2:0]] && !event_stale;
     end
   end
 
@@ -134,6 +156,51 @@ module fgp_merge_wm (
     update_plane <= event_user[17:16];
     update_slice <= event_user[4:3];
     update_next <= {1'b0, event_user[15:5]} + 12'd1;
+  end
+
+  // a row of a slot's earlier frame still inside a slice when the slot is committed again counts for
+  // no frame. Each slice keeps its rows in order, so these are the oldest rows of the slot there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= row_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_slot <= row_start_slot;
+    start_slice <= row_start_slice;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        row_enter[slot][slice] = start_valid && start_slot == 3'(slot) && start_slice == 2'(slice);
+        row_leave[slot][slice] = event_valid && event_user[2:0] == 3'(slot) && event_user[4:3] == 2'(slice);
+        held_next[slot][slice] = held[slot][slice] + {3'd0, row_enter[slot][slice]} - {3'd0, row_leave[slot][slice]};
+      end
+    end
+  end
+
+  assign event_stale = stale_rows[event_user[2:0]][event_user[4:3]] != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      stale_rows <= '0;
+    end else begin
+      held <= held_next;
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (commit_event[slot]) begin
+            stale_rows[slot][slice] <= held_next[slot][slice];
+          end else if (row_leave[slot][slice] && stale_rows[slot][slice] != 4'd0) begin
+            stale_rows[slot][slice] <= stale_rows[slot][slice] - 4'd1;
+          end
+        end
+      end
+    end
   end
 
   // next-row values are written only by their own row reports
@@ -213,6 +280,19 @@ module fgp_merge_wm (
     end
   end
 
+  // a frame has begun once a slice has sent a row of it or of a later frame of the core, which can
+  // happen while the frame before it is still current
+  always_comb begin
+    for (int core = 0; core < 4; core++) begin
+      frame_begun[core] = update_valid && update_core == 2'(core) && 4'(update_order - cur_order[core]) <= 4'd7;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (slice_valid[core][slice] && 4'(slice_order[core][slice] - cur_order[core]) <= 4'd7) begin
+          frame_begun[core] = 1'b1;
+        end
+      end
+    end
+  end
+
   // tracking state, reset with the core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,6 +318,7 @@ module fgp_merge_wm (
             cur_valid[core] <= 1'b1;
             cur_slot[core] <= visit_slot;
             cur_epoch[core] <= cur_epoch[core] + 2'd1;
+            cur_begun[core] <= frame_begun[core];
             // a slice still on an earlier frame has not started this one
             for (int slice = 0; slice < 4; slice++) begin
               if (slice_order[core][slice] - cur_order[core] > 4'd7) begin
@@ -356,7 +437,9 @@ module fgp_merge_wm (
 
   assign clip_complete = clip_min >= {2'd0, lookup_height};
 
-  // a target is taken only ahead of the previous one, so the count never turns back
+  // within a frame a target is taken only ahead of the previous one, so the count never turns back.
+  // A frame's first target and its close are taken wherever they lie, because the frame's base can
+  // be 32,768 or more counts ahead of the frame before it.
   assign advance = result_target - target[result_core];
 
   // a core reset or a release closes a core's current frame once a row of it has left. In the
@@ -391,7 +474,7 @@ module fgp_merge_wm (
       pick_valid <= close_wait[visit_core];
       frame_valid <= pick_valid;
       end_valid <= frame_valid;
-      close_apply <= end_valid && close_advance != 16'd0 && !close_advance[15];
+      close_apply <= end_valid && ((close_advance != 16'd0 && !close_advance[15]) || !target_current[end_core]);
     end
   end
 
@@ -417,31 +500,68 @@ module fgp_merge_wm (
         target[core] <= '0;
       end else if (close_apply && close_apply_core == 2'(core)) begin
         target[core] <= close_target;
-      end else if (rst_n && apply_valid && apply_forward && apply_core == 2'(core)
+      end else if (rst_n && apply_valid && (apply_forward || !target_current[core]) && apply_core == 2'(core)
                    && cur_valid[core] && apply_epoch == cur_epoch[core]) begin
         target[core] <= apply_target;
       end
     end
   end
 
-  // the outgoing count steps by one toward the target, at most every second cycle, so that one
-  // gray bit changes at a time and no faster than the decoder clock. It holds through a core reset
-  // and is cleared only while both resets are asserted.
-  always_comb begin
-    for (int core = 0; core < 4; core++) begin
-      step[core] = rst_n && !stepped[core] && wm_up_bin[core] != target[core];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_current <= '0;
+    end else begin
+      for (int core = 0; core < 4; core++) begin
+        if (!cur_valid[core] && visit_core == 2'(core) && |visit_match) begin
+          target_current[core] <= 1'b0;
+        end else if (apply_valid && apply_core == 2'(core) && cur_valid[core] && apply_epoch == cur_epoch[core]) begin
+          target_current[core] <= 1'b1;
+        end
+      end
     end
   end
 
+  // each change of the outgoing count flips one gray bit, at most every second cycle, so that it is
+  // never read half changed and never faster than the decoder clock. The count steps by one toward
+  // the target. A target 32,768 or more ahead is first brought within reach by flipping gray bit 15
+  // or 14, which moves the count half way round or its mirror, whichever lands at most 32,767 short
+  // of the target, so that the count reads as short of the new frame's base and no longer as rows of
+  // it. From there each change fills the count's low zero bits with ones as far as the target allows.
+  always_comb begin
+    for (int core = 0; core < 4; core++) begin
+      distance[core] = target[core] - wm_up_bin[core];
+      half_turn[core] = target[core] + wm_up_bin[core] + 16'd1;
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        low_zero[core][bit_index] = (bit_index == 0 ? approach[core] : low_zero[core][bit_index - 1]) && !wm_up_bin[core][bit_index];
+        fill[core][bit_index] = low_zero[core][bit_index] && distance[core] >= 16'((32'd2 << bit_index) - 32'd1);
+      end
+      if (distance[core][15]) begin
+        next_count[core] = half_turn[core][15] ? wm_up_bin[core] ^ 16'h7FFF : ~wm_up_bin[core];
+      end else if (fill[core] != '0) begin
+        next_count[core] = wm_up_bin[core] | {1'b0, fill[core]};
+      end else begin
+        next_count[core] = wm_up_bin[core] + 16'd1;
+      end
+      step[core] = rst_n && !stepped[core] && distance[core] != 16'd0;
+    end
+  end
+
+  // the output register holds through a core reset and is cleared only while both resets are asserted
   always_ff @(posedge clk) begin
     if (!wm_rst_n) begin
       wm_up_bin <= '0;
       stepped <= '0;
+      approach <= '0;
     end else begin
       stepped <= step;
       for (int core = 0; core < 4; core++) begin
         if (step[core]) begin
-          wm_up_bin[core] <= wm_up_bin[core] + 16'd1;
+          wm_up_bin[core] <= next_count[core];
+        end
+        if (step[core] && distance[core][15]) begin
+          approach[core] <= 1'b1;
+        end else if (distance[core] == 16'd0) begin
+          approach[core] <= 1'b0;
         end
       end
     end

@@ -138,6 +138,9 @@ module goldeye_fgp (
   logic [3:0]          sr_in_head;
   logic [3:0]          sr_in_last;
   logic [3:0][31:0]    sr_in_data;
+  logic                sr_row_start;
+  logic [2:0]          sr_row_slot;
+  logic [1:0]          sr_row_slice;
   logic [3:0]          sr_out_valid;
   logic [3:0]          sr_out_ready;
   logic [3:0]          sr_out_head;
@@ -373,6 +376,9 @@ module goldeye_fgp (
     .sr_in_head          (sr_in_head),
     .sr_in_last          (sr_in_last),
     .sr_in_data          (sr_in_data),
+    .sr_row_start        (sr_row_start),
+    .sr_row_slot         (sr_row_slot),
+    .sr_row_slice        (sr_row_slice),
     .fg_in_valid         (fg_in_valid),
     .fg_in_ready         (fg_in_ready),
     .fg_in_head          (fg_in_head),
@@ -389,6 +395,9 @@ module goldeye_fgp (
     .sr_out_head       (sr_out_head),
     .sr_out_last       (sr_out_last),
     .sr_out_data       (sr_out_data),
+    .sr_row_start      (sr_row_start),
+    .sr_row_slot       (sr_row_slot),
+    .sr_row_slice      (sr_row_slice),
     .fg_out_valid      (fg_out_valid),
     .fg_out_ready      (fg_out_ready),
     .fg_out_head       (fg_out_head),
