@@ -73,10 +73,10 @@
       "+test=workload +case=workload",
       "+test=paced +case=workload",
       "+test=cases +case=back_to_back +directed=two_counts,shown_twice",
-      "+test=cases +case=two_cores_rows +directed=head_of_line",
-      "+test=serial +case=grain_lag0_clip +directed=cdef_serial",
+      "+test=cases +case=two_cores_rows +directed=head_of_line,slot_reuse",
+      "+test=serial +case=grain_lag0_clip +directed=cdef_serial,late_begun",
       "+test=stalls +case=grain_lag3_overlap +seed=1",
-      "+test=edge +case=csfl_odd +directed=lead",
+      "+test=edge +case=csfl_odd +directed=lead,far_base",
       "+test=late +case=grain_lag3_overlap",
       "+test=core_reset +case=back_to_back +directed=abort_drain",
       "+test=ctrl_reset +case=two_cores_rows +directed=wm_order",

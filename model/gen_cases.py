@@ -568,6 +568,33 @@ def top_cases():
         return [released, other], [], "serial", "serial"
 
     @case
+    def slot_reuse(stimulus):
+        # released with some of its rows inside the unit; slot_reuse_next then takes slot 0
+        frame = make_frame(stimulus, 0, 2, 127, 46, 10, grain_params(stimulus))
+        assert frame.frame_width == 102
+        return [frame], [], "serial", "serial", {0: 213}
+
+    @case
+    def slot_reuse_next(stimulus):
+        frame = make_frame(stimulus, 0, 2, 64, 32, 15, grain_params(stimulus))
+        assert frame.frame_width == 34
+        return [frame], [], "serial", "serial", {0: 259}
+
+    @case
+    def far_base(stimulus):
+        # committed once core 2's count stands at 96, the end of release_gate's first frame
+        frame = make_frame(stimulus, 4, 2, 87, 38, 12, grain_params(stimulus))
+        assert frame.frame_width == 58
+        return [frame], [], "serial", "serial", {4: 46110}
+
+    @case
+    def late_begun(stimulus):
+        # core 1's frames X and Y; the testbench holds back slice 1's rows
+        first = make_frame(stimulus, 0, 1, 40, 19, 13, grain_params(stimulus))
+        second = make_frame(stimulus, 1, 1, 48, 29, 11, grain_params(stimulus))
+        return [first, second], [], "serial", "serial", {0: 19, 1: 38}
+
+    @case
     def serial_rows(stimulus):
         # rows of the workload's width and ratio for row-serial CDEF traffic, never shown
         frame = make_frame(stimulus, 0, 0, 512, 32, 16, grain_params(stimulus))

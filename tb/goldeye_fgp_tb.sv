@@ -22,6 +22,7 @@ module goldeye_fgp_tb;
   localparam int LEFTOVER_GAP = 64;
   localparam int HOLD_LIMIT = 2000;
   localparam int HELD_ROWS = 24;
+  localparam int FAR_BASE_REACH = 100;
   localparam real DECODER_PERIOD = 1.25;
 
   // stream and table numbers
@@ -222,6 +223,7 @@ module goldeye_fgp_tb;
 
   // producers: lane 4*stream+slice holds row numbers in sending order
   int lane_rows [8][$];
+  bit row_sent [2][MAX_ROWS];
   int lane_beat [8];
   int next_lane [2];
   bit stream_go [2];
@@ -260,11 +262,14 @@ module goldeye_fgp_tb;
   int rows_out [8];
   bit slot_discarding [8];
   int closed_end [4];
+  int stray_beats [int];
 
   // watermarks
   int wm_current [2][4];
   int wm_target [2][4];
   int allowed [4];
+  int allowed_base [4];
+  int wm_judged_from [4];
   int wm_count [4];
   logic [15:0] wm_seen [4];
   int wm_changed_at [4];
@@ -696,17 +701,21 @@ module goldeye_fgp_tb;
 
   function automatic void refresh_allowed(input int core);
     int value;
+    int base;
     int slot;
     int prefix;
     value = core_used[core] ? core_start[CDEF_COUNT][core] : 0;
+    base = value;
     foreach (decode_order[i]) begin
       slot = decode_order[i];
       if (slot_core[slot] == core && slot_superres[slot]) begin
         prefix = frame_prefix(slot);
         value = slot_base[CDEF_COUNT][slot] + prefix;
+        base = slot_base[CDEF_COUNT][slot];
         if (prefix < slot_height[slot]) break;
       end
     end
+    if (value >= allowed[core]) allowed_base[core] = base;
     allowed[core] = high_water(allowed[core], value);
   endfunction
 
@@ -736,6 +745,12 @@ module goldeye_fgp_tb;
     string name;
     name = table_id == UP ? "up_ " : "fg_ ";
     tag = tag_of(table_id, {1'b0, got});
+    if (table_id == UP && stray_beats.exists(tag) && stray_beats[tag] != 0) begin
+      // a row of a released frame that was inside the unit leaves whole, its samples undefined
+      stray_beats[tag]--;
+      last_progress = cycle;
+      return;
+    end
     received[table_id]++;
     last_progress = cycle;
     if (slot_discarding[tag & 7]) begin
@@ -930,6 +945,7 @@ module goldeye_fgp_tb;
       end
       lane_beat[lane]++;
       if (lane_beat[lane] == row_beats[st][lane_rows[lane][0]]) begin
+        row_sent[st][lane_rows[lane][0]] = 1'b1;
         void'(lane_rows[lane].pop_front());
         lane_beat[lane] = 0;
         lane_leftover[lane] = 1'b0;
@@ -1075,12 +1091,19 @@ module goldeye_fgp_tb;
     if (deadline > 0 && int'(cycle) > deadline) fatal($sformatf("watchdog: test %s did not finish by cycle %0d", test_name, deadline));
   endfunction
 
-  // upscaled watermarks: one count a cycle, forward only, never past the rows that have left up_
+  // upscaled watermarks: one gray bit a change, never back within a frame, never past the rows that
+  // have left up_ as a core reads the count against its current frame's base
+
+  function automatic int reading(input int core, input logic [15:0] value);
+    logic [15:0] offset;
+    offset = value - allowed_base[core][15:0];
+    return allowed_base[core] + (offset[15] ? int'(offset) - 65536 : int'(offset));
+  endfunction
 
   function automatic void check_watermarks();
     logic [15:0] gray;
     logic [15:0] value;
-    int step;
+    int previous;
     if (wm_hold) return;
     for (int k = 0; k < 4; k++) begin
       gray = wm_up_gray[16*k +: 16];
@@ -1098,14 +1121,15 @@ module goldeye_fgp_tb;
           end
           wm_changed_at[k] = cycle;
         end
-        step = int'(value - wm_seen[k]);
         if ($countones(gray ^ to_gray(wm_seen[k])) > 1)
           fail($sformatf("wm_up_gray of core %0d changed %0d bits in one cycle (%h to %h)", k, $countones(gray ^ to_gray(wm_seen[k])), to_gray(wm_seen[k]), gray));
-        else if (step > 1)
-          fail($sformatf("wm_up_gray of core %0d went from %0d to %0d; it may only step forward by one", k, wm_seen[k], value));
-        wm_count[k] = wm_count[k] + (step > 32767 ? step - 65536 : step);
-        if (wm_count[k] > allowed[k])
-          fail($sformatf("wm_up_gray of core %0d counts %0d, ahead of the rows that have left up_ (%0d)", k, wm_count[k], allowed[k]));
+        previous = reading(k, wm_seen[k]);
+        wm_count[k] = reading(k, value);
+        if (wm_count[k] < previous && previous >= allowed_base[k] && previous <= allowed[k])
+          fail($sformatf("wm_up_gray of core %0d went back from %0d to %0d", k, wm_seen[k], value));
+        if (wm_count[k] > allowed[k] && int'(cycle) >= wm_judged_from[k])
+          fail($sformatf("wm_up_gray of core %0d counts %0d, which reads as %0d against the frame's base %0d, ahead of the rows that have left up_ (%0d)",
+                         k, value, wm_count[k], allowed_base[k], allowed[k]));
       end
       wm_seen[k] = value;
     end
@@ -1375,6 +1399,8 @@ module goldeye_fgp_tb;
     end
     arm_scoreboard();
     clear_progress();
+    for (int st = CDEF; st <= FIN; st++) for (int r = 0; r < MAX_ROWS; r++) row_sent[st][r] = 1'b0;
+    stray_beats.delete();
     $display("case %s: %0d writes, %0d CDEF beats, %0d final beats, %0d up_ and %0d fg_ beats expected",
              name, write_count, beat_count[CDEF], beat_count[FIN], beat_count[UP], beat_count[FG]);
     deadline = int'(cycle) + 100000 + 24 * write_count + 12 * (beat_count[CDEF] + beat_count[FIN] + beat_count[UP] + beat_count[FG]);
@@ -1669,14 +1695,14 @@ module goldeye_fgp_tb;
     end
   endfunction
 
-  task automatic closure_reached();
+  task automatic closure_reached(input string cause);
     int limit;
     for (int k = 0; k < 4; k++) begin
       if (closed_end[k] < 0) continue;
       limit = int'(cycle) + 2 * (closed_end[k] - wm_count[k]) + SETTLE_LIMIT;
       while (wm_count[k] < closed_end[k] && int'(cycle) < limit) core_cycles(1);
       if (wm_count[k] != closed_end[k])
-        fail($sformatf("wm_up_gray of core %0d is at %0d after the core reset, but the frame it followed ends at %0d", k, wm_count[k], closed_end[k]));
+        fail($sformatf("wm_up_gray of core %0d is at %0d after %s, but the frame it followed ends at %0d", k, wm_count[k], cause, closed_end[k]));
     end
   endtask
 
@@ -1756,7 +1782,7 @@ module goldeye_fgp_tb;
     irq_step(1'b0, "irq after the abort bit was cleared");
     write_step(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
     run_steps();
-    closure_reached();
+    closure_reached("the core reset");
     drain_leftovers();
 
     // software commits the frames again at the ends of the aborted ones, and the producers resend them
@@ -2032,6 +2058,11 @@ module goldeye_fgp_tb;
     for (int k = 0; k < 4; k++) for (int c = 0; c < 2; c++) wm_target[c][k] = core_final[c][k];
   endfunction
 
+  // counts of the next case of a run never turn back
+  function automatic void counts_onward();
+    for (int k = 0; k < 4; k++) for (int c = 0; c < 2; c++) wm_target[c][k] = high_water(wm_current[c][k], core_final[c][k]);
+  endfunction
+
   function automatic void begin_traffic();
     plan_shown();
     case_busy = 1'b1;
@@ -2280,7 +2311,7 @@ module goldeye_fgp_tb;
     drain_leftovers();
     if (taken_at_leftover[CDEF][other] == 0)
       fail($sformatf("no beat of slot %0d was taken on cdef_ while the leftovers of slot %0d drained", other, cut));
-    closure_reached();
+    closure_reached("the core reset");
 
     // the cut slot again, at the end of its aborted frame
     leftover_gap = 0;
@@ -2530,7 +2561,7 @@ module goldeye_fgp_tb;
       if (int'(cycle) > writes_done + 40000)
         fatal($sformatf("cdef_ stopped after the release: %0d of slot %0d's CDEF beats taken, %0d up_ beats out", taken_slot[CDEF][second], second, received[UP]));
     end
-    closure_reached();
+    closure_reached("the release");
     core_cycles(64);
     if (!stream_empty(CDEF)) fail("beats of the released slot were not all taken");
 
@@ -2538,6 +2569,179 @@ module goldeye_fgp_tb;
     case_slots[first] = 1'b0;
     slot_has_cdef[first] = 1'b0;
     finish_case();
+  endtask
+
+  // rows of a frame still inside the unit when its slot is released and committed again with the
+  // core's next frame
+  task automatic slot_reuse_test();
+    int core;
+    int held_rows;
+    int tag;
+    int index_of [int];
+    int strays [int];
+    bit chroma_out;
+
+    begin_directed("slot_reuse");
+    core = slot_core[0];
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    write_table();
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+    writes_done = cycle;
+    queue_slot(CDEF, 0);
+    open_slots(8'h01, 1'b1);
+    release_counts();
+    begin_traffic();
+
+    // some rows out, then the producer finishes the rows it has begun and up_ stops
+    while (rows_out[0] < 12) core_cycles(1);
+    clear_lanes(1'b1);
+    while (leftover_beats() != 0) core_cycles(1);
+    up_hold = 1'b1;
+    core_cycles(500);
+    for (int r = 0; r < row_count[UP]; r++) index_of[row_tag[UP][r]] = r;
+    held_rows = 0;
+    for (int r = 0; r < row_count[CDEF]; r++) begin
+      tag = row_tag[CDEF][r];
+      if (row_sent[CDEF][r] && row_progress[UP][index_of[tag]] != row_beats[UP][index_of[tag]]) begin
+        stray_beats[tag] = row_beats[UP][index_of[tag]] - row_progress[UP][index_of[tag]];
+        $display("slot 0 %s row %0d is inside the unit", plane_name(row_plane[CDEF][r]), row_line[CDEF][r]);
+        held_rows++;
+      end
+    end
+    if (held_rows == 0) fatal("no row of slot 0 is inside the unit when up_ stops");
+
+    // the release closes the frame, and the slot takes the core's next frame at its end
+    command(REG_SLOT_RELEASE, 0);
+    open_slots(8'h01, 1'b0);
+    closed_end[core] = slot_base[CDEF_COUNT][0] + slot_height[0];
+    allowed[core] = high_water(allowed[core], closed_end[core]);
+    closure_reached("the release");
+    strays = stray_beats;
+    prepare_case("slot_reuse_next");
+    stray_beats = strays;
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+
+    // the next frame's chroma rows go first, so that its luma rows in slice 0 are preceded only by
+    // the released frame's rows there
+    for (int r = 0; r < row_count[CDEF]; r++) if (row_plane[CDEF][r] != 0) queue_row(CDEF, r);
+    open_slots(8'h01, 1'b1);
+    counts_onward();
+    up_hold = 1'b0;
+    begin_traffic();
+    do begin
+      core_cycles(1);
+      chroma_out = 1'b1;
+      for (int r = 0; r < row_count[UP]; r++) if (row_plane[UP][r] != 0 && row_progress[UP][r] != row_beats[UP][r]) chroma_out = 1'b0;
+    end while (!chroma_out);
+    core_cycles(500);
+    $display("chroma of slot 0 out at cycle %0d, wm_up_gray of core %0d counts %0d", cycle, core, wm_count[core]);
+    for (int r = 0; r < row_count[CDEF]; r++) if (row_plane[CDEF][r] == 0) queue_row(CDEF, r);
+    wait_outputs();
+    foreach (stray_beats[t])
+      if (stray_beats[t] != 0) fail($sformatf("%0d beats of the released frame's row with tag %h did not leave up_", stray_beats[t], t));
+    finish_case();
+  endtask
+
+  // a frame whose base lies 32,768 or more counts ahead of its core's upscaled count
+  task automatic far_base_test();
+    int core;
+
+    begin_directed("release_gate");
+    core = slot_core[0];
+    reset_both();
+    write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+    write_table();
+    write_set(0);
+    command(REG_SLOT_COMMIT, 0);
+    writes_done = cycle;
+    queue_slot(CDEF, 0);
+    open_slots(8'h01, 1'b1);
+    release_counts();
+    begin_traffic();
+    while (!frame_out(UP, 0)) core_cycles(1);
+    while (wm_count[core] != allowed[core]) core_cycles(1);
+    write_step(REG_SLOT_RELEASE, 0, 4'hF, OKAY, "release");
+    run_steps();
+    $display("wm_up_gray of core %0d stands at %0d at cycle %0d", core, wm_count[core], cycle);
+
+    // the core decodes frames without super-resolution, so its CDEF count moves on at once to the
+    // next frame's base; no row waits on it
+    wm_judged_from[core] = 32'h7FFF_FFFF;
+    prepare_case("far_base");
+    wm_current[CDEF_COUNT][core] = slot_base[CDEF_COUNT][4];
+    wm_target[CDEF_COUNT][core] = slot_base[CDEF_COUNT][4];
+    core_cycles(16);
+    write_set(4);
+    command(REG_SLOT_COMMIT, 4);
+    wm_judged_from[core] = cycle + FAR_BASE_REACH;
+    queue_slot(CDEF, 4);
+    open_slots(8'h10, 1'b1);
+    counts_onward();
+    begin_traffic();
+    core_cycles(FAR_BASE_REACH);
+    $display("wm_up_gray of core %0d reads %0d against the base %0d at cycle %0d", core, wm_count[core], slot_base[CDEF_COUNT][4], cycle);
+    wait_outputs();
+    finish_case();
+  endtask
+
+  // core 1's frame Y becomes current with rows of three slices out, then a core reset or a release
+  task automatic late_begun_test();
+    int core;
+    int first;
+    int second;
+    int held;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      begin_directed("late_begun");
+      first = decode_order[0];
+      second = decode_order[1];
+      core = slot_core[first];
+      reset_both();
+      write_expect(REG_IRQ_ENABLE, 32'hF, 4'hF, OKAY, "interrupt enable");
+      write_table();
+      write_set(first);
+      write_set(second);
+      command(REG_SLOT_COMMIT, first);
+      command(REG_SLOT_COMMIT, second);
+      writes_done = cycle;
+
+      // slices 0, 2 and 3 send X and Y whole, then slice 1 sends X
+      held = 0;
+      for (int r = 0; r < row_count[CDEF]; r++) if (row_slice[CDEF][r] != 1) queue_row(CDEF, r);
+      for (int r = 0; r < row_count[UP]; r++) if (row_slice[UP][r] == 1) held += row_beats[UP][r];
+      open_slots(8'hFF, 1'b1);
+      release_counts();
+      begin_traffic();
+      while (received[UP] < beat_count[UP] - held) core_cycles(1);
+      for (int r = 0; r < row_count[CDEF]; r++) if (row_slice[CDEF][r] == 1 && row_slot[CDEF][r] == first) queue_row(CDEF, r);
+      while (!frame_out(UP, first)) core_cycles(1);
+      core_cycles(500);
+      watermarks_settled("the end of X with slice 1 short of Y");
+      $display("wm_up_gray of core %0d counts %0d with Y at %0d to %0d", core, wm_count[core], slot_base[CDEF_COUNT][second],
+               slot_base[CDEF_COUNT][second] + slot_height[second]);
+      case_busy = 1'b0;
+
+      if (variant == 0) begin
+        core_reset_begin(case_slots);
+        core_cycles(20);
+        core_reset_end();
+        closure_reached("the core reset");
+        write_step(REG_IRQ_STATUS, 32'hF, 4'hF, OKAY, "clear interrupts");
+        run_steps();
+      end else begin
+        command(REG_SLOT_RELEASE, second);
+        closed_end[core] = slot_base[CDEF_COUNT][second] + slot_height[second];
+        allowed[core] = high_water(allowed[core], closed_end[core]);
+        closure_reached("the release");
+        write_step(REG_SLOT_RELEASE, first, 4'hF, OKAY, "release");
+        read_step(REG_SLOT_STATE, 32'h0, 32'hFF, OKAY, "slot states after release");
+        run_steps();
+      end
+      clear_lanes(1'b0);
+    end
   endtask
 
   // test selection
@@ -2577,6 +2781,8 @@ module goldeye_fgp_tb;
       end
       core_used[k] = 1'b0;
       allowed[k] = 0;
+      allowed_base[k] = 0;
+      wm_judged_from[k] = 0;
       wm_count[k] = 0;
       wm_seen[k] = '0;
       wm_rate_failed[k] = 1'b0;
@@ -2589,7 +2795,8 @@ module goldeye_fgp_tb;
     split_list(directed_list, directed);
     if (names.size() == 0) fatal($sformatf("test '%s' names no case (+case=NAME[,NAME])", test_name));
     foreach (directed[i])
-      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "size_rewrite", "wm_order", "release_gate"}))
+      if (!(directed[i] inside {"lead", "two_counts", "cdef_serial", "abort_drain", "head_of_line", "shown_twice", "size_rewrite", "wm_order", "release_gate",
+                                   "slot_reuse", "far_base", "late_begun"}))
         fatal($sformatf("unknown directed test '%s'", directed[i]));
 
     case (test_name)
@@ -2640,6 +2847,9 @@ module goldeye_fgp_tb;
         "size_rewrite": size_rewrite_test();
         "wm_order": wm_order_test();
         "release_gate": release_gate_test();
+        "slot_reuse": slot_reuse_test();
+        "far_base": far_base_test();
+        "late_begun": late_begun_test();
         default: head_of_line_test();
       endcase
     end
