@@ -67,6 +67,13 @@ left ``up_``. The write path behind ``up_`` must make an upscaled row visible to
 before ``wm_up_gray`` counts it, either by ordering or by delaying the watermark by the write path's
 depth.
 
+A core reads ``wm_up_gray`` against the ``wm_base`` of the frame it restores, as the interface
+specification states under Watermarks, and begins to read it for a frame at least 100 core cycles
+after the frame is committed and after the core's frame with super-resolution before it is
+complete. A count that lies 32,768 or more counts short of a frame's base leaves the end of the
+earlier frame in one change, so such a frame is committed only after the core has read the earlier
+frame complete.
+
 Deblocked stripe-boundary rows that loop restoration also reads upscaled are not sent to this
 block. The cores upscale those few rows themselves.
 

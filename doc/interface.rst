@@ -306,7 +306,15 @@ that use super-resolution in the order in which they are committed, so software 
 core's frames in decode order. A frame without super-resolution takes no part in it. CDEF rows sent
 for such a frame leave ``up_`` but are not counted, and its upscaled bit stays clear. The current
 frame is the first of the core's frames in that order that is not complete, whether or not a row of
-it has left ``up_``. A core without one keeps its count.
+it has left ``up_``. A core without one keeps its count. A row counts for the frame that its slot
+held when the row's header went to its slice. Rows of a released frame that are still inside the
+unit count for no frame, also when they leave after the slot has been committed again.
+
+A core reads the count against the ``wm_base`` of its current frame as the gate reads its counts:
+``D = (count - wm_base) mod 65536``, and a D of 32,768 or more means that no row of the frame has
+left ``up_``. Read in this way, the count never covers a row of the frame that has not left, from
+100 core cycles after the frame becomes current (its commit, or the completion of the core's frame
+before it, whichever is later).
 
 For each slice and plane the unit keeps the next row that has not left. A slice that has sent a row
 of a later frame of the core has sent every row of the current one, because each slice takes a
@@ -314,9 +322,17 @@ core's frames in order, and it counts as finished. A slice that has sent no row 
 frame counts from its first row. The target is the current frame's ``wm_base`` plus the smallest of
 these next rows, chroma rows counted as 2c, and at most H. The count therefore reaches a frame's
 end only when the frame is complete, and the core's next frame then becomes current. The output
-register steps by one count toward the target, never backwards and at most once every two core
+register steps by one count toward the target, never past it and at most once every two core
 cycles. Exactly one bit of the gray code changes at a time, and two changes are at least 2.0 ns
 apart, longer than a decoder cycle (1.25 ns).
+
+A frame's base can lie 32,768 or more counts ahead of the count, for example after a long run of
+frames without super-resolution. Its first target is taken all the same. The count then first
+flips gray bit 15 or bit 14, whichever leaves it at most 32,767 counts short of the target, so
+that it reads as short of the frame's base. From there each change sets the count's lowest zero
+bits to ones as far as the target allows, at least one count, until the count reaches the
+target. This takes at most 64 changes, each of one gray bit and at least 2.0 ns after the one
+before.
 
 Frames are told apart by their place in this order modulo 16. A core may therefore have at most
 seven frames committed after its current frame, counting those released since they were
@@ -326,8 +342,8 @@ Core reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset alone aborts every frame in flight. For each core whose current frame has had a row
-leave ``up_`` when the reset begins, the target becomes that frame's ``wm_base + H``. The count does
-not move while the core domain is in reset, and afterwards it steps to the target at the usual
+leave ``up_`` when the reset begins, the target becomes that frame's ``wm_base + H``, also when
+those rows left while the frame before it was still current. The count does not move while the core domain is in reset, and afterwards it steps to the target at the usual
 rate. The first frame of the core committed after the reset then becomes current and counts from
 its own ``wm_base``. The cores must discard the aborted frames, and software must give a core's next
 frame a ``wm_base`` at or after the end (``wm_base + H``) of every aborted frame of that core.

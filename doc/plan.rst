@@ -174,13 +174,20 @@ with super-resolution in commit order, modulo 16, from the committed bits, and t
 frame is the one with the core's next number, whether or not a row of it has left. For each core
 and each slice it keeps the number of the frame the slice last reported and that frame's next
 upscaled row that has not left. A slice on a later frame counts as finished with the current one,
-and a slice on an earlier frame counts from its first row. From these it steps the core's upscaled
-watermark toward its target by one count at most every second cycle, which keeps two changes
-further apart than a decoder cycle. The watermark output registers and their targets are reset
-only while both resets are asserted. A core reset alone, or a release of the current frame, closes
-that frame instead: the trackers still name its slot, and one shared lookup, visiting the cores in
-turn, sets the target to the frame's ``wm_base`` plus its height once a row of it has left. The
-cores then see the aborted frame end, and the next frame counts from its own base.
+and a slice on an earlier frame counts from its first row. A row counts only if its header went
+to the slice after its slot's last commit: for each slot and slice the merge counts the rows inside
+the slice from the header on, and the rows still inside when the slot is committed again are the
+oldest there and are passed over as they leave. From these it steps the core's upscaled watermark
+toward its target by one count at most every second cycle, which keeps two changes further apart
+than a decoder cycle. A frame's first target is taken wherever it lies. When it is 32,768 or more
+counts ahead, the count flips gray bit 15 or 14 to land short of it and then fills its low zero
+bits with ones, one gray bit a change, so that it never reads as rows of the frame that have not
+left. The watermark output registers and their targets are reset only while both resets are
+asserted. A core reset alone, or a release of the current frame, closes that frame instead: the
+trackers still name its slot, and one shared lookup, visiting the cores in turn, sets the target to
+the frame's ``wm_base`` plus its height once a row of it has left. A frame counts as begun when it
+becomes current if a slice has already reported a row of it or of a later frame. The cores then see
+the aborted frame end, and the next frame counts from its own base.
 
 Slice
 -----
