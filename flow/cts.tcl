@@ -94,8 +94,11 @@ report_stage cts_built 0
 # setup to a margin over the routed result, at the slow corner
 set setup_margin 20
 set_max_fanout $config(max_fanout) [current_design]
+hold_tree_cells $block 1
 repair_design {*}$config(repair_design_args)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$config(repair_args)
+hold_tree_cells $block 0
+check_tree_cells $block
 # at the top, the control clock gate climbs again once the port budgets follow the tree and the
 # repair has served its enable's path from the port (flow/cts_top.tcl, climb_control_gate).
 # Climbed after the leaf balance but before the repairs, the gate stopped at 7 levels with

@@ -144,10 +144,13 @@ if {$sessions} {
     }
   }
   if {$repair_timing} {
+    hold_tree_cells $block 1
     unset_dont_use [get_lib_cells $tech(hold_cells)]
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$config(repair_args)
     apply_dont_use
     repair_timing -setup -setup_margin $setup_margin {*}$config(repair_args)
+    hold_tree_cells $block 0
+    check_tree_cells $block
     if {$config(hold_session)} {
       unset_path_exceptions -hold -from $mixed
       unset_path_exceptions -hold -to $mixed

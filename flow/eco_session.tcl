@@ -29,6 +29,7 @@ read_db $out_dir/$input.odb
 plain_clone_names [ord::get_db_block]
 apply_dont_use
 set block [ord::get_db_block]
+hold_tree_cells $block 1
 set state $out_dir/8_eco_state.tcl
 if {$step == 1} {
   eco_snapshot $block
@@ -285,4 +286,6 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 report_cells $block $tech(slvt_cap_pct)
 plain_clone_names [ord::get_db_block]
+hold_tree_cells $block 0
+check_tree_cells $block
 write_db $out_dir/$output.odb

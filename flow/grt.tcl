@@ -5,6 +5,7 @@ source flow/stage.tcl
 read_db $out_dir/5_cts.odb
 apply_dont_use
 set block [ord::get_db_block]
+hold_tree_cells $block 1
 
 # layers; M8 and M9 carry supply only
 source $tech(rc)
@@ -61,6 +62,8 @@ if {$design eq "goldeye_fgp"} {
   report_clock_slew 60
 }
 plain_clone_names [ord::get_db_block]
+hold_tree_cells $block 0
+check_tree_cells $block
 write_db $out_dir/[expr {$config(hold_session) ? "6_1_grt" : "6_grt"}].odb
 
 # detailed routing starts only from a route that is near closure

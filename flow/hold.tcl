@@ -24,6 +24,7 @@ if {$round2} { set stage grt }
 read_db $out_dir/$input.odb
 apply_dont_use
 set block [ord::get_db_block]
+hold_tree_cells $block 1
 
 source $tech(rc)
 set layers [dict create {*}$tech(layers,$design)]
@@ -110,4 +111,6 @@ if {$corner eq "ss"} {
   write_setup_critical_nets $block $out_dir/${output}_critical.txt 50.0
 }
 plain_clone_names [ord::get_db_block]
+hold_tree_cells $block 0
+check_tree_cells $block
 write_db $out_dir/$output.odb

@@ -174,6 +174,20 @@ proc check_tree_cells {block} {
   }
 }
 
+# The setup repairs after the tree swap cells by slack, clock buffers too: grt-top-21's put 13 of
+# the tree's buffers on their SLVT twins. Each stage after the tree marks every cell that drives
+# a clock net dont_touch while it repairs, and clears the mark before it writes its database.
+proc hold_tree_cells {block on} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch $on
+      }
+    }
+  }
+}
+
 # The clock repairs (clock_tree_synthesis -repair_clock_nets, repair_clock_nets) take any buffer
 # of the library: on place-top-15's tree one put a BUFx12f_ASAP7_75t_SL on a clock net. While
 # the tree is built every other buffer and inverter is barred.
