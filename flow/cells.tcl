@@ -33,6 +33,7 @@ proc report_cells {block cap_pct} {
 
 # Each flop that a port of the given patterns meets directly or through buffers and inverters is
 # moved, with those cells, next to its pin one row pair inside the core; returns the cells moved.
+# A port tied to a constant is left alone.
 proc place_pin_flops {block patterns} {
   set core [$block getCoreArea]
   set inset [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -42,6 +43,7 @@ proc place_pin_flops {block patterns} {
     set output [expr {[$port getIoType] eq "OUTPUT"}]
     set cells {}
     set flops 0
+    set tied 0
     set nets [list [$port getNet]]
     while {[llength $nets]} {
       set next {}
@@ -56,11 +58,14 @@ proc place_pin_flops {block patterns} {
           } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             lappend cells $inst
             lappend next [[$inst findITerm [expr {$output ? "A" : "Y"}]] getNet]
+          } elseif {[regexp {^TIE} [[$inst getMaster] getName]]} {
+            set tied 1
           }
         }
       }
       set nets $next
     }
+    if {!$flops && $tied} continue
     if {!$flops} { error "no flop meets port [$port getName]" }
     set box [$port getBBox]
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
@@ -70,6 +75,37 @@ proc place_pin_flops {block patterns} {
       $inst setPlacementStatus PLACED
       lappend moved $inst
     }
+  }
+  return $moved
+}
+
+# Clock gates go to the centre of the pins they clock. The placer weighs a gate's wide output net
+# lightly and leaves the gate beside its enable logic, up to 200 um from its registers, so that the
+# gated branch starts far from them and its registers come a long branch after the gate's own clock
+# pin. Gates that clock a macro and those matching a skip pattern stay; returns the gates moved.
+proc place_clock_gates {block skip} {
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[lsearch -exact [lmap pattern $skip {string match $pattern $name}] 1] >= 0} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set macro 0
+    foreach term [$net getITerms] {
+      if {[$term getInst] eq $inst} continue
+      if {[[[$term getInst] getMaster] isBlock]} { set macro 1 }
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$macro || ![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $x $y
+    lappend moved $inst
   }
   return $moved
 }

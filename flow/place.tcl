@@ -44,13 +44,25 @@ if {[regexp {unconstrained|missing set_|no clock|not clocked|unclocked|combinati
 # pins from the first placement, then the timing-driven placement
 source flow/pins_$design.tcl
 set pinned {}
+if {[info exists config(anchor_flops)]} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact [lmap pattern $config(anchor_flops) {string match $pattern [$inst getName]}] 1] < 0} continue
+    $inst setPlacementStatus LOCKED
+    lappend pinned $inst
+  }
+  puts "place: [llength $pinned] registers held where the first placement put them"
+}
 if {[info exists config(pin_flops)]} {
-  set pinned [place_pin_flops $block $config(pin_flops)]
-  foreach inst $pinned { $inst setPlacementStatus LOCKED }
-  puts "place: [llength $pinned] cells next to their pins"
+  set moved [place_pin_flops $block $config(pin_flops)]
+  foreach inst $moved { $inst setPlacementStatus LOCKED }
+  puts "place: [llength $moved] cells next to their pins"
+  lappend pinned {*}$moved
 }
 place_globally $block -timing_driven -routability_driven -density $config(density)
 foreach inst $pinned { $inst setPlacementStatus PLACED }
+if {[info exists config(gate_skip)]} {
+  puts "place: [llength [place_clock_gates $block $config(gate_skip)]] clock gates moved to their registers"
+}
 write_db $out_dir/4_1_global.odb
 
 # a buffer at every port. buffer_ports leaves out clocks, inouts and inputs under case analysis,
