@@ -343,9 +343,10 @@ Core reset and frames in flight
 
 A core reset alone aborts every frame in flight. For each core whose current frame has had a row
 leave ``up_`` when the reset begins, the target becomes that frame's ``wm_base + H``, also when
-those rows left while the frame before it was still current. The count does not move while the core domain is in reset, and afterwards it steps to the target at the usual
-rate. The first frame of the core committed after the reset then becomes current and counts from
-its own ``wm_base``. The cores must discard the aborted frames, and software must give a core's next
+those rows left while the frame before it was still current. The count does not move while the
+core domain is in reset, and afterwards it steps to the target at the usual rate. The first
+frame of the core committed after the reset then becomes current and counts from its own
+``wm_base``. The cores must discard the aborted frames, and software must give a core's next
 frame a ``wm_base`` at or after the end (``wm_base + H``) of every aborted frame of that core.
 Recovery needs no control reset. Any other core keeps its count.
 

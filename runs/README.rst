@@ -875,6 +875,60 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - timing equal to the flow's readings one corner a session (setup also -8.6 ps at TT on one endpoint; hold misses in both modes); port skew 134.0 ps for clk_core at SS (32 of 624 over 50 ps), 112.9 at TT, 99.9 at FF; one clock pin at 60.5 ps at TT; 23 data pins over the slew limit at SS; corners, parasitics, exceptions, constrained and sdc pass (21 minutes); lvs passes (402 s); drc passes (2,067 s at 8 jobs, 288 of 1,440 windows; 240,581 markers in 21 rules that stock blocks break too, not judged)
+   * - route-slice-8
+     - fgp_slice
+     - tree to GDS, views, sign-off
+     - +17.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - route-slice-7's placement, the flow of 7b27284 (the tree's cells dont_touch through the repairs), ``make final-slice`` at 8 threads; detailed route 44 min, 0 markers, ECO nothing to do; no cell off the clock-buffer list on a clock net at any stage; SIGNOFF PASS (signoff-slice-8, 28 checks, 3 jobs, 21 min: setup +16.7 ps, hold +11.1 ps, 34.6 mW, IR drop 0.16%)
+   * - place-trial-1
+     - goldeye_fgp
+     - placement and tree stage, a trial outside make
+     - -166.8 (placed); -307.0 (tree as built)
+     - -3,559 (placed)
+     - \-
+     - \-
+     - \-
+     - place-top-15's netlist with the clock gates moved to their registers (342 gates); the tree stopped after its first report
+   * - place-trial-2
+     - goldeye_fgp
+     - placement, a trial outside make
+     - -148.5
+     - -755
+     - -11.8
+     - \-
+     - \-
+     - as place-trial-1 with the decoded watermark counts held where the first placement put them; seen_count and check1_watermark off the worst list; worst the core reset into the parameter SRAM's address
+   * - place-trial-3
+     - goldeye_fgp
+     - placement and tree stage, a trial outside make
+     - -93.0 (placed); -331.6 (tree as built); -96.6 (after the tree stage's repairs)
+     - -997; -1,341 after the repairs
+     - -12.0 (placed)
+     - \-
+     - \-
+     - as place-trial-2 with the upscaled stream's output registers at their pins (the flow of 68de82d); worst after the repairs the core reset into the parameter SRAM's address
+   * - place-top-16
+     - goldeye_fgp
+     - placement
+     - -45.0
+     - -2,224
+     - -21.0
+     - \-
+     - \-
+     - ``make place-top`` from synthesis on the RTL of 7bce14d and the flow of 68de82d, 8 threads, route-slice-8's views; 68,853 cells, 10,041.3 um2; 456 cells at their pins, 128 decoded watermark registers held, 342 clock gates moved to their registers; worst u_merge/u_up/g_pack[0].u_pack/launch_select into u_merge/u_up/land_beat[235]; the floorplan and scan check passes on it (4 chains of 3,129 flops, utilization 66.8%)
+   * - cts-top-24
+     - goldeye_fgp
+     - tree with leaf balance, repairs, hold sessions
+     - -55.8
+     - -774
+     - -1.3 (FF, after the SS and FF sessions)
+     - \-
+     - \-
+     - ``make cts-top``, 8 threads; built -280.4 ps (a register path in u_tplgen/u_block); 1 clock-gate climb and 555 delay stages kept by the leaf balance; 73,993 cells after its repairs
    * - bench-1
      - goldeye_fgp
      - bench

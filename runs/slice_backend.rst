@@ -318,6 +318,36 @@ stage found nothing to do. Its whole ``signoff run`` at 3 jobs (signoff-slice-7,
 The mutant that survives is the one of earlier passes (``u_fetch.chroma_up_pass`` held at 0 at the
 left edge), 29 of 30 caught.
 
+Fifth pass: the tree's cells held through the repairs
+-----------------------------------------------------
+
+The stages after the tree now mark every cell that drives a clock net dont_touch while they
+repair timing, and check the tree's cells before they write a database (7b27284). The slice was
+laid out again from its tree on route-slice-7's placement, whose inputs did not change
+(route-slice-8, ``make final-slice`` at 8 threads beside the top's trials):
+
+=================== ========= =========
+stage               setup     hold
+=================== ========= =========
+tree (SS, FF)       +25.9 ps  +7.8 ps
+global route        +7.0 ps   +19.2 ps
+routed, extracted   +17.7 ps  +11.1 ps
+=================== ========= =========
+
+The detailed route took 44 minutes and ended with no marker, and the ECO stage found nothing to
+do. No stage found a cell off the clock-buffer list on a clock net. Its whole ``signoff run`` at 3
+jobs (signoff-slice-8, 21 minutes) gave:
+
+::
+
+   figures: synth_cells=21366 die_area_um2=18903 core_area_um2=18111 cell_area_um2=4160.5 wire_length_um=1.7107e+05 power_mw=34.61 period_ns=1 setup_slack_ns=0.016712 hold_slack_ns=0.011079 timed_endpoints=18422 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS fgp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The static IR drop is 0.16% (1.15 mV). The tree as built read a TNS 0.9 ps worse than
+route-slice-7's, from the same placement and the same steps up to that point, so the tree builder
+does not repeat exactly. The mutant that survives is the one of earlier passes
+(``u_fetch.chroma_up_pass``).
+
 Not checked
 -----------
 

@@ -16,11 +16,15 @@ is known to fail.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
-(2406f85, for sign-off's rtl check), and the six interface faults mended at 5e30329 (a slice loaded with a frame
-in which it has no band opened `fg_in`), ec071b6 (the template generator read the frame size
-from the parameter SRAM after commit), 853a52a (the displayed bit of a frame shown twice),
-1e2b4af (the upscaled count's frame order, a release with rows at the CDEF gate, and the count's
-rate of change). Each of these has a test that fails on the design before the mend.
+(2406f85, for sign-off's rtl check), and the mends of interface faults at 5e30329 (a slice loaded
+with a frame in which it has no band opened `fg_in`), ec071b6 (the template generator read the
+frame size from the parameter SRAM after commit), 853a52a (the displayed bit of a frame shown
+twice), 1e2b4af (the upscaled count's frame order, a release with rows at the CDEF gate, and the
+count's rate of change), 1257e8b (a release with final rows still to come stopped `fin_`), 709e94d
+(a reused slot took the displayed bit of its old frame's showing) and 87daa60 (the upscaled count
+took a released frame's rows for the slot's next frame, did not follow a frame based 32,768 or more
+ahead, and left open a frame whose rows left before it became current). Each of these has a test
+that fails on the design before the mend.
 
 ## Targets and results
 
@@ -73,13 +77,17 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   (`BUFx12_ASAP7_75t_SL`, `BUFx24_ASAP7_75t_SL`); no later stage checks or prevents it.
 - No whole sign-off run of the top has finished (pending row `signoff-top`, a 'tool:' row).
   A whole run alone was not tried on this pass for want of time. On route-top-11 its parts gave: timing fails setup, hold, electrical (23 data pins over the slew limit at SS) and clocks (port skew 134.0 ps at SS with 32 of 624 port registers over 50 ps; one clock pin at 60.5 ps at TT), with corners, parasitics, exceptions, constrained and sdc passing; LVS passes; the DRC deck passes (34 minutes at 8 jobs, 288 of the die's 1,440 windows).
-- Release of a frame whose final rows are still to come: on `fin_` its beats still wait at the
-  gate for a commit, so the interface specification forbids that release; on `cdef_` such a
-  release is now served. The case in which a release lands in the two cycles in which the CDEF
-  gate's open flag still reads the old commit is argued from the RTL, not tested.
-- A slot released while a showing of it is still in the slices, then committed and pushed again
-  before that showing ends, takes the old showing's finish as the new frame's displayed bit. The
-  broadcast unit sees no release.
+- A release with rows in flight. On `fin_` the released frame's remaining final rows pass the gate
+  and go to the slices with undefined samples, so the producer must still send every final row of
+  its showings; only `cdef_` rows can be cancelled. A release that lands in the two cycles in which
+  a gate's open flag still reads the old commit is argued from the RTL, not tested.
+- The upscaled count's far move (a frame based 32,768 or more ahead) reads safely only from 100
+  core cycles after the frame becomes current and with the commit rule of the integration notes;
+  the move's branch that starts from the count's complement is not reached by any test. The 4-bit
+  counts of a slot's rows inside each slice, which tell a released frame's rows from its
+  successor's, rest on an estimate of about ten rows in a slice at most, not checked in simulation.
+  `slot_reuse` fails on the design before its mend only with the second frame's chroma rows sent
+  first.
 - The slice reads whether it has a band in a frame at the load's last transfer, from the
   parameter word that the broadcast unit sends first. A load that sent that word less than three
   cycles before its last transfer would be misjudged; the broadcast unit never does.
