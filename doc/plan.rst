@@ -406,7 +406,8 @@ The decoder clock (800 MHz) never enters the block. The two input counts of each
 16-bit gray codes through two-flop synchronizers, the upscaled count leaves from gray output
 registers, and each path is bounded to one core period. The watermark paths are bounded to 0.3 ns
 between pin and flop as well, which with 50 ps of clock spread between those flops makes the
-block's 0.35 ns share of the bus skew (integration notes, Watermarks).
+block's 0.35 ns share of the bus skew (integration notes, Watermarks). Those flops are placed at
+their pins, and the decoded counts, one register stage later, beside the logic that reads them.
 
 ``rst_core_n`` and ``rst_ctrl_n`` are synchronized in two stages to their clocks, and the
 synchronized resets are held inactive in scan mode. Registers use synchronous reset, because the
@@ -682,7 +683,11 @@ Clock tree
 
 The top tree runs from the south entry along the band to each slice's clock pin and into the west
 column, and is balanced to the slices' insertion delay. SRAM clock pins are hung on the register
-tree after the tree is built.
+tree after the tree is built. Each clock gate but the control gate is placed in the middle of its
+registers before the tree is built, so that its branch is short and its clock pin hangs near the
+registers' arrival. The upscaled stream's output registers are placed at their pins on the west
+edge, which keeps their gate's branch within the column. The tree's cells are held unchanged by the
+timing repairs of later stages.
 
 Slice timing views are written from the routed slice, one corner a session, from an SDC without
 ``set_driving_cell``. The driving cell adds about 25 ps to each arc of the view and would hide hold

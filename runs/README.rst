@@ -929,6 +929,24 @@ Commits name the RTL and flow that the run used.
      - \-
      - \-
      - ``make cts-top``, 8 threads; built -280.4 ps (a register path in u_tplgen/u_block); 1 clock-gate climb and 555 delay stages kept by the leaf balance; 73,993 cells after its repairs
+   * - grt-top-22
+     - goldeye_fgp
+     - global route of cts-top-24, repairs, hold sessions, second round
+     - -81.4 (after the stage's repair); -76.2 (SS, second round)
+     - -84 (after the stage's repair)
+     - +5.5 (FF alone)
+     - 0
+     - \-
+     - make's recipe run by hand past the stage's guard, 8 threads; the first route needed 77 extra iterations (51 min) to clear overflow at the west column's east edge (x 60 to 100 um, y 20 to 80 um: the decoded watermark counts' wires, the template read bus and u_regs); -265.4 ps before the repair; 87,458 cells, 12,817.1 um2, SLVT 3.1%; no cell off the clock-buffer list on a clock net; 9 register clock pins over 60 ps of slew (131.1 ps at u_bcast/clock_gate_1/CLK)
+   * - route-top-12
+     - goldeye_fgp
+     - detailed route of grt-top-22, extracted, GDS without ECO
+     - -106.5 (SS alone)
+     - -586 (SS alone)
+     - -12.5 (FF alone), +4.9 (SS alone)
+     - \-
+     - 0
+     - 12 threads, detailed route 1 h 19 min, 26.9 GB; 28,156 markers to 0 in 7 passes, no antenna violation; 87,458 cells, 12,817.1 um2, SLVT 3.1%; worst setup u_tplgen/u_block/bit_count[0] into write_word[127]
    * - bench-1
      - goldeye_fgp
      - bench

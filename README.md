@@ -6,13 +6,15 @@ bit-exact to the AV1 specification for 10-bit 4:2:0. A top level, `goldeye_fgp`,
 frame's grain templates and broadcasts them to four hardened slices, `fgp_slice`, which each run one
 super-resolution lane and one film-grain lane at one sample a cycle. The block holds 22 SRAMs.
 
-<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-11: the west column with its six SRAMs and the watermark and AXI pins on its north edge, the four slices in a row above the band, the keep-out against the south edge under the first slice">
+<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-12: the west column with its six SRAMs and the watermark and AXI pins on its north edge, the four slices in a row above the band, the keep-out against the south edge under the first slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off: SIGNOFF PASS in
-signoff-slice-7, on route-slice-7, the slice rebuilt from synthesis on the present RTL. The top,
-`goldeye_fgp`, is laid out on that slice as the fifteenth pass (place-top-15 to route-top-11,
-`runs/top_backend.rst`). route-top-11 was routed with no router marker and no antenna violation and finished to GDS without its ECO stage. Sign-off's timing part reads it as the flow does one corner a session: setup misses by 186.5 ps at SS on 18 endpoints (TNS -955.7 ps), the worst the input `up_ready` into a clock gate's enable, and hold by 8.1 ps at FF on 25 scan inputs. Its LVS passes and its DRC deck passes (34 minutes at 8 jobs, 288 of the die's 1,440 windows). `runs/README.rst` holds the runs and `signoff/pending` what
-is known to fail.
+signoff-slice-8, on route-slice-8. The top, `goldeye_fgp`, is laid out on that slice as the
+sixteenth pass (place-top-16 to route-top-12, `runs/top_backend.rst`). route-top-12 was routed with
+no router marker and no antenna violation and finished to GDS without its ECO stage. Read one corner
+a session on its extraction, setup misses by 106.5 ps at SS (TNS -586.0 ps), the worst a register
+path inside the template generator, and hold by 12.5 ps at FF. `runs/README.rst` holds the runs and
+`signoff/pending` what is known to fail.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -28,55 +30,54 @@ that fails on the design before the mend.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst`; the slice's are signoff-slice-7 on route-slice-7,
-the top's route-top-11 and the runs of its pass, unless the row names an earlier run. Figures that
+Figures come from the runs in `runs/README.rst`; the slice's are signoff-slice-8 on route-slice-8,
+the top's route-top-12 and the runs of its pass, unless the row names an earlier run. Figures that
 rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +23.8 ps; top -186.5 ps at SS on 18 endpoints, TNS -955.7 ps, and -8.6 ps at TT on one, `up_ready` into `u_merge/u_up/clock_gate_3`'s enable, in sign-off's timing part, equal to the flow's extraction one corner a session (earlier layouts of the earlier RTL: route-top-10 -69.8 ps, route-top-8 -52.0 ps) | signoff-slice-7; route-top-11, 610c936 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +8.9 ps; top -8.1 ps at FF on 25 scan inputs in `u_tplgen` in both modes, in sign-off's timing part; +9.7 ps at SS | signoff-slice-7; route-top-11 |
-| watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | every watermark path within its 0.3 ns at SS: 28.0 ps from the input pins to the first synchronizer stage, 191.4 ps from the output flops to their pins; the flops' clock arrivals spread 99.4 ps at SS (880.2 to 979.6 ps), against the 50 ps the split assumes, so the block's skew is bounded by 127.4 ps on the inputs and 290.8 ps on `wm_up_gray`, inside its 0.35 ns but not by the stated parts | route-top-11 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -106.5 ps at SS, TNS -586.0 ps, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, the flow's extraction one corner a session (route-top-11 -186.5 ps; route-top-10 -69.8 ps on the earlier RTL) | signoff-slice-8; route-top-12 |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -12.5 ps at FF (TNS -138.4 ps), +4.9 ps at SS | signoff-slice-8; route-top-12 |
+| watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | the flops' clock arrivals spread 56.6 ps at SS (954.4 to 1,011.0 ps), against the 50 ps the split assumes; every watermark path meets its 0.3 ns bound at the global route (the outputs 177.9 ps at most) | route-top-12; grt-top-22 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
-| cells, slice | estimate 20,000 | 21,366 at synthesis | signoff-slice-7 |
-| cells, top's own logic | estimate 18,000 | 62,930 at synthesis, 64,844 placed, 83,657 routed | place-top-15, route-top-11 |
-| SLVT share | <= 25% a level | slice 0.0% placed; top 3.3% routed (2,739 of 83,657 cells) | check-floorplan on route-slice-7's placement; route-top-11 |
-| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,052; shift simulation passes through the 8 chains of route-slice-7 and through all 36 of route-top-11 with route-slice-7's netlists, 64 bits through each | check-floorplan on both placements; scan shift on route-slice-7 and route-top-11 |
-| slice utilization | 54% | 49.9% placed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | check-floorplan on route-slice-7's placement |
-| top outline | about 1.6:1, `die_area_um2` <= 142,307 | 477.36 x 297.27 um, 141,906 um2, 1.61:1 | check-floorplan on place-top-15 |
-| channels between slices | <= 12 um | 11.610 um | check-floorplan on place-top-15 |
-| keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 40.0 x 30.0 um against the south edge, off centre, no row, no cell, routing obstructed on M1 to M7, no supply | check-floorplan on place-top-15 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.14% (0.95 mV); top not read on route-top-11 (1.73% on route-top-5, an earlier layout) | signoff-slice-7; top-5 |
-| DRC, LVS | clean | slice clean; top router 0 markers and no antenna violation; sign-off's LVS passes (402 s); its DRC deck passes (34 minutes at 8 jobs, 288 of the die's 1,440 windows) | signoff-slice-7; route-top-11 |
-| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-7 |
+| cells, slice | estimate 20,000 | 21,366 at synthesis | signoff-slice-8 |
+| cells, top's own logic | estimate 18,000 | 66,281 at synthesis, 68,853 placed, 87,458 routed | place-top-16, route-top-12 |
+| SLVT share | <= 25% a level | slice 0.0% placed; top 3.1% routed (2,694 of 87,458 cells) | check-floorplan on route-slice-8's placement; route-top-12 |
+| scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,129; shift simulation passes through the 8 chains of route-slice-8, 64 bits through each | check-floorplan on both placements; scan shift on route-slice-8 |
+| slice utilization | 54% | 49.9% placed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | check-floorplan on route-slice-8's placement |
+| top outline | about 1.6:1, `die_area_um2` <= 142,307 | 477.36 x 297.27 um, 141,906 um2, 1.61:1 | check-floorplan on place-top-16 |
+| channels between slices | <= 12 um | 11.610 um | check-floorplan on place-top-16 |
+| keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 40.0 x 30.0 um against the south edge, off centre, no row, no cell, routing obstructed on M1 to M7, no supply | check-floorplan on place-top-16 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top not read on route-top-12 (1.73% on route-top-5, an earlier layout) | signoff-slice-8; top-5 |
+| DRC, LVS | clean | slice clean; top router 0 markers and no antenna violation | signoff-slice-8; route-top-12 |
+| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-8 |
 | coverage | 90% of lines and branches | top 99.6% and 98.2%, slice 99.7% and 99.4% | CI function run |
-| power | reported | slice 34.0 mW, the SRAMs at their stated figure; top not read on route-top-11 (192.5 mW on route-top-5, an earlier layout) | signoff-slice-7; top-5 |
+| power | reported | slice 34.6 mW, the SRAMs at their stated figure; top not read on route-top-12 (192.5 mW on route-top-5, an earlier layout) | signoff-slice-8; top-5 |
 | RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | not run on this pass's routes; on route-slice-4 and route-top-5 it failed on endpoints (pending row `rc-check`) | rc-check on route-slice-4 and route-top-5 |
 | stage margins | no stage over the routed slack | not run on this pass's routes; on route-top-5 the global route's line overran (pending row `stage-margins`) | route-top-5 |
 
 ## What is open
 
-- Top timing (route-top-11, `runs/top_backend.rst`, fifteenth pass). route-top-11 misses setup by 186.5 ps at SS on 18 endpoints and hold by 8.1 ps at FF on 25 scan inputs in sign-off's timing part, and 23 data pins exceed the slew limit at SS. The worst
-  path is the input `up_ready` into the enable of `u_merge/u_up/clock_gate_3`: the gate hangs on a
-  leaf about 380 ps ahead of its own registers, near whose arrival the input's budget counts, so
-  the enable has about 140 ps for 330 ps of input buffer, wire and logic; no repair of the tree's
-  stages or the global route's moved it. The registers that take the synchronized watermark counts
-  (`u_dist`'s gates, `u_params`' decoded and restored checks) were drawn toward the watermark
-  flops at the north pins and read up to -166.8 ps on the placement estimate and -40.0 ps routed. The ECO stage
-  (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`) did not run on this pass;
-  route-top-11 was finished to GDS from its detailed route.
+- Top timing (route-top-12, `runs/top_backend.rst`, sixteenth pass). route-top-12 misses setup by
+  106.5 ps at SS (TNS -586.0 ps) and hold by 12.5 ps at FF, read one corner a session on the flow's
+  extraction. That is 80.0 ps better than route-top-11 but 36.7 ps short of route-top-10's -69.8 ps
+  on the earlier RTL, so the issue's rule that a repair leaves no figure worse than the one before
+  it is still missed for setup. The worst path is a register path inside `u_tplgen/u_block`
+  behind its clock gate `clock_gate_4`. The clock gates now sit at their registers, and no gate's
+  enable from a port is among the worst paths. Holding the decoded watermark counts beside their
+  readers crowds the west column's east edge, so the first global route needed 77 extra
+  iterations, and its detours cost about 180 ps before the global route's repairs. Nine register
+  clock pins exceed 60 ps of slew at the global route (131.1 ps at `u_bcast/clock_gate_1/CLK`).
+  The ECO stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`) did not run on
+  this pass, and route-top-12 was finished to GDS from its detailed route.
 - The watermark flops' clock spread. The split of the watermark buses' skew gives the block
-  0.3 ns of path and 50 ps of clock spread between its watermark flops; on route-top-11 the paths
-  meet their bound (191.4 ps at most) but the flops' clock arrivals spread 99.4 ps at SS, and no
-  constraint or stage of the flow holds that spread.
-- The tree's cells. The tree, its repeaters and its skew stages now take only the technology's
-  clock buffers, and the tree stage stops on any other cell on a clock net. The global route's
-  setup repair afterwards swapped 13 of those buffers to their SLVT twins on route-top-11
-  (`BUFx12_ASAP7_75t_SL`, `BUFx24_ASAP7_75t_SL`); no later stage checks or prevents it.
-- No whole sign-off run of the top has finished (pending row `signoff-top`, a 'tool:' row).
-  A whole run alone was not tried on this pass for want of time. On route-top-11 its parts gave: timing fails setup, hold, electrical (23 data pins over the slew limit at SS) and clocks (port skew 134.0 ps at SS with 32 of 624 port registers over 50 ps; one clock pin at 60.5 ps at TT), with corners, parasitics, exceptions, constrained and sdc passing; LVS passes; the DRC deck passes (34 minutes at 8 jobs, 288 of the die's 1,440 windows).
+  0.3 ns of path and 50 ps of clock spread between its watermark flops. On route-top-12 their
+  clock arrivals spread 56.6 ps at SS (route-top-11: 99.4 ps), and no constraint or stage of the
+  flow holds that spread.
+- No whole sign-off run of the top has passed (pending row `signoff-top`, a 'tool:' row). The
+  state of the whole run on route-top-12 is given in `signoff/pending`.
 - A release with rows in flight. On `fin_` the released frame's remaining final rows pass the gate
   and go to the slices with undefined samples, so the producer must still send every final row of
   its showings; only `cdef_` rows can be cancelled. A release that lands in the two cycles in which
@@ -99,7 +100,7 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   configurations read `build/` by name, whatever `BUILD` says.
 - Carried: flat timing, `make rc-check` and `make stage-margins` were not run on this pass's
   routes (pending rows); the top's own logic is over three times its estimate, and sign-off's size
-  check fails (56,726 cells against 54,000 on route-top-7); one slice mutant survives sign-off's
+  check fails (60,791 cells against 54,000 on route-top-12); one slice mutant survives sign-off's
   mutation check (`u_fetch.chroma_up_pass` held at 0 at the left edge), and
   `tests/mutant_proofs/grain_fetch_hold.tcl` proves it changes no output; two always-odd window
   position bits of the slice are tied off by synthesis and listed under `[[retimed]]`.
