@@ -947,6 +947,15 @@ Commits name the RTL and flow that the run used.
      - \-
      - 0
      - 12 threads, detailed route 1 h 19 min, 26.9 GB; 28,156 markers to 0 in 7 passes, no antenna violation; 87,458 cells, 12,817.1 um2, SLVT 3.1%; worst setup u_tplgen/u_block/bit_count[0] into write_word[127]
+   * - sign-off of route-top-12, whole run
+     - goldeye_fgp
+     - ``signoff run`` at 8 jobs, alone
+     - -106.5
+     - -586
+     - -12.5 (FF)
+     - \-
+     - \-
+     - still running when recorded (20 min in); lock, structure, equiv, design, bench, crossings, coverage, grid, placement, parasitics, corners, gatesim, power, lvs and rtl pass; size fails (60,791 cells against 54,000); slack fails (setup on 13 endpoints at SS; hold on 42 at FF in func, 10 in shift, scan_in[35] into u_slice3's scan input, and -6.8 ps at TT on one); electrical fails (15 pins over the 0.32 ns slew limit at SS); drc, clocks, macros and ir not yet reported; the project's scan shift passes through all 36 chains
    * - bench-1
      - goldeye_fgp
      - bench

@@ -13,8 +13,11 @@ signoff-slice-8, on route-slice-8. The top, `goldeye_fgp`, is laid out on that s
 sixteenth pass (place-top-16 to route-top-12, `runs/top_backend.rst`). route-top-12 was routed with
 no router marker and no antenna violation and finished to GDS without its ECO stage. Read one corner
 a session on its extraction, setup misses by 106.5 ps at SS (TNS -586.0 ps), the worst a register
-path inside the template generator, and hold by 12.5 ps at FF. `runs/README.rst` holds the runs and
-`signoff/pending` what is known to fail.
+path inside the template generator, and hold by 12.5 ps at FF. A whole sign-off run on route-top-12
+reads the same slacks (13 setup endpoints at SS, 42 hold endpoints at FF, a top scan input into
+`u_slice3`) and fails size and the slew limit on 15 pins, with its LVS, equivalence, gate-level
+simulation and placement passing; it had not finished its DRC and clock checks when this was
+written. `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -36,8 +39,8 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -106.5 ps at SS, TNS -586.0 ps, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, the flow's extraction one corner a session (route-top-11 -186.5 ps; route-top-10 -69.8 ps on the earlier RTL) | signoff-slice-8; route-top-12 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -12.5 ps at FF (TNS -138.4 ps), +4.9 ps at SS | signoff-slice-8; route-top-12 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -106.5 ps at SS, TNS -586.0 ps, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, on 13 endpoints in sign-off's whole run, equal to the flow's extraction one corner a session (route-top-11 -186.5 ps; route-top-10 -69.8 ps on the earlier RTL) | signoff-slice-8; route-top-12 |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -12.5 ps at FF on 42 endpoints (TNS -138.4 ps), `scan_in[35]` into `u_slice3`'s scan input, in sign-off's whole run as in the flow; +4.9 ps at SS | signoff-slice-8; route-top-12 |
 | watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | the flops' clock arrivals spread 56.6 ps at SS (954.4 to 1,011.0 ps), against the 50 ps the split assumes; every watermark path meets its 0.3 ns bound at the global route (the outputs 177.9 ps at most) | route-top-12; grt-top-22 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run |
@@ -51,7 +54,7 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 | channels between slices | <= 12 um | 11.610 um | check-floorplan on place-top-16 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 40.0 x 30.0 um against the south edge, off centre, no row, no cell, routing obstructed on M1 to M7, no supply | check-floorplan on place-top-16 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top not read on route-top-12 (1.73% on route-top-5, an earlier layout) | signoff-slice-8; top-5 |
-| DRC, LVS | clean | slice clean; top router 0 markers and no antenna violation | signoff-slice-8; route-top-12 |
+| DRC, LVS | clean | slice clean; top router 0 markers and no antenna violation, sign-off's LVS passes; its DRC had not reported when this was written (passed on route-top-11) | signoff-slice-8; route-top-12 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-8 |
 | coverage | 90% of lines and branches | top 99.6% and 98.2%, slice 99.7% and 99.4% | CI function run |
 | power | reported | slice 34.6 mW, the SRAMs at their stated figure; top not read on route-top-12 (192.5 mW on route-top-5, an earlier layout) | signoff-slice-8; top-5 |
@@ -76,8 +79,9 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   0.3 ns of path and 50 ps of clock spread between its watermark flops. On route-top-12 their
   clock arrivals spread 56.6 ps at SS (route-top-11: 99.4 ps), and no constraint or stage of the
   flow holds that spread.
-- No whole sign-off run of the top has passed (pending row `signoff-top`, a 'tool:' row). The
-  state of the whole run on route-top-12 is given in `signoff/pending`.
+- The top fails sign-off (pending row `signoff-top`). The whole run on route-top-12 had not
+  reported its DRC, clock, macro and IR checks when this was written; its state is in
+  `signoff/pending`.
 - A release with rows in flight. On `fin_` the released frame's remaining final rows pass the gate
   and go to the slices with undefined samples, so the producer must still send every final row of
   its showings; only `cdef_` rows can be cancelled. A release that lands in the two cycles in which
