@@ -16,8 +16,9 @@ a session on its extraction, setup misses by 106.5 ps at SS (TNS -586.0 ps), the
 path inside the template generator, and hold by 12.5 ps at FF. A whole sign-off run on route-top-12
 reads the same slacks (13 setup endpoints at SS, 42 hold endpoints at FF, a top scan input into
 `u_slice3`) and fails size and the slew limit on 15 pins, with its LVS, equivalence, gate-level
-simulation and placement passing; it had not finished its DRC and clock checks when this was
-written. `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
+simulation and placement passing. Its clock checks fail port skew (`clk_core` 76.6 ps on 1 of
+625 port registers, against route-top-11's 134.0 ps on 32; `clk_ctrl` 167.3 ps on 6 of 114) and
+one clock pin's slew at TT; its DRC had not reported when this was written. `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -79,9 +80,9 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   0.3 ns of path and 50 ps of clock spread between its watermark flops. On route-top-12 their
   clock arrivals spread 56.6 ps at SS (route-top-11: 99.4 ps), and no constraint or stage of the
   flow holds that spread.
-- The top fails sign-off (pending row `signoff-top`). The whole run on route-top-12 had not
-  reported its DRC, clock, macro and IR checks when this was written; its state is in
-  `signoff/pending`.
+- The top fails sign-off (pending row `signoff-top`): setup, hold, slew on 15 data pins, port skew
+  (`clk_core` 76.6 ps, `clk_ctrl` 167.3 ps at SS) and one clock pin's slew (120.1 ps at TT). The
+  whole run on route-top-12 had not reported its DRC and IR checks when this was written.
 - A release with rows in flight. On `fin_` the released frame's remaining final rows pass the gate
   and go to the slices with undefined samples, so the producer must still send every final row of
   its showings; only `cdef_` rows can be cancelled. A release that lands in the two cycles in which
