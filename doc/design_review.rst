@@ -25,7 +25,8 @@ planned has not been written or run yet.
        capture as 3.
      - high
      - Per core and slice, track the next unfinished row. The watermark is the base plus the
-       smallest, and the output register steps one count at most every second core cycle.
+       smallest, and the output register steps one count (more toward a target 32,768 or more
+       ahead, one gray bit a change) at most every second core cycle.
      - The bench checks in all runs that ``wm_up_gray`` does not count ahead of the rows that have
        left ``up_`` and changes one bit at a time. Interleaved traffic in ``+test=workload``,
        ``+test=paced +case=workload`` and ``+test=cases +case=two_cores_rows`` and ``+test=cases +case=eight_slots``.

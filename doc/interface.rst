@@ -322,8 +322,8 @@ core's frames in order, and it counts as finished. A slice that has sent no row 
 frame counts from its first row. The target is the current frame's ``wm_base`` plus the smallest of
 these next rows, chroma rows counted as 2c, and at most H. The count therefore reaches a frame's
 end only when the frame is complete, and the core's next frame then becomes current. The output
-register steps by one count toward the target, never past it and at most once every two core
-cycles. Exactly one bit of the gray code changes at a time, and two changes are at least 2.0 ns
+register steps by one count toward the target (toward a target 32,768 or more ahead as described
+below), never past it and at most once every two core cycles. Exactly one bit of the gray code changes at a time, and two changes are at least 2.0 ns
 apart, longer than a decoder cycle (1.25 ns).
 
 A frame's base can lie 32,768 or more counts ahead of the count, for example after a long run of

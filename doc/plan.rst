@@ -180,8 +180,8 @@ and a slice on an earlier frame counts from its first row. A row counts only if 
 to the slice after its slot's last commit: for each slot and slice the merge counts the rows inside
 the slice from the header on, and the rows still inside when the slot is committed again are the
 oldest there and are passed over as they leave. From these it steps the core's upscaled watermark
-toward its target by one count at most every second cycle, which keeps two changes further apart
-than a decoder cycle. A frame's first target is taken wherever it lies. When it is 32,768 or more
+toward its target by one count (toward a target 32,768 or more counts ahead as below) at most
+every second cycle, which keeps two changes further apart than a decoder cycle. A frame's first target is taken wherever it lies. When it is 32,768 or more
 counts ahead, the count flips gray bit 15 or 14 to land short of it and then fills its low zero
 bits with ones, one gray bit a change, so that it never reads as rows of the frame that have not
 left. The watermark output registers and their targets are reset only while both resets are
