@@ -82,7 +82,21 @@ foreach port [$block getBTerms] {
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   if {![llength $loads]} continue
-  insert_buffer -net [$net getName] -buffer_cell $tech(buffer)
+  # the buffer by odb: insert_buffer stopped with a segmentation fault in its naming on place-top-17,
+  # on scan_mode, whose net the timing-driven placement had left with two repeaters
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech(buffer)] port_buffer_$port_buffers]
+  set buffered [odb::dbNet_create $block port_buffer_${port_buffers}_y]
+  foreach term $loads {
+    $term disconnect
+    $term connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setPlacementStatus PLACED
   incr port_buffers
 }
 puts "place: $port_buffers ports buffered by insert_buffer"

@@ -955,7 +955,7 @@ Commits name the RTL and flow that the run used.
      - -12.5 (FF)
      - \-
      - \-
-     - still running when recorded (30 min in); lock, structure, equiv, design, bench, crossings, coverage, grid, placement, parasitics, corners, gatesim, power, lvs and rtl pass; size fails (60,791 cells against 54,000); slack fails (setup on 13 endpoints at SS; hold on 42 at FF in func, 10 in shift, scan_in[35] into u_slice3's scan input, and -6.8 ps at TT on one); electrical fails (15 pins over the 0.32 ns slew limit at SS); clocks fail port skew (clk_core 76.6 ps at SS on 1 of 625, clk_ctrl 167.3 ps on 6 of 114) and one clock pin's slew (120.1 ps at TT); exceptions, constrained, sdc, macros and mutants pass; drc and ir not yet reported; the project's scan shift passes through all 36 chains
+     - FAIL, 47 min; slack fails (setup on 13 endpoints at SS; hold on 42 at FF in func, 10 in shift, scan_in[35] into u_slice3's scan input, and -6.8 ps at TT on one); clocks fail port skew (clk_core 76.6 ps at SS on 1 of 625, clk_ctrl 167.3 ps on 6 of 114) and one clock pin's slew (120.1 ps at TT at u_regs/aborted[6]/CLK); electrical fails (15 pins over the 0.32 ns slew limit at SS); size fails (60,791 cells against 54,000); record errs (no row for the top in signoff.csv); drc passes (0 violations, 258 rules, 2,812 s), ir passes (1.742% on VSS at u_slice0, 1.350% on VDD), power 200.6 mW at TT (173.3 mW in macros); lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, corners, parasitics, sdc, constrained, exceptions, levels and goals pass; the watermark outputs take 163.4 ps at most from the flop (wm_up_gray[25], SS); the project's scan shift passes through all 36 chains
    * - bench-1
      - goldeye_fgp
      - bench

@@ -13,12 +13,13 @@ signoff-slice-8, on route-slice-8. The top, `goldeye_fgp`, is laid out on that s
 sixteenth pass (place-top-16 to route-top-12, `runs/top_backend.rst`). route-top-12 was routed with
 no router marker and no antenna violation and finished to GDS without its ECO stage. Read one corner
 a session on its extraction, setup misses by 106.5 ps at SS (TNS -586.0 ps), the worst a register
-path inside the template generator, and hold by 12.5 ps at FF. A whole sign-off run on route-top-12
-reads the same slacks (13 setup endpoints at SS, 42 hold endpoints at FF, a top scan input into
-`u_slice3`) and fails size and the slew limit on 15 pins, with its LVS, equivalence, gate-level
-simulation and placement passing. Its clock checks fail port skew (`clk_core` 76.6 ps on 1 of
-625 port registers, against route-top-11's 134.0 ps on 32; `clk_ctrl` 167.3 ps on 6 of 114) and
-one clock pin's slew at TT; its DRC had not reported when this was written. `runs/README.rst` holds the runs and `signoff/pending` what is known to fail.
+path inside the template generator, and hold by 12.5 ps at FF. The whole sign-off run on
+route-top-12 ends FAIL. It reads the same slacks (13 setup endpoints at SS, 42 hold endpoints at FF,
+a top scan input into `u_slice3`), fails port skew (`clk_core` 76.6 ps on 1 of 625 port registers,
+`clk_ctrl` 167.3 ps on 6 of 114), one clock pin's slew at TT, the slew limit on 15 data pins and
+size, and has no row of its own in `runs/signoff.csv`. Its DRC, LVS, IR drop (1.74%), power,
+equivalence, gate-level simulation, placement and routing checks pass. `runs/README.rst` holds the
+runs and `signoff/pending` what is known to fail.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -42,7 +43,7 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -106.5 ps at SS, TNS -586.0 ps, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, on 13 endpoints in sign-off's whole run, equal to the flow's extraction one corner a session (route-top-11 -186.5 ps; route-top-10 -69.8 ps on the earlier RTL) | signoff-slice-8; route-top-12 |
 | hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -12.5 ps at FF on 42 endpoints (TNS -138.4 ps), `scan_in[35]` into `u_slice3`'s scan input, in sign-off's whole run as in the flow; +4.9 ps at SS | signoff-slice-8; route-top-12 |
-| watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | the flops' clock arrivals spread 56.6 ps at SS (954.4 to 1,011.0 ps), against the 50 ps the split assumes; every watermark path meets its 0.3 ns bound at the global route (the outputs 177.9 ps at most) | route-top-12; grt-top-22 |
+| watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | the flops' clock arrivals spread 56.6 ps at SS (954.4 to 1,011.0 ps), against the 50 ps the split assumes; every watermark output path meets its 0.3 ns bound on the extraction (163.4 ps at most, `wm_up_gray[25]`, sign-off at SS); the input paths were not read on the routed database (28.0 ps at most on route-top-11) | route-top-12 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
@@ -54,11 +55,11 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 477.36 x 297.27 um, 141,906 um2, 1.61:1 | check-floorplan on place-top-16 |
 | channels between slices | <= 12 um | 11.610 um | check-floorplan on place-top-16 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 40.0 x 30.0 um against the south edge, off centre, no row, no cell, routing obstructed on M1 to M7, no supply | check-floorplan on place-top-16 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top not read on route-top-12 (1.73% on route-top-5, an earlier layout) | signoff-slice-8; top-5 |
-| DRC, LVS | clean | slice clean; top router 0 markers and no antenna violation, sign-off's LVS passes; its DRC had not reported when this was written (passed on route-top-11) | signoff-slice-8; route-top-12 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top 1.74% (12.2 mV on VSS at `u_slice0`; VDD 1.35%) | signoff-slice-8; route-top-12 |
+| DRC, LVS | clean | slice clean; top clean: router 0 markers, no antenna violation, sign-off's DRC (258 rules) and LVS pass | signoff-slice-8; route-top-12 |
 | mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-8 |
 | coverage | 90% of lines and branches | top 99.6% and 98.2%, slice 99.7% and 99.4% | CI function run |
-| power | reported | slice 34.6 mW, the SRAMs at their stated figure; top not read on route-top-12 (192.5 mW on route-top-5, an earlier layout) | signoff-slice-8; top-5 |
+| power | reported | slice 34.6 mW, the SRAMs at their stated figure; top 200.6 mW at TT on the workload run, 173.3 mW of it in the macros | signoff-slice-8; route-top-12 |
 | RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | not run on this pass's routes; on route-slice-4 and route-top-5 it failed on endpoints (pending row `rc-check`) | rc-check on route-slice-4 and route-top-5 |
 | stage margins | no stage over the routed slack | not run on this pass's routes; on route-top-5 the global route's line overran (pending row `stage-margins`) | route-top-5 |
 
@@ -67,8 +68,7 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 - Top timing (route-top-12, `runs/top_backend.rst`, sixteenth pass). route-top-12 misses setup by
   106.5 ps at SS (TNS -586.0 ps) and hold by 12.5 ps at FF, read one corner a session on the flow's
   extraction. That is 80.0 ps better than route-top-11 but 36.7 ps short of route-top-10's -69.8 ps
-  on the earlier RTL, so the issue's rule that a repair leaves no figure worse than the one before
-  it is still missed for setup. The worst path is a register path inside `u_tplgen/u_block`
+  on the earlier RTL: setup is worse than before the interface repairs. The worst path is a register path inside `u_tplgen/u_block`
   behind its clock gate `clock_gate_4`. The clock gates now sit at their registers, and no gate's
   enable from a port is among the worst paths. Holding the decoded watermark counts beside their
   readers crowds the west column's east edge, so the first global route needed 77 extra
@@ -81,8 +81,9 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   clock arrivals spread 56.6 ps at SS (route-top-11: 99.4 ps), and no constraint or stage of the
   flow holds that spread.
 - The top fails sign-off (pending row `signoff-top`): setup, hold, slew on 15 data pins, port skew
-  (`clk_core` 76.6 ps, `clk_ctrl` 167.3 ps at SS) and one clock pin's slew (120.1 ps at TT). The
-  whole run on route-top-12 had not reported its DRC and IR checks when this was written.
+  (`clk_core` 76.6 ps, `clk_ctrl` 167.3 ps at SS, against route-top-10's 98.2 ps and a pass),
+  one clock pin's slew (120.1 ps at TT, against route-top-10's 63.5 ps) and size; the top has no
+  row in `runs/signoff.csv`, which a run with `--record` writes.
 - A release with rows in flight. On `fin_` the released frame's remaining final rows pass the gate
   and go to the slices with undefined samples, so the producer must still send every final row of
   its showings; only `cdef_` rows can be cancelled. A release that lands in the two cycles in which
