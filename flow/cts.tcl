@@ -50,6 +50,7 @@ clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) 
 if {$design eq "goldeye_fgp"} {
   set_propagated_clock [all_clocks]
   feed_control_gate $block
+  hang_far_gates $block $config(gate_reach)
   place_clock_leaves $block
   # Some gated branches hang a handful of registers spread over 100 um on one leaf (u_params),
   # which the leaf's place cannot help; their wires get repeaters.

@@ -624,6 +624,55 @@ proc hang_sram_gates {block gates} {
   }
 }
 
+# The builder may also hang a register branch's clock gate on a leaf far from it: on cts-top-25 it
+# fed u_merge/u_fg/g_pack[2].u_pack/clock_gate_17, at x = 427 um in the band, from a leaf at the
+# west column (79, 207 um), and the wire repair then strung eight repeaters along the way, so that
+# the gate's 16 registers came 309 ps after clk_core's mean at SS. A clk_core gate whose clock
+# driver lies more than the reach (um, Manhattan) away goes to the register tree's nearest leaf;
+# the leaf balance then moves it up the tree while its registers come late. The control clock's
+# gates (u_clkrst, u_regs) and the SRAM wrappers' gates (off the tree for its build) stay.
+proc hang_far_gates {block reach} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set leaves {}
+  foreach pattern {clkbuf_leaf_*_clk_core_regs clkbuf_leaf_*_clk_core} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![string match $pattern [[$driver getInst] getName]]} continue
+      lappend leaves $net {*}[[$driver getInst] getLocation]
+    }
+    if {[llength $leaves]} break
+  }
+  if {![llength $leaves]} { error "the core tree has no leaf buffer clkbuf_leaf_*_clk_core(_regs)" }
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {[string match u_clkrst/* [$gate getName]] || [string match u_regs/* [$gate getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set driver [clock_driver $net]
+    if {$driver eq ""} continue
+    lassign [$gate getLocation] gx gy
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $gx) + abs($dy - $gy) <= $reach * $dbu} continue
+    set best ""
+    foreach {leaf x y} $leaves {
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $leaf
+        set nearest $distance
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    puts [format "far clock gate %s: driver %s %.1f um away, now on leaf %s %.1f um away" [$gate getName] \
+      [[$driver getInst] getName] [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}] [$best getName] [expr {$nearest / double($dbu)}]]
+  }
+  puts "far clock gates: $moved moved to the register tree's nearest leaf"
+}
+
 # The core reset's synchronizer stands at the north end of the west column, and its output
 # register's leaf comes late: at the tenth pass's global route (grt-top-15) its clock arrived at
 # 813.1 ps at SS, 183 ps after the registers' mean on route-top-5, and its path through

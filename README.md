@@ -19,7 +19,9 @@ a top scan input into `u_slice3`), fails port skew (`clk_core` 76.6 ps on 1 of 6
 `clk_ctrl` 167.3 ps on 6 of 114), one clock pin's slew at TT, the slew limit on 15 data pins and
 size, and has no row of its own in `runs/signoff.csv`. Its DRC, LVS, IR drop (1.74%), power,
 equivalence, gate-level simulation, placement and routing checks pass. `runs/README.rst` holds the
-runs and `signoff/pending` what is known to fail.
+runs and `signoff/pending` what is known to fail. A seventeenth pass, which mends in the
+placement and the tree the causes of route-top-12's clock misses, has reached its tree
+(place-top-17, cts-top-26) and is not yet routed.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -67,15 +69,29 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 
 - Top timing (route-top-12, `runs/top_backend.rst`, sixteenth pass). route-top-12 misses setup by
   106.5 ps at SS (TNS -586.0 ps) and hold by 12.5 ps at FF, read one corner a session on the flow's
-  extraction. That is 80.0 ps better than route-top-11 but 36.7 ps short of route-top-10's -69.8 ps
-  on the earlier RTL: setup is worse than before the interface repairs. The worst path is a register path inside `u_tplgen/u_block`
-  behind its clock gate `clock_gate_4`. The clock gates now sit at their registers, and no gate's
-  enable from a port is among the worst paths. Holding the decoded watermark counts beside their
-  readers crowds the west column's east edge, so the first global route needed 77 extra
-  iterations, and its detours cost about 180 ps before the global route's repairs. Nine register
-  clock pins exceed 60 ps of slew at the global route (131.1 ps at `u_bcast/clock_gate_1/CLK`).
-  The ECO stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`) did not run on
-  this pass, and route-top-12 was finished to GDS from its detailed route.
+  extraction. Its setup is 36.7 ps worse than route-top-10's -69.8 ps on the earlier RTL, and its
+  `clk_ctrl` port skew (167.3 ps on 6 of 114 port registers, where route-top-10 passed) and clock
+  pin slew (120.1 ps at TT, against 63.5 ps) are worse too. The worst path launches from a register
+  at the north half of the west column, where the register tree arrives late (up to 173 ps after
+  `clk_core`'s mean at SS, 28 to 30 buffers deep), into a gated branch 27 ps early. The slow clock
+  pins lie where the first global route was crowded, at the west column's east edge, where the
+  decoded watermark counts held beside their readers bring their wires; it needed 77 extra
+  iterations. The ECO stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`) did
+  not run, and route-top-12 was finished to GDS from its detailed route.
+- The seventeenth pass (place-top-17, cts-top-26, `runs/top_backend.rst`) places the AXI4-Lite
+  read data registers at their north pins, so that their clock gate no longer sits amid registers
+  spread over 178 um, and moves a clock gate that the tree builder hangs more than 60 um from its
+  driver to the register tree's nearest leaf (four gates on cts-top-26, among them
+  `u_bcast/clock_gate_1`, whose clock pin was the slowest at grt-top-22, and one that the builder
+  fed through repeaters from a leaf 330 um away, its registers 309 ps late on cts-top-25). On cts-top-26's estimate the read data registers come +29.5
+  to +33.3 ps from `clk_ctrl`'s mean, and setup reads -40.3 ps at SS after the tree's repairs
+  (`u_params/prm_done` into `u_regs/axil_rdata[15]`, both corners loaded), against cts-top-24's
+  -55.8 ps. Its global and detailed routes have not run, so whether the routed layout is no worse
+  than route-top-10 on setup, `clk_ctrl`'s port skew and the clock pins' slew is not known. The
+  decoded watermark counts keep their hold, since a placement without it read -180.3 ps at a
+  reader (place-trial-4); the crowding at the west column's east edge therefore stays. Nothing
+  mends the register tree's late north end: a trial that moved late leaves up the tree made the
+  latest register later (+166.4 to +221.0 ps on cts-top-24) and was not adopted.
 - The watermark flops' clock spread. The split of the watermark buses' skew gives the block
   0.3 ns of path and 50 ps of clock spread between its watermark flops. On route-top-12 their
   clock arrivals spread 56.6 ps at SS (route-top-11: 99.4 ps), and no constraint or stage of the
