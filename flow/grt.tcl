@@ -66,10 +66,12 @@ hold_tree_cells $block 0
 check_tree_cells $block
 write_db $out_dir/[expr {$config(hold_session) ? "6_1_grt" : "6_grt"}].odb
 
-# detailed routing starts only from a route that is near closure
+# detailed routing starts only from a route that is near closure (route_guard, flow/stage.tcl);
+# a level with hold sessions is judged after its second round, one corner a session
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-set setup_floor -25
-if {$setup < $setup_floor || (!$config(hold_session) && $hold < 0)} {
-  error [format "timing at global route (setup %.1f ps, hold %.1f ps) is too far off for detailed routing" $setup $hold]
+if {$config(hold_session)} {
+  puts [format "grt: setup %.1f ps at SS, hold %.1f ps at FF with both corners loaded, before the hold sessions and the second round" $setup $hold]
+} else {
+  route_guard $setup $hold
 }

@@ -114,3 +114,13 @@ plain_clone_names [ord::get_db_block]
 hold_tree_cells $block 0
 check_tree_cells $block
 write_db $out_dir/$output.odb
+
+# the guard before detailed routing reads the second round: setup after its SS session, hold
+# after its FF session (route_guard, flow/stage.tcl)
+if {$round2} {
+  if {$corner eq "ss"} {
+    route_guard [sta::time_sta_ui [sta::worst_slack_scene $scene max]] {}
+  } else {
+    route_guard {} $after
+  }
+}

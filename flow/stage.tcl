@@ -21,6 +21,25 @@ proc end_incremental_route {report} {
   return 1
 }
 
+# Detailed routing starts only from a global route that is near closure: setup at SS no worse
+# than -25 ps and hold at FF not negative; an empty figure is not judged in that session. A level
+# that repairs hold in sessions of one corner each (the top) is judged in its second round
+# (flow/hold.tcl), setup after the SS session and hold after the FF session, on the databases
+# that lead to the detailed route; with both corners loaded its control clock mixes the corners.
+# The stage's database is written before the guard.
+proc route_guard {setup hold} {
+  set words {}
+  foreach {name figure floor corner} [list setup $setup -25 SS hold $hold 0 FF] {
+    if {$figure eq ""} continue
+    lappend words [format "%s %.1f ps at %s (floor %d ps)" $name $figure $corner $floor]
+    if {$figure < $floor} { set failed 1 }
+  }
+  puts "route guard: [join $words {, }]"
+  if {[info exists failed]} {
+    error "timing at global route ([join $words {, }]) is too far off for detailed routing"
+  }
+}
+
 # The port budgets count from the register nearest the clock's mean arrival, which the SDC picks
 # when it is read (at_mean_arrival), from the parasitics loaded at that moment; sign-off reads the
 # SDC after its extraction. Each stage therefore loads its parasitics first. Read before them, on
