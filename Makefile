@@ -219,9 +219,14 @@ power-map: $(TECH_DIR)/asap7.tcl
 	  $(OPENROAD) scripts/power_map.tcl
 
 # every level from a clean checkout to GDS, sign-off at both levels and the project's own checks;
-# hours, outside CI. A failure stops it, and the pending list names what is known to fail.
-signoff: final-slice signoff-slice final-top signoff-top
-	$(MAKE) -k own-checks rc-check stage-margins
+# hours, outside CI. A level's sign-off that fails does not stop the other's or the project's own
+# checks; a failed build stops what depends on it. The exit status is non-zero if anything failed,
+# and the pending list names what is known to fail.
+signoff:
+	status=0; \
+	$(MAKE) -k signoff-slice signoff-top || status=1; \
+	$(MAKE) -k own-checks rc-check stage-margins || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(TECH_DIR) $(SLICE) $(TOP)
