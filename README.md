@@ -9,17 +9,28 @@ super-resolution lane and one film-grain lane at one sample a cycle. The block h
 <img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-13: the west column with its six SRAMs and the watermark and AXI pins on its north edge, the four slices in a row above the band, the keep-out against the south edge under the first slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off: SIGNOFF PASS in
-signoff-slice-8, on route-slice-8. The top, `goldeye_fgp`, is laid out on that slice as the
-seventeenth pass (place-top-17 to route-top-13, `runs/top_backend.rst`). route-top-13 was routed
-with no router marker and no antenna violation and finished to GDS without an ECO stage. Read one
-corner a session on its extraction, setup misses by 32.4 ps at SS on one endpoint, a register path
-inside the template generator, and hold by 4.6 ps at FF. The whole sign-off run on route-top-13
-ends FAIL. It reads the same slacks, fails `clk_core`'s port skew at SS (52.8 ps, 141 of 625 port
-registers over 50 ps), the clock slew limit at TT on 2 pins (99.8 ps), the data slew limit on 35
-pins, size, and the slice's LEF against the one that the top's floorplan was made with (its SLVT
-obstructions). `clk_ctrl`'s port skew, DRC, LVS, IR drop (1.74%), power, equivalence, gate-level
-simulation, placement and routing pass. `runs/README.rst` holds the runs and `signoff/pending`
-what is known to fail.
+signoff-slice-9, on route-slice-9, which `make` built from a clean checkout with an empty build
+folder (the figures of signoff-slice-8 again). The top, `goldeye_fgp`, has as its latest routed
+layout route-top-13, the seventeenth pass (place-top-17 to route-top-13, `runs/top_backend.rst`),
+whose global route was run by hand past the guard before detailed routing as the guard then stood.
+route-top-13 was routed with no router marker and no antenna violation and finished to GDS without
+an ECO stage. Read one corner a session on its extraction, setup misses by 32.4 ps at SS on one
+endpoint, a register path inside the template generator, and hold by 4.6 ps at FF. The whole
+sign-off run on route-top-13 ends FAIL. It reads the same slacks, fails `clk_core`'s port skew at
+SS (52.8 ps, 141 of 625 port registers over 50 ps), the clock slew limit at TT on 2 pins (99.8 ps),
+the data slew limit on 35 pins, size, and the slice's LEF against the one that the top's floorplan
+was made with (its SLVT obstructions). `clk_ctrl`'s port skew, DRC, LVS, IR drop (1.74%), power,
+equivalence, gate-level simulation, placement and routing pass. `runs/README.rst` holds the runs
+and `signoff/pending` what is known to fail.
+
+From a clean checkout, `make final-top` repeats that pass through its global route (place-top-18
+to grt-top-24, the eighteenth pass, each figure as before). The guard before detailed routing
+judges the top after its second round of global-route repairs, one corner a session: setup
++1.2 ps at SS against its floor of -25 ps and hold +8.4 ps at FF, so make goes on to the detailed
+route. That route (route-top-14, 8 threads) had not finished when this was written: 28,300
+markers after its first pass, as route-top-13's, and 3,795 after its second. Make's later stages on
+the top, the ECO sessions and their new route, the finish and sign-off, have not run on it, so a
+clean `make signoff` has not yet been seen to reach a sign-off of the top.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -35,19 +46,19 @@ that fails on the design before the mend.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst`; the slice's are signoff-slice-8 on route-slice-8,
+Figures come from the runs in `runs/README.rst`; the slice's are signoff-slice-9 on route-slice-9,
 the top's route-top-13 and the runs of its pass, unless the row names an earlier run. Figures that
 rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -32.4 ps at SS on 1 endpoint, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, in sign-off's whole run as in the flow's extraction one corner a session (route-top-12 -106.5 ps; route-top-10 -69.8 ps on the earlier RTL) | signoff-slice-8; route-top-13 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -4.6 ps at FF on 10 endpoints (TNS -15.7 ps), `u_tplgen/luma_delay[18]` into `u_tplgen/overflow[96]`'s scan input, in sign-off's whole run as in the flow; +11.9 ps at SS (route-top-12 -12.5 ps) | signoff-slice-8; route-top-13 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -32.4 ps at SS on 1 endpoint, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, in sign-off's whole run as in the flow's extraction one corner a session (route-top-12 -106.5 ps; route-top-10 -69.8 ps on the earlier RTL) | signoff-slice-9; route-top-13 |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -4.6 ps at FF on 10 endpoints (TNS -15.7 ps), `u_tplgen/luma_delay[18]` into `u_tplgen/overflow[96]`'s scan input, in sign-off's whole run as in the flow; +11.9 ps at SS (route-top-12 -12.5 ps) | signoff-slice-9; route-top-13 |
 | watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | every watermark path meets its 0.3 ns on the extraction at SS: inputs 36.0 ps at most to the first synchronizer stage (`wm_core_gray[2]`), outputs 154.0 ps at most from the flop (`wm_up_gray[59]`); the flops' clock arrivals spread 95.5 ps at SS (897.8 to 993.3 ps, midway between early and late; route-top-12 53.6 ps by the same probe), against the 50 ps the split assumes: 14 flops on two leaves come about 94 ps after the earliest | probes on route-top-13 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
-| cells, slice | estimate 20,000 | 21,366 at synthesis | signoff-slice-8 |
+| cells, slice | estimate 20,000 | 21,366 at synthesis | signoff-slice-9 |
 | cells, top's own logic | estimate 18,000 | 66,281 at synthesis, 68,812 placed, 85,556 routed | place-top-17, route-top-13 |
 | SLVT share | <= 25% a level | slice 0.0% placed; top 3.1% routed (2,678 of 85,556 cells) | check-floorplan on route-slice-8's placement; route-top-13 |
 | scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,129; shift simulation passes through the 8 chains of route-slice-8, 64 bits through each | check-floorplan on both placements; scan shift on route-slice-8 |
@@ -55,11 +66,11 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 477.36 x 297.27 um, 141,906 um2, 1.61:1 | check-floorplan on place-top-17 |
 | channels between slices | <= 12 um | 11.610 um | check-floorplan on place-top-17 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 40.0 x 30.0 um against the south edge, off centre, no row, no cell, routing obstructed on M1 to M7, no supply | check-floorplan on place-top-17 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top 1.74% (12.2 mV on VSS at `u_slice0`; VDD 1.35%) | signoff-slice-8; route-top-13 |
-| DRC, LVS | clean | slice clean; top clean: router 0 markers, no antenna violation, sign-off's DRC (258 rules) and LVS pass | signoff-slice-8; route-top-13 |
-| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-8 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top 1.74% (12.2 mV on VSS at `u_slice0`; VDD 1.35%) | signoff-slice-9; route-top-13 |
+| DRC, LVS | clean | slice clean; top clean: router 0 markers, no antenna violation, sign-off's DRC (258 rules) and LVS pass | signoff-slice-9; route-top-13 |
+| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-9 |
 | coverage | 90% of lines and branches | top 99.6% and 98.2%, slice 99.7% and 99.4% | CI function run |
-| power | reported | slice 34.6 mW, the SRAMs at their stated figure; top 200.3 mW at TT on the workload run, 173.3 mW of it in the macros | signoff-slice-8; route-top-13 |
+| power | reported | slice 34.6 mW, the SRAMs at their stated figure; top 200.3 mW at TT on the workload run, 173.3 mW of it in the macros | signoff-slice-9; route-top-13 |
 | RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | not run on this pass's routes; on route-slice-4 and route-top-5 it failed on endpoints (pending row `rc-check`) | rc-check on route-slice-4 and route-top-5 |
 | stage margins | no stage over the routed slack | fails on route-top-13: its global route's log ends at the stage's guard, which the pass ran past (pending row `stage-margins`); on route-top-5 the global route's line overran | route-top-13; route-top-5 |
 
@@ -67,10 +78,11 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 
 - Top timing (route-top-13, `runs/top_backend.rst`, seventeenth pass). Setup misses by 32.4 ps at
   SS on one endpoint, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, and hold by 4.6 ps at
-  FF on 10 endpoints. The ECO stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of
-  `make route-top`) did not run: route-top-13 was finished to GDS from its detailed route, and its
-  global route was run past the stage's guard, which stopped it at -47.6 ps with both corners
-  loaded (+1.2 ps at SS alone after the second round).
+  FF on 10 endpoints. route-top-13 was finished to GDS from its detailed route without the ECO
+  stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`), which has not run on a
+  top of the last several passes. From a clean checkout make now passes the global route's guard
+  (grt-top-24) and starts the detailed route; whether its later stages, the ECO sessions and their
+  new route of the whole top, run through has not been seen on a top of these passes.
 - Figures that route-top-13 made worse than route-top-12, each a miss: 35 data pins over the slew
   limit at SS (route-top-12: 15), mostly inputs of `u_tplgen/g_luma[0]` and `g_luma[1]`'s
   `u_stream` behind three buffers, and three long-wire repeaters up to 0.567 ns; 141 of `clk_core`'s
@@ -78,11 +90,13 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   52.8 ps; the watermark flops' clock spread, 95.5 ps against route-top-12's 53.6 ps by the same
   probe, from two leaves that the tree feeds through five repeaters of its wire repair from
   y = 90 um; and sign-off's macros check, which passed on route-top-12.
-- The slice's LEF in the top's database. The top's netlist and floorplan of this pass were made
-  while the slice's placed abstract stood in `build/fgp_slice` (a make run had placed the slice
-  again); the routed abstract, which the later stages' timing views and sign-off read, adds
-  obstructions on SLVTN and SLVTP, and sign-off's macros check fails on the difference. A top built
-  again from its floorplan on the routed views mends it.
+- The slice's LEF in the top's database. route-top-13's netlist and floorplan were made while the
+  slice's placed abstract stood in `build/fgp_slice`; the routed abstract, which the later stages'
+  timing views and sign-off read, adds obstructions on SLVTN and SLVTP, and sign-off's macros check
+  fails on the difference. A clean `make` builds the top's netlist after the slice's routed views
+  (place-top-18 onward). `make synth-top` or `make place` in an empty build folder writes the
+  placed abstract and makes the top's scan netlist on it; make makes the top again from its scan
+  netlist once the routed views are newer.
 - Clock slew. Two clock pins exceed 60 ps at TT, the worst 99.8 ps at
   `u_tplgen/luma_delay[3]/CLK`, which a repeater of the clock wire repair drives from 57 um away;
   route-top-10's worst was 63.5 ps. The register tree still arrives late at the west column's north
@@ -146,6 +160,8 @@ of the ECO's SPEF filter, sign-off's function checks at both levels (lock, desig
 and, beside them, the flow: `fgp_slice` through placement and its abstract, `goldeye_fgp` through
 its power grid, sign-off's early checks on both levels and the floorplan and scan check.
 `make bench` runs the benches alone and `make place` builds both levels through placement.
+`make signoff` builds both levels to GDS, runs each level's sign-off and the project's own checks
+through, and exits non-zero if any of them failed; it takes hours and is not part of CI.
 
 The floorplan and scan check (`scripts/check_floorplan.tcl`, `make check-floorplan`) judges the
 placed slice on every item. In CI it judges the top's floorplan on its routing layers, pin edges,
