@@ -27,10 +27,11 @@ From a clean checkout, `make final-top` repeats that pass through its global rou
 to grt-top-24, the eighteenth pass, each figure as before). The guard before detailed routing
 judges the top after its second round of global-route repairs, one corner a session: setup
 +1.2 ps at SS against its floor of -25 ps and hold +8.4 ps at FF, so make goes on to the detailed
-route. That route (route-top-14, 8 threads) had not finished when this was written: 28,300
-markers after its first pass, as route-top-13's, and 3,795 after its second. Make's later stages on
-the top, the ECO sessions and their new route, the finish and sign-off, have not run on it, so a
-clean `make signoff` has not yet been seen to reach a sign-off of the top.
+route. Its detailed route, route-top-14 (8 threads, 1 h 56 min), ends with no router marker and no
+antenna violation and reads, one corner a session on its extraction, route-top-13's figures: setup
+-32.4 ps at SS, hold -4.6 ps at FF. Make's later stages on the top, the ECO sessions and their new
+route, the finish and sign-off, had not ended when this was written, so a clean `make signoff` has
+not yet been seen to reach a sign-off of the top.
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -81,7 +82,7 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   FF on 10 endpoints. route-top-13 was finished to GDS from its detailed route without the ECO
   stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`), which has not run on a
   top of the last several passes. From a clean checkout make now passes the global route's guard
-  (grt-top-24) and starts the detailed route; whether its later stages, the ECO sessions and their
+  (grt-top-24) and routes the top (route-top-14, route-top-13's figures); whether its later stages, the ECO sessions and their
   new route of the whole top, run through has not been seen on a top of these passes.
 - Figures that route-top-13 made worse than route-top-12, each a miss: 35 data pins over the slew
   limit at SS (route-top-12: 15), mostly inputs of `u_tplgen/g_luma[0]` and `g_luma[1]`'s
