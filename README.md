@@ -82,8 +82,9 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   FF on 10 endpoints. route-top-13 was finished to GDS from its detailed route without the ECO
   stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`), which has not run on a
   top of the last several passes. From a clean checkout make now passes the global route's guard
-  (grt-top-24) and routes the top (route-top-14, route-top-13's figures); whether its later stages, the ECO sessions and their
-  new route of the whole top, run through has not been seen on a top of these passes.
+  (grt-top-24) and routes the top (route-top-14, route-top-13's figures); whether its later
+  stages, the ECO sessions and their new route of the whole top, run through has not been seen on
+  a top of these passes.
 - Figures that route-top-13 made worse than route-top-12, each a miss: 35 data pins over the slew
   limit at SS (route-top-12: 15), mostly inputs of `u_tplgen/g_luma[0]` and `g_luma[1]`'s
   `u_stream` behind three buffers, and three long-wire repeaters up to 0.567 ns; 141 of `clk_core`'s
