@@ -62,7 +62,7 @@ $(eval $(call route_stages,goldeye_fgp,$(TOP_ROUTE),SLICE_DIR=$(SLICE_ROUTE)))
 
 # The top's ECO repairs timing in sessions of one corner each, SS, FF, SS and FF again
 # (flow/eco_session.tcl), and flow/eco.tcl then routes their result again.
-$(TOP_ROUTE)/8_4_eco.odb: $(TOP_ROUTE)/7_route.odb flow/eco_session.tcl flow/spef_drop.py flow/reroute.tcl flow/chain_end.tcl
+$(TOP_ROUTE)/8_4_eco.odb: $(TOP_ROUTE)/7_route.odb flow/eco_session.tcl flow/eco_clock.tcl flow/spef_drop.py flow/reroute.tcl flow/chain_end.tcl
 	for step in 1:ss 2:ff 3:ss 4:ff; do \
 	  DESIGN=goldeye_fgp OUT_DIR=$(TOP_ROUTE) SLICE_DIR=$(SLICE_ROUTE) ECO_STEP=$${step%:*} CORNER=$${step#*:} \
 	    $(OPENROAD) flow/eco_session.tcl > $(TOP_ROUTE)/8_eco_$${step%:*}.log 2>&1 \

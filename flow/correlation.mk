@@ -45,7 +45,8 @@ rc-check: $(TECH_DIR)/asap7.tcl
 	done; \
 	exit $$status
 
-stage-margins:
+# the top's routed slack is read one corner a session (route-corners)
+stage-margins: route-corners
 	mkdir -p $(RC_DIR)
 	LEVEL=fgp_slice OUT_DIR=tests/cases/margins_bad tclsh scripts/stage_margins.tcl > $(RC_DIR)/stage_margins_bad.log 2>&1; \
 	  grep -q "^stage margins: 1 of 4 stages overrun" $(RC_DIR)/stage_margins_bad.log \

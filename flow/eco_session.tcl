@@ -235,6 +235,14 @@ set setup_margin 20
 set hold_margin 5
 switch -- $step {
   1 {
+    # the clock mends (flow/eco_clock.tcl) on the route's extraction; the nets that they change are
+    # estimated from placement afterwards
+    source flow/eco_clock.tcl
+    if {[clock_mends $block]} {
+      load_parasitics $block $output
+    }
+    report_clock_mends $block "clock mend, after"
+    puts "eco session 1 ss after the clock mends: [figures $scene]"
     # slew and capacitance first: sign-off's timing part on eco-top-6 read 47 pins over the
     # 0.32 ns slew limit at SS (up to 0.689 ns in u_dist's router ports), route-top-5 two
     repair_design {*}$config(repair_design_args)
