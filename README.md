@@ -6,32 +6,29 @@ bit-exact to the AV1 specification for 10-bit 4:2:0. A top level, `goldeye_fgp`,
 frame's grain templates and broadcasts them to four hardened slices, `fgp_slice`, which each run one
 super-resolution lane and one film-grain lane at one sample a cycle. The block holds 22 SRAMs.
 
-<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of route-top-13: the west column with its six SRAMs and the watermark and AXI pins on its north edge, the four slices in a row above the band, the keep-out against the south edge under the first slice">
+<img src="runs/goldeye_fgp_final.png" width="480" alt="routed top level of eco-top-8: the west column with its six SRAMs and the watermark and AXI pins on its north edge, the four slices in a row above the band, the keep-out against the south edge under the first slice">
 
 The design is not signed off. The slice, `fgp_slice`, passes sign-off: SIGNOFF PASS in
-signoff-slice-9, on route-slice-9, which `make` built from a clean checkout with an empty build
-folder (the figures of signoff-slice-8 again). The top, `goldeye_fgp`, has as its latest routed
-layout route-top-13, the seventeenth pass (place-top-17 to route-top-13, `runs/top_backend.rst`),
-whose global route was run by hand past the guard before detailed routing as the guard then stood.
-route-top-13 was routed with no router marker and no antenna violation and finished to GDS without
-an ECO stage. Read one corner a session on its extraction, setup misses by 32.4 ps at SS on one
-endpoint, a register path inside the template generator, and hold by 4.6 ps at FF. The whole
-sign-off run on route-top-13 ends FAIL. It reads the same slacks, fails `clk_core`'s port skew at
-SS (52.8 ps, 141 of 625 port registers over 50 ps), the clock slew limit at TT on 2 pins (99.8 ps),
-the data slew limit on 35 pins, size, and the slice's LEF against the one that the top's floorplan
-was made with (its SLVT obstructions). `clk_ctrl`'s port skew, DRC, LVS, IR drop (1.74%), power,
-equivalence, gate-level simulation, placement and routing pass. `runs/README.rst` holds the runs
-and `signoff/pending` what is known to fail.
+signoff-slice-10, on route-slice-9, which `make` built from a clean checkout with an empty build
+folder. The top, `goldeye_fgp`, is built by `make` from a clean checkout through its ECO stage and
+finish: eco-top-8, the nineteenth pass (`runs/top_backend.rst`), is the ECO stage of the detailed
+route route-top-14 with the clock mends of `flow/eco_clock.tcl`, all four ECO sessions and the new
+route of the whole top, with no router marker and no antenna violation. `make signoff` reaches the
+top's sign-off, which ends FAIL: setup misses by 60.6 ps at SS on 18 endpoints, the worst an input
+path into `u_dist/u_fin_route/u_port`, hold by 13.9 ps at FF on 18 endpoints and by 3.8 ps at TT on
+3, scan paths into the watermark synchronizers' first stages, 17 pins exceed the data slew limit at
+SS, and size fails; the record check fails since setup is worse than the -32.4 ps that
+`runs/signoff.csv` holds for route-top-13. The clocks pass: `clk_core`'s and `clk_ctrl`'s port skew
+at every corner and the clock slew at TT. Macros, DRC, LVS, IR drop (1.74%), power, equivalence,
+gate-level simulation, placement and routing pass. `runs/README.rst` holds the runs and
+`signoff/pending` what is known to fail.
 
-From a clean checkout, `make final-top` repeats that pass through its global route (place-top-18
-to grt-top-24, the eighteenth pass, each figure as before). The guard before detailed routing
-judges the top after its second round of global-route repairs, one corner a session: setup
-+1.2 ps at SS against its floor of -25 ps and hold +8.4 ps at FF, so make goes on to the detailed
-route. Its detailed route, route-top-14 (8 threads, 1 h 56 min), ends with no router marker and no
-antenna violation and reads, one corner a session on its extraction, route-top-13's figures: setup
--32.4 ps at SS, hold -4.6 ps at FF. Make's later stages on the top, the ECO sessions and their new
-route, the finish and sign-off, had not ended when this was written, so a clean `make signoff` has
-not yet been seen to reach a sign-off of the top.
+The ECO stage's clock mends repair the clock pin slew (no register clock pin over 60 ps at TT) and
+`clk_core`'s port registers (none more than 50 ps from the mean at SS) and narrow the watermark
+flops' clock spread from 95.5 to 73.4 ps. The ECO stage's new route of the whole top then leaves
+setup and hold worse than the detailed route that it starts from (route-top-14: -32.4 ps at SS,
+-4.6 ps at FF, one corner a session), and the spread and the data slew stay worse than before the
+seventeenth pass's repairs (53.6 ps and 15 pins on route-top-12).
 
 The RTL was frozen at commit 5f84348. Changes after it each give their reason, a report or a
 failing test, in the commit message: `u_tplgen.luma_base` stored without its constant bit
@@ -47,69 +44,65 @@ that fails on the design before the mend.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst`; the slice's are signoff-slice-9 on route-slice-9,
-the top's route-top-13 and the runs of its pass, unless the row names an earlier run. Figures that
+Figures come from the runs in `runs/README.rst`; the slice's are signoff-slice-10 on route-slice-9,
+the top's eco-top-8 and its whole sign-off by `make signoff`, unless the row names an earlier run. Figures that
 rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 
 | target | goal | result | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -32.4 ps at SS on 1 endpoint, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, in sign-off's whole run as in the flow's extraction one corner a session (route-top-12 -106.5 ps; route-top-10 -69.8 ps on the earlier RTL) | signoff-slice-9; route-top-13 |
-| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -4.6 ps at FF on 10 endpoints (TNS -15.7 ps), `u_tplgen/luma_delay[18]` into `u_tplgen/overflow[96]`'s scan input, in sign-off's whole run as in the flow; +11.9 ps at SS (route-top-12 -12.5 ps) | signoff-slice-9; route-top-13 |
-| watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | every watermark path meets its 0.3 ns on the extraction at SS: inputs 36.0 ps at most to the first synchronizer stage (`wm_core_gray[2]`), outputs 154.0 ps at most from the flop (`wm_up_gray[59]`); the flops' clock arrivals spread 95.5 ps at SS (897.8 to 993.3 ps, midway between early and late; route-top-12 53.6 ps by the same probe), against the 50 ps the split assumes: 14 flops on two leaves come about 94 ps after the earliest | probes on route-top-13 |
+| core clock, setup at SS with 5% OCV, extracted | 1.0 ns, slack >= 0 | slice +16.7 ps; top -60.6 ps at SS on 18 endpoints (TNS -323.8 ps), `fin_data[56]` into `u_dist/u_fin_route/u_port/skid_data[38]`, in sign-off as in the flow's extraction one corner a session (route-top-14, before the ECO stage, -32.4 ps) | signoff-slice-10; eco-top-8 |
+| hold at FF, extracted | slack >= 0, 5 ps kept in the slice | slice +11.1 ps; top -13.9 ps at FF on 18 endpoints (TNS -107.3 ps), `u_params/read_word_q[0]` into `u_wmsync/u_final_sync/meta[54]`'s scan input, and -3.8 ps at TT on 3; +7.1 ps at SS (route-top-14 -4.6 ps at FF) | signoff-slice-10; eco-top-8 |
+| watermark bus skew inside the block | 0.35 ns: 0.3 ns pin to flop, flops within 50 ps | every watermark path meets its 0.3 ns in sign-off's setup report at SS, the output `wm_up_gray[59]` with 138.8 ps to spare; the flops' clock arrivals spread 73.4 ps at SS (903.2 to 976.6 ps, midway between early and late; route-top-12 53.6 ps and route-top-13 95.5 ps by the same probe), against the 50 ps the split assumes | sign-off of eco-top-8; probe on eco-top-8 |
 | grain throughput (`bench_grain_msps`) | >= 3,800 | 3,964 | CI function run |
 | upscale throughput (`bench_upscale_msps`) | >= 3,800 | 3,938 (3,938 paced; row-serial 1,045 against the stated 1,000) | CI function run |
 | grain path latency | <= 14 cycles | 13 on every sample | slice bench |
-| cells, slice | estimate 20,000 | 21,366 at synthesis | signoff-slice-9 |
-| cells, top's own logic | estimate 18,000 | 66,281 at synthesis, 68,812 placed, 85,556 routed | place-top-17, route-top-13 |
-| SLVT share | <= 25% a level | slice 0.0% placed; top 3.1% routed (2,678 of 85,556 cells) | check-floorplan on route-slice-8's placement; route-top-13 |
+| cells, slice | estimate 20,000 | 21,366 at synthesis | signoff-slice-10 |
+| cells, top's own logic | estimate 18,000 | 66,281 at synthesis, 68,812 placed, 85,819 routed | place-top-18, eco-top-8 |
+| SLVT share | <= 25% a level | slice 0.0% placed; top 3.1% routed (2,682 of 85,819 cells) | check-floorplan on route-slice-8's placement; eco-top-8 |
 | scan chains | 8 a slice, 4 at the top, within 10% | 8 x 551 to 552, 4 x 3,129; shift simulation passes through the 8 chains of route-slice-8, 64 bits through each | check-floorplan on both placements; scan shift on route-slice-8 |
 | slice utilization | 54% | 49.9% placed (85.644 x 220.86 um; the pin strip takes the core's lowest 2.7 um) | check-floorplan on route-slice-8's placement |
 | top outline | about 1.6:1, `die_area_um2` <= 142,307 | 477.36 x 297.27 um, 141,906 um2, 1.61:1 | check-floorplan on place-top-17 |
 | channels between slices | <= 12 um | 11.610 um | check-floorplan on place-top-17 |
 | keep-out | 40 x 30 um in the south half, no cells, no M1 to M7 supply | 40.0 x 30.0 um against the south edge, off centre, no row, no cell, routing obstructed on M1 to M7, no supply | check-floorplan on place-top-17 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top 1.74% (12.2 mV on VSS at `u_slice0`; VDD 1.35%) | signoff-slice-9; route-top-13 |
-| DRC, LVS | clean | slice clean; top clean: router 0 markers, no antenna violation, sign-off's DRC (258 rules) and LVS pass | signoff-slice-9; route-top-13 |
-| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-9 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.16% (1.15 mV); top 1.74% (12.2 mV on VSS) | signoff-slice-10; sign-off of eco-top-8 |
+| DRC, LVS | clean | slice clean; top clean: router 0 markers, no antenna violation, sign-off's DRC (288 windows) and LVS pass | signoff-slice-10; sign-off of eco-top-8 |
+| mutants caught | 85% of 30, 70% of 20 | top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the slice's survivor is proven to change no output (`tests/mutant_proofs`) | CI function run; signoff-slice-10 |
 | coverage | 90% of lines and branches | top 99.6% and 98.2%, slice 99.7% and 99.4% | CI function run |
-| power | reported | slice 34.6 mW, the SRAMs at their stated figure; top 200.3 mW at TT on the workload run, 173.3 mW of it in the macros | signoff-slice-9; route-top-13 |
-| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | not run on this pass's routes; on route-slice-4 and route-top-5 it failed on endpoints (pending row `rc-check`) | rc-check on route-slice-4 and route-top-5 |
-| stage margins | no stage over the routed slack | fails on route-top-13: its global route's log ends at the stage's guard, which the pass ran past (pending row `stage-margins`); on route-top-5 the global route's line overran | route-top-13; route-top-5 |
+| power | reported | slice 34.6 mW, the SRAMs at their stated figure; top 200.6 mW at TT on the workload run, 173.3 mW of it in the macros | signoff-slice-10; sign-off of eco-top-8 |
+| RC table within 5% a layer, worst 200 endpoints within 20 ps | both levels, final run | every layer within 5% at both levels; endpoints fail: slice 23 of 200 beyond 20 ps (largest -31.0 ps), top 117 of 200 (largest +66.9 ps, the estimate optimistic) (pending row `rc-check`) | rc-check on route-slice-9 and eco-top-8 |
+| stage margins | no stage over the routed slack | slice passes; the top's tree line after its repairs (-60.3 ps less its margin) overruns the routed -60.6 ps at SS by 0.3 ps (pending row `stage-margins`) | stage-margins on route-slice-9 and eco-top-8 |
 
 ## What is open
 
-- Top timing (route-top-13, `runs/top_backend.rst`, seventeenth pass). Setup misses by 32.4 ps at
-  SS on one endpoint, `u_tplgen/u_block/bit_count[0]` into `write_word[127]`, and hold by 4.6 ps at
-  FF on 10 endpoints. route-top-13 was finished to GDS from its detailed route without the ECO
-  stage (`flow/eco_session.tcl`, `flow/eco.tcl`, part of `make route-top`), which has not run on a
-  top of the last several passes. From a clean checkout make now passes the global route's guard
-  (grt-top-24) and routes the top (route-top-14, route-top-13's figures); whether its later
-  stages, the ECO sessions and their new route of the whole top, run through has not been seen on
-  a top of these passes.
-- Figures that route-top-13 made worse than route-top-12, each a miss: 35 data pins over the slew
-  limit at SS (route-top-12: 15), mostly inputs of `u_tplgen/g_luma[0]` and `g_luma[1]`'s
-  `u_stream` behind three buffers, and three long-wire repeaters up to 0.567 ns; 141 of `clk_core`'s
-  625 port registers more than 50 ps from its mean at SS (route-top-12: 1), all early, the worst
-  52.8 ps; the watermark flops' clock spread, 95.5 ps against route-top-12's 53.6 ps by the same
-  probe, from two leaves that the tree feeds through five repeaters of its wire repair from
-  y = 90 um; and sign-off's macros check, which passed on route-top-12.
-- The slice's LEF in the top's database. route-top-13's netlist and floorplan were made while the
-  slice's placed abstract stood in `build/fgp_slice`; the routed abstract, which the later stages'
-  timing views and sign-off read, adds obstructions on SLVTN and SLVTP, and sign-off's macros check
-  fails on the difference. A clean `make` builds the top's netlist after the slice's routed views
-  (place-top-18 onward). `make synth-top` or `make place` in an empty build folder writes the
-  placed abstract and makes the top's scan netlist on it; make makes the top again from its scan
-  netlist once the routed views are newer.
-- Clock slew. Two clock pins exceed 60 ps at TT, the worst 99.8 ps at
-  `u_tplgen/luma_delay[3]/CLK`, which a repeater of the clock wire repair drives from 57 um away;
-  route-top-10's worst was 63.5 ps. The register tree still arrives late at the west column's north
-  end (up to +213.1 ps about `clk_core`'s mean), and `u_regs/aborted[6]` behind a clock repeater
-  comes +128.9 ps after `clk_ctrl`'s mean.
-- The top fails sign-off (pending row `signoff-top`): setup, hold, port skew of `clk_core` at SS,
-  clock slew at TT, data slew, macros and size. `clk_ctrl`'s port skew passes at every corner.
-- An ECO of the routed top in one session at SS with an incremental route (`flow/eco_patch.tcl`,
-  not yet part of make) moves the watermark leaves that come more than 30 ps after the earliest
-  onto the earliest's net and repairs slew with the clock tree held. Its first run on route-top-13
-  had not finished its detailed route when this was written, and sign-off has not read it.
+- Top timing (eco-top-8, `runs/top_backend.rst`, nineteenth pass). Setup misses by 60.6 ps at SS
+  on 18 endpoints (TNS -323.8 ps), input paths into `u_dist/u_fin_route/u_port` behind the port's
+  400 ps budget and `clk_ctrl` paths into `u_regs/axil_rdata`; hold misses by 13.9 ps at FF on 18
+  endpoints and by 3.8 ps at TT on 3, scan paths into the first stages of the watermark
+  synchronizers. The ECO stage repairs timing on route-top-14's extraction (its sessions read
+  -19.2 ps at SS on their estimate) and then routes the whole top again, which moves every wire:
+  route-top-14 itself reads -32.4 ps at SS and -4.6 ps at FF, so the stage leaves setup and hold
+  worse than the route it starts from. A repair that keeps the route's wires (an ECO routed
+  incrementally) has not run on a top of these passes.
+- Figures that the seventeenth pass's repairs made worse, against eco-top-8. Mended: no register
+  clock pin exceeds 60 ps of slew at TT (the worst 48.5 ps, `u_tplgen/luma_delay[14]`; route-top-10
+  had 3 over, up to 63.5 ps), and none of `clk_core`'s 625 port registers lies more than 50 ps from
+  its mean at SS (-42.0 to +47.4 ps; route-top-12 had 1). Still worse, each a miss: the watermark
+  flops' clock spread, 73.4 ps at SS against route-top-12's 53.6 ps (route-top-13 95.5 ps): the
+  four leaves moved onto leaf 93's net made that net about 33 ps later; and 17 data pins over the
+  slew limit at SS against route-top-12's 15 (route-top-13 35), the worst the input of the clock
+  repeater `u_merge/u_fg/g_pack[2].u_pack/wire18962` (0.584 ns, on a clock net, which the ECO's
+  slew repair leaves to the tree) and eight inputs in `u_params` on one net of the ECO's long-wire
+  repair laid 90.7 um along the west column (0.57 ns).
+- The register tree still arrives late at the west column's north end, and `u_regs/aborted[6]`
+  behind a clock repeater late after `clk_ctrl`'s mean (route-top-13: +213.1 and +128.9 ps; not
+  read on eco-top-8).
+- The top fails sign-off (pending row `signoff-top`): setup, hold, data slew and size.
+  The clocks check (port skew of both clocks, clock slew) and the macros check pass.
+- `flow/eco_patch.tcl`, an ECO of the routed top in one session at SS with an incremental route,
+  is not part of make and the new layout does not need it: the ECO stage's first session moves the
+  watermark leaves (with the procedures that the script now shares, `flow/eco_clock.tcl`) and
+  repairs slew. It was written at b3a0a87 for route-top-13, and its run there had not finished its
+  detailed route; it has not run since.
 
 - A release with rows in flight. On `fin_` the released frame's remaining final rows pass the gate
   and go to the slices with undefined samples, so the producer must still send every final row of
@@ -131,14 +124,15 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
 - The project's scripts other than the floorplan check (`scripts/scan_shift.tcl`,
   `scripts/reset_x.tcl`, `scripts/flat_timing.tcl`, `scripts/power_map.tcl`) and the sign-off
   configurations read `build/` by name, whatever `BUILD` says.
-- Carried: `make rc-check` was not run on this pass's routes, and `make stage-margins` fails on
-  route-top-13 since its global route ended at the stage's guard (pending rows); flat timing on
-  route-top-13 fails by 45.1 ps of setup at SS and 23.3 ps of hold at FF, across the slices' edge;
-  the top's own logic is over three times its estimate, and sign-off's size check fails (60,791
-  cells against 54,000 on route-top-13); one slice mutant survives sign-off's mutation check
-  (`u_fetch.chroma_up_pass` held at 0 at the left edge), and
-  `tests/mutant_proofs/grain_fetch_hold.tcl` proves it changes no output; two always-odd window
-  position bits of the slice are tied off by synthesis and listed under `[[retimed]]`.
+- Carried: `make rc-check` fails at both levels on the worst endpoints' estimate, and `make
+  stage-margins` on the top's tree line by 0.3 ps (pending rows); flat timing and the scan shift were not read on eco-top-8 before
+  this was written (on route-top-13 flat timing failed by 45.1 ps of setup at SS and 23.3 ps of
+  hold at FF, across the slices' edge, and the scan shift passed); the top's own logic
+  is over three times its estimate, and sign-off's size check fails (60,791 cells against 54,000);
+  one slice mutant survives sign-off's mutation check (`u_fetch.chroma_up_pass` held at 0 at the
+  left edge), and `tests/mutant_proofs/grain_fetch_hold.tcl` proves it changes no output; two
+  always-odd window position bits of the slice are tied off by synthesis and listed under
+  `[[retimed]]`.
 
 ## Layout of the repository
 
@@ -164,6 +158,9 @@ its power grid, sign-off's early checks on both levels and the floorplan and sca
 `make bench` runs the benches alone and `make place` builds both levels through placement.
 `make signoff` builds both levels to GDS, runs each level's sign-off and the project's own checks
 through, and exits non-zero if any of them failed; it takes hours and is not part of CI.
+Stages run at 8 threads unless `FLOW_THREADS` says otherwise (eco-top-8's ECO stage ran at 14; its
+new route of the whole top took 2 h 42 min, and the top's sign-off 1 h 36 min at 6 jobs beside the
+slice's).
 
 The floorplan and scan check (`scripts/check_floorplan.tcl`, `make check-floorplan`) judges the
 placed slice on every item. In CI it judges the top's floorplan on its routing layers, pin edges,
