@@ -125,9 +125,11 @@ rest on the SRAMs' typical-only views (derated by 10%) are estimates.
   `scripts/reset_x.tcl`, `scripts/flat_timing.tcl`, `scripts/power_map.tcl`) and the sign-off
   configurations read `build/` by name, whatever `BUILD` says.
 - Carried: `make rc-check` fails at both levels on the worst endpoints' estimate, and `make
-  stage-margins` on the top's tree line by 0.3 ps (pending rows); flat timing and the scan shift were not read on eco-top-8 before
-  this was written (on route-top-13 flat timing failed by 45.1 ps of setup at SS and 23.3 ps of
-  hold at FF, across the slices' edge, and the scan shift passed); the top's own logic
+  stage-margins` on the top's tree line by 0.3 ps (pending rows); flat timing on eco-top-8 fails
+  at SS by 72.8 ps of setup (-60.6 ps in the top's own sign-off, -12.2 ps across the slices' edge;
+  hold +7.1 ps there), and make stops its flat timing at that first failing corner, so FF and the
+  shift mode were not read; the top's scan shift had not ended when this was written, while the
+  slice's 8 chains, the four reset runs and the power map pass; the top's own logic
   is over three times its estimate, and sign-off's size check fails (60,791 cells against 54,000);
   one slice mutant survives sign-off's mutation check (`u_fetch.chroma_up_pass` held at 0 at the
   left edge), and `tests/mutant_proofs/grain_fetch_hold.tcl` proves it changes no output; two
